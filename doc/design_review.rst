@@ -1,0 +1,141 @@
+Allier-IIE design review
+========================
+
+The plan was reviewed twice before the RTL was written, by readers who had only the
+requirements and the plan. Each finding below came with a failing case worked through the
+plan. All were fixed in the plan or in the specification, and none eases a requirement.
+The last column names the bench run, model or flow run that shows the failing case passing.
+Bench runs are those of the top-level testbench (``+test=NAME``), listed in the
+verification plan (Allier-IIE verification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A 480-row stripe ends with five windows at y0 = 456 waiting at stage 5 for a full
+       group, and the next beat carries ``tuser``. Its row 0 needs slot 0, which no waiting
+       window holds, so no rule issues the partial group and the builder waits forever.
+     - A ``tuser`` beat held at the builder is a flush. The old stripe drains as partial
+       groups, deepest stage first, before the new one starts.
+     - ``stripes``; band lifetime model (Allier-IIE protocol models)
+   * - R2
+     - high
+     - With one feature context a tile waits for the last corner of a feature before taking
+       the next, so a two-rectangle feature costs 23 to 24 cycles instead of 16.
+     - Two feature contexts. Each corner port moves to the next feature as soon as it has
+       issued its share of the current one.
+     - ``peak``: ``feat2_cycles`` at most 16.0
+   * - R3
+     - high
+     - The window at (0, 0) reads row -1 from slot 31, which holds the previous stripe, and
+       column -1 wraps to column 127. Every window on a stripe's first row or column gets a
+       wrong sum.
+     - A corner in row -1 or column -1 reads zero and sends no request. The load beat
+       carries first-row and first-column flags.
+     - ``stripes`` (second stripe after nonzero data); model self-test
+   * - R4
+     - high
+     - Unlisted per-port registers along the tile edges made the corner latency 8 cycles
+       and a two-rectangle feature 20 to 24 cycles, because 4 credits only just cover a
+       4-cycle loop.
+     - Every register on the route is listed (7 steps, 6 cycles). Queue depth and credits
+       equal the loop length, plus one for each added stage.
+     - ``peak``: ``corner_latency`` at most 7; credit assertions in the tile and hub
+   * - R5
+     - medium
+     - With port p serving lanes p and p + 4, six lanes give two ports twice the load of
+       the others (21.3 cycles scaled), and ten lanes 19.2.
+     - Request i of a feature goes to port i mod 4. With four corners per rectangle, port c
+       carries corner c, which is an equal share at any lane count.
+     - ``peak``; model study at 6, 8 and 10 lanes (Allier-IIE reference model)
+   * - R6
+     - high
+     - ``cfg_rst_n`` alone while 20 survivors wait at stage 7 clears the stage table, so
+       stage 8 starts at feature 0 with threshold 0. A feature write in the first cycle after
+       the reset collides with the sequencer on the single-port macro.
+     - The configuration lives in the core domain. AXI4-Lite reaches the stage table and
+       feature store only while the core is idle, and otherwise gets SLVERR.
+     - ``reset_cfg``, ``reset_core``, ``axil``
+   * - R7
+     - medium
+     - All 32 lanes of a last-stage group pass while ``m_axis_det_tready`` is low for 100
+       cycles. A 4-entry FIFO keeps four detections and 28 are lost.
+     - The return chain has a registered ready, and the scheduler takes a result only when
+       the FIFO has room.
+     - ``holdoff``
+   * - R8
+     - medium
+     - ``cfg_rst_n`` falls just before a ``clk`` edge during a feature write. Request,
+       address and data clear asynchronously under the capture edge and a torn word is
+       written. Static timing does not see these paths.
+     - Each reset is asserted and released through a two-flop synchroniser of its own
+       clock. The core captures address and data with the request.
+     - ``reset_sweep``; sign-off crossings check
+   * - R9
+     - high
+     - Four banks side by side need 1,666.56 um against a 1,650 um quadrant, and the tile
+       row left 40 um at the west end for about 170 wires into tile 0.
+     - The outline is derived from the sums, with the spine channel and the west access
+       counted.
+     - floorplan derivation (Allier-IIE floorplan); placed top with no global-route overflow
+   * - R10
+     - high
+     - The banks block Metal1 to Metal4. Rows 1 to 3 reach the hub only over row 4 on
+       TopMetal1, about 503 tracks for 612 wires before the power joins.
+     - Bank rows are paired face to face around pin channels that open into a spine
+       channel. The write bus is broadcast, and the TopMetal1 tracks are budgeted.
+     - top congestion map after global routing
+   * - R11
+     - medium
+     - Tile ports padded for 0.3 ns of skew fail hold on about 170 chain bits once the top's
+       tree has 0.45 ns of skew, which the 0.6 ns limit allows, and the channels hold no
+       cells for repair.
+     - Chain and scan input budgets carry hold margin for 0.6 ns plus 0.05 ns plus OCV.
+     - tile hold slack on its chain inputs; flat timing at the fast corner
+   * - R12
+     - high
+     - The core is idle and the host writes a feature word. The slave has taken AW and W and
+       raised its request when ``rst_n`` is asserted alone. The core never acknowledges,
+       so ``bvalid`` never rises and the host bus hangs until ``cfg_rst_n``.
+     - The slave samples the synchronised core reset and ends a pending access with SLVERR.
+       It accepts nothing new until the core reset ends.
+     - ``reset_core``, ``reset_sweep``
+   * - R13
+     - high
+     - ``CTRL.enable`` sat in the configuration domain. ``cfg_rst_n`` alone in mid-frame
+       stopped the frame, and ``rst_n`` alone cleared the stage table but left enable set, so
+       the core classified with a cleared table.
+     - Every register, enable and the stage count included, lives in the core domain and is
+       cleared only by the core reset. The core comes out of reset disabled.
+     - ``reset_cfg``, ``reset_core``
+   * - R14
+     - medium
+     - Enable is cleared while a detection waits with ``tready`` low. Clearing the FIFO
+       breaks AXI4-Stream, and keeping it emits a detection after the disable, which the
+       plan forbade. Whether busy covers that word was open.
+     - The presented word stays valid and stable until accepted, the rest of the FIFO is
+       dropped, and ``STATUS.busy`` stays 1 until that transfer.
+     - ``disable``
+   * - R15
+     - medium
+     - After a disable or a core reset the scaler, which is not reset, still holds row 100,
+       column 40 of the old stripe. A builder back at idle takes it as row 0, column 0, and
+       the rest of the stripe is classified about 100 rows too high.
+     - After a core reset, a rise of enable and a flush by ``CTRL.flush``, the input accepts
+       and discards beats until one with ``tuser``.
+     - ``disable``, ``reset_core``
+   * - R16
+     - medium
+     - The host writes the scale tag for the next image while scale-1 windows are still in
+       the pool, so they leave tagged as scale 2. Lowering the stage count from 20 to 10
+       leaves stage-15 windows with no defined end.
+     - ``SCALE`` and ``STAGES`` follow the stage table's rule: writes only while idle,
+       otherwise SLVERR with no effect.
+     - ``axil``
