@@ -182,9 +182,12 @@ queue has room (8 entries, counted from issue to use). Each port moves on to the
 as soon as it has finished the current one and the next context is loaded.
 
 The scheduler gives tile k the start lane ``3k mod LANES``. With one cycle of chain delay
-between tiles, a group in one row then reads sixteen different banks in each cycle whenever
-every rectangle has an odd width, apart from the cycles where a port moves from one rectangle
-or feature to the next.
+between tiles and 8 lanes, a group in one row then reads sixteen different banks in each
+cycle whenever every rectangle has an odd width, apart from the cycles where a port moves
+from one rectangle or feature to the next. This does not hold at 6 or 10 lanes, and a
+rectangle of even width puts all sixteen requests on the eight banks of one column parity.
+The reference model's study (Allier-IIE reference model) gives the conflict rate on a
+realistic cascade.
 
 Combine. The combiner takes one item a cycle, once all four port queues hold its corner or
 know it is null. It forms ``R = d3 - d1 - d2 + d0`` modulo 2\ :sup:`20`, weights it, and adds
