@@ -1,0 +1,57 @@
+THREADS ?= 8
+
+# VERSIONS
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# RTL LINT
+# $(call lint_rtl,TOP,CELL_MODELS,FILES)
+lint_rtl = gatesyn lint --top $(1) --rules chip $(foreach model,$(2),--ours $(model)) $(3)
+
+# SYNTHESIS
+# $(call synthesize,TOP,FILES,SDC,OUT_DIR,MORE_WORDS); the netlist is OUT_DIR/TOP.v and the
+# stages for the equivalence check are in OUT_DIR/stages.
+synthesize = gatesyn tools/synth.tcl threads=$(THREADS) top=$(1) "files=$(2)" sdc=$(3) out=$(4) \
+	lib=$(SLOW_LIB_FILES) tech_lef=$(TECH_LEF) cell_lef=$(SC_LEF) "dont_use=$(SYNTH_DONT_USE)" $(5) \
+	> $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
+
+# LAYOUT
+# $(call route,ENVIRONMENT,SCRIPT,LOG); the script gets the environment and OpenROAD's Tcl.
+route = env $(1) laypnr -exit -no_splash -threads $(THREADS) $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+
+# SIMULATION
+# $(call simulate,TOP,FILES,PLUSARGS,LOG)
+simulate = poppy sim --top $(1) $(2) $(3) > $(4) 2>&1
+
+# EQUIVALENCE
+# $(call equivalence,TOP,RTL_FILES,NETLIST,STAGES,DIR,REMOVED_OUTPUTS,CONSTANTS,CLOCKS,MACRO_LIBS,BLACKBOXES)
+# The checker refuses paths through links and inputs in its own folder, so it runs in the
+# real folder with its inputs one level down. CONSTANTS is a YAML map such as {scan_en: 0}.
+# With several clocks the guard against pulses is off, so crossings are left unchecked.
+define equivalence
+	rm -rf $(5) && mkdir -p $(5)/in
+	gatesyn ref --top $(1) $(foreach lib,$(SLOW_LIB_FILES) $(9),--lib $(lib)) $(foreach box,$(10),--blackbox $(box)) \
+		$(foreach port,$(6),--remove-port $(port)) \
+		--findings $(5)/in/ref.findings -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
+	cp $(3) $(5)/in/net.v
+	cp -r $(4) $(5)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(1)'" \
+		"verilog_design2_top: '$(1)'" \
+		"liberty_files:" $(foreach lib,$(SLOW_LIB_FILES) $(9),"  - '$(abspath $(lib))'") \
+		"mode: replace" \
+		"golden_x: dont_care" \
+		"coarse_cells: true" \
+		"clock:" $(foreach clock,$(8),"  - '$(clock)'") \
+		$(if $(word 2,$(8)),"control_rule: off") \
+		"constants: $(7)" \
+		"hints: ['in/stages']" \
+		"budget_wall_s: 1800" \
+		"threads: $(THREADS)" \
+		"report_json: 'report.json'" \
+		"log_file: 'eqcheck.log'" > $(5)/job.yaml
+	cd "$$(readlink -f $(5))" && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; \
+		tail -2 run.log; exit $$status; }
+endef
