@@ -572,11 +572,14 @@ def stage_pass_rates(cascade, images):
 
 # ISSUE SCHEDULE AND BANKS
 
+# A beat takes two cycles to cross a tile: its input register, then its output register.
+HOP = 2
+
 Request = namedtuple("Request", "cycle tile port lane feature rect column row null")
 
 
 def start_lanes_for(lanes, tiles=TILES):
-    return [3 * k % lanes for k in range(tiles)]
+    return [4 * k % lanes for k in range(tiles)]
 
 
 def group_tiles(windows, lanes, tiles=TILES):
@@ -605,7 +608,7 @@ def group_schedule(lanes, tile_windows, features, start_lanes=None):
                        (rect.x - 1, rect.y + rect.h - 1),
                        (rect.x + rect.w - 1, rect.y + rect.h - 1))
             for port, (cx, cy) in enumerate(corners):
-                cycle = tile + i + (1 if port >= 2 else 0)
+                cycle = HOP * tile + i + (1 if port >= 2 else 0)
                 null = window is None or x0 + cx == -1 or y0 + cy == -1
                 requests.append(Request(cycle, tile, port, lane, f, k,
                                         (x0 + cx) % COLUMNS, y0 + cy, null))

@@ -315,9 +315,9 @@ def test_schedule():
     assert len(requests) == 4 * 8 * 2 * 4
     tile1 = [r for r in requests if r.tile == 1]
     first = min(tile1, key=lambda r: (r.cycle, r.port))
-    assert (first.cycle, first.lane, first.port) == (1, 3, 0)
-    assert min(r.cycle for r in tile1 if r.port == 2) == 2
-    assert max(r.cycle for r in requests) == 2 * 8 + 3
+    assert (first.cycle, first.lane, first.port) == (2, 4, 0)
+    assert min(r.cycle for r in tile1 if r.port == 2) == 3
+    assert max(r.cycle for r in requests) == 2 * 8 + 2 * 3
 
     # x0 = 16k + 2 * lane, so tile 0 lane 0 corner 0 reads column 2
     assert [r.column for r in requests if r.cycle == 0] == [2, 7]
