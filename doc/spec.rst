@@ -181,8 +181,9 @@ in row -1 or column -1. A port sends a real request when it holds a credit and i
 queue has room (8 entries, counted from issue to use). Each port moves on to the next feature
 as soon as it has finished the current one and the next context is loaded.
 
-The scheduler gives tile k the start lane ``3k mod LANES``. With one cycle of chain delay
-between tiles and 8 lanes, a group in one row then reads sixteen different banks in each
+A beat takes two cycles to cross a tile (its input register, then its output register), so
+tile k starts each feature 2k cycles after tile 0. The scheduler gives tile k the start lane
+``4k mod LANES``. With 8 lanes a group in one row then reads sixteen different banks in each
 cycle whenever every rectangle has an odd width, apart from the cycles where a port moves
 from one rectangle or feature to the next. This does not hold at 6 or 10 lanes, and a
 rectangle of even width puts all sixteen requests on the eight banks of one column parity.
@@ -228,7 +229,8 @@ It chooses the next group as follows.
 4. Otherwise it waits.
 
 A ``tuser`` beat held at the builder, or ``CTRL.flush``, starts a flush. The stripe has
-drained when no origin is ready, the pool is empty and no group is running. The new stripe
+drained when the builder has finished the row in progress (zero fill included), no origin is
+ready, the pool is empty and no group is running. The new stripe
 then starts at row 0.
 
 Registers and configuration handshake
