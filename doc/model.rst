@@ -154,8 +154,8 @@ Issue schedule study
 --------------------
 
 The schedule is the ideal one of the specification's Classifier tile section. Group window
-w goes to tile w // LANES, lane w % LANES, and tile k starts at lane 3k mod LANES and k cycles
-after tile 0. Each item (rectangle, lane) takes one cycle on every port, ports 2 and 3 run
+w goes to tile w // LANES, lane w % LANES, and tile k starts at lane START_STEP * k mod LANES (2 at 10 lanes, else 4) and 2k cycles
+after tile 0, since a beat takes two cycles to cross a tile. Each item (rectangle, lane) takes one cycle on every port, ports 2 and 3 run
 one item behind ports 0 and 1, and features follow each other without a bubble. Null
 requests (row -1, column -1, invalid lane) still take their cycle but are not counted. A
 conflict cycle is one in which two requests fall in one bank (column mod 16).
@@ -180,37 +180,38 @@ in raster order over a synthetic stripe 96 rows high):
      - odd widths conflict-free
    * - 6
      - 81
-     - 89.4 %
-     - 50.2 %
-     - 99.7 %
+     - 87.1 %
+     - 48.0 %
+     - 99.6 %
      - 16.0
      - no
    * - 8
      - 61
-     - 85.2 %
-     - 39.3 %
-     - 89.4 %
+     - 83.3 %
+     - 36.4 %
+     - 94.0 %
      - 16.0
      - yes
    * - 10
      - 49
-     - 94.3 %
-     - 46.0 %
-     - 98.3 %
+     - 85.1 %
+     - 38.5 %
+     - 93.9 %
      - 16.0
-     - no
+     - yes
 
 The ideal pitch of a two-rectangle feature is 2 * LANES cycles, which is 16 cycles per
 32 windows at every lane count. This meets the 16-cycle goal with no margin, so any bank
-conflict puts the design over it. A single feature issued alone takes 20 cycles at
-LANES = 8 because of the three cycles of tile skew and the port 2 and 3 delay.
+conflict puts the design over it. A single feature issued alone takes 23 cycles at
+LANES = 8 because of the six cycles of tile skew and the port 2 and 3 delay.
 
-The claim of the Classifier tile section holds at LANES = 8 and fails at 6 and 10. At
-LANES = 6 a group at x0 = 0 to 46 with a rectangle x = 0, w = 1 puts tile 0 lane 1
-(column 1) and tile 1 lane 3 (column 17) on bank 1 in cycle 1. At LANES = 10 the same
-rectangle on x0 = 0 to 78 puts tile 0 lane 2 (column 3) and tile 2 lane 6 (column 51) on
-bank 3 in cycle 2. The start lane 3k mod LANES moves each tile four columns on from its
-west neighbour only when the tile's own span of 2 * LANES columns is a multiple of 16.
+The claim of the Classifier tile section holds at LANES = 8 and 10 with their start steps,
+and fails at 6. At LANES = 6 a group at x0 = 0 to 46 with a rectangle x = 0, y = 3, w = 1,
+h = 4 puts tile 0 lane 2 (column 3) and tile 1 lane 4 (column 19) on bank 3 in cycle 2. A
+tile spans 2 * LANES columns. At 8 lanes that is 16, and start lanes four apart give each
+tile its own four banks. At 10 lanes every tile starts on the same phase of its lane walk
+(start step 2 undoes the two-cycle hop), and the 20-column span then moves each tile four
+banks on. Neither works at 6 lanes.
 
 The realistic cascade conflicts in most cycles even at LANES = 8. Only 50 of its 168 used
 rectangles have an odd width, and an even width puts the two column pairs of every tile on

@@ -62,8 +62,10 @@ and the read-data register beside each macro. ``allier_clock_gate`` holds
 ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. ``allier_sync`` is the two-flop
 synchroniser used by the reset synchronisers.
 
-The package ``allier_pkg`` holds the sizes. ``LANES`` (lanes per tile) is 8, and a group is
-``4 * LANES`` windows.
+The package ``allier_pkg`` holds the sizes. ``LANES`` (lanes per tile) is 10, and a group is
+``4 * LANES`` = 40 windows. The first synthesis gave 8,749, 9,042 and 9,949 cells a tile at
+6, 8 and 10 lanes (the cell-count record of the runs), so 10 comes nearest the estimate of
+14,000.
 
 Integral builder
 ----------------
@@ -183,12 +185,12 @@ as soon as it has finished the current one and the next context is loaded.
 
 A beat takes two cycles to cross a tile (its input register, then its output register), so
 tile k starts each feature 2k cycles after tile 0. The scheduler gives tile k the start lane
-``4k mod LANES``. With 8 lanes a group in one row then reads sixteen different banks in each
-cycle whenever every rectangle has an odd width, apart from the cycles where a port moves
-from one rectangle or feature to the next. This does not hold at 6 or 10 lanes, and a
-rectangle of even width puts all sixteen requests on the eight banks of one column parity.
-The reference model's study (Allier-IIE reference model) gives the conflict rate on a
-realistic cascade.
+``START_STEP * k mod LANES``, with ``START_STEP`` = 2 at 10 lanes and 4 at 8. A group in one
+row then reads sixteen different banks in each cycle whenever every rectangle has an odd
+width, apart from the cycles where a port moves from one rectangle or feature to the next.
+This does not hold at 6 lanes, and a rectangle of even width puts all sixteen requests on
+the eight banks of one column parity. The reference model's study (Allier-IIE reference
+model) gives the conflict rate on a realistic cascade.
 
 Combine. The combiner takes one item a cycle, once all four port queues hold its corner or
 know it is null. It forms ``R = d3 - d1 - d2 + d0`` modulo 2\ :sup:`20`, weights it, and adds

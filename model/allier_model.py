@@ -1,12 +1,15 @@
 import math
 import random
+import re
 import sys
 from collections import namedtuple
 from dataclasses import dataclass
 
 
 # SIZES
-LANES = 8
+# Lanes per tile come from the RTL package, so that the model and the design share one value.
+PACKAGE = __import__("pathlib").Path(__file__).resolve().parent.parent / "rtl" / "allier_pkg.sv"
+LANES = int(re.search(r"localparam int LANES = (\d+);", PACKAGE.read_text())[1])
 TILES = 4
 BANKS = 16
 COLUMNS = 128
@@ -578,8 +581,12 @@ HOP = 2
 Request = namedtuple("Request", "cycle tile port lane feature rect column row null")
 
 
+def start_step(lanes):
+    return 2 if lanes == 10 else 4
+
+
 def start_lanes_for(lanes, tiles=TILES):
-    return [4 * k % lanes for k in range(tiles)]
+    return [start_step(lanes) * k % lanes for k in range(tiles)]
 
 
 def group_tiles(windows, lanes, tiles=TILES):
