@@ -1,0 +1,330 @@
+Allier-IIE verification
+=======================
+
+Allier-IIE is verified at its ports. Two self-checking testbenches drive ``allier_top`` and
+``allier_tile`` and judge every detection word, result beat and AXI4-Lite response against the
+reference model, the interface (Allier-IIE interface) and the tile rules of the specification
+(Allier-IIE specification, sections "Classifier tile" and "Bank crossbar"). Neither bench looks
+inside the design, overrides a parameter or depends on X, so both run unchanged on gate-level
+netlists that start from random flop states.
+
+The expected results are never computed in the bench. ``tests/gen_cases.py`` runs the
+reference model with fixed seeds and writes the stimulus and the expected words as hex files
+under ``tests/cases``, which the benches read with ``$readmemh``. Running the generator again
+gives the same files byte for byte.
+
+Top testbench
+-------------
+
+``allier_tb`` holds ``allier_top`` as ``dut``, with ``scan_en``, ``test_mode`` and ``scan_in``
+at 0.
+
+Clocking
+~~~~~~~~
+
+``clk`` has the period given by ``+period_ns`` (7.3 ns when absent). ``cfg_clk`` toggles on
+every rising edge of ``clk``, so it has twice the period and its rising edges coincide with
+every other rising edge of ``clk``. Bench inputs change at a falling edge of ``clk`` and outputs
+are sampled a quarter period later, just before the next rising edge. A handshake seen at that
+sample is the transfer of the coming edge. This keeps the bench free of races both in RTL and
+in zero-delay netlists. The AXI4-Lite signals change only at the falling edge that follows a
+rising edge of ``cfg_clk`` and are sampled before the next rising edge of ``cfg_clk``.
+
+Agents
+~~~~~~
+
+* The pixel source plays beats from the case file with a set share of idle cycles. A presented
+  beat is never withdrawn, even across a reset.
+* The detection sink holds ``m_axis_det_tready`` high, drives it at random with a set share of
+  high cycles, applies long hold-offs (low for 100 to 600 cycles, then high for 1 to 40), or
+  holds it low.
+* The AXI4-Lite master runs one write and one read at a time, which may overlap. W or AW can be
+  delayed by a number of cycles, and ``bready`` and ``rready`` can lag the address phase by a
+  random number of cycles. When the bench asserts ``cfg_rst_n`` the master drops its valid
+  signals and abandons the access, as the system side of the interface would.
+* The reset driver lowers ``rst_n``, ``cfg_rst_n`` or both at a falling edge of ``clk`` and
+  raises them a given number of ``clk`` cycles later. The first reset of every run holds both
+  for 16 cycles, and no output is judged before it.
+
+Checks that run throughout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``m_axis_det_tvalid`` stays 1 and ``m_axis_det_tdata`` stays unchanged from a stalled cycle to
+  the transfer.
+* ``s_axis_pix_tready`` and ``m_axis_det_tvalid`` are 0 from the third ``clk`` edge after
+  ``rst_n`` falls until it rises.
+* ``awready``, ``wready`` and ``arready`` are 0 from the eighth ``clk`` edge after either reset
+  falls until it rises. The margin covers the synchroniser and the configuration side's sampling
+  of the core reset, so this check only acts on resets longer than the minimum.
+* ``s_axis_pix_tready`` is 0 while the bench has ``CTRL.enable`` cleared (from the response of
+  the write that clears it, and after a core reset).
+* ``bvalid`` and ``rvalid`` never appear with no access outstanding, and ``bresp``, ``rresp`` and
+  ``rdata`` hold from a stalled cycle to the handshake.
+* Every access checks its response code against the register map, and reads check the value.
+
+Detections are compared per stripe. The words received in a phase are cut into consecutive
+runs, one per expected stripe and as long as that stripe's list, and each run must equal its
+list as a multiset. This accepts any order inside a stripe and fails any word that leaves
+before a word of an earlier stripe, or is lost, duplicated or extra. After the last expected
+word the bench waits for ``STATUS.busy`` = 0 and 200 more cycles before it counts the words.
+
+Runs
+~~~~
+
+Every run ends with ``BENCH PASS`` only if it made checks and none failed. Each has a cycle
+watchdog (400,000 for ``workload``, 600,000 for ``reset_sweep``, 150,000 otherwise), and every
+wait inside a run has its own limit, so a hang ends in ``BENCH FAIL`` with the reason. A run
+can be given another seed with ``+seed=N``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - run
+     - stimulus and checks
+     - interface rules covered
+   * - ``workload``
+     - Three 48-row stripes, 12-stage cascade from the model's realistic generator, scale tag 3,
+       3 % idle input cycles and random ``tready`` (90 % high), flush at the end. Exact
+       detections per stripe, ``STATUS`` = 0 at the end. Prints ``FIGURE cycles`` from the first
+       pixel to the later of the last detection and the read that sees ``busy`` = 0.
+     - Pixel input, Windows and the cascade, Detection output
+   * - ``peak``
+     - A 24-row stripe with one stage of back-to-back two-rectangle features, all windows
+       passing (stage threshold -32768). The features have odd widths and were chosen with the
+       model's conflict check so that the first group (x0 = 0 to 62, y0 = 0) meets no bank
+       conflict. The stage runs once with 8 and once with 24 features. Each time is taken from
+       the beat that completes row 23 to the last of the 32 detections of that group, and
+       ``feat2`` is the difference over 16 features, scaled by 32 / (4 * LANES). The rest of the
+       stripe follows after a flush and is checked exactly. ``LATENCY`` is read at the end.
+     - Detection output, ``LATENCY``
+   * - ``reset_core``
+     - ``rst_n`` alone for 24 cycles while a stripe streams, one cycle after a feature-store
+       write to an unused feature has been accepted, with the stripe near row 30, column 40.
+       The write must end with SLVERR. A read of ``STAGES`` is presented at the first
+       ``cfg_clk`` cycle after the release and must return 1. Then every register must read its
+       reset value, the interrupted word must be the old or the new one, and the cascade's
+       feature words must be intact. After the stage table is rewritten and the block enabled,
+       the rest of the interrupted stripe is presented and must give nothing, and a fresh stripe
+       must give exactly its detections.
+     - Clocks and resets, Pixel input (discard until ``tuser``)
+   * - ``reset_cfg``
+     - ``cfg_rst_n`` alone for 20 cycles in mid-frame while a read of ``STATUS`` is
+       outstanding. The read is abandoned and no response may appear afterwards. ``CTRL`` is
+       read at the first cycle after the release and must still show enable. ``STAGES``,
+       ``SCALE`` and the stage table must be unchanged, ``busy`` must be 1, and the two-stripe
+       frame must complete with exactly the model's detections. Responses are accepted with a
+       lag of up to two cycles.
+     - Clocks and resets
+   * - ``reset_sweep``
+     - First measures the cycles from presenting a feature-store write to its response. Then,
+       for ``rst_n`` alone, ``cfg_rst_n`` alone and both, one
+       minimum-length reset (8 ``clk`` cycles) is asserted at every offset from 0 to that
+       length plus one ``clk`` cycles after the write is presented. The response must be OKAY,
+       SLVERR (core reset) or none (configuration reset). The word must read back as the old or
+       the new value, and as the new one after OKAY. After each point the stage table and the
+       word are rewritten and a 24-row stripe must give exactly its detections. Finally each
+       kind of reset is asserted once at a random beat of a running stripe. After a
+       configuration reset that stripe must still complete exactly, after the others a fresh
+       stripe must. The log shows one outcome per offset (O, S or A for OKAY, SLVERR or
+       abandoned, then o or n for the old or new word).
+     - Clocks and resets (old or new word, SLVERR, no hang)
+   * - ``stripes``
+     - Two stripes (36 and 30 rows) back to back, a 4-stage cascade calibrated on them so that
+       survivors wait in the pool at the change of stripe. The last stage holds only
+       rectangles that touch the top or left window edge, and the generator confirms that 21 of
+       the 38 edge windows of the second stripe that reach it would change if row -1 or column
+       -1 read the band instead of zero. The bench also checks that the second stripe's
+       ``tuser`` beat is not taken while more than six detections of the first stripe are still
+       to come (the detection queue and the output word cannot hold more), and writes a flush
+       while that beat is held.
+     - Pixel input (stripe change, flush with a held ``tuser`` beat), Windows and the cascade
+       (row -1 and column -1 read zero)
+   * - ``holdoff``
+     - A 32-row stripe with a 3-stage cascade that every window passes, so full groups of 32
+       detections arrive, against long random hold-offs. All 265 detections must arrive once.
+     - Detection output
+   * - ``conflicts``
+     - A 56-row stripe, 4-stage cascade made only of even-width rectangles (widths 2 to 20,
+       many of 16), which the model puts in conflict on every cycle of the first group's stage
+       0 (about half of the requests retried). The pixel input idles 40 % of cycles so that the
+       builder writes into the band while groups read it. Exact detections.
+     - Where requests meet (bank conflicts, builder write against window read)
+   * - ``malformed``
+     - Nine beats before the first ``tuser`` (discarded), a line ended by ``tlast`` at column
+       70, a line without ``tlast`` followed by three beats up to a ``tlast`` (discarded), and a
+       second stripe whose ``tuser`` beat arrives at column 50. The detections of both stripes
+       follow the model's stream reading. ``STATUS.line_error`` must be 0 before and 1 after,
+       survive a write of 0 and clear on a write of 1.
+     - Pixel input (malformed input), ``STATUS``
+   * - ``axil``
+     - Idle: reset values of every register, write and read-back with unused bits, ``STAGES``
+       of 0, 33 and 63 refused, 32 accepted, DECERR and zero data outside the map, ignored
+       ``awaddr[1:0]`` and ``wstrb``, W three cycles after AW and AW four cycles after W, write
+       and read presented together (the read returns the new value after the write response),
+       and the same on a feature word. Enabled with no stripe open: feature access refused.
+       Running: feature read and write, stage table, ``SCALE`` and ``STAGES`` writes refused
+       with no effect, reads of the tables allowed, ``CTRL``, ``STATUS`` and ``LATENCY``
+       working, DECERR outside the map, exact detections. Idle again: nothing changed, a flush
+       with enable clear does nothing, ``LATENCY`` holds 6 to 15 and clears on any write.
+       Responses are accepted with a lag of up to four cycles.
+     - Register map, Control, Where requests meet (AXI4-Lite cases)
+   * - ``disable``
+     - A flush with enable clear and a flush with no stripe open must do nothing. Then a stripe
+       of an all-pass cascade runs with ``tready`` held low until the output has been stalled
+       for 300 cycles, and enable is cleared. The presented word must stay valid and unchanged,
+       ``busy`` must stay 1, and once ``tready`` rises exactly that word and nothing more may
+       arrive in 1,500 cycles. Every word of that stripe must belong to its model list. After
+       enable is set again the rest of the stripe must give nothing and a fresh stripe must
+       give exactly its detections.
+     - Control (disable in mid-frame, flush)
+
+Tile testbench
+--------------
+
+``allier_tile_tb`` holds one ``allier_tile`` as ``dut`` and plays the roles of its west
+neighbour, its east neighbour and the hub. It works in groups as the scheduler does: four load
+beats, the stage's feature beats, then the tile's result and three results from the east, and
+only then the next group.
+
+* The hub model reads a 32 x 128 band from the case file. A request seen after edge k is
+  granted at the earliest in cycle k + 2, when its credit is driven, and its data is driven in
+  cycle k + 5, so the tile registers credit and data at edges k + 3 and k + 6. Grants of one
+  port are at least a cycle apart, which keeps data in request order. In the ``stalls`` run a
+  request is delayed by 1 to 6 further cycles with a chance of 30 %, and a credit by 0 to 3.
+* Every request is compared with the model's issue schedule for that port (bank, row slot and
+  column, in order), so null requests must not be sent. A request without a credit fails,
+  and every port must end with its four credits.
+* Forwarded beats must be load beats 1 to 3 and every feature beat, unchanged and in order.
+* Three random result beats are injected on ``ret_in`` 0 to 30 cycles apart after the stage-end
+  beat has gone east, so some arrive before the tile has finished. The tile's own result must
+  come out first, followed by the three in order. Pass and, for passing lanes, score are
+  compared with the model's ``lane_result`` for every valid lane. The latency field must be 6
+  without stalls and at least 6 with them.
+
+The first beat is presented right after reset (``+start=N`` delays it by N cycles), and
+``+verbose`` prints every error and the chain and port traffic of the first 400 cycles. The case
+``tile_features`` has 48 groups on the integral image of a synthetic image, with one
+to six features each: two- and three-rectangle features, features with every weight code 0,
+rectangles at the top and left window edge on lanes with ``first_row`` and ``first_col``,
+rectangles up to 31 wide that wrap around the band, masked lanes and random start lanes.
+Feature thresholds sit near the median lane sum and stage thresholds near the median stage sum,
+so leaves and pass bits both vary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - run
+     - stimulus and checks
+   * - ``features``
+     - ``tile_features`` with no stalls.
+   * - ``stalls``
+     - ``tile_features`` with hub and credit delays, 20 % idle cycles on ``fwd_in``, and
+       ``fwd_out_ready`` and ``ret_out_ready`` high 60 % and 70 % of cycles. Results must be
+       identical. Group 24 is cut by a four-cycle reset twelve cycles after its first feature
+       beat, with the neighbours and the hub reset too. Nothing may come out of it afterwards,
+       and the next group's first load beat must be taken.
+   * - ``peak``
+     - Two groups of eight valid lanes with 4 and 20 back-to-back two-rectangle features and no
+       stalls. ``feat2`` is the difference in cycles from the first feature beat taken to the
+       result, over 16 features. ``corner_latency`` is the largest latency field.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - goal
+   * - ``cycles``
+     - top ``workload``
+     - none, recorded
+   * - ``feat2_cycles``
+     - top ``peak``, tile ``peak``
+     - 16.0 or less
+   * - ``corner_latency``
+     - top ``peak`` (``LATENCY`` register), tile ``peak`` (result beat)
+     - 7 or less
+
+Case files
+----------
+
+Each top case folder holds four files. The tile cases hold their own set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``meta.hex``
+     - 32-bit words: register writes, beats, expected lists, expected ``line_error``, run
+       parameters in words 4 to 15, and the length of list n in word 16 + n
+   * - ``regs.hex``
+     - the cascade's register writes in the model's order, ``{addr[15:0], data[31:0]}``
+   * - ``pix.hex``
+     - beats as ``{tlast, tuser, tdata[7:0]}``
+   * - ``det.hex``
+     - the expected lists one after another
+   * - ``beats.hex``, ``expect.hex``
+     - tile: ``{kind, data[143:0]}`` per chain beat, and the expected lane fields per group
+   * - ``reqs.hex``, ``req.hex``
+     - tile: request count per group and port, and the requests as ``{bank, slot, column[6:4]}``
+   * - ``band.hex``
+     - tile: band row by row, 20 bits per column
+
+Running
+-------
+
+The benches need the RTL (``allier_pkg.sv`` first), the behavioural clock-gate cell in
+``tb/models`` and the kit's SRAM models, read from the PDK at run time::
+
+    SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+    verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module allier_tb \
+        rtl/allier_pkg.sv $(ls rtl/*.sv | grep -v allier_pkg) tb/models/sg13g2_slgcp_1.sv \
+        $SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+        $SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/allier_tb.sv
+    obj_dir/Vallier_tb +test=workload +period_ns=7.3
+
+The tile bench is built the same way with ``--top-module allier_tile_tb`` and
+``tb/allier_tile_tb.sv``. Runs are started from the project root, which the case paths are
+relative to. ``FUNCTIONAL`` selects the functional body of the SRAM models. After a change to
+the model or to the generator, run ``python3 tests/gen_cases.py`` and commit the cases with it.
+
+On the RTL the eleven top runs take about 15 s together and the three tile runs well under a
+second. ``reset_sweep`` (about 220,000 cycles) and ``workload`` (about 115,000) take most of it.
+
+Readings of the documents
+-------------------------
+
+Where the documents leave a choice, the benches take the reading below.
+
+* "Holds the ``tuser`` beat (``tready`` = 0)" is read at the port, so the beat must not be
+  taken while the old stripe still has windows to finish. The bench can only see this through
+  detections still to come, so it tolerates up to six.
+* The score of a lane that fails its stage is not defined, so the tile bench checks the score
+  of passing lanes only.
+* A result beat carries no tile number, so the tile's rule that its own result goes ahead of
+  any result from the east is taken to hold even when an east tile finishes first (an east
+  tile with few or no valid lanes).
+* A response to an access that the bench abandoned at a configuration reset would be
+  unexpected, and fails.
+* Reserved feature bits are always written 0, because the documents do not say what they read.
+* The discard after a line without ``tlast`` is never given a ``tuser`` beat, because the
+  documents do not say whether it ends the discard (the model reads it as discarded).
+
+Known limits
+------------
+
+* The reset output checks start 3 (stream) and 8 (AXI4-Lite) cycles after a reset falls, so a
+  design that is a cycle or two slow to stop is not caught. The four-cycle minimum reset is
+  only checked for its outcome.
+* Bank conflicts, builder writes and the round-robin order are judged only through exact
+  detections. The bench has no view of a bank.
+* ``scan_out`` is not checked (0 in the RTL, stitched after placement).
+* Both benches take the lane count and chain widths as local constants equal to those of the
+  package, so that they compile against a netlist without it. They must follow a change of
+  ``LANES``.

@@ -1,0 +1,526 @@
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import allier_model as model
+from allier_model import Cascade, Feature, Rect
+
+CASES = os.path.join(ROOT, "tests", "cases")
+LIST_BASE = 16
+WINDOW = model.WINDOW
+COLUMNS = model.COLUMNS
+LANES = model.LANES
+
+
+# FILES
+
+def write_hex(path, words, digits):
+    with open(path, "w") as out:
+        for word in words:
+            out.write(f"{word:0{digits}x}\n")
+
+
+def folder(name):
+    path = os.path.join(CASES, name)
+    os.makedirs(path, exist_ok=True)
+    return path
+
+
+def write_case(name, cascade, beats, lists, line_error=False, params=None):
+    path = folder(name)
+    writes = cascade.register_writes()
+    meta = [0] * (LIST_BASE + len(lists))
+    meta[0] = len(writes)
+    meta[1] = len(beats)
+    meta[2] = len(lists)
+    meta[3] = int(line_error)
+    for index, value in (params or {}).items():
+        meta[index] = value
+    for n, words in enumerate(lists):
+        meta[LIST_BASE + n] = len(words)
+    words = [word for words in lists for word in words] or [0]
+    write_hex(os.path.join(path, "meta.hex"), meta, 8)
+    write_hex(os.path.join(path, "regs.hex"), [addr << 32 | data for addr, data in writes], 12)
+    write_hex(os.path.join(path, "pix.hex"),
+              [tlast << 9 | tuser << 8 | data for data, tuser, tlast in beats], 3)
+    write_hex(os.path.join(path, "det.hex"), words, 8)
+    sizes = "/".join(str(len(words)) for words in lists)
+    print(f"{name}: {len(cascade.features)} features in {cascade.stages} stages, "
+          f"{len(beats)} beats, detections {sizes}, line_error {int(line_error)}")
+
+
+def with_scale(cascade, scale):
+    return Cascade(cascade.features, cascade.stage_first, cascade.stage_threshold,
+                   cascade.stages, scale)
+
+
+def stream(cascade, beats):
+    return model.run_stream(beats, cascade, flushed=True)
+
+
+# CASCADES
+
+def samples_of(images):
+    samples = []
+    for rows in images:
+        I = model.integral(rows)
+        samples.extend((I, x0, y0) for x0, y0 in model.window_origins(len(rows)))
+    return samples
+
+
+def random_rects(rng, widths=None):
+    count = rng.choice((1, 2, 2, 3))
+    rects = []
+    for code in rng.sample((1, 2, 3), count):
+        w = rng.choice(widths) if widths else rng.randint(1, 16)
+        h = rng.randint(1, 16)
+        rects.append(Rect(rng.randint(0, WINDOW - w), rng.randint(0, WINDOW - h), w, h, code))
+    return tuple(rects)
+
+
+def edge_rects(rng):
+    w = rng.randint(1, 12)
+    h = rng.randint(1, 12)
+    kind = rng.randrange(3)
+    x = 0 if kind != 1 else rng.randint(1, WINDOW - w)
+    y = 0 if kind != 0 else rng.randint(1, WINDOW - h)
+    return (Rect(x, y, w, h, rng.choice((1, 2))),)
+
+
+def calibrated_cascade(rng, images, counts, make_rects, rate):
+    # Feature thresholds at a random quantile of the sums, stage thresholds for the pass
+    # share rate, or for every window when rate is None.
+    samples = samples_of(images)
+    features = []
+    stage_first = []
+    stage_threshold = []
+    for s, count in enumerate(counts):
+        sums = [0] * len(samples)
+        stage = []
+        for f in range(count):
+            rects = make_rects(rng, s)
+            probe = Feature(rects, 0, 0, 0)
+            totals = [model.feature_sum(I, x0, y0, probe) for I, x0, y0 in samples]
+            ordered = sorted(totals) or [0]
+            threshold = ordered[int(rng.uniform(0.3, 0.7) * (len(ordered) - 1))]
+            threshold = max(-32768, min(32767, threshold))
+            left = rng.randint(-400, 400)
+            right = rng.randint(-400, 400)
+            if abs(left - right) < 80:
+                right = left + (120 if left < 0 else -120)
+            stage.append(Feature(rects, threshold, left, right, f == count - 1))
+            for n, total in enumerate(totals):
+                sums[n] = model.sat16(sums[n] + (left if total < threshold else right))
+        ordered = sorted(sums, reverse=True)
+        if not ordered:
+            value = 0
+        elif rate is None:
+            value = ordered[-1]
+        else:
+            value = ordered[max(0, int(rate * len(ordered)) - 1)]
+        stage_first.append(len(features))
+        stage_threshold.append(value)
+        features.extend(stage)
+        samples = [sample for sample, total in zip(samples, sums) if total >= value]
+    return Cascade(features, stage_first, stage_threshold, len(counts))
+
+
+def richest_images(cascade, seeds, height, count):
+    scored = []
+    for seed in seeds:
+        rows = model.synthetic_image(seed, height)
+        scored.append((len(model.classify_stripe(rows, cascade)), seed, rows))
+    scored.sort(key=lambda item: (-item[0], item[1]))
+    return [rows for _, _, rows in scored[:count]]
+
+
+def feature_index_write(cascade, feature, word):
+    return 2 + 2 * cascade.stages + 4 * feature + word
+
+
+# TOP CASES
+
+def workload():
+    cascade = with_scale(model.realistic_cascade(1, 12), 3)
+    images = richest_images(cascade, range(1000, 1040), 48, 3)
+    beats = model.stream_beats(images)
+    lists, line_error = stream(cascade, beats)
+    write_case("workload", cascade, beats, lists, line_error)
+
+
+def peak_features(rng, windows, count):
+    # Conflict-free features alone and in pairs, chained so that every neighbour pair is too
+    good = []
+    for _ in range(2500):
+        rects = []
+        for code in (1, 2):
+            w = rng.randrange(1, 12, 2)
+            h = rng.randint(1, 12)
+            rects.append(Rect(rng.randint(1, WINDOW - w), rng.randint(1, WINDOW - h), w, h, code))
+        candidate = Feature(tuple(rects), rng.randint(-2000, 2000), rng.randint(-300, 300),
+                            rng.randint(-300, 300))
+        if model.conflict_free([candidate, candidate], windows):
+            good.append(candidate)
+    pairs = {i: [j for j in range(len(good)) if j != i
+                 and model.conflict_free([good[i], good[j]], windows)] for i in range(len(good))}
+    chain = [max(pairs, key=lambda i: len(pairs[i]))]
+    used = {chain[0]: 1}
+    while len(chain) < count:
+        options = pairs[chain[-1]] or [chain[-1]]
+        pick = min(options, key=lambda j: (used.get(j, 0), j))
+        used[pick] = used.get(pick, 0) + 1
+        chain.append(pick)
+    features = [good[i] for i in chain]
+    if not model.conflict_free(features, windows):
+        raise SystemExit("peak: no conflict-free chain")
+    print(f"peak: {len(good)} conflict-free features, {len(used)} of them in the chain")
+    return features
+
+
+def peak():
+    rng = random.Random(12)
+    windows = model.row_group(0, 0, LANES)
+    chosen = peak_features(rng, windows, 24)
+    short, long = 8, 24
+    filler = Feature((Rect(1, 1, 3, 3, 1),), 0, 1, 1, True)
+    features = [Feature(f.rects, f.threshold, f.left, f.right, k == short - 1)
+                for k, f in enumerate(chosen[:short])]
+    features += [filler] * (32 - short)
+    features += [Feature(f.rects, f.threshold, f.left, f.right, k == long - 1)
+                 for k, f in enumerate(chosen)]
+    first = Cascade(features, [0], [-32768], 1, 1)
+    second = Cascade(features, [32], [-32768], 1, 1)
+    rows = model.synthetic_image(7, 24)
+    beats = model.stream_beats([rows])
+    one, _ = stream(first, beats)
+    two, _ = stream(second, beats)
+    for n in (short, long):
+        requests = model.group_schedule(LANES, model.group_tiles(windows, LANES),
+                                        chosen[:n])
+        print(f"peak: {n} features, {model.bank_conflicts(requests).retries} retries")
+    write_case("peak", first, beats, one + two, params={4: short, 5: 32, 6: long})
+
+
+def reset_core():
+    cascade = with_scale(model.realistic_cascade(2, 6), 5)
+    first = model.synthetic_image(2001, 40)
+    second = richest_images(cascade, range(2100, 2120), 32, 1)[0]
+    beats = model.stream_beats([first]) + model.stream_beats([second])
+    lists, _ = stream(cascade, model.stream_beats([second]))
+    write_case("reset_core", cascade, beats, lists, params={4: 30 * COLUMNS + 40, 5: 40 * COLUMNS})
+
+
+def reset_cfg():
+    cascade = with_scale(model.realistic_cascade(3, 8), 2)
+    images = richest_images(cascade, range(3000, 3030), 40, 2)
+    beats = model.stream_beats(images)
+    lists, line_error = stream(cascade, beats)
+    write_case("reset_cfg", cascade, beats, lists, line_error, params={4: 30 * COLUMNS})
+
+
+def reset_sweep():
+    cascade = with_scale(model.realistic_cascade(4, 3), 9)
+    rows = richest_images(cascade, range(4000, 4040), 24, 1)[0]
+    beats = model.stream_beats([rows])
+    lists, line_error = stream(cascade, beats)
+    index = feature_index_write(cascade, cascade.stage_first[0], 1)
+    addr, _ = cascade.register_writes()[index]
+    assert addr == model.FEATURE + 16 * cascade.stage_first[0] + 4
+    write_case("reset_sweep", cascade, beats, lists, line_error, params={4: index})
+
+
+def border_sensitivity(cascade, first, second):
+    # Windows of the second stripe at x0 = 0 or y0 = 0 whose last stage would change if
+    # row -1 and column -1 read the band instead of zero.
+    I1 = model.integral(first)
+    I2 = model.integral(second)
+    last = cascade.stages - 1
+    head = Cascade(cascade.features, cascade.stage_first, cascade.stage_threshold, last)
+    features = cascade.stage_features(last)
+    changed = reached = 0
+    for x0, y0 in model.window_origins(len(second)):
+        if x0 and y0:
+            continue
+        if last and not model.window_result(I2, x0, y0, head)[0]:
+            continue
+        band = [[0] * COLUMNS for _ in range(model.BAND_ROWS)]
+        for y, line in enumerate(I1):
+            band[y % model.BAND_ROWS] = line
+        for y in range(y0 + WINDOW):
+            band[y % model.BAND_ROWS] = I2[y]
+        slot = y0 % model.BAND_ROWS
+        good = model.lane_result(band, x0, slot, y0 == 0, x0 == 0, features,
+                                 cascade.stage_threshold[last])
+        bad = model.lane_result(band, x0, slot, False, False, features,
+                                cascade.stage_threshold[last])
+        reached += 1
+        changed += good != bad
+    return changed, reached
+
+
+def stripes():
+    rng = random.Random(16)
+    first = model.synthetic_image(6001, 36)
+    second = model.synthetic_image(6002, 30)
+
+    def make(rng, s):
+        return edge_rects(rng) if s == 3 else random_rects(rng)
+
+    cascade = with_scale(calibrated_cascade(rng, [first, second], (3, 4, 5, 8), make, 0.62), 6)
+    beats = model.stream_beats([first, second])
+    lists, line_error = stream(cascade, beats)
+    changed, reached = border_sensitivity(cascade, first, second)
+    print(f"stripes: {changed} of {reached} border windows reaching the last stage depend on"
+          " zero reads")
+    write_case("stripes", cascade, beats, lists, line_error, params={4: len(first) * COLUMNS})
+
+
+def holdoff():
+    rng = random.Random(17)
+    rows = model.synthetic_image(7001, 32)
+    cascade = with_scale(calibrated_cascade(rng, [rows], (2, 2, 3), lambda r, s: random_rects(r),
+                                            None), 4)
+    beats = model.stream_beats([rows])
+    lists, line_error = stream(cascade, beats)
+    assert len(lists[0]) == len(model.window_origins(32))
+    write_case("holdoff", cascade, beats, lists, line_error)
+
+
+def conflicts():
+    rng = random.Random(18)
+    rows = model.synthetic_image(8001, 56)
+
+    def make(rng, s):
+        return random_rects(rng, widths=(2, 4, 4, 8, 12, 16, 16, 20))
+
+    cascade = with_scale(calibrated_cascade(rng, [rows], (4, 5, 6, 6), make, 0.55), 7)
+    beats = model.stream_beats([rows])
+    lists, line_error = stream(cascade, beats)
+    windows = model.row_group(0, 0, LANES)
+    requests = model.group_schedule(LANES, model.group_tiles(windows, LANES),
+                                    cascade.stage_features(0))
+    found = model.bank_conflicts(requests)
+    print(f"conflicts: stage 0 on the first group: {found.conflict_cycles} of {found.cycles}"
+          f" cycles in conflict, {found.retries} of {found.requests} requests retried")
+    write_case("conflicts", cascade, beats, lists, line_error)
+
+
+def malformed():
+    cascade = with_scale(model.realistic_cascade(9, 4), 1)
+    first = model.synthetic_image(9001, 30)
+    second = model.synthetic_image(9002, 26)
+    beats = [(17 * n & 0xFF, 0, int(n == 5)) for n in range(9)]
+    for y, line in enumerate(first[:28]):
+        for x, pixel in enumerate(line):
+            beat = (pixel, int(x == 0 and y == 0), int(x == COLUMNS - 1))
+            if y == 5 and x == 70:
+                beats.append((pixel, 0, 1))
+                break
+            if y == 9 and x == COLUMNS - 1:
+                beats.append((pixel, 0, 0))
+                beats.extend([(200, 0, 0), (201, 0, 0), (202, 0, 1)])
+                break
+            if y == 27 and x == 50:
+                break
+            beats.append(beat)
+    beats.extend(model.stream_beats([second]))
+    lists, line_error = stream(cascade, beats)
+    assert line_error and len(lists) == 2
+    write_case("malformed", cascade, beats, lists, line_error)
+
+
+def axil():
+    cascade = with_scale(model.realistic_cascade(10, 5), 12)
+    rows = richest_images(cascade, range(10000, 10020), 40, 1)[0]
+    beats = model.stream_beats([rows])
+    lists, line_error = stream(cascade, beats)
+    write_case("axil", cascade, beats, lists, line_error)
+
+
+def disable():
+    rng = random.Random(21)
+    first = model.synthetic_image(11001, 40)
+    second = model.synthetic_image(11002, 26)
+    cascade = with_scale(calibrated_cascade(rng, [first, second], (2, 3),
+                                            lambda r, s: random_rects(r), None), 8)
+    beats = model.stream_beats([first]) + model.stream_beats([second])
+    fresh, _ = stream(cascade, model.stream_beats([second]))
+    interrupted = [model.classify_stripe(first, cascade)]
+    write_case("disable", cascade, beats, fresh + interrupted,
+               params={4: 34 * COLUMNS, 5: 40 * COLUMNS})
+
+
+# TILE CASES
+
+FWD_W = max(144, 15 * LANES + 4)
+
+
+def tile_case(name, rng, band, groups):
+    # groups: (windows, start lane, features, stage threshold); windows hold (x0, y0) or None
+    path = folder(name)
+    beats = []
+    counts = []
+    expect = []
+    requests = []
+    request_counts = []
+    for windows, start, features, threshold in groups:
+        load = start << (15 * LANES)
+        for lane, window in enumerate(windows):
+            if window:
+                x0, y0 = window
+                fields = 1 << 14 | int(y0 == 0) << 13 | int(x0 == 0) << 12 | (y0 % 32) << 7 | x0
+                load |= fields << (15 * lane)
+        group_beats = [load]
+        for _ in range(3):
+            group_beats.append(rng.getrandbits(15 * LANES + 4))
+        for k, feature in enumerate(features):
+            word = feature.encode()
+            if k == len(features) - 1:
+                word |= (threshold & 0xFFFF) << 128
+            group_beats.append(1 << FWD_W | word)
+        beats.extend(group_beats)
+        counts.append(len(group_beats))
+
+        result = 0
+        for lane, window in enumerate(windows):
+            if window:
+                x0, y0 = window
+                passed, value = model.lane_result(band, x0, y0 % 32, y0 == 0, x0 == 0, features,
+                                                  threshold)
+                result |= (int(passed) << 11 | value) << (12 * lane)
+        expect.append(result)
+
+        schedule = model.group_schedule(LANES, [windows], features, [start])
+        for port in range(4):
+            sent = [r for r in schedule if r.port == port and not r.null]
+            sent.sort(key=lambda r: r.cycle)
+            request_counts.append(len(sent))
+            for r in sent:
+                requests.append((r.column % 16) << 8 | (r.row % 32) << 3 | r.column >> 4)
+
+    meta = [0] * (LIST_BASE + len(groups))
+    meta[0] = len(groups)
+    meta[1] = len(beats)
+    for n, count in enumerate(counts):
+        meta[LIST_BASE + n] = count
+    write_hex(os.path.join(path, "meta.hex"), meta, 8)
+    write_hex(os.path.join(path, "beats.hex"), beats, (FWD_W + 4) // 4)
+    write_hex(os.path.join(path, "expect.hex"), expect, (12 * LANES + 3) // 4)
+    write_hex(os.path.join(path, "reqs.hex"), request_counts, 4)
+    write_hex(os.path.join(path, "req.hex"), requests or [0], 3)
+    write_hex(os.path.join(path, "band.hex"), [band[y][x] for y in range(32) for x in range(COLUMNS)],
+              5)
+    print(f"{name}: {len(groups)} groups, {len(beats)} beats, {len(requests)} requests")
+
+
+def tile_band(seed):
+    # Integral rows of a synthetic image in slots 0 to 31, so sums inside a window are plausible
+    I = model.integral(model.synthetic_image(seed, 48))
+    return model.band_of(I, 48)
+
+
+def lane_threshold(band, windows, features):
+    # Stage threshold near the median stage sum of the valid lanes
+    valid = [w for w in windows if w]
+    low, high = -32768, 32767
+    while low < high:
+        middle = (low + high + 1) // 2
+        passed = sum(model.lane_result(band, x0, y0 % 32, y0 == 0, x0 == 0, features, middle)[0]
+                     for x0, y0 in valid)
+        if 2 * passed >= len(valid):
+            low = middle
+        else:
+            high = middle - 1
+    return low
+
+
+def tile_feature(rng, band, windows, kind):
+    if kind == "none":
+        rects = (Rect(rng.randint(0, 31), rng.randint(0, 31), rng.randint(0, 31),
+                      rng.randint(0, 31), 0),)
+    elif kind == "three":
+        rects = tuple(Rect(rng.randint(0, 20), rng.randint(0, 20), rng.randint(1, 12),
+                           rng.randint(1, 12), code) for code in (1, 2, 3))
+    elif kind == "border":
+        rects = (Rect(0, 0, rng.randint(1, 12), rng.randint(1, 12), 2),
+                 Rect(rng.randint(0, 8), 0, rng.randint(1, 12), rng.randint(1, 12), 1))
+    elif kind == "wide":
+        rects = tuple(Rect(rng.randint(0, 31), rng.randint(0, 31), rng.randint(0, 31),
+                           rng.randint(0, 31), rng.randint(1, 3)) for _ in range(rng.randint(1, 3)))
+    else:
+        rects = random_rects(rng)
+    valid = [w for w in windows if w]
+    # Feature threshold near the median of the lane sums, found through the stage result
+    low, high = -32768, 32767
+    while low < high:
+        middle = (low + high + 1) // 2
+        trial = [Feature(rects, middle, 0, 1)]
+        right = sum(model.lane_result(band, x0, y0 % 32, y0 == 0, x0 == 0, trial, 1)[0]
+                    for x0, y0 in valid)
+        if 2 * right >= len(valid):
+            low = middle
+        else:
+            high = middle - 1
+    left = rng.randint(-2048, 2047)
+    right = rng.randint(-2048, 2047)
+    return Feature(rects, low, left, right)
+
+
+def tile_windows(rng, masked, border):
+    windows = []
+    for lane in range(LANES):
+        if rng.random() < masked:
+            windows.append(None)
+            continue
+        x0 = 0 if rng.random() < border else 2 * rng.randint(0, 52)
+        y0 = 0 if rng.random() < border else 2 * rng.randint(0, 40)
+        windows.append((x0, y0))
+    if not any(windows):
+        windows[rng.randrange(LANES)] = (2 * rng.randint(0, 52), 2 * rng.randint(0, 40))
+    return windows
+
+
+def tile_features():
+    rng = random.Random(31)
+    band = tile_band(31001)
+    kinds = ("two", "two", "three", "none", "border", "wide")
+    groups = []
+    for g in range(48):
+        masked = 0.0 if g < 4 else 0.25
+        windows = tile_windows(rng, masked, 0.2)
+        count = rng.randint(1, 6)
+        features = [tile_feature(rng, band, windows, rng.choice(kinds)) for _ in range(count)]
+        features[-1] = Feature(features[-1].rects, features[-1].threshold, features[-1].left,
+                               features[-1].right, True)
+        groups.append((windows, rng.randrange(LANES), features,
+                       lane_threshold(band, windows, features)))
+    tile_case("tile_features", rng, band, groups)
+
+
+def tile_peak():
+    rng = random.Random(33)
+    band = tile_band(33001)
+    groups = []
+    for count in (4, 20):
+        windows = [(2 * lane + 10, 6) for lane in range(LANES)]
+        features = []
+        for k in range(count):
+            rects = tuple(Rect(rng.randint(1, 12), rng.randint(1, 12), rng.randrange(1, 12, 2),
+                               rng.randint(1, 12), code) for code in (1, 2))
+            features.append(Feature(rects, rng.randint(-3000, 3000), rng.randint(-300, 300),
+                                    rng.randint(-300, 300), k == count - 1))
+        groups.append((windows, 0, features, -32768))
+    tile_case("tile_peak", rng, band, groups)
+
+
+def main():
+    for make in (workload, peak, reset_core, reset_cfg, reset_sweep, stripes, holdoff, conflicts,
+                 malformed, axil, disable, tile_features, tile_peak):
+        make()
+
+
+if __name__ == "__main__":
+    main()
