@@ -1,0 +1,137 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# BUILD FOLDER
+# build/ may be a link into a cache. A fresh checkout gets a plain folder.
+$(shell mkdir -p "$$(readlink -f build)")
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Synthesis maps to plain flops, which the layout flow swaps for their scan twins.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
+	sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+
+# Models of the kit cells and SRAMs that the RTL instantiates, for lint.
+TILE_MODELS := tb/models/sg13g2_slgcp_1.sv
+TOP_MODELS := $(TILE_MODELS) $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+include tools/tools.mk
+-include flow/top/top.mk
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# TILE
+TILE := build/tile
+TILE_RTL := $(call design_files,designs/allier_tile.json)
+TILE_SDC := constraints/allier_tile_func.sdc
+TILE_NETLIST := $(TILE)/synth/allier_tile.v
+TILE_FLOW := flow/tile/open.tcl flow/tile/settings.tcl
+TILE_ENV = RESULTS_DIR=$(TILE) REPORTS_DIR=$(TILE)/reports SYNTH_NETLIST=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC)
+
+.PHONY: all rtl-lint synth-tile place-tile early-tile equiv-tile check-floorplan ci versions
+all: place-tile
+
+versions:
+	@$(TOOL_VERSIONS)
+
+rtl-lint:
+	$(call lint_rtl,allier_tile,$(TILE_MODELS),$(TILE_RTL))
+	$(call lint_rtl,allier_top,$(TOP_MODELS),$(call design_files,designs/allier_top.json))
+
+# TILE SYNTHESIS
+synth-tile: $(TILE_NETLIST)
+
+$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl designs/allier_tile.json
+	mkdir -p $(@D)
+	$(call synthesize,allier_tile,$(TILE_RTL),$(TILE_SDC),$(@D),resets=rst_n clock_gate=sg13g2_slgcp_1)
+	grep FLOW-040 $(@D)/synth.log
+
+# TILE LAYOUT
+place-tile: $(TILE)/3_place.def $(TILE)/3_place.png $(TILE)/reports/check_func.rpt $(TILE)/reports/check_scan_shift.rpt
+
+$(TILE)/2_1_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) flow/tile/floorplan.tcl $(TILE_FLOW)
+	mkdir -p $(TILE)/logs $(TILE)/reports
+	$(call route,$(TILE_ENV),flow/tile/floorplan.tcl,$(TILE)/logs/2_1_floorplan.log)
+
+$(TILE)/2_2_scan.odb: $(TILE)/2_1_floorplan.odb flow/tile/scan_swap.tcl $(TILE_FLOW)
+	$(call route,$(TILE_ENV),flow/tile/scan_swap.tcl,$(TILE)/logs/2_2_scan.log)
+
+$(TILE)/2_3_pdn.odb $(TILE)/2_3_pdn.def &: $(TILE)/2_2_scan.odb flow/tile/pdn.tcl $(TILE_FLOW)
+	$(call route,$(TILE_ENV),flow/tile/pdn.tcl,$(TILE)/logs/2_3_pdn.log)
+
+$(TILE)/3_place.odb $(TILE)/3_place.def &: $(TILE)/2_3_pdn.odb flow/tile/place.tcl flow/tile/scan_stitch.tcl $(TILE_FLOW)
+	$(call route,$(TILE_ENV),flow/tile/place.tcl,$(TILE)/logs/3_place.log)
+	grep -A4 "^worst slack max" $(TILE)/logs/3_place.log
+
+$(TILE)/3_place.v $(TILE)/3_place_equiv.v &: $(TILE)/3_place.odb flow/tile/netlist.tcl $(TILE_FLOW)
+	$(call route,$(TILE_ENV),flow/tile/netlist.tcl,$(TILE)/logs/3_netlist.log)
+
+$(TILE)/reports/check_%.rpt: $(TILE)/3_place.odb flow/tile/check.tcl constraints/allier_tile_%.sdc $(TILE_FLOW)
+	$(call route,$(TILE_ENV) SDC_FILE=constraints/allier_tile_$*.sdc CHECK_REPORT=$@,flow/tile/check.tcl,$(TILE)/logs/check_$*.log)
+
+$(TILE)/3_place.png: $(TILE)/3_place.def flow/tile/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=1.0 \
+		$(OPENROAD) -no_splash -exit flow/tile/picture.tcl > $(TILE)/logs/picture.log 2>&1
+
+# TILE CHECKS
+early-tile: $(TILE)/3_place.def
+	signoff run signoff/allier_tile.toml --early $< --out build/signoff/allier_tile.early
+
+equiv-tile: $(TILE)/3_place_equiv.v $(TILE_NETLIST)
+	$(call equivalence,allier_tile,$(TILE_RTL),$(TILE)/3_place_equiv.v,$(TILE)/synth/stages,$(TILE)/equivalence,scan_out,{scan_en: 0},clk)
+
+check-floorplan: $(TILE)/3_place.def $(TILE)/2_3_pdn.def
+	$(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE)/3_place.def --floorplan-def $(TILE)/2_3_pdn.def \
+		--settings flow/tile/settings.tcl --limits signoff/allier_tile.limits.toml --lef $(TECH_LEF) --lef $(SC_LEF)
+
+# TOP LEVEL
+# flow/top/top.mk sets TOP_SYNTH_NETLIST and TOP_PLACED_DEF and the rules that build them.
+.PHONY: sim model synth-top place-top signoff
+synth-top: $(TOP_SYNTH_NETLIST)
+	$(if $(TOP_SYNTH_NETLIST),,@echo "synth-top: flow/top/top.mk sets no TOP_SYNTH_NETLIST" >&2; exit 1)
+
+place-top: $(TOP_PLACED_DEF)
+	$(if $(TOP_PLACED_DEF),,@echo "place-top: flow/top/top.mk sets no TOP_PLACED_DEF" >&2; exit 1)
+
+sim model signoff:
+	@echo "$@: not part of the flow yet" >&2; exit 1
+
+# CONTINUOUS INTEGRATION
+# Every step runs, so that one failure does not hide the others, and ci fails if any did.
+CI_STEPS := bench-tile bench-top place-tile equiv-tile early-tile early-top check-floorplan
+.PHONY: ci bench-tile bench-top early-top
+ci:
+	@failed=""; passed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	[ -z "$$failed" ] || echo "failed steps:$$failed"; \
+	echo "ci: $$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
+	[ -z "$$failed" ]
+
+bench-tile:
+	signoff run signoff/allier_tile.toml --only lock,design,bench --out build/signoff/allier_tile.ci
+
+bench-top:
+	test -f signoff/allier_top.toml
+	signoff run signoff/allier_top.toml --only lock,design,bench --out build/signoff/allier_top.ci
+
+early-top: synth-top
+	test -f signoff/allier_top.toml
+	signoff run signoff/allier_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/allier_top.early

@@ -1,0 +1,225 @@
+Classifier tile constraints
+===========================
+
+The tile ``allier_tile`` is hardened once and placed four times in a row under the top, with
+channels of 20 um or less between the copies that hold no cells. Its constraints are
+``constraints/allier_tile_func.sdc`` and ``constraints/allier_tile_scan_shift.sdc``, one
+for each mode. This note derives the port budgets in them from the top.
+
+Clock and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - derate
+   * - ``func``
+     - 7.30 ns
+     - 0.22 ns
+     - 0.05 ns
+     - 5% early and late, cells and nets
+   * - ``scan_shift``
+     - 40.0 ns
+     - 0.22 ns
+     - 0.05 ns
+     - 5% early and late, cells and nets
+
+Timing is judged at the slow corner (1.08 V, 125 C), and hold also at the fast corner.
+``scan_en`` is held at 0 in ``func`` and at 1 in ``scan_shift``. The layout flow leaves it
+free so that repair also sees the shift paths.
+
+Every budget counts from the mean clock arrival at the tile's registers
+(``at_mean_arrival clk``). For a port, we first choose the time that the tile may use
+inside its edge, the allowance ``a``, measured from that mean arrival to an output pin or
+from an input pin to the capturing register with its setup time. The delay that the SDC
+gives the outside is then ``period - 0.22 - a``, because the timer takes the setup
+uncertainty off the required time once more.
+
+Forward and return chain
+------------------------
+
+The chain ports join two neighbouring tiles across a channel. Inputs are registered on
+entry and outputs come straight from flops, so an allowance of 2.50 ns on each side is
+ample. One tile-to-tile hop then takes, at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - setup
+   * - launching tile, clock to its east pin
+     - 2.50 ns
+   * - channel wire, 20 um without cells
+     - 0.05 ns
+   * - skew between tiles (top's limit)
+     - 0.60 ns
+   * - variation on the unshared clock path
+     - 0.20 ns
+   * - capturing tile, west pin to register with setup
+     - 2.50 ns
+   * - setup uncertainty
+     - 0.22 ns
+   * - total, against 7.30 ns
+     - 6.07 ns
+
+The unshared clock path runs from the last buffer that two tiles share to their registers,
+through the top's branch and the tile's own tree. We take it as at most 2.0 ns at the slow
+corner, so 5% early on the launching side and 5% late on the capturing side give 0.20 ns.
+
+Hold is the harder side. The channels hold no cells, so a hold miss between tiles can only
+be repaired inside the tile. The early input bound therefore assumes that the data can
+leave the neighbour at its own mean clock edge (no credit for its clock-to-output time or
+the channel) and that the capturing tile is clocked late by the whole margin:
+
+* 0.60 ns of skew between any two tiles, in either direction,
+* 0.05 ns of hold uncertainty at the top,
+* 0.20 ns of variation on the unshared clock path, as above.
+
+The input delay ``-min`` is thus -0.85 ns. The tile's own check adds its 0.05 ns of hold
+uncertainty on top. A tile padded for only 0.3 ns of skew fails hold on the chain bits as
+soon as the top's tree has 0.45 ns, which the 0.6 ns limit allows.
+
+The output ``-min`` is 0, so the tile only has to change an output after its own mean clock
+edge, which any flop does.
+
+Corner ports
+------------
+
+A corner-port request leaves a register at the tile's north edge (edge 0 of the route) and
+is captured in the hub's port queue one cycle later (edge 1). The wire is up to about
+2 mm long and has no register of its own. Responses and credits take the same way back
+from registers beside the hub. The top needs, at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - request
+     - response, credit
+   * - hub register, clock to output
+     - 
+     - 0.50 ns
+   * - 2 mm of repeated wire with derate
+     - 1.00 ns
+     - 1.00 ns
+   * - hub logic ahead of the queue register, with setup
+     - 1.50 ns
+     - 
+   * - skew and variation between tile and hub
+     - 0.80 ns
+     - 0.80 ns
+   * - total
+     - 3.30 ns
+     - 2.30 ns
+
+We give the tile an allowance of 1.50 ns, enough for a flop and an output buffer, or an input
+buffer and the credit counter's few gates. The outside gets 7.30 - 0.22 - 1.50 = 5.58 ns,
+which leaves the top 2.3 ns of spare on a request and 3.3 ns on a response. Hold on these
+paths is settled at the top, where the route north of the tiles can hold buffers, so their
+early bounds are 0.
+
+The request outputs carry 20 fF, for the first repeater of the route within about 100 um of
+the pin.
+
+Reset and scan enable
+---------------------
+
+``rst_n`` comes from the core reset synchroniser at the top and is timed by recovery and
+removal. Inside the tile it fans out to every register, so it gets an allowance of 3.50 ns
+for its buffer tree: 7.30 - 0.22 - 3.50 = 3.58 ns. That leaves the top 3.58 ns for the
+synchroniser's clock to output (0.5 ns), its distribution to the four tiles, skew and
+variation. ``scan_en`` is held by case analysis in both modes and carries the same figures
+for the flow, which leaves it free.
+
+Scan chains
+-----------
+
+The tile has four scan chains, ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the
+east edge, which thread through the four tiles in series. They hop between tiles like the
+chain ports, so they take the same allowances and the same early bound. At the shift
+period this gives 40.0 - 0.22 - 2.50 = 37.28 ns. In ``scan_shift`` the other ports keep
+their allowances at 40.0 ns, since the flops behind them shift.
+
+Budgets
+-------
+
+Delays count from the mean clock arrival, and each port has the driver and load below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay min / max
+     - output delay min / max
+     - driver
+     - load
+   * - ``fwd_*``, ``ret_*``
+     - func
+     - -0.85 / 4.58 ns
+     - 0 / 4.58 ns
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``scan_in``, ``scan_out``
+     - func
+     - -0.85 / 4.58 ns
+     - 0 / 4.58 ns
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``cp_req_*``
+     - func
+     - 
+     - 0 / 5.58 ns
+     - 
+     - 20 fF
+   * - ``cp_rsp_*``, ``cp_credit``
+     - func
+     - 0 / 5.58 ns
+     - 
+     - ``sg13g2_buf_4``
+     - 
+   * - ``rst_n``, ``scan_en``
+     - func
+     - 0 / 3.58 ns
+     - 
+     - ``sg13g2_buf_4``
+     - 
+   * - ``fwd_*``, ``ret_*``, ``scan_in``, ``scan_out``
+     - scan_shift
+     - -0.85 / 37.28 ns
+     - 0 / 37.28 ns
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``cp_*``
+     - scan_shift
+     - 0 / 38.28 ns
+     - 0 / 38.28 ns
+     - ``sg13g2_buf_4``
+     - 20 fF on requests
+   * - ``rst_n``, ``scan_en``
+     - scan_shift
+     - 0 / 36.28 ns
+     - 
+     - ``sg13g2_buf_4``
+     - 
+   * - ``clk``
+     - both
+     - 
+     - 
+     - ``sg13g2_buf_8``
+     - 
+
+``signoff/allier_tile.toml`` holds the same figures, so that sign-off fails an SDC that is
+looser than this table.
+
+Open points
+-----------
+
+* The 2.0 ns unshared clock path and the 0.6 ns skew are checked only once the top's tree
+  is built, by flat timing across the hierarchy at the fast corner.
+* The tile has no clock tree yet. Hold on the chain inputs reads -0.76 ns after placement
+  with ideal clocks (run 002) and is repaired after the tree is built.

@@ -1,0 +1,112 @@
+source [file join [file dirname [info script]] open.tcl]
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+unset ::scan_enable_free
+
+# CONSTRAINTS THAT MATCH NOTHING
+# OpenSTA only warns when a name in a query finds nothing, so each name is looked up again
+# while the constraints are read as sign-off reads them.
+set failures {}
+set unmatched {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query checked_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set found [checked_QUERY {*}$args]
+    set flags {}
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+      set word [lindex $args $index]
+      if {[string match -* $word]} {
+        lappend flags $word
+        if {$word in {-filter -of_objects}} {
+          lappend flags [lindex $args [incr index]]
+        }
+      } else {
+        lappend patterns {*}$word
+      }
+    }
+    if {"-quiet" ni $flags} {
+      foreach pattern $patterns {
+        if {![llength [checked_QUERY -quiet {*}$flags $pattern]]} {
+          lappend ::unmatched "QUERY $pattern"
+        }
+      }
+    }
+    return $found
+  }]
+}
+read_sdc $::env(SDC_FILE)
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query {}
+  rename checked_$query $query
+}
+foreach entry $unmatched {
+  lappend failures "constraint matches nothing: $entry"
+}
+
+# UNCONSTRAINED ENDPOINTS
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
+  lappend failures "check_setup reports unconstrained or unclocked endpoints, loops or clock faults"
+}
+
+# MACROS
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr macros
+  set box [$inst getBBox]
+  if {![$inst isFixed]} {
+    lappend failures "macro [$inst getName] is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro [$inst getName] leaves the core"
+  }
+  if {[$inst getOrient] ni {R0 MX MY R180}} {
+    lappend failures "macro [$inst getName] is turned [$inst getOrient]"
+  }
+}
+
+# SUPPLIES
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  lappend failures "$open_supplies supply pins of cells are not on the supply nets"
+}
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    lappend failures "the grid of $net is not connected"
+  }
+}
+
+# PLACEMENT
+if {[catch {check_placement -verbose} message]} {
+  lappend failures "illegal placement: $message"
+}
+
+# REPORT
+set report [open $::env(CHECK_REPORT).tmp w]
+puts $report "constraints: $::env(SDC_FILE)"
+puts $report "macros: $macros"
+puts $report "failures: [llength $failures]"
+foreach failure $failures {
+  puts $report "  $failure"
+}
+close $report
+if {[llength $failures]} {
+  puts [join $failures \n]
+  exit 1
+}
+file rename -force $::env(CHECK_REPORT).tmp $::env(CHECK_REPORT)

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] open.tcl]
+
+read_db $::env(RESULTS_DIR)/2_3_pdn.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use
+
+# FIRST PLACEMENT
+# Synthesis buffers were chosen before the cells had places. Repair builds them anew.
+remove_buffers
+global_placement -density $place_density
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# PLACEMENT
+buffer_ports
+global_placement -density $place_density -timing_driven -incremental
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# SAVE
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
+
+# TIMING
+set reports $::env(REPORTS_DIR)
+report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $reports/3_place_setup.rpt
+report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack -from [all_registers] -to [all_registers] > $reports/3_place_internal.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -sort_by_slack > $reports/3_place_hold.rpt
+report_design_area > $reports/3_place_area.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3

@@ -1,0 +1,3 @@
+run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area (um2)
+001,tile,synthesis (estimate),0.06,n/a,n/a,n/a,n/a,188245
+002,tile,global placement and scan stitch,0.21,0.00,-0.76,n/a,n/a,240863
