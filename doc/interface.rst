@@ -170,7 +170,7 @@ Malformed input has a defined outcome:
   with zero pixels and ``STATUS.line_error`` is set.
 * A line without ``tlast`` on column 127 is ended there. Beats up to and including the next
   one with ``tlast`` = 1 are discarded, ``STATUS.line_error`` is set, and the next beat
-  starts a new line.
+  starts a new line. A beat with ``tuser`` = 1 ends the discard and starts a new stripe.
 * A beat with ``tuser`` = 1 that is not the first of a line ends the current line as an early
   ``tlast`` would (zero fill, ``line_error``), and then starts a new stripe as below.
 * After a core reset, after ``CTRL.enable`` rises, and after a flush by ``CTRL.flush``, beats
@@ -178,10 +178,13 @@ Malformed input has a defined outcome:
   interrupted stripe as the start of a new one.
 
 A stripe ends when a beat with ``tuser`` = 1 arrives, or when the host writes
-``CTRL.flush``. The block then holds the ``tuser`` beat (``tready`` = 0), finishes every
-window of the old stripe whose 24 rows are complete, and only then accepts the ``tuser``
-beat as row 0, column 0 of the new stripe. Windows whose rows never arrived are not
-classified.
+``CTRL.flush``. A flush in the middle of a line fills the rest of the line with zero pixels
+and does not set ``line_error``. The block finishes every window of the old stripe whose 24
+rows are complete, and only then uses the ``tuser`` beat as row 0, column 0 of the new
+stripe. ``tready`` comes from a register in front of a two-entry input buffer, so the
+``tuser`` beat and at most one beat after it can be accepted before ``tready`` falls. They
+wait in the buffer until the old stripe has finished. Windows whose rows never arrived are
+not classified.
 
 Windows and the cascade
 -----------------------

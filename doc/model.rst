@@ -74,11 +74,9 @@ The documents leave a few points open. The model takes the reading below in each
 the testbench should avoid depending on the ones marked as unchecked.
 
 * A beat with ``tuser`` = 1 that arrives while the block discards beats after a missing
-  ``tlast`` is discarded with them, because Pixel input says that every beat up to the next
-  ``tlast`` is discarded.
-* ``CTRL.flush`` in the middle of a line zero-fills that line and sets ``line_error``,
-  because a flush ends the stripe "as a ``tuser`` beat would". The filled row counts as
-  complete.
+  ``tlast`` ends the discard and starts a new stripe, as Pixel input now states.
+* ``CTRL.flush`` in the middle of a line zero-fills that line without setting
+  ``line_error``, as Pixel input states. The filled row counts as complete.
 * With ``flushed=False`` the last stripe is still open, so ``run_stream`` returns no list for
   it. Its detections depend on group timing and cannot be predicted.
 * A rectangle that leaves the window reads band rows whose contents depend on timing. The

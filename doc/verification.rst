@@ -135,7 +135,7 @@ can be given another seed with ``+seed=N``.
        rectangles that touch the top or left window edge, and the generator confirms that 21 of
        the 38 edge windows of the second stripe that reach it would change if row -1 or column
        -1 read the band instead of zero. The bench also checks that the second stripe's
-       ``tuser`` beat is not taken while more than six detections of the first stripe are still
+       third beat is not taken while more than six detections of the first stripe are still
        to come (the detection queue and the output word cannot hold more), and writes a flush
        while that beat is held.
      - Pixel input (stripe change, flush with a held ``tuser`` beat), Windows and the cascade
@@ -302,9 +302,9 @@ Readings of the documents
 
 Where the documents leave a choice, the benches take the reading below.
 
-* "Holds the ``tuser`` beat (``tready`` = 0)" is read at the port, so the beat must not be
-  taken while the old stripe still has windows to finish. The bench can only see this through
-  detections still to come, so it tolerates up to six.
+* Pixel input lets the ``tuser`` beat and one beat after it into the input buffer before
+  ``tready`` falls, so the bench holds the third beat of the new stripe to the rule. It can
+  only see the rule through detections still to come, so it tolerates up to six.
 * The score of a lane that fails its stage is not defined, so the tile bench checks the score
   of passing lanes only.
 * A result beat carries no tile number, so the tile's rule that its own result goes ahead of

@@ -362,9 +362,8 @@ def run_stream(beats, cascade, flushed=True):
         nonlocal rows, skipping, line_error
         if rows is None:
             return
-        # A flush ends the stripe as a tuser beat would, so a partial line is filled.
+        # A flush fills a partial line with zeros. The host chose to end it, so it is no error.
         if line:
-            line_error = True
             end_line()
         end_stripe()
         rows = None
@@ -377,11 +376,11 @@ def run_stream(beats, cascade, flushed=True):
         tdata, tuser, tlast = beat
         if rows is None and not tuser:
             continue
-        if skipping:
-            # Read literally, the discard after a missing tlast also swallows a tuser beat.
+        if skipping and not tuser:
             if tlast:
                 skipping = False
             continue
+        skipping = False
         if tuser:
             if line:
                 line_error = True

@@ -265,11 +265,11 @@ def test_stream_rules():
     stripes, error = run_stream(cut, cascade)
     assert error and stripes == [classify_stripe(expected, cascade), clean]
 
-    # flush in mid-line fills the line as a tuser beat would
+    # flush in mid-line fills the line with zeros and is no line error
     stripes, error = run_stream(beats[:24 * COLUMNS + 10], cascade)
     expected = [list(row) for row in image[:25]]
     expected[24][10:] = [0] * (COLUMNS - 10)
-    assert error and stripes == [classify_stripe(expected, cascade)]
+    assert not error and stripes == [classify_stripe(expected, cascade)]
 
     stripes, error = run_stream(beats[:20 * COLUMNS], cascade)
     assert stripes == [[]] and not error
@@ -278,10 +278,11 @@ def test_stream_rules():
     stripes, error = run_stream(beats + [None] + junk + beats, cascade)
     assert stripes == [clean, clean] and not error
 
-    # a tuser beat inside the discard after a missing tlast is discarded too
+    # a tuser beat inside the discard after a missing tlast starts a new stripe
     late = beats[:127] + [(150, 0, 0), (150, 1, 0), (0, 0, 1)] + beats[COLUMNS:]
     stripes, error = run_stream(late, cascade)
-    assert error and stripes == [clean]
+    expected = [[150, 0] + [0] * (COLUMNS - 2)] + [list(row) for row in image[1:]]
+    assert error and stripes == [[], classify_stripe(expected, cascade)]
 
 
 # REALISTIC CASCADE
