@@ -18,9 +18,17 @@ synthesize = gatesyn tools/synth.tcl threads=$(THREADS) top=$(1) "files=$(2)" sd
 # $(call route,ENVIRONMENT,SCRIPT,LOG); the script gets the environment and OpenROAD's Tcl.
 route = env $(1) laypnr -exit -no_splash -threads $(THREADS) $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 
+# $(call route_tree,ENVIRONMENT,SCRIPT,LOG,MAX_SKEW); as route, with the script's CTS_ARGS set so
+# that the tree builder keeps its skew within MAX_SKEW (ns) instead of spending it on timing.
+route_tree = $(call route,$(1) CTS_ARGS="-max_skew $(4)",$(2),$(3))
+
 # SIMULATION
 # $(call simulate,TOP,FILES,PLUSARGS,LOG)
 simulate = poppy sim --top $(1) $(2) $(3) > $(4) 2>&1
+
+# $(call simulate_rtl,TOP,FILES,LOG): four states, with the SRAM models' timing checks off,
+# since RTL has no delays.
+simulate_rtl = poppy sim -nospecify --top $(1) $(2) > $(3) 2>&1
 
 # EQUIVALENCE
 # $(call equivalence,TOP,RTL_FILES,NETLIST,STAGES,DIR,REMOVED_OUTPUTS,CONSTANTS,CLOCKS,MACRO_LIBS,BLACKBOXES)
