@@ -15,6 +15,8 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # Synthesis maps to plain flops, which the layout flow swaps for their scan twins.
@@ -28,6 +30,7 @@ TOP_MODELS := $(TILE_MODELS) $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_1P_core
 	RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
 
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 OPENROAD ?= openroad
 
 include tools/tools.mk
@@ -43,7 +46,7 @@ TILE_NETLIST := $(TILE)/synth/allier_tile.v
 TILE_FLOW := flow/tile/open.tcl flow/tile/settings.tcl
 TILE_ENV = RESULTS_DIR=$(TILE) REPORTS_DIR=$(TILE)/reports SYNTH_NETLIST=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC)
 
-.PHONY: all rtl-lint synth-tile place-tile early-tile equiv-tile check-floorplan ci versions
+.PHONY: all rtl-lint synth-tile place-tile route-tile early-tile equiv-tile check-floorplan ci versions
 all: place-tile
 
 versions:
@@ -84,6 +87,59 @@ $(TILE)/3_place.v $(TILE)/3_place_equiv.v &: $(TILE)/3_place.odb flow/tile/netli
 $(TILE)/reports/check_%.rpt: $(TILE)/3_place.odb flow/tile/check.tcl constraints/allier_tile_%.sdc $(TILE_FLOW)
 	$(call route,$(TILE_ENV) SDC_FILE=constraints/allier_tile_$*.sdc CHECK_REPORT=$@,flow/tile/check.tcl,$(TILE)/logs/check_$*.log)
 
+route-tile: $(TILE)/6_final.def $(TILE)/6_final.gds
+
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb flow/tile/cts.tcl $(TILE_FLOW)
+	$(call route_tree,$(TILE_ENV),flow/tile/cts.tcl,$(TILE)/logs/4_cts.log,0.15)
+	grep -A4 "^worst slack max" $(TILE)/logs/4_cts.log
+
+$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/tile/global_route.tcl $(TILE_FLOW)
+	$(call route,$(TILE_ENV),flow/tile/global_route.tcl,$(TILE)/logs/5_1_grt.log)
+	grep -A4 "^worst slack max" $(TILE)/logs/5_1_grt.log
+
+$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/tile/detail_route.tcl $(TILE_FLOW)
+	$(call route,$(TILE_ENV),flow/tile/detail_route.tcl,$(TILE)/logs/5_2_route.log)
+
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v &: $(TILE)/5_2_route.odb flow/tile/final.tcl $(TILE_FLOW)
+	$(call route,$(TILE_ENV),flow/tile/final.tcl,$(TILE)/logs/6_final.log)
+
+$(TILE)/6_final.gds: $(TILE)/6_final.def flow/tile/gds.py
+	$(KLAYOUT_PYTHON) flow/tile/gds.py --def $< --top allier_tile --tech $(PLATFORM_DIR)/sg13g2.lyt \
+		--map $(PLATFORM_DIR)/sg13g2.map --lef $(TECH_LEF) --lef $(SC_LEF) \
+		--cells $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --out $@ > $(TILE)/logs/6_gds.log 2>&1 || { tail -20 $(TILE)/logs/6_gds.log; exit 1; }
+
+# TILE VIEWS
+# The timing views are written from the functional constraints less their set_driving_cell
+# lines, which would count the clock port's driver into every arc.
+TILE_VIEWS := $(TILE)/views
+TILE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TILE_VIEW_FILES := $(TILE_VIEWS)/allier_tile.lef $(TILE_VIEWS)/allier_tile.v $(TILE_VIEWS)/allier_tile.gds \
+	$(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/allier_tile_$(corner).lib $(TILE_VIEWS)/allier_tile_$(corner).spef)
+
+.PHONY: views-tile
+views-tile: $(TILE_VIEW_FILES)
+
+$(TILE_VIEWS)/allier_tile_views.sdc: $(TILE_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TILE_VIEWS)/allier_tile_%.lib $(TILE_VIEWS)/allier_tile_%.spef: $(TILE)/6_final.def $(TILE_VIEWS)/allier_tile_views.sdc flow/tile/views.tcl flow/tile/settings.tcl
+	$(call route,$(TILE_ENV) SDC_FILE=$(TILE_VIEWS)/allier_tile_views.sdc VIEWS_DIR=$(TILE_VIEWS) VIEW_CORNER=$* \
+		VIEW_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$*.lib,flow/tile/views.tcl,$(TILE)/logs/views_$*.log)
+	grep -A4 "^corner" $(TILE)/logs/views_$*.log
+
+$(TILE_VIEWS)/allier_tile.lef: $(TILE)/6_final.def flow/tile/abstract.tcl flow/tile/settings.tcl
+	mkdir -p $(@D)
+	$(call route,$(TILE_ENV) VIEWS_DIR=$(TILE_VIEWS),flow/tile/abstract.tcl,$(TILE)/logs/abstract.log)
+
+$(TILE_VIEWS)/allier_tile.v: $(TILE)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TILE_VIEWS)/allier_tile.gds: $(TILE)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
 $(TILE)/3_place.png: $(TILE)/3_place.def flow/tile/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=1.0 \
 		$(OPENROAD) -no_splash -exit flow/tile/picture.tcl > $(TILE)/logs/picture.log 2>&1
@@ -99,21 +155,69 @@ check-floorplan: $(TILE)/3_place.def $(TILE)/2_3_pdn.def
 	$(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE)/3_place.def --floorplan-def $(TILE)/2_3_pdn.def \
 		--settings flow/tile/settings.tcl --limits signoff/allier_tile.limits.toml --lef $(TECH_LEF) --lef $(SC_LEF)
 
+# TILE SIGN-OFF
+# The own checks run first, then the whole sign-off in both modes.
+.PHONY: signoff-tile check-final-tile
+signoff-tile: route-tile views-tile check-final-tile check-scan-tile
+	signoff run signoff/allier_tile.toml --out build/signoff/allier_tile
+
+check-final-tile: $(TILE)/6_final.def $(TILE)/2_3_pdn.def
+	$(PYTHON) scripts/check_floorplan.py --level tile --final --def $(TILE)/6_final.def --floorplan-def $(TILE)/2_3_pdn.def \
+		--settings flow/tile/settings.tcl --limits signoff/allier_tile.limits.toml --lef $(TECH_LEF) --lef $(SC_LEF)
+
+# TILE OWN CHECKS
+# A pattern shifted through each scan chain of the routed netlist, with cell models from
+# Liberty. SCAN_NETLIST and SCAN_DIR let it run on another netlist.
+SCAN_NETLIST ?= $(TILE)/6_final.v
+SCAN_DIR ?= $(TILE)/scan_shift
+.PHONY: check-scan-tile
+check-scan-tile: $(SCAN_DIR)/scan_shift.log
+
+$(SCAN_DIR)/scan_shift.log: $(SCAN_NETLIST) scripts/cell_models.py scripts/scan_shift_tb.sv $(TILE_MODELS)
+	mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py --liberty $(TYP_LIB_FILES) --netlist $< --own $(TILE_MODELS) --out $(@D)/cells.v
+	flops=$$(grep -cE '^\s*sg13g2_sdf' $<); \
+		$(call simulate,scan_shift_tb,$(@D)/cells.v $(TILE_MODELS) $< scripts/scan_shift_tb.sv,+flops=$$flops,$@.tmp) \
+		|| { tail -20 $@.tmp; exit 1; }
+	grep "^scan shift\|^SCAN SHIFT PASS" $@.tmp
+	grep -q "^SCAN SHIFT PASS" $@.tmp
+	mv $@.tmp $@
+
 # TOP LEVEL
 # flow/top/top.mk sets TOP_SYNTH_NETLIST and TOP_PLACED_DEF and the rules that build them.
-.PHONY: sim model synth-top place-top signoff
+.PHONY: sim synth-top place-top signoff
 synth-top: $(TOP_SYNTH_NETLIST)
 	$(if $(TOP_SYNTH_NETLIST),,@echo "synth-top: flow/top/top.mk sets no TOP_SYNTH_NETLIST" >&2; exit 1)
 
 place-top: $(TOP_PLACED_DEF)
 	$(if $(TOP_PLACED_DEF),,@echo "place-top: flow/top/top.mk sets no TOP_PLACED_DEF" >&2; exit 1)
 
-sim model signoff:
+# FOUR-STATE CHECK
+# No control output of the top is unknown once both resets have acted.
+.PHONY: xcheck
+xcheck: build/xcheck/xcheck.log
+build/xcheck/xcheck.log: $(call design_files,designs/allier_top.json) tb/allier_xcheck_tb.sv $(TOP_MODELS)
+	mkdir -p $(@D)
+	$(call simulate_rtl,allier_xcheck_tb,$(call design_files,designs/allier_top.json) $(TOP_MODELS) tb/allier_xcheck_tb.sv,$@.tmp) \
+		|| { tail -5 $@.tmp; exit 1; }
+	grep -q "^XCHECK PASS" $@.tmp
+	mv $@.tmp $@
+
+# PROTOCOL MODELS
+# Run outside CI: each model takes up to five minutes.
+.PHONY: model
+model:
+	sh murphi/run.sh
+
+# BENCHES
+sim: bench-tile bench-top
+
+signoff:
 	@echo "$@: not part of the flow yet" >&2; exit 1
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others, and ci fails if any did.
-CI_STEPS := bench-tile bench-top place-tile equiv-tile early-tile early-top check-floorplan
+CI_STEPS := bench-tile bench-top place-tile equiv-tile early-tile early-top check-floorplan check-final-tile check-scan-tile
 .PHONY: ci bench-tile bench-top early-top
 ci:
 	@failed=""; passed=0; \
@@ -126,11 +230,11 @@ ci:
 	[ -z "$$failed" ]
 
 bench-tile:
-	signoff run signoff/allier_tile.toml --only lock,design,bench --out build/signoff/allier_tile.ci
+	signoff run signoff/allier_tile.toml --only lock,design,bench,mutants --out build/signoff/allier_tile.ci
 
 bench-top:
 	test -f signoff/allier_top.toml
-	signoff run signoff/allier_top.toml --only lock,design,bench --out build/signoff/allier_top.ci
+	signoff run signoff/allier_top.toml --only lock,design,bench,mutants --out build/signoff/allier_top.ci
 
 early-top: synth-top
 	test -f signoff/allier_top.toml

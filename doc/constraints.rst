@@ -43,8 +43,9 @@ Forward and return chain
 ------------------------
 
 The chain ports join two neighbouring tiles across a channel. Inputs are registered on
-entry and outputs come straight from flops, so an allowance of 2.50 ns on each side is
-ample. One tile-to-tile hop then takes, at most:
+entry and outputs come straight from flops. The capturing side also carries the hold delay
+for the skew between tiles (below), so it gets the larger share of the hop: 2.30 ns for the
+launching tile and 3.70 ns for the capturing one. One tile-to-tile hop then takes, at most:
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +53,7 @@ ample. One tile-to-tile hop then takes, at most:
    * - part
      - setup
    * - launching tile, clock to its east pin
-     - 2.50 ns
+     - 2.30 ns
    * - channel wire, 20 um without cells
      - 0.05 ns
    * - skew between tiles (top's limit)
@@ -60,11 +61,11 @@ ample. One tile-to-tile hop then takes, at most:
    * - variation on the unshared clock path
      - 0.20 ns
    * - capturing tile, west pin to register with setup
-     - 2.50 ns
+     - 3.70 ns
    * - setup uncertainty
      - 0.22 ns
    * - total, against 7.30 ns
-     - 6.07 ns
+     - 7.07 ns
 
 The unshared clock path runs from the last buffer that two tiles share to their registers,
 through the top's branch and the tile's own tree. We take it as at most 2.0 ns at the slow
@@ -141,8 +142,26 @@ Scan chains
 The tile has four scan chains, ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the
 east edge, which thread through the four tiles in series. They hop between tiles like the
 chain ports, so they take the same allowances and the same early bound. At the shift
-period this gives 40.0 - 0.22 - 2.50 = 37.28 ns. In ``scan_shift`` the other ports keep
+period this gives 40.0 - 0.22 - 3.70 = 36.08 ns on the inputs and 40.0 - 0.22 - 2.30 =
+37.48 ns on the outputs. In ``scan_shift`` the other ports keep
 their allowances at 40.0 ns, since the flops behind them shift.
+
+Chain and scan input window
+---------------------------
+
+Run 003 first gave each side of a hop 2.50 ns. That leaves the chain and scan inputs a
+window that no path can meet at both corners. Hold at the fast corner asks the path from the
+west pin to its register for at least about 0.83 ns, and setup at the slow corner allowed it
+at most about 2.05 ns. A delay cell takes about 2.7 times as long at the slow corner as at
+the fast one once the derates are in (``sg13g2_dlygate4sd3_1``: 0.62 ns against 0.23 ns),
+so the 0.83 ns of hold delay alone costs 2.24 ns at the slow corner. In run 003 the worst
+setup slack from these inputs was -1.13 ns on 588 endpoints, in both modes, with hold met.
+
+We close hold inside the tile, because a hold miss between tiles cannot be repaired in the
+channels, and move time from the launching side of the hop to the capturing side. The chain
+outputs used at most 2.16 ns of their 2.50 ns in run 003 (``fwd_in_ready``, whose flop also
+drives the skid buffer's enables), so they now get 2.30 ns and the inputs 3.70 ns. The hop
+still closes with 0.23 ns to spare against 7.30 ns.
 
 Budgets
 -------
@@ -160,14 +179,14 @@ Delays count from the mean clock arrival, and each port has the driver and load 
      - load
    * - ``fwd_*``, ``ret_*``
      - func
-     - -0.85 / 4.58 ns
-     - 0 / 4.58 ns
+     - -0.85 / 3.38 ns
+     - 0 / 4.78 ns
      - ``sg13g2_buf_4``
      - 10 fF
    * - ``scan_in``, ``scan_out``
      - func
-     - -0.85 / 4.58 ns
-     - 0 / 4.58 ns
+     - -0.85 / 3.38 ns
+     - 0 / 4.78 ns
      - ``sg13g2_buf_4``
      - 10 fF
    * - ``cp_req_*``
@@ -190,8 +209,8 @@ Delays count from the mean clock arrival, and each port has the driver and load 
      - 
    * - ``fwd_*``, ``ret_*``, ``scan_in``, ``scan_out``
      - scan_shift
-     - -0.85 / 37.28 ns
-     - 0 / 37.28 ns
+     - -0.85 / 36.08 ns
+     - 0 / 37.48 ns
      - ``sg13g2_buf_4``
      - 10 fF
    * - ``cp_*``
@@ -221,5 +240,4 @@ Open points
 
 * The 2.0 ns unshared clock path and the 0.6 ns skew are checked only once the top's tree
   is built, by flat timing across the hierarchy at the fast corner.
-* The tile has no clock tree yet. Hold on the chain inputs reads -0.76 ns after placement
-  with ideal clocks (run 002) and is repaired after the tree is built.
+* Run 004 signed off the tile with the new split of a hop (setup +0.032 ns, hold +0.048 ns).

@@ -40,9 +40,10 @@ def read_lef(paths):
                 layer = None
             elif words[0] == "MACRO":
                 macro = words[1]
-                macros[macro] = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                macros[macro] = {"class": "", "fill": False, "size": (0.0, 0.0), "pins": {}}
             elif macro and words[0] == "CLASS" and not macros[macro]["class"]:
                 macros[macro]["class"] = words[1]
+                macros[macro]["fill"] = "SPACER" in words
             elif macro and words[0] == "SIZE":
                 macros[macro]["size"] = (float(words[1]), float(words[3]))
             elif macro and words[0] == "PIN":
@@ -144,7 +145,7 @@ def cell_area(design, macros, unit):
     area = 0.0
     for component in design["components"].values():
         master = macros.get(component["master"])
-        if master and master["class"] == "CORE":
+        if master and master["class"] == "CORE" and not master["fill"]:
             area += master["size"][0] * master["size"][1] * unit * unit
     return area
 
@@ -236,6 +237,7 @@ def main():
     parser.add_argument("--limits", required=True, help="the level's locked limits")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--level", choices=("tile", "top"), required=True)
+    parser.add_argument("--final", action="store_true", help="the DEF is routed: its cells are held to final_utilization_max")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -258,8 +260,12 @@ def main():
         findings.check(abs(planned - target) <= tolerance,
                        f"floorplan utilization {planned:.3f}, target {target:.2f} +- {tolerance:.2f}")
     placed = cell_area(design, macros, 1.0) / (rows_area * unit * unit)
-    ceiling = float(settings["placed_utilization_max"][0])
-    findings.check(placed <= ceiling, f"placed utilization {placed:.3f}, at most {ceiling:.2f} with port and repair buffers")
+    if arguments.final:
+        ceiling = float(settings["final_utilization_max"][0])
+        findings.check(placed <= ceiling, f"final utilization {placed:.3f} without fill, at most {ceiling:.2f} with the clock tree and hold cells")
+    else:
+        ceiling = float(settings["placed_utilization_max"][0])
+        findings.check(placed <= ceiling, f"placed utilization {placed:.3f}, at most {ceiling:.2f} with port and repair buffers")
 
     # KEEP-OUTS
     outside = [name for name, component in design["components"].items()

@@ -28,8 +28,8 @@ reason = "the flops are swapped for scan flops after the floorplan and the chain
 [[timing.port]]
 name = ["fwd_in_*", "fwd_out_*", "ret_in_*", "ret_out_*"]
 modes = ["func"]
-input_ns = [-0.85, 4.58]
-output_ns = [0.0, 4.58]
+input_ns = [-0.85, 3.38]
+output_ns = [0.0, 4.78]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 against = "mean"
@@ -37,8 +37,8 @@ against = "mean"
 [[timing.port]]
 name = ["fwd_in_*", "fwd_out_*", "ret_in_*", "ret_out_*"]
 modes = ["scan_shift"]
-input_ns = [-0.85, 37.28]
-output_ns = [0.0, 37.28]
+input_ns = [-0.85, 36.08]
+output_ns = [0.0, 37.48]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 against = "mean"
@@ -47,8 +47,8 @@ against = "mean"
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [-0.85, 4.58]
-output_ns = [0.0, 4.58]
+input_ns = [-0.85, 3.38]
+output_ns = [0.0, 4.78]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 against = "mean"
@@ -56,8 +56,8 @@ against = "mean"
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["scan_shift"]
-input_ns = [-0.85, 37.28]
-output_ns = [0.0, 37.28]
+input_ns = [-0.85, 36.08]
+output_ns = [0.0, 37.48]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 against = "mean"

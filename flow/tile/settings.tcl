@@ -7,6 +7,7 @@ set site CoreSite
 set core_utilization 0.54      ;# synthesized cells, as their scan twins, over the core
 set utilization_tolerance 0.01
 set placed_utilization_max 0.60  ;# port and repair buffers come on top
+set final_utilization_max 0.70   ;# the clock tree and the hold delay cells come on top
 set core_aspect 1.45           ;# core width over height
 set core_margin_x 4.80         ;# ten sites
 set core_margin_y 3.78         ;# one row

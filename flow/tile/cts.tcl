@@ -1,0 +1,94 @@
+source [file join [file dirname [info script]] open.tcl]
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds clock nets too, so a leaf cluster holds 8 sinks at most.
+# CTS_ARGS, from the make rule, bounds the skew: the chain and scan ports count from the
+# registers' mean arrival, and the registers behind them have to stay near it.
+clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  {*}$::env(CTS_ARGS)
+set_propagated_clock [all_clocks]
+
+# CONSTRAINTS AFTER THE TREE
+# Port delays are read again so that they count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+set setup_margin 0.05
+set hold_margin 0.10
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# HOLD ON THE CHAIN AND SCAN INPUTS
+# Their window (-0.85 ns early at the fast corner, 4.58 ns late at the slow one) is narrower
+# than the delay cells' ratio between the corners allows, so these ends cannot meet both.
+# Hold is closed here at the cost of setup on these paths alone, because the channels
+# between the tiles hold no cells and the top has setup to spare on each hop. The delay
+# cells are then kept, so that later setup repair cannot take them out again.
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_dont_touch [get_cells -quiet hold*]
+detailed_placement
+check_placement -verbose
+
+# SAVE
+write_db $::env(RESULTS_DIR)/4_cts.odb
+
+# REPORTS
+set reports $::env(REPORTS_DIR)
+estimate_parasitics -placement
+report_clock_latency -clock clk -corner slow -digits 3 > $reports/4_cts_clock.rpt
+report_clock_latency -clock clk -corner fast -digits 3 >> $reports/4_cts_clock.rpt
+report_clock_skew -clock clk -digits 3 >> $reports/4_cts_clock.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $reports/4_cts_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -sort_by_slack > $reports/4_cts_hold.rpt
+report_checks -corner slow -path_delay min -group_path_count 5 -sort_by_slack >> $reports/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_limits.rpt
+report_design_area > $reports/4_cts_area.rpt
+
+# SCAN ENABLE TREE
+# Repair builds it from buffers and inverter pairs.
+set block [ord::get_db_block]
+set nets [list [[$block findBTerm scan_en] getNet]]
+set levels 0
+set buffers 0
+set widest 0
+set sinks 0
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    set widest [expr {max($widest, [llength $loads])}]
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        incr buffers
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+  }
+  incr levels
+  set nets $next
+}
+puts "scan_en tree: $sinks loads behind $buffers buffers and inverters in $levels levels, at most $widest loads a net"
+if {$widest > 8} {
+  error "cts: a net of the scan_en tree has $widest loads"
+}
+
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3

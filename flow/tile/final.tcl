@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] open.tcl]
+
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# CHECKS
+global_connect
+check_placement -verbose
+if {[check_antennas]} {
+  error "final: antenna violations are left"
+}
+
+# SAVE
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog -remove_cells {sg13g2_fill_*} $::env(RESULTS_DIR)/6_final.v

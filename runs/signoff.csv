@@ -1,0 +1,15 @@
+name,figure,value
+allier_tile,bench_corner_latency,6
+allier_tile,bench_feat2_cycles,16
+allier_tile,cell_area_um2,303736
+allier_tile,core_area_um2,458506
+allier_tile,die_area_um2,470140
+allier_tile,excepted_endpoints,0
+allier_tile,exceptions,2
+allier_tile,hold_slack_ns,0.048045
+allier_tile,period_ns,7.3
+allier_tile,power_mw,9.44359
+allier_tile,setup_slack_ns,0.03188
+allier_tile,synth_cells,9984
+allier_tile,timed_endpoints,12546
+allier_tile,wire_length_um,853430
