@@ -1,0 +1,39 @@
+# DESIGN
+set design allier_top
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
+
+# MACROS
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set bank_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set line_store_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set feature_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_masters [list $bank_master $line_store_master $feature_master]
+set tile_master allier_tile
+
+# ROWS AND TRACKS
+set site CoreSite
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set top_metal1_pitch 3.28      ;# width plus spacing; the platform's 2.28 puts tracks closer than the spacing rule
+set top_metal2_pitch 4.00
+
+# SCAN
+# Chains 0 to 3 run through the tiles. The core's flops take chains 4 to 6 and the
+# configuration flops chain 7.
+set core_chains {4 5 6}
+set config_chain 7
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_masters [dict values $scan_twins]
+set synchroniser_first_stages {u_core_reset.u_sync.first_stage* u_config_reset.u_sync.first_stage*}
+
+# PLACEMENT
+set place_density 0.60
+
+# ROUTING
+set min_signal_layer Metal2
+set max_signal_layer TopMetal1

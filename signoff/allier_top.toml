@@ -1,0 +1,91 @@
+include = "signoff/allier_top.limits.toml"
+design = "designs/allier_top.json"
+patience = 4                      # 36,000 cells, 21 SRAMs and four hardened tiles, flat for timing
+related_clocks = [["clk", "cfg_clk"]]
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/6_final.def"
+gds = "build/top/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/allier_top_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/allier_top_scan_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "allier_tile"
+lef = "build/tile/views/allier_tile.lef"
+gds = "build/tile/views/allier_tile.gds"
+lib = { slow = "build/tile/views/allier_tile_slow_1p08V_125C.lib", typical = "build/tile/views/allier_tile_typ_1p20V_25C.lib", fast = "build/tile/views/allier_tile_fast_1p32V_m40C.lib" }
+
+# PORTS IN THE OTHER MODE
+# The locked budgets hold the scan ports in shift and the functional ports in func. In the
+# other mode each keeps a budget too, counted from the clock at the pin: the scan ports a
+# quarter of the period, as in shift, and the functional ports their functional budgets
+# against the shift clock.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.825]
+output_ns = [0.0, 1.825]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["s_axis_pix_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["m_axis_det_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 6.6]
+output_ns = [0.0, 6.6]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the core's flops are swapped for scan flops after the floorplan and stitched into chains 4 to 7 after global placement; the RTL ties scan_out[7:4] low and leaves scan_in[7:4] open"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset reaches only the first stage of the two-flop synchroniser of its own clock (allier_reset_sync)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode bypasses the synchronisers, so the tester's resets reach the registers directly; the tester holds them inactive while it shifts"
