@@ -313,8 +313,25 @@ Where the documents leave a choice, the benches take the reading below.
 * A response to an access that the bench abandoned at a configuration reset would be
   unexpected, and fails.
 * Reserved feature bits are always written 0, because the documents do not say what they read.
-* The discard after a line without ``tlast`` is never given a ``tuser`` beat, because the
-  documents do not say whether it ends the discard (the model reads it as discarded).
+* The discard after a line without ``tlast`` is never given a ``tuser`` beat. Pixel input now
+  says that such a beat ends the discard and starts a new stripe, and the model follows it,
+  but no bench run drives the case yet.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 in control logic at each level.
+The tile's latency counters first left two survivors (``g_port[3]`` and ``g_port[2]``), because
+the result beat carries only the largest of the four ports' figures. The tile bench's
+``features`` run now grants one port at a time late by a fixed amount and expects that port's
+figure, and both are caught.
+
+At the top one survivor remains: ``u_tile3.ret_out_ready`` inverted in the tile's output room
+(``~ret_out_valid | ret_out_ready``). Tile 3 has its return input tied idle, so it holds at
+most one result beat per group, and the scheduler starts no group before it has taken all
+four. The inverted term only matters while the output register still holds a beat and another
+waits to enter it, which no input sequence reaches at tile 3. The command could not prove this within its
+time, so it counts as a survivor, and no test can kill it.
 
 Known limits
 ------------
