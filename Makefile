@@ -35,6 +35,7 @@ OPENROAD ?= openroad
 
 include tools/tools.mk
 -include flow/top/top.mk
+-include flow/checks.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -185,7 +186,7 @@ $(SCAN_DIR)/scan_shift.log: $(SCAN_NETLIST) scripts/cell_models.py scripts/scan_
 
 # TOP LEVEL
 # flow/top/top.mk sets TOP_SYNTH_NETLIST and TOP_PLACED_DEF and the rules that build them.
-.PHONY: sim synth-top place-top signoff
+.PHONY: sim synth-top place-top
 synth-top: $(TOP_SYNTH_NETLIST)
 	$(if $(TOP_SYNTH_NETLIST),,@echo "synth-top: flow/top/top.mk sets no TOP_SYNTH_NETLIST" >&2; exit 1)
 
@@ -212,9 +213,6 @@ model:
 # BENCHES
 sim: bench-tile bench-top
 
-signoff:
-	@echo "$@: not part of the flow yet" >&2; exit 1
-
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others, and ci fails if any did.
 CI_STEPS := bench-tile bench-top place-tile equiv-tile early-tile early-top check-floorplan check-final-tile check-scan-tile
@@ -230,12 +228,36 @@ ci:
 	[ -z "$$failed" ]
 
 bench-tile:
-	signoff run signoff/allier_tile.toml --only lock,design,bench,mutants --out build/signoff/allier_tile.ci
+	signoff run signoff/allier_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/allier_tile.ci
 
 bench-top:
 	test -f signoff/allier_top.toml
-	signoff run signoff/allier_top.toml --only lock,design,bench,mutants --out build/signoff/allier_top.ci
+	signoff run signoff/allier_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/allier_top.ci
 
 early-top: synth-top
 	test -f signoff/allier_top.toml
 	signoff run signoff/allier_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/allier_top.early
+
+# HAND-OFF
+# Both levels' views, as the next level or an integrator reads them.
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/allier_tile $(HANDOFF)/allier_top
+	cp $(TILE_VIEW_FILES) $(HANDOFF)/allier_tile/
+	cp $(TOP_VIEW_FILES) $(HANDOFF)/allier_top/
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS and views, then the command on each. The tile
+# goes first, because the top's check of levels reads the tile's passed run. The own checks
+# (flow/checks.mk, where it exists) read both runs, so they come last, and run even when
+# the top's run fails.
+.PHONY: signoff signoff-top
+signoff: signoff-tile
+	$(MAKE) --no-print-directory signoff-top
+
+signoff-top: route-top views-top
+	signoff run signoff/allier_top.toml --out build/signoff/allier_top; echo $$? > $(TOP)/signoff.status
+	$(if $(wildcard flow/checks.mk),$(MAKE) --no-print-directory own-checks)
+	exit "$$(cat $(TOP)/signoff.status)"

@@ -60,14 +60,17 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # SCAN (clk, cfg_clk)
 # With scan_en low the chains carry no functional data. Their ports keep a quarter of the
-# period, as in shift, counted from the clock at the pin, so that every port stays timed.
+# period, as in shift. Sign-off holds every port budget against the registers' mean clock
+# arrival, so these count from it too.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 1.825 $core_scan_in
-set_input_delay -clock clk -min 0.000 $core_scan_in
-set_output_delay -clock clk -max 1.825 $core_scan_out
-set_output_delay -clock clk -min 0.000 $core_scan_out
-set_input_delay -clock cfg_clk -max 3.65 [get_ports {scan_in[7]}]
-set_input_delay -clock cfg_clk -min 0.00 [get_ports {scan_in[7]}]
-set_output_delay -clock cfg_clk -max 3.65 [get_ports {scan_out[7]}]
-set_output_delay -clock cfg_clk -min 0.00 [get_ports {scan_out[7]}]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 1.825 $core_scan_in
+set_input_delay {*}$outside -min 0.000 $core_scan_in
+set_output_delay {*}$outside -max 1.825 $core_scan_out
+set_output_delay {*}$outside -min 0.000 $core_scan_out
+set outside [at_mean_arrival cfg_clk]
+set_input_delay {*}$outside -max 3.65 [get_ports {scan_in[7]}]
+set_input_delay {*}$outside -min 0.00 [get_ports {scan_in[7]}]
+set_output_delay {*}$outside -max 3.65 [get_ports {scan_out[7]}]
+set_output_delay {*}$outside -min 0.00 [get_ports {scan_out[7]}]

@@ -46,23 +46,26 @@ set_output_delay {*}$outside -min 0.00 [get_ports {scan_out[7]}]
 
 # FUNCTIONAL PORTS
 # Their registers hold shifted data while the tester masks the pins, so they keep their
-# functional budgets against the slower shift clock, counted from the clock at the pin.
+# functional budgets against the slower shift clock. Sign-off holds every port budget against
+# the registers' mean clock arrival, so these count from it too.
 set pixel_inputs [get_ports {s_axis_pix_tdata[*] s_axis_pix_tvalid s_axis_pix_tuser s_axis_pix_tlast}]
-set_input_delay -clock clk -max 2.60 $pixel_inputs
-set_input_delay -clock clk -min 0.00 $pixel_inputs
-set_output_delay -clock clk -max 2.60 [get_ports s_axis_pix_tready]
-set_output_delay -clock clk -min 0.00 [get_ports s_axis_pix_tready]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 2.60 $pixel_inputs
+set_input_delay {*}$outside -min 0.00 $pixel_inputs
+set_output_delay {*}$outside -max 2.60 [get_ports s_axis_pix_tready]
+set_output_delay {*}$outside -min 0.00 [get_ports s_axis_pix_tready]
 set detection_outputs [get_ports {m_axis_det_tdata[*] m_axis_det_tvalid}]
-set_output_delay -clock clk -max 3.60 $detection_outputs
-set_output_delay -clock clk -min 0.00 $detection_outputs
-set_input_delay -clock clk -max 3.60 [get_ports m_axis_det_tready]
-set_input_delay -clock clk -min 0.00 [get_ports m_axis_det_tready]
+set_output_delay {*}$outside -max 3.60 $detection_outputs
+set_output_delay {*}$outside -min 0.00 $detection_outputs
+set_input_delay {*}$outside -max 3.60 [get_ports m_axis_det_tready]
+set_input_delay {*}$outside -min 0.00 [get_ports m_axis_det_tready]
 
+set outside [at_mean_arrival cfg_clk]
 set axil_inputs [get_ports {s_axil_awaddr[*] s_axil_awprot[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
   s_axil_bready s_axil_araddr[*] s_axil_arprot[*] s_axil_arvalid s_axil_rready}]
 set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*]
   s_axil_rresp[*] s_axil_rvalid}]
-set_input_delay -clock cfg_clk -max 6.60 $axil_inputs
-set_input_delay -clock cfg_clk -min 0.00 $axil_inputs
-set_output_delay -clock cfg_clk -max 6.60 $axil_outputs
-set_output_delay -clock cfg_clk -min 0.00 $axil_outputs
+set_input_delay {*}$outside -max 6.60 $axil_inputs
+set_input_delay {*}$outside -min 0.00 $axil_inputs
+set_output_delay {*}$outside -max 6.60 $axil_outputs
+set_output_delay {*}$outside -min 0.00 $axil_outputs

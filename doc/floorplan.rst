@@ -181,7 +181,7 @@ Outline
    * - macros
      - tiles 4 x 0.470 mm2, SRAMs 1.261 mm2
    * - standard cells after placement
-     - 772,336 um2, a legaliser's utilisation of 62.1% (``build/top/logs/3_place.log``)
+     - 774,059 um2, a legaliser's utilisation of 62.1% (``build/top/logs/3_place.log``)
 
 Macro placement
 ---------------
@@ -320,6 +320,12 @@ Channels
    * - spine
      - 158.40
      - 20% during global placement, for repeaters
+   * - strip between the feature store and bank row 0
+     - 56.70
+     - 30% during global placement
+   * - ring round the line store
+     - 30.00
+     - 40% during global placement
    * - halo around every macro
      - 3.78
      - none (rows removed)
@@ -361,9 +367,13 @@ AXI4-Lite readies came from ``cfg_clk`` flops, which moved the placement WNS.
    * - band 620.10 um, gap 37.80 um
      - 2,306 edges over by 2,800 tracks, all with free tracks
      - -0.340
-   * - and line store one spine width from the corner (kept), present RTL
+   * - and line store one spine width from the corner, present RTL
      - 1,311 edges over by 1,536 tracks, all with free tracks
      - +0.231 (TNS 0)
+   * - and the strip above the feature store and the ring round the line store held to a
+       lower density (kept)
+     - 541 edges over by 578 tracks, all with free tracks
+     - -0.800
 
 The congestion map (``build/top/3_place_congestion.png``, from a second global route of the
 placed DEF in the open router) gives these figures over all layers:
@@ -411,3 +421,64 @@ At global route, still without repair, the worst setup paths are:
 * ``u_scheduler.u_pool.stage_total`` to ``u_scheduler.group_stage`` (-0.57 ns).
 * ``u_feature_store.read_pair`` to ``u_feature_store.g_entry[0].stored`` (-0.45 ns), across
   the sequencer channel.
+
+The last row's placement is slower before the tree, because the hub's read multiplexers no
+longer sit in the strip beside the spine. The tree and its repair recover it (next section).
+
+Clock tree and trunks
+---------------------
+
+The tiles' timing views give the insertion delay from each tile's ``clk`` pin to its
+registers (``max_clock_tree_path``): about 1.05 ns slow, 0.66 ns typical and 0.44 ns fast.
+The tree builder takes these delays in, so one tree reaches the four tile pins, the 21 SRAM
+clock pins and the top's registers, and each tile pin is reached that much earlier than the
+top's registers. The SRAMs hang on the register tree like any other sink. The tree is built
+within 0.15 ns of skew and ``cfg_clk`` gets a tree of its own.
+
+The synchronised core reset reaches the tiles' ``rst_n`` pins over a trunk of its own: one
+``sg13g2_buf_16`` above the middle of the tile row and one ``sg13g2_buf_8`` in front of each
+tile's pin, kept from later repair. Repair builds ``scan_en`` into a tree of buffers and
+inverter pairs with at most 8 loads a net.
+
+After routing (run 005, ``build/top/logs/6_final.log``, nominal extraction) the arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top registers, mean (ns)
+     - tile ``clk`` pins (ns)
+     - tile pins plus the view's delay (ns)
+   * - slow, late
+     - 1.889
+     - 0.844 to 0.891
+     - 1.89 to 1.94
+   * - fast, early
+     - 0.832
+     - 0.337 to 0.383
+     - 0.78 to 0.82
+
+So the tiles' registers lie within 0.05 ns of each other and within 0.06 ns of the top's
+mean at either corner.
+
+Global route
+------------
+
+Metal2 keeps 60% of its tracks for the router, Metal3 80% and Metal4 95%. Metal5 and
+TopMetal1 carry no pins, so they keep all of theirs: cut like the layers below, TopMetal1
+overflowed by 207 tracks over the feature store and the bank rows. The 4.8 um gaps between
+SRAMs side by side, and one gcell (7.2 um) round each, are closed on Metal2 and Metal4,
+because the router filled their few vertical tracks past capacity at the gaps' edges.
+
+With these and the two density limits above, the route that the detailed router follows
+(made afresh after repair) has no overflow, and the make rule stops the flow if it has any.
+The first route of that stage has none either. Its incremental update after repair left
+one gcell edge over by one track, which the fresh route cleared.
+
+Pins on the notch
+-----------------
+
+The pixel stream's 12 pins touch the notch edge. The detailed router counts each as a
+zero-width short against the notch, which it takes as an obstruction, and no wire can mend
+it. Sign-off's routing check and the kit's deck find nothing there.
+

@@ -1,12 +1,18 @@
 include = "signoff/allier_top.limits.toml"
 design = "designs/allier_top.json"
-patience = 4                      # 36,000 cells, 21 SRAMs and four hardened tiles, flat for timing
+patience = 6                      # 41,000 cells after the tree and repair, 21 SRAMs, four hardened tiles and a 5.5 mm2 die for the decks
 related_clocks = [["clk", "cfg_clk"]]
 
 [files]
 synth = "build/top/synth.v"
 def = "build/top/6_final.def"
 gds = "build/top/6_final.gds"
+
+# DECKS
+# The main rules alone, as at a release over 10,000 cells: the extra rules run on one core
+# and took over an hour on dies of this size.
+[decks]
+extra_rules = false
 
 # MODES
 [[mode]]
@@ -35,9 +41,9 @@ lib = { slow = "build/tile/views/allier_tile_slow_1p08V_125C.lib", typical = "bu
 
 # PORTS IN THE OTHER MODE
 # The locked budgets hold the scan ports in shift and the functional ports in func. In the
-# other mode each keeps a budget too, counted from the clock at the pin: the scan ports a
-# quarter of the period, as in shift, and the functional ports their functional budgets
-# against the shift clock.
+# other mode each keeps a budget too, counted from the registers' mean clock arrival: the scan
+# ports a quarter of the period, as in shift, and the functional ports their functional
+# budgets against the shift clock.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
@@ -70,6 +76,12 @@ output_ns = [0.0, 6.6]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
+# UNREAD PORTS
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot", "s_axil_wstrb"]
+reason = "the register map (Allier-IIE interface, Register map) ignores the byte-address bits, the protection bits and the write strobes: every access is a whole 32-bit register"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -78,14 +90,10 @@ stage = "layout"
 reason = "the core's flops are swapped for scan flops after the floorplan and stitched into chains 4 to 7 after global placement; the RTL ties scan_out[7:4] low and leaves scan_in[7:4] open"
 
 # RESETS
+# Scan shift holds both resets inactive by case analysis, and sign-off does not search a mode
+# that only shifts, so the resets' crossing is listed for func alone.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset reaches only the first stage of the two-flop synchroniser of its own clock (allier_reset_sync)"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["scan_shift"]
-reason = "test_mode bypasses the synchronisers, so the tester's resets reach the registers directly; the tester holds them inactive while it shifts"

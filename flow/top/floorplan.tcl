@@ -166,6 +166,13 @@ foreach y [list $feature_lower_y $feature_upper_y] {
   block_region $x $y [expr {$feature_left + $feature_pitch}] [expr {$y + $height(feature)}]
 }
 create_blockage -region [list $spine_left $notch_core_y $notch_core_x $core_top] -max_density 20
+# The strip between the feature store and bank row 0 takes the hub's read multiplexers, which
+# global placement packed against the spine until the strip's horizontal tracks overflowed.
+create_blockage -region [list $core_left $feature_top $spine_left [lindex $bank_row_y 0]] -max_density 30
+# The line store's corners saw the same with the builder and hub packed round them.
+set line_store_margin 30.00
+create_blockage -region [list [expr {$line_store_x - $line_store_margin}] [expr {$line_store_y - $line_store_margin}] \
+  [expr {$line_store_x + $width(line_store) + $line_store_margin}] $notch_core_y] -max_density 40
 set register_rows [expr {$macro_halo + 4 * $row_height}]
 foreach row {0 2} {
   set y [expr {[lindex $bank_row_y $row] + $height(bank)}]

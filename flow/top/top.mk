@@ -14,6 +14,7 @@ TOP_TILE_VIEWS := build/tile/views
 TOP_TILE_LEF := $(TOP_TILE_VIEWS)/allier_tile.lef
 TOP_TILE_SLOW_LIB := $(TOP_TILE_VIEWS)/allier_tile_slow_1p08V_125C.lib
 TOP_TILE_FAST_LIB := $(TOP_TILE_VIEWS)/allier_tile_fast_1p32V_m40C.lib
+TOP_TILE_VIEW_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(TOP_TILE_VIEWS)/allier_tile_$(corner).lib)
 TOP_MACRO_LIBS := $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(wildcard $(TOP_TILE_SLOW_LIB))
 TOP_MACRO_LEFS := $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(wildcard $(TOP_TILE_LEF))
 
@@ -45,6 +46,36 @@ $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.guide &: $(TOP)/2_3_pdn.odb
 	$(call route,$(TOP_ENV),flow/top/place.tcl,$(TOP)/logs/3_place.log)
 	grep -E "^chain|^worst slack|^tns|GRT-90" $(TOP)/logs/3_place.log
 
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/top/cts.tcl flow/top/channels.tcl flow/top/clock_report.tcl $(TOP_FLOW)
+	$(call route_tree,$(TOP_ENV),flow/top/cts.tcl,$(TOP)/logs/4_cts.log,0.15)
+	grep -E "^reset trunk|^clock |^channels|^scan_en|^worst slack|^tns" $(TOP)/logs/4_cts.log
+
+$(TOP)/5_1_grt.odb $(TOP)/5_1_grt.guide &: $(TOP)/4_cts.odb flow/top/global_route.tcl flow/top/channels.tcl flow/top/clock_report.tcl $(TOP_FLOW)
+	$(call route,$(TOP_ENV),flow/top/global_route.tcl,$(TOP)/logs/5_1_grt.log)
+	grep -E "^tile antennas|^clock |^channels|GRT-9010|^worst slack|^tns" $(TOP)/logs/5_1_grt.log
+	if sed -n '/^fresh route/,$$p' $(TOP)/logs/5_1_grt.log | grep GRT-9010; then rm -f $(TOP)/5_1_grt.odb $(TOP)/5_1_grt.guide; exit 1; fi
+
+.PHONY: route-top
+route-top: $(TOP)/6_final.gds
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/top/detail_route.tcl $(TOP_FLOW)
+	$(call route,$(TOP_ENV) RCX_RULES=$(RCX_RULES),flow/top/detail_route.tcl,$(TOP)/logs/5_2_route.log)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_2_route.odb flow/top/final.tcl flow/top/channels.tcl \
+		flow/top/clock_report.tcl $(TOP_FLOW)
+	$(call route,$(TOP_ENV) RCX_RULES=$(RCX_RULES),flow/top/final.tcl,$(TOP)/logs/6_final.log)
+	grep -E "^clock |^channels|^worst slack|^tns" $(TOP)/logs/6_final.log
+
+# The tiles and SRAMs come in whole from their own GDS.
+$(TOP)/6_final.gds: $(TOP)/6_final.def flow/top/gds.py $(TOP_TILE_VIEWS)/allier_tile.gds
+	$(KLAYOUT_PYTHON) flow/top/gds.py --def $< --top allier_top --tech $(PLATFORM_DIR)/sg13g2.lyt \
+		--map $(PLATFORM_DIR)/sg13g2.map --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(TOP_MACRO_LEFS),--lef $(abspath $(lef))) \
+		--cells $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+		$(foreach sram,$(TOP_SRAMS),--macro $(sram)=$(SRAM_DIR)/gds/$(sram).gds) \
+		--macro allier_tile=$(abspath $(TOP_TILE_VIEWS)/allier_tile.gds) --out $@ > $(TOP)/logs/6_gds.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
+	tail -1 $(TOP)/logs/6_gds.log
+
 # PICTURES
 # The placement, and a congestion map of a global route redone in the open router from the
 # placed DEF, which is close to the flow's own route but not the same. The map needs the
@@ -61,3 +92,36 @@ $(TOP)/3_place_congestion.png: $(TOP)/3_place.def flow/top/congestion.tcl
 	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_DIR=$(TOP) \
 		$(OPENROAD) -gui -no_splash -threads $(THREADS) flow/top/congestion.tcl > $(TOP)/logs/congestion.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/congestion.log; exit 1; }
+
+# VIEWS
+# As for the tile: one session a corner, from the functional constraints less their
+# set_driving_cell lines, which would count the clock port's driver into every arc.
+TOP_VIEWS := $(TOP)/views
+TOP_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TOP_VIEW_FILES := $(TOP_VIEWS)/allier_top.lef $(TOP_VIEWS)/allier_top.v $(TOP_VIEWS)/allier_top.gds \
+	$(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/allier_top_$(corner).lib $(TOP_VIEWS)/allier_top_$(corner).spef)
+
+.PHONY: views-top
+views-top: $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS)/allier_top_views.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_VIEWS)/allier_top_%.lib $(TOP_VIEWS)/allier_top_%.spef &: $(TOP)/6_final.def $(TOP_VIEWS)/allier_top_views.sdc flow/top/views.tcl \
+		flow/top/settings.tcl $(TOP_TILE_VIEW_LIBS)
+	$(call route,$(TOP_ENV) SDC_FILE=$(TOP_VIEWS)/allier_top_views.sdc VIEWS_DIR=$(TOP_VIEWS) TILE_VIEWS=$(TOP_TILE_VIEWS) \
+		RCX_RULES=$(RCX_RULES) VIEW_CORNER=$* VIEW_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$*.lib,flow/top/views.tcl,$(TOP)/logs/views_$*.log)
+	grep -A4 "^corner" $(TOP)/logs/views_$*.log
+
+$(TOP_VIEWS)/allier_top.lef: $(TOP)/6_final.def flow/top/abstract.tcl flow/top/settings.tcl
+	mkdir -p $(@D)
+	$(call route,$(TOP_ENV) VIEWS_DIR=$(TOP_VIEWS),flow/top/abstract.tcl,$(TOP)/logs/abstract.log)
+
+$(TOP_VIEWS)/allier_top.v: $(TOP)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_VIEWS)/allier_top.gds: $(TOP)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@

@@ -1,0 +1,303 @@
+Allier-IIE own checks
+=====================
+
+Sign-off judges each level of Allier-IIE alone. The tile is timed and analysed in its own
+layout, and the top sees each of ``u_tile0`` to ``u_tile3`` only through the tile's abstract
+and Liberty views. Some targets of the specification span both levels, and some are not
+measured by sign-off at all. We check those with short scripts of our own, listed here.
+
+All of them run with ``make own-checks`` (``flow/checks.mk``), which runs every check even
+when an earlier one fails, and fails if any did. Each also has a target of its own. The checks
+read the final files as they stand and never build them, so every check runs each time and
+fails when an input is missing. The whole set takes about a minute and a half at four
+threads, and its results go to ``build/checks``. A check can be pointed at an altered copy of
+its input by setting ``CHECK_TOP_DEF``, ``CHECK_TOP_NETLIST`` and the like, together with
+``CHECK_OUT``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - check
+     - reads
+     - limit
+   * - flat timing across the hierarchy
+     - ``check-flat-timing`` (``scripts/flat_timing.tcl``)
+     - ``build/top/6_final.v``, ``build/tile/views/allier_tile.v`` for each tile, both levels'
+       parasitics, both SDCs of the top
+     - no negative setup or hold slack, in ``func`` and ``scan_shift``, at the slow and fast
+       corners
+   * - core skew across all tiles
+     - ``check-core-skew`` (``scripts/check_core_skew.py``)
+     - clock arrivals from the functional flat sessions
+     - 0.6 ns, aim 0.3 ns
+   * - static drop split between the levels
+     - ``check-ir-split`` (``scripts/check_ir_split.py``)
+     - both levels' sign-off ``report.json``
+     - tile 1.0 %, top 2.0 %, their sum 3.0 % on each rail
+   * - current density of the top's grid
+     - ``check-current-density`` (``scripts/check_current_density.py``)
+     - sign-off's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the top, with the layout
+       that was solved
+     - ``DCCURRENTDENSITY`` of the technology LEF, per um of width or per cut
+   * - TopMetal2 spacing (the kit's TM2.bR)
+     - ``check-tm2-spacing`` (``scripts/check_tm2_spacing.py``)
+     - ``build/top/6_final.def`` (special nets, vias and pins) and ``build/top/6_final.gds``
+       (layer 134/0)
+     - 5 um between lines where one is wider than 5 um and they run side by side over 50 um
+   * - channels between the tiles
+     - ``check-channels`` (``scripts/check_channels.py`` and ``scripts/check_floorplan.py``)
+     - ``build/top/6_final.def``, ``build/tile/6_final.def``
+     - at most 20 um wide, no cell of any kind inside, chain pins on matching tracks
+   * - tile utilization
+     - ``check-tile-utilization`` (``scripts/check_floorplan.py``)
+     - ``build/tile/2_3_pdn.def``, ``build/tile/6_final.def``
+     - floorplan at 0.54 +- 0.01
+   * - scan shift at the top
+     - ``check-scan-top`` (``scripts/scan_shift_top_tb.sv``)
+     - ``build/top/6_final.v``, ``build/tile/views/allier_tile.v``
+     - all eight chains pass a pattern, and together hold every scan flop
+
+No SDC of either level sets ``set_max_transition -clock_path``, so there is no clock-path
+slew target to check.
+
+Flat timing
+~~~~~~~~~~~
+
+The top's netlist and the tile's netlist are linked flat from Liberty alone, and each tile's
+SPEF is read under its instance (``read_spef -path u_tileK``). The top's parasitics are
+sign-off's extraction (``build/signoff/allier_top/parasitics/CORNER.spef``) when it exists,
+and otherwise the flow's views (``build/top/views/allier_top_CORNER.spef``). Either must be
+newer than the top's netlist, because a stale SPEF leaves nets unannotated or summed
+and the timing is then wrong. The SRAMs are timed by the kit's views, at -55 C for the fast
+corner, as in the flow.
+
+There is one session for each mode and corner, with only that corner loaded. The SDC is
+read with ``::clock_tree_built`` set, so its port budgets count from the mean clock arrival,
+and the SPEF is read again after it. Note that in a flat session this mean takes in the
+tiles' registers as well as the top's, which moves the port budgets slightly against
+sign-off's.
+
+Each report gives setup and hold WNS and TNS, the parasitic annotation, and the worst setup
+and hold path of these groups:
+
+* between neighbouring tiles, the forward chain (through ``u_tileK/fwd_out_*``), the return
+  chain (through ``u_tileK+1/ret_out_*``) and every path either way, readies and scan included
+  (review finding R11),
+* the hub's registers (``u_hub.*``) to each tile's corner-port registers, and back,
+* paths from and into the SRAMs.
+
+The full paths are in ``build/checks/flat/MODE_CORNER_paths.rpt``. A session writes its
+report whatever the slack, and the verdict is taken over all four reports afterwards.
+
+Core skew
+~~~~~~~~~
+
+The functional sessions also write the clock arrival, midway between early and late, at
+every rising-edge register of ``clk`` (``build/checks/flat/CORNER_arrivals.tsv``). Macros and
+clock gates are left out. The skew is the latest arrival at any register of the four tiles
+less the earliest, at each corner. The top's own registers are reported apart.
+
+IR drop split
+~~~~~~~~~~~~~
+
+The drop of each rail is taken from the items ``drop/NET`` of sign-off's check ``ir`` at
+both levels. The check fails when a report is missing, holds no drop per rail, or was made
+on a DEF or GDS that has changed since.
+
+Current density
+~~~~~~~~~~~~~~~
+
+Each row of sign-off's ``NET.current.csv`` is a wire segment (both nodes on one layer) or a
+via (nodes on two layers). A segment takes the width of the supply shape that holds both of
+its nodes: special wires of the DEF, and the supply pins of the cells, SRAMs and tiles from
+their LEFs. A segment from one shape into another takes the narrower of the two. A via takes
+the cut count of the DEF via nearest its node. A segment or via that finds no shape is judged
+at the layer's least width or as one cut, which is pessimistic, and the count of these is
+printed. The limits are parsed from ``DCCURRENTDENSITY AVERAGE`` in the technology LEF.
+Every segment is judged, and the worst within 20 um of an SRAM is reported apart.
+
+TopMetal2 spacing
+~~~~~~~~~~~~~~~~~
+
+The rule's three numbers are read from the kit's DRC rule values
+(``sg13g2_tech_default.json``: ``TM2_bR``, ``TM2_bR_w``, ``TM2_bR_cr``). The wide lines are
+found by shrinking and regrowing TopMetal2 by half the width, as the kit's deck does. The
+closest pair within 50 um is printed so that the margin shows.
+
+Channels
+~~~~~~~~
+
+Every component other than a block counts, fill, decap, taps and antenna diodes too,
+because the channels carry the chain wires alone. The tiles must also share one row and one
+orientation, and the tile's Metal3 tracks must fall on the top's, so that the pairing of
+each east pin with its west partner in the tile's own DEF (``scripts/check_floorplan.py``)
+carries over to the top.
+
+Scan shift
+~~~~~~~~~~
+
+The testbench drives one 25 MHz tester clock into ``clk`` and ``cfg_clk``, holds ``scan_en``
+and ``test_mode`` high, clears the registers through the bypassed resets, and shifts a 16-bit
+LFSR pattern into each ``scan_in[i]``. Each chain's length is the delay at which
+``scan_out[i]`` repeats its pattern exactly. The lengths must add up to the scan flops of the
+top plus those of each tile instance. The cells are zero-delay models written from the
+typical Liberty (``scripts/cell_models.py``), and the SRAMs are the kit's models.
+
+Results
+-------
+
+The figures below are from ``make own-checks`` (log ``build/checks/own_checks.log``) on the
+top's final files of the flow run that wrote ``build/top/6_final.*`` at 03:30 (sha256 of
+``6_final.v`` 16203fe4, ``6_final.def`` b1f2edbb, ``6_final.gds`` aa14b7c1), the tile's
+signed-off run 004 (``build/tile/6_final.def`` 58da9063, views netlist 99db51cd), and the top's
+sign-off run on that DEF in ``build/signoff/allier_top`` (verdict OPEN, gatesim pending). The
+top's parasitics came from that run's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - flat timing
+     - pass
+     - see the table below; 250 drivers unannotated (unused SRAM outputs and tie cells),
+       none in part
+   * - core skew
+     - pass, aim met
+     - 0.195 ns slow, 0.120 ns fast; the top's own registers 0.181 and 0.089 ns
+   * - IR drop split
+     - pass
+     - VDD 0.0345 % tile + 0.0890 % top = 0.1235 %; VSS 0.0389 % + 0.0938 % = 0.1328 %
+   * - current density
+     - pass
+     - worst 16.3 % of the limit (Metal1 cell pin, VSS); within 20 um of the SRAMs 13.3 %;
+       Metal5 straps 12.9 %, TopVia1 7.7 %, TopMetal2 0.0 %
+   * - TopMetal2 spacing
+     - pass
+     - 48 lines, all 10 um wide; closest pair 27.8 um, in the DEF and in the GDS
+   * - channels
+     - pass
+     - three channels of 19.20 um, no cells; 287 east pins paired on their partner's track
+   * - tile utilization
+     - pass
+     - floorplan 0.540 (target 0.54 +- 0.01), final 0.662 without fill
+   * - scan shift at the top
+     - pass
+     - chains 0 to 3: 2,832, 2,836, 2,836, 2,836; chains 4 to 7: 2,564, 2,565, 2,565, 92;
+       19,126 registers in all
+
+Flat timing by mode and corner (ns; TNS 0 everywhere):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS
+     - hold WNS
+     - worst chain hold
+     - worst hub hold
+     - worst SRAM hold
+   * - ``func`` slow
+     - +0.251
+     - +0.238
+     - +2.713
+     - +1.110
+     - +0.238 (``u_hub.bank_write_data[9]`` to ``g_bank[0]`` ``A_DIN[9]``)
+   * - ``func`` fast
+     - +2.402
+     - +0.059
+     - +1.052 (``u_tile1/ret_out_data[32]`` to ``u_tile0``)
+     - +0.369 (``u_hub.credit[14]`` to ``u_tile3``)
+     - +0.059 (``u_hub.g_bank[3].u_arbiter.bank_enable`` to ``g_bank[3]`` ``A_MEN``)
+   * - ``scan_shift`` slow
+     - +25.970
+     - +0.238
+     - +2.713
+     - +1.110
+     - +0.238
+   * - ``scan_shift`` fast
+     - +28.232
+     - +0.059
+     - +1.052
+     - +0.369
+     - +0.059
+
+The whole-design WNS equals sign-off's for the top (setup +0.251, hold +0.059 ns), so the
+worst paths lie in the top's own logic. In ``func`` at the slow corner the worst setup paths of
+the groups are +1.443 ns between tiles (``u_tile0/u_ret_buffer.skid_empty`` to ``u_tile1``),
++1.604 ns from a tile's corner port into the hub, and +0.658 ns from a feature store SRAM to
+its read register. The chain hold margin of +1.05 ns at the fast corner stands on top of the
+0.6 ns of skew that the tiles' input budgets allow (review finding R11).
+
+The earlier finals of 02:59 and 03:10 were checked as they appeared. The one of 02:59 failed
+two of these checks:
+
+* In the final of 02:59 all 83 output ports of the top had no driver. The scan check saw no
+  known value on any ``scan_out`` in 5,120 cycles, and flat timing reported the ports' nets as
+  undriven. The port buffers were present in that run's ``3_place.odb`` and gone from its
+  ``4_cts.odb`` on. The runs of 03:10 and 03:30 have them again.
+* Flat timing on that netlist read the views' SPEF of 02:52, which lacked many of its nets
+  (4,592 drivers unannotated) and gave a setup WNS of -2.835 ns. The check now refuses top
+  parasitics older than the top's netlist.
+
+Failing demonstrations
+----------------------
+
+Each check was run once on a deliberately altered copy of the 03:30 files under
+``build/checks/fault/`` (not kept in the repository), with ``CHECK_OUT`` there too
+(``build/checks/fault/faults.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - altered copy
+     - result
+   * - flat timing
+     - ``6_final.v`` with two ``sg13g2_dlygate4sd3_1`` in series on the clock of ``u_tile1``
+       (``clock_delay.v``, its time stamp kept so that the SPEF stays newer)
+     - fail: ``func`` slow setup -0.042 ns, hold -0.439 ns; fast hold -0.231 ns
+   * - core skew
+     - the same netlist
+     - fail: 1.587 ns slow, 0.639 ns fast
+   * - IR drop split
+     - the top's ``report.json`` with ``drop/VDD`` raised to 2.5 %; and no top report at all
+     - fail: top VDD 2.5000 % (at most 2.0); the missing report stops the check
+   * - current density
+     - the top's ``VDD.current.csv`` with every current times 8
+     - fail: 128.4 % on a Metal1 pin, 10 segments and vias over; Metal5 103.6 %
+   * - TopMetal2 spacing
+     - ``6_final.def`` with the VSS strap at y = 106.94 um widened from 10 to 57.6 um
+     - fail: 4 edge pairs at 4.000 um
+   * - channels
+     - ``6_final.def`` with ``_30455_`` moved into the first channel and ``u_tile2`` 2.4 um east;
+       the tile's DEF with ``fwd_out_data[0]`` one track up
+     - fail: 1 cell in the first channel, the second 21.60 um wide; 1 pin pair off track
+   * - tile utilization
+     - ``2_3_pdn.def`` with every twelfth cell removed
+     - fail: floorplan utilization 0.495
+   * - scan shift at the top
+     - ``6_final.v`` with bit 3 of ``u_tile1``'s ``scan_in`` tied to 0
+     - fail: chain 3 does not pass the pattern; the other seven pass
+
+Open points
+-----------
+
+* The flat sessions time the top's port budgets from the mean clock arrival of all
+  registers of ``clk``, the tiles' included, where sign-off counts the top's registers only.
+  The difference is the few tens of picoseconds between the two means, and touches only the
+  top's own ports.
+* The tile's views SPEF holds several entries for about 35 nets, which the reader sums
+  (warning STA-3280, 23 of them named in each session). We have not traced them back to
+  the tile's extraction.
+* The current density check took 89 vias on VDD and 19 on VSS as one cut because no DEF via
+  lay near their nodes. That is pessimistic, and the worst via is still at 2.4 % of its limit.
+* The core skew covers the rising-edge registers of ``clk``. The registers of ``cfg_clk``
+  (chain 7) are outside it.
+* The TopMetal2 check reads the DEF's special pins as placed in orientation N and fails on
+  any other.

@@ -1,0 +1,150 @@
+# OWN CHECKS
+# Targets of the specification that sign-off does not measure. The checks judge the files as
+# they stand and never build them: a flow output named as a prerequisite would have make
+# remake it in the middle of a sign-off run. So every check runs each time, and fails first
+# thing when an input is missing. The inputs can be pointed elsewhere, and CHECK_OUT with
+# them, to run a check on an altered copy.
+CHECK_OUT ?= build/checks
+CHECK_TOP_DEF ?= build/top/6_final.def
+CHECK_TOP_GDS ?= build/top/6_final.gds
+CHECK_TOP_NETLIST ?= build/top/6_final.v
+CHECK_TOP_VIEWS ?= build/top/views
+CHECK_TOP_SIGNOFF ?= build/signoff/allier_top
+CHECK_TILE_SIGNOFF ?= build/signoff/allier_tile
+CHECK_TILE_DEF ?= build/tile/6_final.def
+CHECK_TILE_FLOORPLAN_DEF ?= build/tile/2_3_pdn.def
+CHECK_TILE_VIEWS ?= build/tile/views
+CHECK_TILE_NETLIST ?= $(CHECK_TILE_VIEWS)/allier_tile.v
+CHECK_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+CHECK_MACRO_LEFS := $(foreach sram,$(CHECK_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(CHECK_TILE_VIEWS)/allier_tile.lef
+CHECK_DRC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+
+# Routing and sign-off share the machine.
+$(CHECK_OUT)/%: THREADS = 4
+
+# A prerequisite that is never up to date, so that every check runs.
+check-inputs:
+
+# $(call need,FILES): stops the recipe when one of the inputs is missing.
+need = for file in $(1); do [ -f "$$file" ] || { echo "$@: no $$file" >&2; exit 1; }; done
+
+# $(call check_log,COMMAND): runs a check into $@ and shows it; a failing one is kept as $@.failed.
+check_log = rm -f $@.failed; ( $(1) ) > $@.tmp 2>&1 || { cat $@.tmp; mv $@.tmp $@.failed; exit 1; }; cat $@.tmp; mv $@.tmp $@
+
+OWN_CHECKS := check-flat-timing check-core-skew check-ir-split check-current-density check-tm2-spacing \
+	check-channels check-tile-utilization check-scan-top
+.PHONY: own-checks $(OWN_CHECKS) check-inputs
+
+# Every check runs, so that one failure does not hide the others.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || echo "own checks failed:$$failed"; \
+	[ -z "$$failed" ]
+
+# FLAT TIMING
+# Both levels' routed netlists linked flat, each tile with its own parasitics under its
+# instance, one session for each mode and corner. The top's parasitics are the newer of
+# sign-off's extraction and the flow's views, and must be newer than the top's netlist: a
+# stale file leaves nets unannotated or summed, and the timing is wrong. A session writes its report
+# whatever the slack, so that the skew check still gets its arrivals, and the verdict comes
+# after.
+FLAT_MODES := func scan_shift
+FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+FLAT_LIBS_slow_1p08V_125C := $(SLOW_LIB_FILES) $(foreach sram,$(CHECK_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+FLAT_LIBS_fast_1p32V_m40C := $(FAST_LIB_FILES) $(foreach sram,$(CHECK_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+flat_spefs = $(wildcard $(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef $(CHECK_TOP_VIEWS)/allier_top_$(1).spef)
+flat_top_spef = $(or $(FLAT_TOP_SPEF_$(1)),$(if $(call flat_spefs,$(1)),$(firstword $(shell ls -t $(call flat_spefs,$(1))))),\
+	$(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef)
+
+define flat_timing
+$(CHECK_OUT)/flat/$(1)_$(2).rpt $(if $(filter func,$(1)),$(CHECK_OUT)/flat/$(2)_arrivals.tsv) &: check-inputs \
+		constraints/allier_top_$(1).sdc scripts/flat_timing.tcl
+	@$$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(call flat_top_spef,$(2)) $(CHECK_TILE_VIEWS)/allier_tile_$(2).spef)
+	@[ $(call flat_top_spef,$(2)) -nt $(CHECK_TOP_NETLIST) ] || { echo "$$@: $(call flat_top_spef,$(2)) is older than $(CHECK_TOP_NETLIST)" >&2; exit 1; }
+	mkdir -p $$(@D)
+	$$(call route,FLAT_MODE=$(1) FLAT_CORNER=$(2) "FLAT_LIBS=$(FLAT_LIBS_$(2))" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+		FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
+		FLAT_TILE_SPEF=$(CHECK_TILE_VIEWS)/allier_tile_$(2).spef FLAT_SDC=constraints/allier_top_$(1).sdc \
+		FLAT_REPORT=$(CHECK_OUT)/flat/$(1)_$(2).rpt FLAT_PATHS=$(CHECK_OUT)/flat/$(1)_$(2)_paths.rpt \
+		$(if $(filter func,$(1)),FLAT_ARRIVALS=$(CHECK_OUT)/flat/$(2)_arrivals.tsv),scripts/flat_timing.tcl,$(CHECK_OUT)/flat/$(1)_$(2).log)
+	grep -v "^top \|^tile " $(CHECK_OUT)/flat/$(1)_$(2).rpt
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing,$(mode),$(corner)))))
+
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_OUT)/flat/$(mode)_$(corner).rpt))
+check-flat-timing: $(CHECK_OUT)/flat_timing.log
+$(CHECK_OUT)/flat_timing.log: $(FLAT_REPORTS)
+	@$(call check_log,grep -h "^flat timing\|^parasitics\|^setup\|^hold\|^FLAT" $(FLAT_REPORTS); \
+		[ $$(grep -l "^FLAT TIMING PASS" $(FLAT_REPORTS) | wc -l) -eq $(words $(FLAT_REPORTS)) ])
+
+# CORE SKEW
+# Clock arrivals at the tiles' registers from the functional sessions.
+check-core-skew: $(CHECK_OUT)/core_skew.log
+$(CHECK_OUT)/core_skew.log: $(foreach corner,$(FLAT_CORNERS),$(CHECK_OUT)/flat/$(corner)_arrivals.tsv) scripts/check_core_skew.py
+	@$(call check_log,$(PYTHON) scripts/check_core_skew.py --limit 0.6 --aim 0.3 $(filter %.tsv,$^))
+
+# IR DROP SPLIT
+check-ir-split: $(CHECK_OUT)/ir_split.log
+$(CHECK_OUT)/ir_split.log: check-inputs scripts/check_ir_split.py signoff/allier_tile.limits.toml signoff/allier_top.limits.toml
+	@$(call need,$(CHECK_TILE_SIGNOFF)/report.json $(CHECK_TOP_SIGNOFF)/report.json)
+	mkdir -p $(@D)
+	@$(call check_log,$(PYTHON) scripts/check_ir_split.py --tile $(CHECK_TILE_SIGNOFF)/report.json --top $(CHECK_TOP_SIGNOFF)/report.json \
+		--tile-limits signoff/allier_tile.limits.toml --top-limits signoff/allier_top.limits.toml --total 3.0)
+
+# CURRENT DENSITY
+# Sign-off's solution of the top's grid, on the layout that it was solved on.
+CHECK_RAILS := VDD VSS
+check-current-density: $(CHECK_OUT)/current_density.log
+$(CHECK_OUT)/current_density.log: check-inputs scripts/check_current_density.py scripts/supply_def.py
+	@$(call need,$(foreach rail,$(CHECK_RAILS),$(CHECK_TOP_SIGNOFF)/ir/$(rail).current.csv) $(CHECK_TOP_SIGNOFF)/layout/final.def)
+	mkdir -p $(@D)
+	@$(call check_log,$(PYTHON) scripts/check_current_density.py $(foreach rail,$(CHECK_RAILS),--current $(CHECK_TOP_SIGNOFF)/ir/$(rail).current.csv) \
+		--def $(CHECK_TOP_SIGNOFF)/layout/final.def --tech-lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(CHECK_MACRO_LEFS),--lef $(lef)))
+
+# TOPMETAL2 SPACING
+check-tm2-spacing: $(CHECK_OUT)/tm2_spacing.log
+$(CHECK_OUT)/tm2_spacing.log: check-inputs scripts/check_tm2_spacing.py scripts/supply_def.py
+	@$(call need,$(CHECK_TOP_DEF) $(CHECK_TOP_GDS))
+	mkdir -p $(@D)
+	@$(call check_log,$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py --layout $(CHECK_TOP_DEF) --rules $(CHECK_DRC_RULES) \
+		&& $(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py --layout $(CHECK_TOP_GDS) --rules $(CHECK_DRC_RULES))
+
+# CHANNELS AND TILE FLOORPLAN
+# The tile's own check holds its floorplan utilization, and pairs each east chain pin with its
+# west partner's layer and track.
+check-channels: $(CHECK_OUT)/channels.log $(CHECK_OUT)/tile_floorplan.log
+check-tile-utilization: $(CHECK_OUT)/tile_floorplan.log
+
+$(CHECK_OUT)/channels.log: check-inputs scripts/check_channels.py scripts/supply_def.py
+	@$(call need,$(CHECK_TOP_DEF) $(CHECK_TILE_DEF))
+	mkdir -p $(@D)
+	@$(call check_log,$(PYTHON) scripts/check_channels.py --def $(CHECK_TOP_DEF) --tile-def $(CHECK_TILE_DEF) --max-gap 20.0 \
+		--lef $(SC_LEF) $(foreach lef,$(CHECK_MACRO_LEFS),--lef $(lef)))
+
+$(CHECK_OUT)/tile_floorplan.log: check-inputs scripts/check_floorplan.py flow/tile/settings.tcl
+	@$(call need,$(CHECK_TILE_DEF) $(CHECK_TILE_FLOORPLAN_DEF))
+	mkdir -p $(@D)
+	@$(call check_log,$(PYTHON) scripts/check_floorplan.py --level tile --final --def $(CHECK_TILE_DEF) \
+		--floorplan-def $(CHECK_TILE_FLOORPLAN_DEF) --settings flow/tile/settings.tcl --limits signoff/allier_tile.limits.toml \
+		--lef $(TECH_LEF) --lef $(SC_LEF))
+
+# SCAN SHIFT AT THE TOP
+# A pattern through all eight chains of the routed top, each tile as its routed netlist.
+check-scan-top: $(CHECK_OUT)/scan_shift_top/scan_shift.log
+$(CHECK_OUT)/scan_shift_top/scan_shift.log: check-inputs scripts/cell_models.py scripts/scan_shift_top_tb.sv $(TOP_MODELS)
+	@$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST))
+	mkdir -p $(@D)
+	cat $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) > $(@D)/netlists.v
+	$(PYTHON) scripts/cell_models.py --liberty $(TYP_LIB_FILES) --netlist $(@D)/netlists.v --own $(TILE_MODELS) --out $(@D)/cells.v
+	tiles=$$(grep -cE '^\s*allier_tile\s' $(CHECK_TOP_NETLIST)); \
+		flops=$$(( $$(grep -cE '^\s*sg13g2_sdf' $(CHECK_TOP_NETLIST)) + tiles * $$(grep -cE '^\s*sg13g2_sdf' $(CHECK_TILE_NETLIST)) )); \
+		echo "scan shift: $$tiles tiles, $$flops scan flops"; \
+		$(call simulate_netlist,scan_shift_top_tb,$(@D)/cells.v $(TOP_MODELS) $(@D)/netlists.v scripts/scan_shift_top_tb.sv,+flops=$$flops,$@.tmp) \
+		|| { tail -20 $@.tmp; exit 1; }
+	grep "^scan shift\|^SCAN SHIFT PASS" $@.tmp
+	grep -q "^SCAN SHIFT PASS" $@.tmp
+	mv $@.tmp $@

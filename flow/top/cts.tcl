@@ -1,0 +1,171 @@
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] channels.tcl]
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+set ::scan_enable_free 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
+
+# RESET TRUNK
+# Repair strung the synchronised core reset to the tiles through a chain of small buffers,
+# which missed the tiles' reset budget by 1.1 ns once routed. The tiles' rst_n pins now hang
+# on a trunk of their own: one strong buffer above the middle of the tile row and one buffer
+# in front of each tile's pin, all kept from later repair.
+proc driver_through_buffers {net} {
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set reset_source [driver_through_buffers [[$block findITerm u_tile0/rst_n] getNet]]
+foreach tile $tiles {
+  if {[driver_through_buffers [[$block findITerm $tile/rst_n] getNet]] ne $reset_source} {
+    error "cts: $tile/rst_n comes from another reset"
+  }
+}
+puts "reset trunk: source net [$reset_source getName]"
+
+set dbu [$block getDbUnitsPerMicron]
+set trunk_y [expr {[[[$block findInst u_tile0] getBBox] yMax] + round(2 * $track_pitch_y * $dbu)}]
+set first [[$block findInst u_tile0] getBBox]
+set last [[$block findInst u_tile3] getBBox]
+set trunk_x [expr {([$first xMin] + [$last xMax]) / 2}]
+
+set idle {}
+set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] reset_trunk_root]
+set trunk_net [odb::dbNet_create $block reset_trunk]
+[$root findITerm A] connect $reset_source
+[$root findITerm X] connect $trunk_net
+$root setLocation $trunk_x $trunk_y
+$root setPlacementStatus PLACED
+foreach tile $tiles {
+  set pin [$block findITerm $tile/rst_n]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lappend idle [[$pin getNet] getName]
+  $pin disconnect
+  set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] reset_trunk_leaf_$tile]
+  set leaf_net [odb::dbNet_create $block reset_trunk_$tile]
+  [$leaf findITerm A] connect $trunk_net
+  [$leaf findITerm X] connect $leaf_net
+  $pin connect $leaf_net
+  $leaf setLocation [expr {int($pin_x)}] $trunk_y
+  $leaf setPlacementStatus PLACED
+}
+
+# Buffers that fed only the tiles now drive nothing, and go back along the old chain.
+set dropped 0
+foreach name [lsort -unique $idle] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && $net ne $reset_source && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set output [lindex [$net getITerms] 0]
+    set driver [$output getInst]
+    if {![$output isOutputSignal] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr dropped
+    set net $input
+  }
+}
+puts "reset trunk: [llength $tiles] branches, $dropped idle buffers removed"
+detailed_placement
+set_dont_touch [get_cells reset_trunk_*]
+set_dont_touch [get_nets reset_trunk*]
+
+# CLOCK TREE
+# The tiles' views give their insertion delay from the clk pin to their registers, and the
+# tree builder balances each tile pin against the top's registers with it. The SRAMs' clock
+# pins are sinks of the same tree. Liberty's fanout limit of 8 binds the clock nets too.
+clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  {*}$::env(CTS_ARGS)
+set_propagated_clock [all_clocks]
+
+# CONSTRAINTS AFTER THE TREE
+# Port delays are read again so that they count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+# Hold into the SRAMs needs a margin of 0.1 ns, and every end gets the same.
+set setup_margin 0.05
+set hold_margin 0.10
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+check_channels
+
+# SAVE
+write_db $::env(RESULTS_DIR)/4_cts.odb
+
+# REPORTS
+set reports $::env(REPORTS_DIR)
+estimate_parasitics -placement
+report_clock_latency -clock clk -corner slow -digits 3 > $reports/4_cts_clock.rpt
+report_clock_latency -clock clk -corner fast -digits 3 >> $reports/4_cts_clock.rpt
+report_clock_skew -clock clk -digits 3 >> $reports/4_cts_clock.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $reports/4_cts_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -sort_by_slack > $reports/4_cts_hold.rpt
+report_checks -corner slow -path_delay max -through [get_pins u_tile*/rst_n] -format end -group_path_count 4 > $reports/4_cts_reset.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_limits.rpt
+report_design_area > $reports/4_cts_area.rpt
+
+# TILE CLOCK PINS
+# Each tile's registers see the arrival at its clk pin plus the view's insertion delay.
+source [file join [file dirname [info script]] clock_report.tcl]
+
+# SCAN ENABLE TREE
+# Repair builds it from buffers and inverter pairs.
+set nets [list [[$block findBTerm scan_en] getNet]]
+set levels 0
+set buffers 0
+set widest 0
+set sinks 0
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    set widest [expr {max($widest, [llength $loads])}]
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        incr buffers
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+  }
+  incr levels
+  set nets $next
+}
+puts "scan_en tree: $sinks loads behind $buffers buffers and inverters in $levels levels, at most $widest loads a net"
+if {$widest > 8} {
+  error "cts: a net of the scan_en tree has $widest loads"
+}
+
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3

@@ -1,0 +1,151 @@
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] channels.tcl]
+
+read_db $::env(RESULTS_DIR)/4_cts.odb
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# TILE ANTENNAS
+# The router's antenna check cannot see the gates and drivers behind a tile's pins, so a
+# diode is put beside every tile input and beside every gate that a tile drives. Wires from
+# one tile straight to the next stay inside the channel, are 19.2 um long and get none,
+# because the channel holds no cells.
+set diode_master [$db findMaster sg13g2_antennanp]
+proc add_diode {net x y} {
+  global block diode_master
+  set name "tile_antenna_[incr ::diodes]"
+  set diode [odb::dbInst_create $block $diode_master $name]
+  # The reset trunk's nets are kept from repair, and open only for this.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
+  $diode setLocation [expr {int($x)}] [expr {int($y)}]
+  $diode setPlacementStatus PLACED
+}
+
+set diodes 0
+foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
+  foreach iterm [[$block findInst $tile] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set from_tile 0
+    set gates {}
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      if {[[[$other getInst] getMaster] isBlock]} {
+        set from_tile 1
+      } elseif {[$other isInputSignal]} {
+        lappend gates $other
+      }
+    }
+    if {[$iterm isInputSignal] && !$from_tile} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $net $x $y
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach gate $gates {
+        lassign [$gate getAvgXY] found x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "tile antennas: $diodes diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+check_channels
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 give up part of their tracks to pin access and the cells' own wiring.
+# Metal5 and TopMetal1 carry no pins, so they keep all of theirs: with TopMetal1 cut like the
+# layers below, the wires across the feature store and the bank rows overflowed it (207 of
+# 415 tracks over).
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_global_routing_layer_adjustment Metal2 0.40
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.00
+set_global_routing_layer_adjustment TopMetal1 0.00
+
+# The 4.8 um gaps between SRAMs side by side hold a few vertical tracks, which the router
+# filled past their capacity at the gaps' edges. They are closed on Metal2 and Metal4, one
+# gcell round included, so that wires cross the macro rows on TopMetal1 instead.
+set dbu [$block getDbUnitsPerMicron]
+set srams [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match u_tile* [$inst getName]]} continue
+  set box [$inst getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }
+}]
+set gap_margin 7.20            ;# one gcell
+foreach left $srams {
+  foreach right $srams {
+    lassign $left x1 y1 x2 y2
+    lassign $right x3 y3
+    if {abs($y1 - $y3) > 0.01 || $x3 <= $x2 || $x3 - $x2 > 6.00} continue
+    foreach layer {Metal2 Metal4} {
+      set gap [list [expr {$x2 - $gap_margin}] [expr {$y1 - $gap_margin}] [expr {$x3 + $gap_margin}] [expr {$y2 + $gap_margin}]]
+      set_global_routing_region_adjustment $gap -layer $layer -adjustment 1.00
+    }
+  }
+}
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_first.rpt
+
+# REPAIR ON GLOBAL ROUTES
+# Sign-off extracts the slow corner with 12% more capacitance than these estimates, so setup
+# is repaired with a margin, and the limits too: without them two long nets from the feature
+# store's read data broke the slew limit at sign-off by 3%.
+estimate_parasitics -global_routing
+set setup_margin 0.35
+set hold_margin 0.10
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_channels
+
+# FRESH ROUTE
+# The guides for detailed routing come from a route made again from scratch after repair.
+# The router accepts overflow once -allow_congestion has been given in the session, so the
+# make rule stops the flow when this route reports any (GRT-9010).
+puts "fresh route"
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas
+
+# FILL
+# Fill cells only: the kit's decap cells break rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_channels
+
+# SAVE
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_guides $::env(RESULTS_DIR)/5_1_grt.guide
+
+# REPORTS
+set reports $::env(REPORTS_DIR)
+estimate_parasitics -global_routing
+report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $reports/5_1_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -sort_by_slack > $reports/5_1_hold.rpt
+report_checks -corner slow -path_delay max -through [get_pins u_tile*/rst_n] -format end -group_path_count 4 > $reports/5_1_reset.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_limits.rpt
+report_design_area > $reports/5_1_area.rpt
+source [file join [file dirname [info script]] clock_report.tcl]
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
