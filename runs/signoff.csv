@@ -8,7 +8,7 @@ allier_tile,excepted_endpoints,0
 allier_tile,exceptions,2
 allier_tile,hold_slack_ns,0.048045
 allier_tile,period_ns,7.3
-allier_tile,power_mw,9.44359
+allier_tile,power_mw,9.40493
 allier_tile,setup_slack_ns,0.03188
 allier_tile,synth_cells,9984
 allier_tile,timed_endpoints,12546
