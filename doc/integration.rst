@@ -8,32 +8,29 @@ edges in the floorplan notes (Allier-IIE floorplan).
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from a clean checkout into ``build/handoff/``.
+``make handoff`` copies the views below from the build into ``build/handoff/allier_tile/``
+and ``build/handoff/allier_top/``, building them first where needed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - level
-     - file
+     - files, for NAME = ``allier_tile`` and ``allier_top``
    * - GDS
-     - tile, top
-     - ``allier_tile.gds``, ``allier_top.gds``
+     - ``NAME.gds``
    * - LEF abstract
-     - tile, top
-     - ``allier_tile.lef``, ``allier_top.lef``
+     - ``NAME.lef``
    * - Liberty, one per corner
-     - tile, top
      - ``NAME_slow_1p08V_125C.lib``, ``NAME_typ_1p20V_25C.lib``, ``NAME_fast_1p32V_m40C.lib``
    * - netlist
-     - tile, top
      - ``NAME.v``
-   * - parasitics
-     - tile, top
+   * - parasitics, one per corner
      - ``NAME_CORNER.spef``
-   * - constraints
-     - top
-     - ``allier_top_func.sdc``, ``allier_top_scan_shift.sdc``
+   * - constraints the views were written from
+     - ``NAME_views.sdc``
+
+The constraints by mode are ``constraints/allier_top_func.sdc`` and
+``constraints/allier_top_scan_shift.sdc``.
 
 Each Liberty view is written in a session that has only its own corner loaded, from an SDC
 without ``set_driving_cell``. A view written with several corners loaded carries the slow

@@ -255,3 +255,11 @@ SRAMs. ``cfg_clk`` drives the AXI4-Lite slave only. Each reset passes a two-flop
 of its own clock, which ``test_mode`` bypasses. The tiles take the synchronised core reset.
 The chain registers, the lane accumulators and the scheduler pool are clock-gated. Scan
 shift runs both clocks at 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``017dd56``, after the first whole sign-off of both levels.
+Coverage then stood at 99.4% of lines and 98.4% of branches in the tile and 98.5% and 97.4%
+at the top, and it is checked in CI from then on. A later RTL change needs a reason from a
+report, a review finding or a failing test, and is listed with it in the run records.
