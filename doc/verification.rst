@@ -326,12 +326,28 @@ the result beat carries only the largest of the four ports' figures. The tile be
 ``features`` run now grants one port at a time late by a fixed amount and expects that port's
 figure, and both are caught.
 
-At the top one survivor remains: ``u_tile3.ret_out_ready`` inverted in the tile's output room
-(``~ret_out_valid | ret_out_ready``). Tile 3 has its return input tied idle, so it holds at
-most one result beat per group, and the scheduler starts no group before it has taken all
-four. The inverted term only matters while the output register still holds a beat and another
-waits to enter it, which no input sequence reaches at tile 3. The command could not prove this within its
-time, so it counts as a survivor, and no test can kill it.
+At the top, mutants of the ports' issue lag, the configuration reset's synchroniser and one
+stage-table enable survived the first whole run. The peak run now holds its figures to their
+goals (16.0 cycles and a latency of 6), a monitor checks that the AXI4-Lite slave stays closed
+for two ``cfg_clk`` edges after the configuration reset is released, and the ``axil`` run
+writes and reads back every stage-table entry. All three are caught in run 006.
+
+Six survivors remain at the top, and we list them as known weaknesses:
+
+* ``u_tile3.ret_out_ready`` inverted in the tile's output room
+  (``~ret_out_valid | ret_out_ready``). Tile 3 has its return input tied idle, so it holds
+  at most one result beat per group, and the scheduler starts no group before it has taken
+  all four. The inverted term only matters while the output register still holds a beat and
+  another waits to enter it, which no input sequence reaches at tile 3.
+* ``u_tile2.u_ret_buffer.skid_empty`` stuck at 1. The second entry of tile 2's return buffer
+  fills only when two beats arrive from the east while the output is held, and tile 3 sends
+  one beat per group. The tile bench, where the east side is free, reaches it.
+* Bank 15's round-robin state (``granted_before[5]`` inverted), bank 11's pointer update
+  (``any_request`` stuck at 1), the scheduler's choice of a raster group over a full pool
+  group (``!choose_full`` stuck at 1), and tile 2's last-rectangle index for a feature with
+  three weighted rectangles. Each changes only when a request or a group is served, never
+  which windows pass, so the detection set at the ports is unchanged. Catching them needs a
+  cycle-exact reference, which the model does not have.
 
 Known limits
 ------------

@@ -4,3 +4,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 003,tile,sign-off (routed GDS),-1.13,-460.7,0.03,0,0,303867
 004,tile,sign-off (routed GDS),0.032,0.000,0.048,0,0,303736
 005,top,sign-off (routed GDS),0.251,0.000,0.059,0,0,894376
+006,top,sign-off (routed GDS),0.251,0.000,0.059,0,0,894376

@@ -24,7 +24,7 @@ allier_top,exceptions,8
 allier_top,hold_slack_ns,0.059006
 allier_top,max_delays_ns,3
 allier_top,period_ns,7.3
-allier_top,power_mw,85.8067
+allier_top,power_mw,85.6521
 allier_top,setup_slack_ns,0.251282
 allier_top,synth_cells,36053
 allier_top,timed_endpoints,38418
