@@ -103,3 +103,12 @@ at most 60%.
      - 2,615 of 2,615
 
 Not checked: routing, the clock tree and everything after it.
+
+Repeated at 10 lanes
+--------------------
+
+After ``LANES`` was set to 10, the same stages (``make place-tile equiv-tile
+check-floorplan``) gave 9,949 cells at synthesis, setup WNS +0.139 ns and TNS 0 at the slow
+corner, and hold WNS -0.759 ns at the fast corner before any hold repair, all of it on the
+chain and scan inputs. The placed netlist was proved equal to the RTL, and the floorplan
+check passed at 54.0% utilization with four chains of 708 and 709 flops.
