@@ -72,7 +72,8 @@
       "+test=conflicts",
       "+test=malformed",
       "+test=axil",
-      "+test=disable"
+      "+test=disable",
+      "+test=protocols"
     ]
   },
   "spec": "doc/spec.rst",

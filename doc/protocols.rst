@@ -110,7 +110,7 @@ fail for every window of the group.
      - 53
    * - group size G
      - 2
-     - 32
+     - 40 (4 tiles of 10 lanes)
    * - pool entries P
      - 3
      - 64
@@ -236,7 +236,7 @@ the pool is empty (rule 3), and no row can arrive.
 The rules are free of deadlock only if a hold leaves at least a full group of new windows
 ready. When nothing is live, a hold at ``r = y_oldest + B - 1`` leaves origin rows up to
 ``y_oldest + B - 1 - 24`` complete (window rows 24), which is 3 whole origin rows after row
-``y_oldest`` in the design, so at least 1 + 3 x 53 = 160 new windows for a group of 32. When
+``y_oldest`` in the design, so at least 1 + 3 x 53 = 160 new windows for a group of 40. When
 a window is live, rule 3 issues it. The design is therefore clear by a wide margin, but the
 margin is not written down. We propose either stating it beside the lifetime rule or letting
 rule 2 also issue a partial stage-0 group while the builder is held. With the second change
@@ -305,36 +305,69 @@ row 9 is being written.
 Bench tests
 -----------
 
-Each counterexample becomes a directed test at full size. The detection set is compared with
-the reference model as a set.
+The band counterexamples are covered by the ``protocols`` run of the top testbench
+(Allier-IIE verification, "Runs"), at full size and with exact detections per stripe. The
+crossbar counterexamples have no directed run. Assertions in the RTL cover the credit and
+queue rules in every run, and the ``conflicts`` run covers the rest only through its
+detections.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 18 60
 
    * - counterexample
-     - bench test
-   * - grant to a written bank
-     - two corner ports read one bank in the cycle the builder writes it; no read enable on
-       that bank in that cycle, both reads replay and return the right data
-   * - fixed-priority starvation, worst-case age
-     - ports stream reads to one bank while the builder writes it; every head is granted
-       within the bound, and the largest wait is recorded for 16 ports
-   * - credit returned early
-     - queues kept full behind builder writes and contention; no queue overflow, and the
-       tile never holds more than 4 credits on a port
+     - covered by
+     - what is checked
    * - no flush term
-     - a 24-row stripe (53 windows, one full group and a partial one) ended by ``tuser``;
-       all 53 windows classified before row 0 of the next stripe is accepted
-   * - no builder-held term
-     - a stripe of 64 rows or more with a two-stage cascade that passes one window of each
-       origin row at stage 0; the survivors are classified and ``tready`` does not stay low
-   * - lifetime off by one
-     - features with corners in row y0 - 1, input always valid and the detection output
-       held off so that the builder reaches the lifetime limit; the detection set matches
-       the reference, and a bench assertion sees no read of the slot being written
+     - ``protocols``, stripe 1
+     - A 24-row stripe (53 windows at origin row 0, a full group of 40 and a partial group)
+       is ended by the next stripe's ``tuser`` beat, with no flush. Its detections must all
+       arrive ahead of the next stripe's, and the third beat of the next stripe must not be
+       taken while more than six are still to come. A scheduler that never issues the
+       partial group hangs and fails on the wait limit.
    * - drain during zero fill
-     - ``tuser`` inside row 23 of a stripe; the 53 windows at origin row 0 are classified on
-       the zero-filled rows before the new stripe starts
+     - ``protocols``, stripe 2
+     - The next ``tuser`` beat arrives at column 50 of row 23, so row 23 is zero-filled and
+       origin row 0 only becomes ready through the fill. Its detections must match the model,
+       which classifies the 53 windows on the zero-filled row, and must all arrive before the
+       next stripe goes ahead, as for stripe 1.
+   * - no builder-held term
+     - ``protocols``, stripe 4
+     - An 80-row stripe with a two-stage cascade whose stage 0 passes 29 windows on 18 of
+       the 29 origin rows, and stage 1 all of them. The survivors never make a full stage-1
+       group of 40, and only six are in the pool when the builder first reaches the limit
+       (row 31, with survivors at origin row 0), so only the builder-held term can issue
+       them before the flush. The frame must complete within the wait limits and give
+       exactly the model's detections. The log records the longest wait of the pixel input
+       and its row, but the bench does not check it.
+   * - lifetime off by one
+     - ``protocols``, stripe 3
+     - A 64-row stripe whose features all have a rectangle at y = 0, so windows with y0 > 0
+       read row y0 - 1. The input is always valid and ``m_axis_det_tready`` is held low for
+       1,500 to 3,000 cycles at a time until the input has waited 1,000 cycles or more
+       three times, which the bench takes as the builder at the lifetime limit. The
+       detections must match the model. The generator confirms that 834 of the 848 windows
+       it can test would change if row y0 + 31 had overwritten row y0 - 1.
    * - rows left at a hold
-     - a check on the package sizes that a lifetime hold leaves at least a full group of new
-       windows ready
+     - nothing
+     - No bench check. The margin is derived in "Rows left at a lifetime hold" above.
+   * - grant to a written bank
+     - ``conflicts``, through detections
+     - No directed test. The ``conflicts`` run idles the pixel input 40 % of cycles during
+       classification, so builder writes meet window reads, and a wrong read shows as a
+       wrong detection. The bench cannot see a bank, so a read enable on a written bank is
+       not checked directly.
+   * - fixed-priority starvation, worst-case age
+     - every run, through detections
+     - No directed test. A head that is never granted ends in a hang, which the wait limits
+       catch. A long but finite wait changes only timing and is not seen. The age of a queue
+       head is not measured, so the worst case with 16 ports is still unknown.
+   * - credit returned early
+     - RTL assertions, every run
+     - The hub's port queue asserts that it never overflows or underflows, and each tile
+       port asserts that its credits never underflow or exceed 4 and that its return queue
+       never overflows. Verilator enables these assertions by default, so they act in every
+       bench run on the RTL, but not on netlists.
+
+The ``protocols`` run does not check that a row is never read while it is being written.
+It relies on the detections, which change when a row is overwritten early.

@@ -178,6 +178,20 @@ can be given another seed with ``+seed=N``.
        enable is set again the rest of the stripe must give nothing and a fresh stripe must
        give exactly its detections.
      - Control (disable in mid-frame, flush)
+   * - ``protocols``
+     - Four stripes that turn the band-lifetime counterexamples of the Murphi model
+       (Protocol models, "Bench tests") into full-size cases. A two-stage cascade
+       whose features all have a rectangle at y = 0 runs on a 24-row stripe ended by the next
+       ``tuser`` beat, a 24-row stripe ended by a ``tuser`` beat at column 50 of row 23, and a
+       64-row stripe. At both stripe changes the third beat of the new stripe must not be taken
+       while more than six detections of the old one are to come. On the 64-row stripe
+       ``tready`` is held low for 1,500 to 3,000 cycles at a time until the pixel input has
+       waited 1,000 cycles or more three times (the builder at the lifetime limit), then is
+       random (90 % high). After a flush, the bench clears enable and writes a second cascade
+       whose stage 0 passes 29 windows of an 80-row stripe, too few for a full stage-1 group,
+       so they wait in the pool for the builder hold. Exact detections per stripe in both
+       frames, ``STATUS.line_error`` = 1 after the first.
+     - Pixel input (stripe change, zero fill), Windows and the cascade (row y0 - 1)
 
 Tile testbench
 --------------
@@ -294,7 +308,7 @@ The tile bench is built the same way with ``--top-module allier_tile_tb`` and
 relative to. ``FUNCTIONAL`` selects the functional body of the SRAM models. After a change to
 the model or to the generator, run ``python3 tests/gen_cases.py`` and commit the cases with it.
 
-On the RTL the eleven top runs take about 15 s together and the three tile runs well under a
+On the RTL the twelve top runs take about 16 s together and the three tile runs well under a
 second. ``reset_sweep`` (about 220,000 cycles) and ``workload`` (about 115,000) take most of it.
 
 Readings of the documents

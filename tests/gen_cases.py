@@ -13,6 +13,8 @@ LIST_BASE = 16
 WINDOW = model.WINDOW
 COLUMNS = model.COLUMNS
 LANES = model.LANES
+GROUP = 4 * LANES
+ROW_WINDOWS = len(model.window_origins(WINDOW))
 
 
 # FILES
@@ -29,9 +31,9 @@ def folder(name):
     return path
 
 
-def write_case(name, cascade, beats, lists, line_error=False, params=None):
+def write_case(name, cascade, beats, lists, line_error=False, params=None, second=None):
     path = folder(name)
-    writes = cascade.register_writes()
+    writes = cascade.register_writes() + (second.register_writes() if second else [])
     meta = [0] * (LIST_BASE + len(lists))
     meta[0] = len(writes)
     meta[1] = len(beats)
@@ -120,7 +122,8 @@ def calibrated_cascade(rng, images, counts, make_rects, rate):
         elif rate is None:
             value = ordered[-1]
         else:
-            value = ordered[max(0, int(rate * len(ordered)) - 1)]
+            share = rate[s] if isinstance(rate, tuple) else rate
+            value = ordered[max(0, int(share * len(ordered)) - 1)]
         stage_first.append(len(features))
         stage_threshold.append(value)
         features.extend(stage)
@@ -353,6 +356,96 @@ def disable():
                params={4: 34 * COLUMNS, 5: 40 * COLUMNS})
 
 
+def top_rects(rng, s):
+    # One rectangle on the top window edge, so windows with y0 > 0 read row y0 - 1
+    w = rng.randint(1, 16)
+    rects = [Rect(rng.randint(0, WINDOW - w), 0, w, rng.randint(1, 12), rng.choice((1, 2)))]
+    w = rng.randint(1, 16)
+    h = rng.randint(1, 16)
+    rects.append(Rect(rng.randint(0, WINDOW - w), rng.randint(0, WINDOW - h), w, h, 3))
+    return tuple(rects)
+
+
+def band_result(band, x0, y0, cascade):
+    value = 0
+    for s in range(cascade.stages):
+        passed, value = model.lane_result(band, x0, y0 % model.BAND_ROWS, y0 == 0, x0 == 0,
+                                          cascade.stage_features(s), cascade.stage_threshold[s])
+        if not passed:
+            return None
+    return value
+
+
+def early_overwrite(cascade, rows):
+    # Windows whose result would change if row y0 + 31 had overwritten row y0 - 1
+    I = model.integral(rows)
+    changed = tried = 0
+    for x0, y0 in model.window_origins(len(rows)):
+        if y0 == 0 or y0 + 31 >= len(rows):
+            continue
+        band = [[0] * COLUMNS for _ in range(model.BAND_ROWS)]
+        for y in range(y0 - 1, y0 + WINDOW):
+            band[y % model.BAND_ROWS] = I[y]
+        good = band_result(band, x0, y0, cascade)
+        band[(y0 - 1) % model.BAND_ROWS] = I[y0 + 31]
+        tried += 1
+        changed += good != band_result(band, x0, y0, cascade)
+    return changed, tried
+
+
+def protocols():
+    rng = random.Random(22)
+    first = model.synthetic_image(12001, 24)
+    second = model.synthetic_image(12002, 24)
+    tall = model.synthetic_image(12003, 64)
+    held = model.synthetic_image(12004, 80)
+
+    # Top-edge cascade for stripes 1 to 3
+    edge = with_scale(calibrated_cascade(rng, [first, second] * 10 + [tall], (4, 4),
+                                           top_rects, 0.7), 2)
+    cut = 23 * COLUMNS + 50
+    beats = model.stream_beats([first]) + model.stream_beats([second])[:cut]
+    second_start = len(first) * COLUMNS
+    tall_start = len(beats)
+    beats += model.stream_beats([tall])
+    lists, line_error = stream(edge, beats)
+    assert len(lists) == 3 and line_error
+    assert sum(word >> 15 & 0x3FF == 0 for word in lists[1]) > 16
+    changed, tried = early_overwrite(edge, tall)
+    print(f"protocols: {changed} of {tried} windows of the tall stripe change if row y0 - 1 is"
+          " overwritten by row y0 + 31")
+    assert changed > tried // 4
+
+    # Sparse cascade for stripe 4. Stage 0 is one feature on small rectangles, which vary
+    # most from row to row, passing about one window per origin row.
+    samples = samples_of([held])
+    best = None
+    for _ in range(200):
+        rects = tuple(Rect(rng.randint(0, WINDOW - 4), rng.randint(0, WINDOW - 4),
+                           rng.randint(1, 4), rng.randint(1, 4), code) for code in (1, 2))
+        probe = Feature(rects, 0, 0, 0)
+        sums = [model.feature_sum(I, x0, y0, probe) for I, x0, y0 in samples]
+        threshold = sorted(sums, reverse=True)[len(sums) // ROW_WINDOWS - 1]
+        spread = len({y0 for (I, x0, y0), total in zip(samples, sums) if total >= threshold})
+        if abs(threshold) < 32768 and (best is None or spread > best[0]):
+            best = (spread, Feature(rects, threshold, -200, 200, True))
+    gate = best[1]
+    later = calibrated_cascade(rng, [held], (1, 3), lambda r, s: random_rects(r), 0.7)
+    sparse = Cascade([gate] + later.features[1:], [0, 1], [0, later.stage_threshold[1]], 2, 3)
+    head = Cascade(sparse.features, sparse.stage_first, sparse.stage_threshold, 1)
+    I = model.integral(held)
+    rows = [y0 for x0, y0 in model.window_origins(len(held))
+            if model.window_result(I, x0, y0, head)[0]]
+    print(f"protocols: stage 0 passes {len(rows)} windows on {len(set(rows))} of "
+          f"{(len(held) - WINDOW) // 2 + 1} origin rows, first at y0 = {min(rows)}")
+    assert 10 < len(rows) < GROUP and min(rows) + 31 < len(held)
+
+    more, _ = stream(sparse, model.stream_beats([held]))
+    params = {4: len(edge.register_writes()), 5: second_start, 6: tall_start, 7: len(beats)}
+    write_case("protocols", edge, beats + model.stream_beats([held]), lists + more, line_error,
+               params, second=sparse)
+
+
 # TILE CASES
 
 FWD_W = max(144, 15 * LANES + 4)
@@ -518,7 +611,7 @@ def tile_peak():
 
 def main():
     for make in (workload, peak, reset_core, reset_cfg, reset_sweep, stripes, holdoff, conflicts,
-                 malformed, axil, disable, tile_features, tile_peak):
+                 malformed, axil, disable, protocols, tile_features, tile_peak):
         make()
 
 
