@@ -24,7 +24,7 @@ verification plan (Allier-IIE verification).
        window holds, so no rule issues the partial group and the builder waits forever.
      - A ``tuser`` beat held at the builder is a flush. The old stripe drains as partial
        groups, deepest stage first, before the new one starts.
-     - ``stripes``; band lifetime model (Allier-IIE protocol models)
+     - ``stripes``, ``protocols``; band lifetime model (Allier-IIE protocol models)
    * - R2
      - high
      - With one feature context a tile waits for the last corner of a feature before taking
@@ -84,21 +84,22 @@ verification plan (Allier-IIE verification).
        row left 40 um at the west end for about 170 wires into tile 0.
      - The outline is derived from the sums, with the spine channel and the west access
        counted.
-     - floorplan derivation (Allier-IIE floorplan); placed top with no global-route overflow
+     - floorplan derivation (Allier-IIE floorplan); the top's route for detailed routing
+       has no overflow (run 005)
    * - R10
      - high
      - The banks block Metal1 to Metal4. Rows 1 to 3 reach the hub only over row 4 on
        TopMetal1, about 503 tracks for 612 wires before the power joins.
      - Bank rows are paired face to face around pin channels that open into a spine
        channel. The write bus is broadcast, and the TopMetal1 tracks are budgeted.
-     - top congestion map after global routing
+     - top congestion map of the placement study (``doc/pictures/allier_top_congestion.png``)
    * - R11
      - medium
      - Tile ports padded for 0.3 ns of skew fail hold on about 170 chain bits once the top's
        tree has 0.45 ns of skew, which the 0.6 ns limit allows, and the channels hold no
        cells for repair.
      - Chain and scan input budgets carry hold margin for 0.6 ns plus 0.05 ns plus OCV.
-     - tile hold slack on its chain inputs; flat timing at the fast corner
+     - tile hold slack on its chain inputs (run 004); flat timing at the fast corner (run 006)
    * - R12
      - high
      - The core is idle and the host writes a feature word. The slave has taken AW and W and
