@@ -104,7 +104,7 @@ Repeats
 * After the ``protocols`` run was added to the top bench (twelve runs), the top's whole run
   was repeated with ``--record``: SIGNOFF PASS, 30 checks passed, with the same slack and
   the same six mutant survivors.
-* ``make signoff`` on a fresh clone of the repository, with nothing built, rebuilt both
+* ``make signoff`` on a fresh clone of commit ``e2cded0``, with nothing built, rebuilt both
   levels from RTL to GDS and ran the command on each in 19 minutes at 8 threads. Both gave
   SIGNOFF PASS, their ``record`` checks found every main figure within 2% of
   ``runs/signoff.csv``, and ``make own-checks`` passed.
