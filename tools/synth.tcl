@@ -1,6 +1,7 @@
 # ARGUMENTS
 # Words are key=value; lists are blank-separated inside one word.
 array set option {macro_libs {} macro_lefs {} blackboxes {} dont_use {} resets {} clock_gate {} threads 8 effort medium}
+set option(hierarchy) flat
 foreach word $argv {
   if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
     error "synth.tcl: '$word' is not key=value"
@@ -39,6 +40,18 @@ foreach pattern $option(files) {
 }
 foreach box $option(blackboxes) {
   read_rtl -blackbox $box
+}
+
+# The flow's netlist is flat. hierarchy=kept keeps every module for a cell count by module,
+# with logic still optimised across the borders so that the total stays near the flat one.
+switch -- $option(hierarchy) {
+  flat {}
+  kept {
+    set_keep_hierarchy -all -across
+  }
+  default {
+    error "synth.tcl: hierarchy=$option(hierarchy) is neither flat nor kept"
+  }
 }
 read_rtl -top $top {*}$sources
 if {[llength $option(resets)]} {

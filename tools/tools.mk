@@ -67,3 +67,15 @@ define equivalence
 	cd "$$(readlink -f $(5))" && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; \
 		tail -2 run.log; exit $$status; }
 endef
+
+# $(call synthesize_trial,TOP,FILES,SDC,OUT_DIR,MORE_WORDS): as synthesize, from a copy of
+# synth.tcl that may drop registers which are constant and join those that are equal. Its
+# register record lists what the kept registers of the flow hold beyond the function, and
+# its netlist goes nowhere.
+synthesize_trial = sed -e 's/^set_register_policy keep$$/set_register_policy free/' -e '/^set_keep_registers$$/d' \
+	tools/synth.tcl > $(4)/synth_trial.tcl; \
+	grep -q '^set_register_policy free$$' $(4)/synth_trial.tcl && ! grep -q '^set_keep_registers' $(4)/synth_trial.tcl \
+	|| { echo "synthesize_trial: synth.tcl no longer holds the register policy lines" >&2; exit 1; }; \
+	gatesyn $(4)/synth_trial.tcl threads=$(THREADS) top=$(1) "files=$(2)" sdc=$(3) out=$(4) \
+	lib=$(SLOW_LIB_FILES) tech_lef=$(TECH_LEF) cell_lef=$(SC_LEF) "dont_use=$(SYNTH_DONT_USE)" $(5) \
+	> $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
