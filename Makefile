@@ -36,6 +36,9 @@ OPENROAD ?= openroad
 include tools/tools.mk
 -include flow/top/top.mk
 -include flow/checks.mk
+-include flow/antenna.mk
+-include flow/handoff.mk
+-include flow/breakdown.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -156,6 +159,12 @@ check-floorplan: $(TILE)/3_place.def $(TILE)/2_3_pdn.def
 	$(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE)/3_place.def --floorplan-def $(TILE)/2_3_pdn.def \
 		--settings flow/tile/settings.tcl --limits signoff/allier_tile.limits.toml --lef $(TECH_LEF) --lef $(SC_LEF)
 
+# The top's outline and pins, at its floorplan.
+.PHONY: check-floorplan-top
+check-floorplan-top: $(TOP)/2_1_floorplan.def
+	$(PYTHON) scripts/check_floorplan.py --level top --def $< --settings flow/top/settings.tcl --limits signoff/allier_top.limits.toml \
+		--lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(TOP_TILE_LEF),--lef $(lef))
+
 # TILE SIGN-OFF
 # The own checks run first, then the whole sign-off in both modes.
 .PHONY: signoff-tile check-final-tile
@@ -215,7 +224,8 @@ sim: bench-tile bench-top
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others, and ci fails if any did.
-CI_STEPS := bench-tile bench-top place-tile equiv-tile early-tile early-top check-floorplan check-final-tile check-scan-tile
+CI_STEPS := bench-tile bench-top place-tile equiv-tile early-tile early-top check-floorplan check-final-tile check-scan-tile \
+	check-floorplan-top check-abstract-floorplan
 .PHONY: ci bench-tile bench-top early-top
 ci:
 	@failed=""; passed=0; \
@@ -237,16 +247,6 @@ bench-top:
 early-top: synth-top
 	test -f signoff/allier_top.toml
 	signoff run signoff/allier_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/allier_top.early
-
-# HAND-OFF
-# Both levels' views, as the next level or an integrator reads them.
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/allier_tile $(HANDOFF)/allier_top
-	cp $(TILE_VIEW_FILES) $(HANDOFF)/allier_tile/
-	cp $(TOP_VIEW_FILES) $(HANDOFF)/allier_top/
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS and views, then the command on each. The tile

@@ -235,6 +235,97 @@ Delays count from the mean clock arrival, and each port has the driver and load 
 ``signoff/allier_tile.toml`` holds the same figures, so that sign-off fails an SDC that is
 looser than this table.
 
+Port budgets at the clock pin
+-----------------------------
+
+The budgets above, and the top's (pixel 2.60 ns, detection 3.60 ns, AXI4-Lite 6.60 ns, scan
+a quarter of the period), count from the mean clock arrival at the block's own registers.
+The constraints reach that reference through sign-off's helper, which another team's tools
+do not have. The hand-off constraints of each level (``make handoff``) therefore give every
+port delay as a number against the clock edge at the block's clock pin.
+
+Let ``M`` be the mean clock arrival at the registers of the port's clock, taken on the
+hand-off netlist and parasitics under the sign-off constraints. The reference register is
+late by the derate of 1.05 where it launches an input for setup or captures an output for
+hold, and early by 0.95 in the other two cases. With ``D`` the budget of the sign-off
+constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay
+     - value at the clock pin
+     - corner of ``M``
+   * - input ``-max``
+     - ``D + 1.05 M``
+     - slow
+   * - input ``-min``
+     - ``D + 0.95 M``
+     - fast
+   * - output ``-max``
+     - ``D - 0.95 M``
+     - slow
+   * - output ``-min``
+     - ``D - 1.05 M``
+     - fast
+
+Setup is judged at the slow corner and hold at the fast corner, so each bound takes ``M``
+from the corner where it binds. Clocks, uncertainty, derates, drivers, loads, case analysis
+and the reset bound are copied unchanged, and the file ends with ``set_propagated_clock``.
+
+The views of run 006, timed by ``make handoff`` on that layout, give these arrivals and
+delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock
+     - ``M`` slow / fast
+     - ports
+     - input ``-max`` / ``-min``
+     - output ``-max`` / ``-min``
+   * - top, ``clk``
+     - 2.068 / 0.913 ns
+     - pixel stream
+     - 4.772 / 0.868 ns
+     - 0.635 / -0.959 ns
+   * - top, ``clk``
+     - 
+     - detection stream
+     - 5.772 / 0.868 ns
+     - 1.635 / -0.959 ns
+   * - top, ``cfg_clk``
+     - 0.529 / 0.218 ns
+     - AXI4-Lite
+     - 7.156 / 0.207 ns
+     - 6.097 / -0.228 ns
+   * - tile, ``clk``
+     - 1.056 / 0.444 ns
+     - chain and scan, func
+     - 4.488 / -0.428 ns
+     - 3.777 / -0.466 ns
+   * - tile, ``clk``
+     - 
+     - corner ports, func
+     - 6.688 / 0.422 ns
+     - 4.577 / -0.466 ns
+
+The arrivals are 0.041 ns (top) and 0.002 ns (tile) later at the slow corner than sign-off's
+own figures for run 006, because the views carry the flow's extraction, not sign-off's.
+
+``make handoff`` times every port twice on the views, under the sign-off constraints and
+under the written ones, and compares the worst slack of each port at the corner of each
+bound. Inputs must agree within 5 ps, and they agree within 0.4 ps. Outputs may read worse by
+up to the derate spread of ``M`` (0.1 ``M``), because a clock pin shares no clock path with
+the launching register, while the reference register does and earns that part back. On run
+006 the outputs read up to 0.165 ns worse at the slow corner (``m_axis_det_tdata``) and 0.043
+ns worse at the fast corner (``s_axis_pix_tready``), and every port keeps positive slack.
+
+At the typical corner, and for hold at the slow corner, the written delays are off by the
+change in ``M``. The head of each written file lists ``M`` at all three corners (top ``clk``
+2.068, 1.335 and 0.913 ns on run 006), so a team that times those cases can shift the delays
+by the difference.
+
 Open points
 -----------
 

@@ -69,8 +69,14 @@ def sections(text):
 def read_def(path):
     text = Path(path).read_text()
     design = {"units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
-    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
-    design["die"] = tuple(int(value) for value in die.groups())
+    area = re.search(r"^DIEAREA([^;]*);", text, re.MULTILINE).group(1)
+    outline = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area)]
+    if len(outline) == 2:
+        (x1, y1), (x2, y2) = outline
+        outline = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
+    design["outline"] = outline
+    design["die"] = (min(x for x, _ in outline), min(y for _, y in outline),
+                     max(x for x, _ in outline), max(y for _, y in outline))
 
     rows = []
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.MULTILINE):
@@ -98,10 +104,11 @@ def read_def(path):
 
     pins = {}
     for words in parts.get("PINS", []):
-        pin = {"net": words[words.index("NET") + 1], "special": "SPECIAL" in words, "shapes": []}
+        pin = {"net": words[words.index("NET") + 1], "special": "SPECIAL" in words, "shapes": [], "rects": []}
         for at, word in enumerate(words):
             if word == "LAYER":
                 pin["shapes"].append(words[at + 1])
+                pin["rects"].append(tuple(int(words[at + offset]) for offset in (3, 4, 7, 8)))
             if word in ("PLACED", "FIXED"):
                 pin["at"] = (int(words[at + 2]), int(words[at + 3]))
         pins[words[1]] = pin
@@ -229,6 +236,79 @@ def trace_chains(design, macros, findings, chains):
     findings.check(reached == flops, f"scan chains hold {len(reached)} of {len(flops)} scan flops")
 
 
+TOP_WEST = ("m_axis_det_", "s_axil_", "scan_", "test_mode", "clk", "cfg_clk", "rst_n", "cfg_rst_n")
+TOP_NOTCH = ("s_axis_pix_",)
+
+
+def check_outline(design, macros, findings, site_size, unit):
+    """The top's L: its bounding box less the northeast quarter, the inner corner exactly at
+    half the width and half the height, on the site and row grid."""
+    units = design["units"]
+    x0, y0, width, height = design["die"]
+    half_width, half_height = width // 2, height // 2
+    expected = {(0, 0), (width, 0), (width, half_height), (half_width, half_height), (half_width, height), (0, height)}
+    outline = design["outline"]
+    findings.check(x0 == 0 and y0 == 0 and len(outline) == 6 and set(outline) == expected,
+                   f"die outline {' '.join(f'({x / units:.2f} {y / units:.2f})' for x, y in outline)}, "
+                   f"an L with its notch at x >= {half_width / units:.2f} and y >= {half_height / units:.2f} um")
+    findings.check(width % 2 == 0 and height % 2 == 0,
+                   f"bounding box {width / units:.2f} x {height / units:.2f} um halves exactly")
+    site_width, row_height = site_size[design["rows"][0][0]]
+    findings.check(width % (2 * site_width) == 0, f"width {width / units:.2f} um is a multiple of {2 * site_width / units:.2f} um")
+    findings.check(half_height % row_height == 0, f"half height {half_height / units:.2f} um is a multiple of {row_height / units:.2f} um")
+
+    def in_notch(box):
+        return box[2] > half_width and box[3] > half_height
+
+    intruders = []
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if not component["place"] or not master:
+            continue
+        _, x, y, orient = component["place"]
+        size = master["size"] if orient in ("N", "S", "FN", "FS") else master["size"][::-1]
+        box = (x, y, x + round(size[0] * units), y + round(size[1] * units))
+        if in_notch(box):
+            intruders.append(name)
+    findings.check(not intruders, f"{len(intruders)} cells or macros in the notch {' '.join(intruders[:4])}")
+
+    def shapes(pin):
+        x, y = pin["at"]
+        return [(x + rect[0], y + rect[1], x + rect[2], y + rect[3]) for rect in pin["rects"]]
+
+    pins = {name: pin for name, pin in design["pins"].items() if not pin["special"] and "at" in pin}
+    outside = [name for name, pin in pins.items() for box in shapes(pin)
+               if in_notch(box) or box[0] < 0 or box[1] < 0 or box[2] > width or box[3] > height]
+    findings.check(not outside, f"{len(outside)} pin shapes outside the die {' '.join(outside[:4])}")
+    west = [name for name in pins if name.startswith(TOP_WEST)]
+    wrong = [name for name in west if not any(box[0] == 0 for box in shapes(pins[name]))]
+    findings.check(west and not wrong, f"{len(west)} pins on the west edge, {len(wrong)} elsewhere {' '.join(wrong[:4])}")
+    notch = [name for name in pins if name.startswith(TOP_NOTCH)]
+    wrong = [name for name in notch
+             if not any((box[3] == half_height and box[0] >= half_width) or (box[2] == half_width and box[1] >= half_height)
+                        for box in shapes(pins[name]))]
+    findings.check(notch and not wrong, f"{len(notch)} pins on the notch's edges, {len(wrong)} elsewhere {' '.join(wrong[:4])}")
+
+    # DENSITY BY REGION
+    # Cell area over the free sites of the band above the tiles and of the NW quadrant.
+    tiles = [component for component in design["components"].values() if component["master"] == "allier_tile" and component["place"]]
+    if not tiles:
+        findings.check(False, "no placed tiles, so the band cannot be found")
+        return
+    tile_top = max(tile["place"][2] + round(macros["allier_tile"]["size"][1] * units) for tile in tiles)
+    regions = {"band": (tile_top, half_height), "NW quadrant": (half_height, height)}
+    placed = [component for component in design["components"].values()
+              if component["place"] and macros.get(component["master"], {}).get("class") == "CORE"
+              and not macros[component["master"]]["fill"] and not component["master"].startswith("sg13g2_fill")]
+    for region, (bottom, top) in regions.items():
+        free = sum(count_x * count_y * site_size[site][0] * site_size[site][1]
+                   for site, x, y, count_x, count_y, step_x, step_y in design["rows"] if bottom <= y < top)
+        used = sum(macros[component["master"]]["size"][0] * macros[component["master"]]["size"][1] * units * units
+                   for component in placed if bottom <= component["place"][2] < top)
+        if placed:
+            print(f"info: {region} density {used / free:.3f} ({used * unit * unit:.0f} of {free * unit * unit:.0f} um2)")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
@@ -253,19 +333,20 @@ def main():
     for match in re.finditer(r"^SITE\s+(\S+)\s.*?SIZE\s+([\d.]+) BY ([\d.]+)", lef_text, re.DOTALL | re.MULTILINE):
         site_size[match.group(1)] = (round(float(match.group(2)) * design["units"]), round(float(match.group(3)) * design["units"]))
     core, rows_area = core_area(design, site_size)
-    target = float(settings["core_utilization"][0])
-    tolerance = float(settings["utilization_tolerance"][0])
-    if arguments.floorplan_def:
-        planned = cell_area(read_def(arguments.floorplan_def), macros, 1.0) / (rows_area * unit * unit)
-        findings.check(abs(planned - target) <= tolerance,
-                       f"floorplan utilization {planned:.3f}, target {target:.2f} +- {tolerance:.2f}")
-    placed = cell_area(design, macros, 1.0) / (rows_area * unit * unit)
-    if arguments.final:
-        ceiling = float(settings["final_utilization_max"][0])
-        findings.check(placed <= ceiling, f"final utilization {placed:.3f} without fill, at most {ceiling:.2f} with the clock tree and hold cells")
-    else:
-        ceiling = float(settings["placed_utilization_max"][0])
-        findings.check(placed <= ceiling, f"placed utilization {placed:.3f}, at most {ceiling:.2f} with port and repair buffers")
+    if arguments.level == "tile":
+        target = float(settings["core_utilization"][0])
+        tolerance = float(settings["utilization_tolerance"][0])
+        if arguments.floorplan_def:
+            planned = cell_area(read_def(arguments.floorplan_def), macros, 1.0) / (rows_area * unit * unit)
+            findings.check(abs(planned - target) <= tolerance,
+                           f"floorplan utilization {planned:.3f}, target {target:.2f} +- {tolerance:.2f}")
+        placed = cell_area(design, macros, 1.0) / (rows_area * unit * unit)
+        if arguments.final:
+            ceiling = float(settings["final_utilization_max"][0])
+            findings.check(placed <= ceiling, f"final utilization {placed:.3f} without fill, at most {ceiling:.2f} with the clock tree and hold cells")
+        else:
+            ceiling = float(settings["placed_utilization_max"][0])
+            findings.check(placed <= ceiling, f"placed utilization {placed:.3f}, at most {ceiling:.2f} with port and repair buffers")
 
     # KEEP-OUTS
     outside = [name for name, component in design["components"].items()
@@ -334,6 +415,9 @@ def main():
 
         # SCAN CHAINS
         trace_chains(design, macros, findings, int(settings["scan_chains"][0]))
+
+    if arguments.level == "top":
+        check_outline(design, macros, findings, site_size, unit)
 
     print(f"{findings.failed} failed")
     return 1 if findings.failed else 0
