@@ -1,12 +1,13 @@
 Allier-IIE floorplan
 ====================
 
-``allier_top`` is an L: the bounding box less its northeast corner, which the scaler
-partition takes. The four hardened tiles form one row along the south edge. The band above
-them holds the top's own logic, the feature store and the line store. The northwest quadrant
-holds the sixteen band banks and the spine that brings their buses down to the hub. The
-figures below come from the views and runs named with them, and the flow reads every macro
-size from its LEF, so the sums hold when a view changes.
+``allier_top`` is an L: the bounding box less its northeast quarter, x >= W/2 and y >= H/2,
+which the scaler partition takes. The four hardened tiles form one row along the south
+edge, and the band above them holds the top's own logic and the line store. The northwest
+quadrant holds the sixteen band banks, the feature store under them and the spine that
+brings the bank buses down to the hub. The figures below come from the views and runs named
+with them, and the flow reads every macro size from its LEF, so the sums hold when a view
+changes.
 
 Inputs
 ------
@@ -47,50 +48,20 @@ abstract above has replaced that estimate.
 The three sums
 --------------
 
-Site width 0.48 um and row height 3.78 um set the grid. The die is 10.08 um wider than the
-core on each side and 11.34 um taller.
+Site width 0.48 um and row height 3.78 um set the grid. The core is inset from every edge of
+the die, the notch's edges included, by 10.08 um across and 11.34 um up (21 sites and 3
+rows). The inner corner must land exactly on W/2 and H/2 with both on that grid, so W is a
+multiple of 0.96 um and H/2 a multiple of 3.78 um. Rounding the corner outward instead would
+put the die into the scaler's quarter.
 
-Tile row
-~~~~~~~~
+NW quadrant width, W/2
+~~~~~~~~~~~~~~~~~~~~~~
 
-Tile 0's west edge takes 287 chain and scan wires (``fwd_in_*``, ``ret_out_*``,
-``scan_in[3:0]`` at ``LANES`` = 10). They come down from the band on Metal4, which keeps 85%
-of its 0.48 um tracks after the router's adjustment, while the cells placed in the strip use
-the layers below: 287 x 0.48 / 0.85 = 162.1 um, so the west access is 163.20 um.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - width (um)
-   * - die margin
-     - 10.08
-   * - west access
-     - 163.20
-   * - four tiles
-     - 4 x 823.68 = 3,294.72
-   * - three channels
-     - 3 x 19.20 = 57.60
-   * - east access
-     - 10.08
-   * - die margin
-     - 10.08
-   * - total, W
-     - 3,545.76
-
-The channels carry each east pin straight across to its partner on the next tile's west
-edge, on the same Metal3 track, and hold no cells. The east access only keeps the grid's
-rails off tile 3's edge.
-
-NW quadrant width
-~~~~~~~~~~~~~~~~~
-
-Four banks sit side by side with 4.80 um gaps, and the spine runs along the notch-facing edge.
-
-Each bank exchanges 31 wires with the hub (8 address, 3 enables, 20 read data) once its
-registers stand in front of it (see Placement), and the write data comes up once as a
-20-bit broadcast bus. With clock, reset, scan enable and chains, about 526 wires cross the
-foot of the quadrant. On Metal2 and Metal4 alone at 80% of their raw tracks this needs
+Four banks sit side by side with 4.80 um gaps, and the spine runs along the notch-facing
+edge. Each bank exchanges 31 wires with the hub (8 address, 3 enables, 20 read data) once its
+registers stand in front of it (see Placement), and the write data comes up once as a 20-bit
+broadcast bus. With clock, reset, scan enable and chains, about 526 wires cross the foot of
+the quadrant. On Metal2 and Metal4 alone at 80% of their raw tracks this needs
 526 / (2 x 2.083 x 0.8) = 158 um, so the spine is 158.40 um.
 
 .. list-table::
@@ -106,61 +77,90 @@ foot of the quadrant. On Metal2 and Metal4 alone at 80% of their raw tracks this
      - 3 x 4.80 = 14.40
    * - spine
      - 158.40
-   * - total, notch x
-     - 1,859.52
+   * - core margin at the notch
+     - 10.08
+   * - total, W/2
+     - 1,859.52 (3,874 sites)
 
-This leaves 1,686.24 um of notch, less than W/2. Note that the quadrant's width no longer
-fixes W: the tile row does.
+We also took the other way, a 72.00 um spine that keeps the tile row's width
+(W = 3,546.24 um) and sends more of the bank buses over the banks on TopMetal1 and Metal5.
+It routed once, then overflowed by 681 and 858 gcell edges in the spine beside the feature
+store as soon as placement moved. Run 007 records both ways and the choice.
 
-Heights
-~~~~~~~
+Tile row, W
+~~~~~~~~~~~
 
-The band above the tiles is sized for the placed cell area plus 15% for the tree, repair and
-hold buffers (872,000 um2) at 55%, with the feature and line stores (469,000 um2) and less the
-west access beside tile 0 (93,000 um2): 1.96 mm2 over the core's width of 3,525.60 um, or
-556 um. The first placement study (below) ran at 544.32 um, sized on an earlier cell count,
-and found the band crowded around the spine's foot and the feature store. The band is now
-620.10 um, which the core's row grid rounds to 623.70 um.
+W = 2 x 1,859.52 = 3,719.04 um, and the tile row takes what the quadrant leaves. Tile 0's
+west edge takes 287 chain and scan wires (``fwd_in_*``, ``ret_out_*``, ``scan_in[3:0]``),
+which need 287 x 0.48 / 0.85 = 162 um of Metal4, and the rest of the west access holds the
+scheduler, the AXI4-Lite slave and the detection FIFO beside their pins. The east access
+takes a few rows, so that the tie cells of tile 3's unused east inputs stand beside their
+pins. At 10.08 um it held no rows, the ties stood in the band, and their wires overflowed
+the strip east of tile 3.
 
 .. list-table::
    :header-rows: 1
 
-   * - south half
-     - height (um)
+   * - item
+     - width (um)
    * - die margin
-     - 11.34
-   * - tiles
-     - 570.78
-   * - logic below the feature store
-     - 272.74
-   * - feature store, lower row
-     - 118.78
-   * - sequencer channel
-     - 75.60
-   * - feature store, upper row
-     - 118.78
-   * - gap to the notch line
-     - 37.80
-   * - total, notch y
-     - 1,217.16 (die), 1,205.82 (core)
+     - 10.08
+   * - west access
+     - 316.32
+   * - four tiles
+     - 4 x 823.68 = 3,294.72
+   * - three channels
+     - 3 x 19.20 = 57.60
+   * - east access
+     - 30.24
+   * - die margin
+     - 10.08
+   * - total, W
+     - 3,719.04
+
+The channels carry each east pin straight across to its partner on the next tile's west
+edge, on the same Metal3 track, and hold no cells.
+
+H/2
+~~~
+
+H/2 is the taller of two stacks. The NW quadrant holds, from the notch line up, the feature
+store as two face-to-face rows around the sequencer's channel, then the four bank rows.
 
 .. list-table::
    :header-rows: 1
 
-   * - NW quadrant, from the notch line at 1,205.82 um
+   * - NW quadrant, from y = H/2
      - height (um)
-   * - gap under bank row 0
-     - 18.90
+   * - gap under the feature store
+     - 11.34
+   * - feature store, lower row, sequencer channel, upper row
+     - 118.78 + 75.60 + 118.78
+   * - backs of the feature store and bank row 0
+     - 7.56
    * - rows 0 and 1 with their pin channel
-     - 118.78 + 60.48 + 118.78
+     - 118.78 + 64.26 + 118.78
    * - backs of rows 1 and 2
      - 7.56
    * - rows 2 and 3 with their pin channel
-     - 118.78 + 60.48 + 118.78
-   * - gap above row 3, 7.56 rounded to the row grid
-     - 8.72
-   * - total, core top
-     - 1,837.08 (die 1,848.42, H)
+     - 118.78 + 64.26 + 118.78
+   * - core margin
+     - 11.34
+   * - total
+     - 954.60
+
+The south half holds the tile row (11.34 + 570.78 um) and the band above it. The band takes
+the top's own cells, 894,376 um2 after repair in the first full pass, and the line store
+(96,268 um2), and the west access beside tile 0 (316.32 x 570.78 um) takes some of the cells.
+At 60% density over the band's width of 3,698.88 um the band would need
+
+    (894,376 / 0.60 + 96,268 - 316.32 x 570.78) / 3,698.88 = 380.2 um
+
+We kept 408.24 um, 56% by the same sum, because the spine's foot and the sequencer's
+channel were the places that overflowed in the trials, and both lie at the band's top edge.
+So H/2 = 11.34 + 570.78 + 408.24 = 990.36 um (262 rows), which leaves the NW quadrant 35.76
+um above its stack. The narrow way took H/2 = 1,016.82 um for the same density over its
+shorter row.
 
 Outline
 -------
@@ -171,17 +171,33 @@ Outline
    * - figure
      - value
    * - bounding box
-     - 3,545.76 x 1,848.42 um
-   * - notch
-     - x > 1,859.52 um and y > 1,217.16 um (1,686.24 x 631.26 um)
-   * - die area
-     - 5.490 mm2
-   * - core area
-     - 5.372 mm2 (core inset 10.08 um in x and 11.34 um in y along every edge)
+     - 3,719.04 x 1,980.72 um (7.366 mm2)
+   * - notch, and the inner corner
+     - x >= 1,859.52 um and y >= 990.36 um, corner at (1,859.52, 990.36) um
+   * - die area (the L)
+     - 5.525 mm2
    * - macros
      - tiles 4 x 0.470 mm2, SRAMs 1.261 mm2
-   * - standard cells after placement
-     - 774,059 um2, a legaliser's utilisation of 62.1% (``build/top/logs/3_place.log``)
+
+The floorplan check (``make check-floorplan-top``, in CI) holds the outline to the box less
+exactly its northeast quarter, W to 0.96 um, H/2 to 3.78 um, no cell or macro in the notch,
+every pin shape inside the die, the west-edge ports on the west edge and the pixel ports on
+a notch edge. It fails on the withdrawn outline of run 006 with six findings (the outline,
+both grids, the line store in the quarter, and the pixel pins twice). The placed density by
+region comes from the same script on the placed DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cell area over free sites
+     - run
+   * - band, tile row's top to H/2
+     - 46.9% (642,641 of 1,370,384 um2)
+     - 007, trial 9 placement
+   * - NW quadrant
+     - 20.5% (108,269 of 527,602 um2)
+     - 007, trial 9 placement
 
 Macro placement
 ---------------
@@ -196,48 +212,51 @@ Positions are lower-left corners in um. MX puts an SRAM's pins on its north edge
      - y
      - orientation
    * - ``u_tile0`` to ``u_tile3``
-     - 173.28, 1,016.16, 1,859.04, 2,701.92
+     - 326.40, 1,169.28, 2,012.16, 2,855.04
      - 11.34
+     - R0
+   * - ``u_feature_store.g_macro[0]``, ``[1]``
+     - 111.84, 901.44
+     - 1,001.70
+     - MX
+   * - ``u_feature_store.g_macro[2]``, ``[3]``
+     - 111.84, 901.44
+     - 1,196.08
      - R0
    * - ``g_bank[0..3]`` (row 0)
      - 10.08 + 421.44 c
-     - 1,224.72
+     - 1,322.42
      - MX
    * - ``g_bank[4..7]`` (row 1)
      - 10.08 + 421.44 c
-     - 1,403.98
+     - 1,505.46
      - R0
    * - ``g_bank[8..11]`` (row 2)
      - 10.08 + 421.44 c
-     - 1,530.32
+     - 1,631.80
      - MX
    * - ``g_bank[12..15]`` (row 3)
      - 10.08 + 421.44 c
-     - 1,709.58
-     - R0
-   * - ``u_feature_store.g_macro[0]``, ``[1]``
-     - 97.44, 887.04
-     - 854.86
-     - MX
-   * - ``u_feature_store.g_macro[2]``, ``[3]``
-     - 97.44, 887.04
-     - 1,049.24
+     - 1,814.84
      - R0
    * - ``u_builder.u_line_store``
-     - 2,007.84
-     - 1,031.05
+     - 2,994.72
+     - 830.71
      - R0
 
 Bank b is in row b / 4 and column c = b % 4. Rows 0 and 1 face each other across one pin
 channel, rows 2 and 3 across the other, and both channels open east into the spine. The
-feature store ends 19.52 um short of the spine (one tile channel, rounded to the site grid),
-so that the spine reaches the band clear of it. The line store stands one spine width east of the inner corner with its pins facing the
-builder, which keeps the spine's foot open where the bank buses turn into the hub.
+feature store ends one macro gap short of the banks' east edge, so the spine runs down to
+the band at its full width. Its sequencer channel opens west into a strip of 101.76 um that
+goes straight down to the scheduler and tile 0's west pins. The line store stands at the
+east end of the band with its pins facing south to the builder. Next to the inner corner it
+cut the band to 248 um over the hub's port queues for tiles 2 and 3, which global routing
+could not carry (run 007, trial 3).
 
 Pins
 ----
 
-All top pins are on Metal3, 1 um long, on tracks.
+The west-edge pins are on Metal3 and the pixel pins on Metal4, all 1 um long, on tracks.
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +277,8 @@ All top pins are on Metal3, 1 um long, on tracks.
      - west
      - from 80 um above the tile row, beside the registers and the slave
    * - ``s_axis_pix_*``
-     - notch-facing edge of the NW quadrant
-     - from 20 um above the inner corner, nearest the builder and the band store
+     - notch's south edge, y = H/2
+     - from 70 um west of the line store, every 2.52 um, straight above the builder
 
 TopMetal1 over the banks
 ------------------------
@@ -284,12 +303,12 @@ so the flow makes TopMetal1 tracks at 3.28 um, as the kit's LEF does.
      - 359
    * - R10's arrangement: rows 1 to 3 over row 4
      - 612 wires, does not fit
-   * - this floorplan, measured over bank row 0 (``build/top/3_place.guide``)
+   * - the run 006 layout, measured over bank row 0 (its placement's route guides)
      - 232 (65%)
-   * - this floorplan, measured over bank row 2
+   * - the run 006 layout, measured over bank row 2
      - 223 (62%)
 
-The rest of the bank traffic comes down the spine: level with bank row 0 the spine carries
+In the run 006 layout the rest of the bank traffic came down the spine: level with bank row 0 the spine carried
 98 wires on Metal2 and 201 on Metal4, against 115 and 280 tracks after adjustment.
 
 Channels
@@ -307,22 +326,28 @@ Channels
    * - between banks and between feature macros side by side
      - 4.80
      - none
-   * - backs of bank rows 1 and 2
+   * - backs of bank rows 1 and 2, and of the feature store and bank row 0
      - 7.56
      - none
    * - bank pin channels
-     - 60.48
+     - 64.26
      - banks' registers on the three rows at each side, the middle at 40% during global
        placement
    * - sequencer channel
      - 75.60
-     - open
+     - 35% during global placement
+   * - strip west of the feature store
+     - 101.76
+     - none (hard blockage)
+   * - mouth of the gap in the feature store's lower row
+     - 4.80 + 2 x 7.20, down to H/2
+     - none (hard blockage)
    * - spine
      - 158.40
      - 20% during global placement, for repeaters
-   * - strip between the feature store and bank row 0
-     - 56.70
-     - 30% during global placement
+   * - spine's foot, 100 um into the band below the spine and east of it
+     - 258.40 x 100
+     - 40% during global placement
    * - ring round the line store
      - 30.00
      - 40% during global placement
@@ -331,7 +356,10 @@ Channels
      - none (rows removed)
 
 Rows narrower than 25 um or lower than 10 um are removed too, because no grid strap reaches
-them.
+them. Each density limit answers an overflow seen at global route in run 007: band logic
+drawn into the sequencer's channel (807 nets between it and the band), the strip west of the
+feature store while it held cells (92 gcell edges over), and the spine's foot (a track or
+two over with the hub packed to the placer's density).
 
 Placement
 ---------
@@ -347,83 +375,18 @@ legaliser takes them as full and pushed the tie cells of the banks' pins out of 
 Repair gives each tied-off macro pin its own tie cell (2,786 of them), and the flow moves each
 to its pin before legalisation.
 
-First placement study
----------------------
+``scan_en`` is kept from placement's and repair's buffering and then gets a planned tree
+(``flow/top/scan_tree.tcl``). The loads are cut in halves along the longer side of their box
+until at most seven remain, one buffer drives each group from its centroid, and the same is
+done to the buffers, from ``sg13g2_buf_2`` at the leaves to ``sg13g2_buf_16``. Seven, not the
+kit's eight, leaves room for the antenna diode that global routing puts beside each tile's
+``scan_en`` pin. Repair had built it as a chain 30 levels deep of 1,579 small buffers, and
+when the tree was built before placement, it downsized the tree and strung it into 34
+levels.
 
-All figures are from ``make place-top`` (``build/top/logs/3_place.log``); congestion is the
-router's against the adjusted capacities. The first two rows were run on the RTL before the
-AXI4-Lite readies came from ``cfg_clk`` flops, which moved the placement WNS.
-
-.. list-table::
-   :header-rows: 1
-
-   * - floorplan
-     - global route
-     - setup WNS at placement (ns)
-   * - band 544.32 um, feature store 18.90 um below the notch line, line store 19.20 um from
-       the corner
-     - 6% of the die over, up to 166%; 221 gcell edges without a free track
-     - -1.122
-   * - band 620.10 um, gap 37.80 um
-     - 2,306 edges over by 2,800 tracks, all with free tracks
-     - -0.340
-   * - and line store one spine width from the corner, present RTL
-     - 1,311 edges over by 1,536 tracks, all with free tracks
-     - +0.231 (TNS 0)
-   * - and the strip above the feature store and the ring round the line store held to a
-       lower density (kept)
-     - 541 edges over by 578 tracks, all with free tracks
-     - -0.800
-
-The congestion map (``build/top/3_place_congestion.png``, from a second global route of the
-placed DEF in the open router) gives these figures over all layers:
-
-.. list-table::
-   :header-rows: 1
-
-   * - region
-     - mean
-     - 90%
-     - gcells over 100%
-   * - spine
-     - 74%
-     - 91%
-     - 0 of 1,914
-   * - pin channel, rows 0 and 1
-     - 79%
-     - 100%
-     - 44 of 1,856
-   * - pin channel, rows 2 and 3
-     - 72%
-     - 94%
-     - 10 of 1,624
-   * - spine foot, between the feature store and the line store
-     - 92%
-     - 97%
-     - 5 of 1,260
-   * - sequencer channel
-     - 91%
-     - 97%
-     - 36 of 1,962
-
-The east ends of the pin channels, where eight banks' buses turn into the spine, and the
-spine's foot are the tightest places left.
-
-Timing after placement is by placement parasitics and ideal clocks, with no timing repair.
-Setup meets at the slow corner (worst +0.23 ns, the synchronised core reset into
-``u_tile1/rst_n``). Hold misses by up to 0.56 ns at the fast corner before any hold repair.
-
-At global route, still without repair, the worst setup paths are:
-
-* ``u_tile0/fwd_in_ready`` to the enables of ``u_scheduler.fwd_data`` (-0.65 ns): the tile's
-  ready leaves its flop 1.65 ns into the cycle and then fans out to the 154 data registers of
-  the forward chain.
-* ``u_scheduler.u_pool.stage_total`` to ``u_scheduler.group_stage`` (-0.57 ns).
-* ``u_feature_store.read_pair`` to ``u_feature_store.g_entry[0].stored`` (-0.45 ns), across
-  the sequencer channel.
-
-The last row's placement is slower before the tree, because the hub's read multiplexers no
-longer sit in the strip beside the spine. The tree and its repair recover it (next section).
+The placement stage ends with a global route of its own at tighter layer adjustments and a
+report of the paths that judge the floorplan (hub to corner ports and back, scheduler to
+tile 0, SRAM reads and inputs), which run 007 used to choose between the two ways.
 
 Clock tree and trunks
 ---------------------
@@ -470,15 +433,18 @@ overflowed by 207 tracks over the feature store and the bank rows. The 4.8 um ga
 SRAMs side by side, and one gcell (7.2 um) round each, are closed on Metal2 and Metal4,
 because the router filled their few vertical tracks past capacity at the gaps' edges.
 
-With these and the two density limits above, the route that the detailed router follows
-(made afresh after repair) has no overflow, and the make rule stops the flow if it has any.
-The first route of that stage has none either. Its incremental update after repair left
-one gcell edge over by one track, which the fresh route cleared.
+The route that the detailed router follows is made afresh after repair. The stage stops on
+its congestion report when more than ten gcell edges are over capacity or any is over by
+more than one track, since detailed routing clears a few single-track overflows and nothing
+more. Run 007's final floorplan leaves three edges, each one track over.
 
 Pins on the notch
 -----------------
 
-The pixel stream's 12 pins touch the notch edge. The detailed router counts each as a
-zero-width short against the notch, which it takes as an obstruction, and no wire can mend
-it. Sign-off's routing check and the kit's deck find nothing there.
-
+The pixel stream's 12 pins touch the notch's south edge from inside the die. The detailed
+router takes the notch as an obstruction on every layer and reports each pin as a short
+against it, 12 markers that no wire can mend. Sign-off's routing check and the kit's deck
+find nothing there. A minimal case in ``tools/notch_case`` shows the router's model: a pin on
+a notch edge gives a short, one 0.01 to 0.20 um inside gives a spacing violation, one 0.30 um
+inside none, and a pin on the die's outer edge none. The pins stay on the edge, where the
+scaler partition abuts them, and the markers stand as a listed fault of the router.

@@ -17,6 +17,7 @@ set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 # on a trunk of their own: one strong buffer above the middle of the tile row and one buffer
 # in front of each tile's pin, all kept from later repair.
 proc driver_through_buffers {net} {
+  set inverters 0
   while 1 {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -24,13 +25,18 @@ proc driver_through_buffers {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind]} {
+      if {$inverters % 2} {
+        error "cts: [$net getName] reaches a tile's rst_n through $inverters inverters"
+      }
       return $net
     }
+    incr inverters [expr {$kind eq "inv"}]
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
 
+# Repair may have strung the reset through buffers and inverter pairs, which end at one net.
 set reset_source [driver_through_buffers [[$block findITerm u_tile0/rst_n] getNet]]
 foreach tile $tiles {
   if {[driver_through_buffers [[$block findITerm $tile/rst_n] getNet]] ne $reset_source} {
@@ -73,7 +79,7 @@ foreach name [lsort -unique $idle] {
   while {$net ne "NULL" && $net ne $reset_source && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set output [lindex [$net getITerms] 0]
     set driver [$output getInst]
-    if {![$output isOutputSignal] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    if {![$output isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
     set input [[$driver findITerm A] getNet]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net

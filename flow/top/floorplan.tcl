@@ -24,15 +24,40 @@ foreach {name master} [list tile $tile_master bank $bank_master feature $feature
   set height($name) [microns [$lef getHeight]]
 }
 set row_height [microns [[$db findMaster sg13g2_inv_1] getHeight]]
+foreach lib [$db getLibs] {
+  if {[$lib findSite $site] ne "NULL"} {
+    set site_width [microns [[$lib findSite $site] getWidth]]
+  }
+}
+
+# SPINE
+# The bank buses come down a spine between the banks and the notch. A wide spine takes a
+# wider west access to pay for it, which also gives the scheduler, the slave and the
+# detection FIFO a strip beside their pins. A narrow one keeps the tile row's width and
+# sends more of the buses over the banks on Metal5 and TopMetal1.
+set spine_layout [expr {[info exists ::env(TOP_SPINE)] ? $::env(TOP_SPINE) : $spine_layout}]
+switch $spine_layout {
+  wide {
+    set west_access 316.32
+    set east_access 30.24
+    set band_height 408.24
+  }
+  narrow {
+    set west_access 163.20
+    set east_access 10.56
+    set band_height 434.70
+  }
+  default {
+    error "floorplan: no spine layout $spine_layout"
+  }
+}
 
 # TILE ROW
 # West access holds the vertical wires into tile 0's west pins. The channels between the
 # tiles carry the chain wires straight across and hold no cells.
 set core_margin_x 10.08
 set core_margin_y 11.34
-set west_access 163.20
 set tile_channel 19.20
-set east_access 10.08
 set core_left $core_margin_x
 set core_bottom $core_margin_y
 set tile_left [expr {$core_left + $west_access}]
@@ -40,43 +65,54 @@ set tile_pitch [expr {$width(tile) + $tile_channel}]
 set core_right [expr {$tile_left + 4 * $width(tile) + 3 * $tile_channel + $east_access}]
 set tile_top [expr {$core_bottom + $height(tile)}]
 
-# BAND ABOVE THE TILES
-# The band holds the top's own logic, the feature store (two rows face to face around the
-# sequencer's channel, at the top of the band) and the line store at the inner corner.
-set band_height 620.10
-set feature_gap_top 37.80
-set feature_channel 75.60
-set macro_gap 4.80
-set notch_core_y [expr {$core_bottom + [snap [expr {$tile_top + $band_height - $core_bottom}] $row_height]}]
+# OUTLINE
+# The die is its bounding box less the northeast quarter, which the scaler partition takes.
+# The inner corner sits exactly at half the width and half the height, so the width is a
+# whole number of site pairs and the half height a whole number of rows.
+set die_width [expr {$core_right + $core_margin_x}]
+set half_width [expr {$die_width / 2}]
+set half_height [expr {$core_bottom + $height(tile) + $band_height}]
+foreach {value step name} [list $die_width [expr {2 * $site_width}] width $half_height $row_height "half height"] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "floorplan: the $name $value um is not a multiple of $step um"
+  }
+}
+set die_height [expr {2 * $half_height}]
+set notch_core_x [expr {$half_width - $core_margin_x}]
+set notch_core_y [expr {$half_height - $core_margin_y}]
+set core_top [expr {$die_height - $core_margin_y}]
 
 # NW QUADRANT
-# Four rows of four banks. Rows 0 and 1 face each other across one pin channel, and rows 2
-# and 3 across the other. Both channels open east into the spine along the notch.
-set bank_gap_bottom 18.90
-set bank_channel 60.48
+# From the bottom: the feature store as two rows face to face around the sequencer's
+# channel, then four rows of four banks. Rows 0 and 1 face each other across one pin
+# channel, and rows 2 and 3 across the other. Both channels open east into the spine.
+set macro_gap 4.80
+set feature_gap_bottom 11.34
+set feature_channel 75.60
+set feature_back_gap 7.56
+set bank_channel 64.26
 set bank_back_gap 7.56
-set bank_gap_top 7.56
-set spine_width 158.40
 set bank_pitch [expr {$width(bank) + $macro_gap}]
 set spine_left [expr {$core_left + 4 * $width(bank) + 3 * $macro_gap}]
-set notch_core_x [expr {$spine_left + $spine_width}]
-set bank_row_y [list [expr {$notch_core_y + $bank_gap_bottom}]]
+set spine_width [expr {$notch_core_x - $spine_left}]
+set feature_lower_y [expr {$half_height + $feature_gap_bottom}]
+set feature_upper_y [expr {$feature_lower_y + $height(feature) + $feature_channel}]
+set feature_top [expr {$feature_upper_y + $height(feature)}]
+set bank_row_y [list [expr {$feature_top + $feature_back_gap}]]
 lappend bank_row_y [expr {[lindex $bank_row_y 0] + $height(bank) + $bank_channel}]
 lappend bank_row_y [expr {[lindex $bank_row_y 1] + $height(bank) + $bank_back_gap}]
 lappend bank_row_y [expr {[lindex $bank_row_y 2] + $height(bank) + $bank_channel}]
-set core_top [expr {$core_bottom + [snap [expr {[lindex $bank_row_y 3] + $height(bank) + $bank_gap_top - $core_bottom}] $row_height]}]
+set bank_top [expr {[lindex $bank_row_y 3] + $height(bank)}]
+if {$bank_top > $core_top} {
+  error "floorplan: the banks end at $bank_top um, above the core's top at $core_top um"
+}
 
-# OUTLINE
-# The die is the bounding box less its northeast corner, which the scaler partition takes.
-set die_right [expr {$core_right + $core_margin_x}]
-set die_top [expr {$core_top + $core_margin_y}]
-set notch_die_x [expr {$notch_core_x + $core_margin_x}]
-set notch_die_y [expr {$notch_core_y + $core_margin_y}]
-set die [list 0 0 $die_right 0 $die_right $notch_die_y $notch_die_x $notch_die_y $notch_die_x $die_top 0 $die_top]
+set die [list 0 0 $die_width 0 $die_width $half_height $half_width $half_height $half_width $die_height 0 $die_height]
 set core [list $core_left $core_bottom $core_right $core_bottom $core_right $notch_core_y \
   $notch_core_x $notch_core_y $notch_core_x $core_top $core_left $core_top]
 initialize_floorplan -site $site -die_area $die -core_area $core
-puts [format "floorplan: box %.2f x %.2f um, notch x > %.2f and y > %.2f um" $die_right $die_top $notch_die_x $notch_die_y]
+puts [format "floorplan: %s spine of %.2f um, box %.2f x %.2f um, inner corner at %.2f, %.2f um" \
+  $spine_layout $spine_width $die_width $die_height $half_width $half_height]
 
 # TRACKS
 # The kit's own tracks miss the cells' pin grid: the lower layers take the site width across
@@ -106,14 +142,12 @@ for {set bank 0} {$bank < 16} {incr bank} {
 
 # FEATURE STORE
 # Macros 0 and 1 (features 0 to 255) form the lower row, mirrored to face up, and macros 2
-# and 3 the upper row, with the sequencer between them. The block ends one channel short of
-# the spine, so that the bank buses come down the spine into the band clear of it.
-set feature_top [expr {$notch_core_y - $feature_gap_top}]
-set feature_upper_y [expr {$feature_top - $height(feature)}]
-set feature_lower_y [expr {$feature_upper_y - $feature_channel - $height(feature)}]
+# and 3 the upper row, with the sequencer between them. The block ends one macro gap short
+# of the banks' east edge, so that the spine runs down to the band at its full width and
+# global routing finds no sliver of free tracks beside it, and the sequencer's channel
+# opens west into a strip that goes straight down to the scheduler and tile 0's west pins.
 set feature_pitch [snap [expr {$width(feature) + $macro_gap}] $track_pitch_x]
-set feature_left [expr {$spine_left - $tile_channel - $feature_pitch - $width(feature)}]
-set feature_left [expr {floor($feature_left / $track_pitch_x) * $track_pitch_x}]
+set feature_left [expr {floor(($spine_left - $macro_gap - $feature_pitch - $width(feature)) / $track_pitch_x) * $track_pitch_x}]
 for {set macro 0} {$macro < 4} {incr macro} {
   set x [expr {$feature_left + ($macro % 2) * $feature_pitch}]
   if {$macro < 2} {
@@ -127,16 +161,18 @@ for {set macro 0} {$macro < 4} {incr macro} {
 }
 
 # LINE STORE
-# Under the notch near the inner corner, pins facing south to the builder. It keeps the
-# spine's width clear east of the spine's foot, where the bank buses turn into the hub.
-set line_store_x [snap [expr {$notch_core_x + $spine_width}] $track_pitch_x]
-set line_store_y [expr {$notch_core_y - $feature_gap_top - $height(line_store)}]
+# At the east end of the band under the notch, pins facing south to the builder. The hub's
+# port queues for tiles 2 and 3 settle under the notch next to the inner corner, and the
+# line store there cut the band to 248 um over them, which global routing could not carry.
+set line_store_gap 11.34
+set line_store_x [expr {floor(($core_right - $line_store_gap - $width(line_store)) / $track_pitch_x) * $track_pitch_x}]
+set line_store_y [expr {$notch_core_y - $line_store_gap - $height(line_store)}]
 place_macro -macro_name u_builder.u_line_store.u_macro -location [list $line_store_x $line_store_y] -orientation R0 -exact
 
 # ROWS
 # Rows go from under the macros and their halos, and from strips too narrow or too low to
-# take a grid strap (tile channels, macro gaps, the backs of the bank pairs), which the grid
-# could not reach.
+# take a grid strap (tile channels, macro gaps, the backs of the macro pairs), which the
+# grid could not reach.
 set macro_halo 3.78
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 25.0 -row_min_height 10.0
 
@@ -161,18 +197,29 @@ for {set column 0} {$column < 3} {incr column} {
   }
 }
 block_region $core_left [expr {[lindex $bank_row_y 2] - $bank_back_gap}] $spine_left [lindex $bank_row_y 2]
+block_region $core_left $feature_top $spine_left [lindex $bank_row_y 0]
 foreach y [list $feature_lower_y $feature_upper_y] {
   set x [expr {$feature_left + $width(feature)}]
   block_region $x $y [expr {$feature_left + $feature_pitch}] [expr {$y + $height(feature)}]
 }
-create_blockage -region [list $spine_left $notch_core_y $notch_core_x $core_top] -max_density 20
-# The strip between the feature store and bank row 0 takes the hub's read multiplexers, which
-# global placement packed against the spine until the strip's horizontal tracks overflowed.
-create_blockage -region [list $core_left $feature_top $spine_left [lindex $bank_row_y 0]] -max_density 30
-# The line store's corners saw the same with the builder and hub packed round them.
+# Wires from the sequencer come down the gap in the feature store's lower row, and global
+# routing ran a track over at its mouth while cells stood there.
+set mouth 7.20
+block_region [expr {$feature_left + $width(feature) - $mouth}] $half_height [expr {$feature_left + $feature_pitch + $mouth}] $feature_lower_y
+create_blockage -region [list $spine_left $half_height $notch_core_x $core_top] -max_density 20
+# The bank buses fan out into the hub at the spine's foot, where global routing still ran
+# a track or two over with the hub packed to the placer's density.
+set spine_foot 100.00
+create_blockage -region [list $spine_left [expr {$half_height - $spine_foot}] [expr {$notch_core_x + $spine_foot}] $half_height] -max_density 40
+# The strip west of the feature store carries the feature words and the sequencer's links
+# down to the band, and overflowed by 92 gcell edges at global route while it held cells.
+block_region $core_left $half_height $feature_left $feature_top
+# The sequencer's channel drew band logic in as well, 807 nets' worth to the band below,
+# and then overflowed at its west mouth.
+create_blockage -region [list $feature_left [expr {$feature_lower_y + $height(feature)}] $spine_left $feature_upper_y] -max_density 35
 set line_store_margin 30.00
 create_blockage -region [list [expr {$line_store_x - $line_store_margin}] [expr {$line_store_y - $line_store_margin}] \
-  [expr {$line_store_x + $width(line_store) + $line_store_margin}] $notch_core_y] -max_density 40
+  $core_right $notch_core_y] -max_density 40
 set register_rows [expr {$macro_halo + 4 * $row_height}]
 foreach row {0 2} {
   set y [expr {[lindex $bank_row_y $row] + $height(bank)}]
@@ -208,8 +255,17 @@ place_column [port_names {m_axis_det_*}] $west_x [expr {$tile_top - 200.00}] $pi
 place_column [port_names {clk cfg_clk rst_n cfg_rst_n}] $west_x [expr {$tile_top + 20.00}] 10.08
 place_column [port_names {s_axil_*}] $west_x [expr {$tile_top + 80.00}] $pin_step
 
-# The pixel stream enters on the notch-facing edge of the band store, just above the inner corner.
-place_column [port_names {s_axis_pix_*}] [expr {$notch_die_x - $pin_length / 2}] [expr {$notch_die_y + 20.00}] $pin_step
+# The pixel stream enters on the notch's south edge just west of the line store, straight
+# above the builder. The pins take Metal4, since this edge runs east-west.
+set pixel_layer Metal4
+set pixel_ports [port_names {s_axis_pix_*}]
+set x [expr {$line_store_x - 40.00 - [llength $pixel_ports] * $pin_step}]
+foreach name $pixel_ports {
+  set track [expr {round($x / $track_pitch_x) * $track_pitch_x}]
+  place_pin -pin_name $name -layer $pixel_layer -location [list $track [expr {$half_height - $pin_length / 2}]] \
+    -pin_size [list 0.20 $pin_length]
+  set x [expr {$x + $pin_step}]
+}
 
 set unplaced [lmap bterm [$block getBTerms] { if {[$bterm getFirstPinPlacementStatus] ne "NONE"} continue; $bterm getName }]
 if {[llength $unplaced]} {

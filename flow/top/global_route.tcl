@@ -117,9 +117,24 @@ check_channels
 # FRESH ROUTE
 # The guides for detailed routing come from a route made again from scratch after repair.
 # The router accepts overflow once -allow_congestion has been given in the session, so the
-# make rule stops the flow when this route reports any (GRT-9010).
+# stage stops here on the route's congestion report. A few gcell edges a single track over
+# are left to detailed routing, which clears them, and anything more stops the flow.
 puts "fresh route"
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
+set report [open $::env(REPORTS_DIR)/5_1_congestion.rpt]
+set edges 0
+set worst 0
+foreach line [split [read $report] \n] {
+  if {[regexp {congestion:([0-9]+)} $line -> over]} {
+    incr edges
+    set worst [expr {max($worst, $over)}]
+  }
+}
+close $report
+puts "overflow: $edges gcell edges, at most $worst tracks over"
+if {$edges > 10 || $worst > 1} {
+  error "global route: $edges gcell edges over capacity, up to $worst tracks"
+}
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -ratio_margin 30

@@ -70,6 +70,12 @@ global_placement -density $place_density
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# SCAN ENABLE
+# The enable is kept from placement's and repair's buffering, and gets its own tree once
+# the cells have settled.
+set scan_enable [[$block findBTerm scan_en] getNet]
+$scan_enable setDoNotTouch 1
+
 # PLACEMENT
 buffer_ports
 global_placement -density $place_density -timing_driven -routability_driven -incremental
@@ -104,6 +110,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ties: $moved moved to their macro pins"
+
+source [file join [file dirname [info script]] scan_tree.tcl]
+$scan_enable setDoNotTouch 0
+build_scan_tree $scan_enable 7 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 detailed_placement
 check_placement -verbose
 
@@ -129,8 +139,27 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
 global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt
+set report [open $reports/3_place_congestion.rpt]
+puts "judge: [regexp -all {congestion:[0-9]+} [read $report]] gcell edges over capacity"
+close $report
 write_guides $::env(RESULTS_DIR)/3_place.guide
 estimate_parasitics -global_routing
 report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/3_place_groute_setup.rpt
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
+
+# PATHS THAT JUDGE THE FLOORPLAN
+set srams [get_cells *u_macro]
+set groups [list \
+  "hub to tile ports" [list -to [get_pins u_tile*/cp_*]] \
+  "tile ports to hub" [list -from [get_pins u_tile*/cp_*]] \
+  "feature store to tile 0" [list -to [get_pins u_tile0/fwd_in_*]] \
+  "SRAM reads" [list -from $srams] \
+  "SRAM inputs" [list -to $srams]]
+foreach {title arguments} $groups {
+  foreach path [find_timing_paths -path_delay max {*}$arguments -group_path_count 1] {
+    puts [format "judge: %s, slack %.3f ns, %s to %s" $title [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+

@@ -31,6 +31,9 @@ set scan_twins {
 set scan_masters [dict values $scan_twins]
 set synchroniser_first_stages {u_core_reset.u_sync.first_stage* u_config_reset.u_sync.first_stage*}
 
+# FLOORPLAN
+set spine_layout wide             ;# wide or narrow, TOP_SPINE overrides
+
 # PLACEMENT
 set place_density 0.60
 

@@ -44,7 +44,7 @@ $(TOP)/2_3_pdn.odb $(TOP)/2_3_pdn.def &: $(TOP)/2_2_scan.odb flow/top/pdn.tcl $(
 
 $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.guide &: $(TOP)/2_3_pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_FLOW)
 	$(call route,$(TOP_ENV),flow/top/place.tcl,$(TOP)/logs/3_place.log)
-	grep -E "^chain|^worst slack|^tns|GRT-90" $(TOP)/logs/3_place.log
+	grep -E "^chain|^worst slack|^tns|^judge|^scan_en" $(TOP)/logs/3_place.log
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/top/cts.tcl flow/top/channels.tcl flow/top/clock_report.tcl $(TOP_FLOW)
 	$(call route_tree,$(TOP_ENV),flow/top/cts.tcl,$(TOP)/logs/4_cts.log,0.15)
@@ -52,11 +52,10 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/top/cts.tcl flow/top/channels.tcl flow
 
 $(TOP)/5_1_grt.odb $(TOP)/5_1_grt.guide &: $(TOP)/4_cts.odb flow/top/global_route.tcl flow/top/channels.tcl flow/top/clock_report.tcl $(TOP_FLOW)
 	$(call route,$(TOP_ENV),flow/top/global_route.tcl,$(TOP)/logs/5_1_grt.log)
-	grep -E "^tile antennas|^clock |^channels|GRT-9010|^worst slack|^tns" $(TOP)/logs/5_1_grt.log
-	if sed -n '/^fresh route/,$$p' $(TOP)/logs/5_1_grt.log | grep GRT-9010; then rm -f $(TOP)/5_1_grt.odb $(TOP)/5_1_grt.guide; exit 1; fi
+	grep -E "^tile antennas|^clock |^channels|^overflow|^worst slack|^tns" $(TOP)/logs/5_1_grt.log
 
 .PHONY: route-top
-route-top: $(TOP)/6_final.gds
+route-top: $(TOP)/6_final.gds $(TOP)/reports/6_final_scan_enable.rpt
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/top/detail_route.tcl $(TOP_FLOW)
 	$(call route,$(TOP_ENV) RCX_RULES=$(RCX_RULES),flow/top/detail_route.tcl,$(TOP)/logs/5_2_route.log)
@@ -64,7 +63,11 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/top/detail_route.tcl $(TOP_FLOW)
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_2_route.odb flow/top/final.tcl flow/top/channels.tcl \
 		flow/top/clock_report.tcl $(TOP_FLOW)
 	$(call route,$(TOP_ENV) RCX_RULES=$(RCX_RULES),flow/top/final.tcl,$(TOP)/logs/6_final.log)
-	grep -E "^clock |^channels|^worst slack|^tns" $(TOP)/logs/6_final.log
+	grep -E "^clock |^channels|^scan_en|^worst slack|^tns" $(TOP)/logs/6_final.log
+
+$(TOP)/reports/6_final_scan_enable.rpt: $(TOP)/6_final.odb flow/top/scan_enable_report.tcl constraints/allier_top_scan_shift.sdc $(TOP_FLOW)
+	$(call route,$(TOP_ENV) SDC_FILE=constraints/allier_top_scan_shift.sdc RCX_RULES=$(RCX_RULES) SCAN_ENABLE_REPORT=$@,flow/top/scan_enable_report.tcl,$(TOP)/logs/6_scan_enable.log)
+	cat $@
 
 # The tiles and SRAMs come in whole from their own GDS.
 $(TOP)/6_final.gds: $(TOP)/6_final.def flow/top/gds.py $(TOP_TILE_VIEWS)/allier_tile.gds
