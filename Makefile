@@ -47,7 +47,8 @@ TILE := build/tile
 TILE_RTL := $(call design_files,designs/allier_tile.json)
 TILE_SDC := constraints/allier_tile_func.sdc
 TILE_NETLIST := $(TILE)/synth/allier_tile.v
-TILE_FLOW := flow/tile/open.tcl flow/tile/settings.tcl
+TILE_FLOW := flow/tile/open.tcl flow/tile/settings.tcl flow/tile/scan_enable_tree.tcl flow/tile/scan_enable_report.tcl \
+	flow/tile/port_diodes.tcl flow/tile/port_diode_check.tcl
 TILE_ENV = RESULTS_DIR=$(TILE) REPORTS_DIR=$(TILE)/reports SYNTH_NETLIST=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC)
 
 .PHONY: all rtl-lint synth-tile place-tile route-tile early-tile equiv-tile check-floorplan ci versions
@@ -171,9 +172,10 @@ check-floorplan-top: $(TOP)/2_1_floorplan.def
 signoff-tile: route-tile views-tile check-final-tile check-scan-tile
 	signoff run signoff/allier_tile.toml --out build/signoff/allier_tile
 
-check-final-tile: $(TILE)/6_final.def $(TILE)/2_3_pdn.def
+check-final-tile: $(TILE)/6_final.def $(TILE)/2_3_pdn.def $(TILE)/6_final.gds
 	$(PYTHON) scripts/check_floorplan.py --level tile --final --def $(TILE)/6_final.def --floorplan-def $(TILE)/2_3_pdn.def \
 		--settings flow/tile/settings.tcl --limits signoff/allier_tile.limits.toml --lef $(TECH_LEF) --lef $(SC_LEF)
+	$(KLAYOUT_PYTHON) scripts/check_port_diodes.py --def $(TILE)/6_final.def --gds $(TILE)/6_final.gds --lef $(SC_LEF)
 
 # TILE OWN CHECKS
 # A pattern shifted through each scan chain of the routed netlist, with cell models from

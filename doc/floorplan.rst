@@ -448,3 +448,150 @@ find nothing there. A minimal case in ``tools/notch_case`` shows the router's mo
 a notch edge gives a short, one 0.01 to 0.20 um inside gives a spacing violation, one 0.30 um
 inside none, and a pin on the die's outer edge none. The pins stay on the edge, where the
 scaler partition abuts them, and the markers stand as a listed fault of the router.
+
+Tile scan enable tree
+---------------------
+
+The tile's ``scan_en`` reaches 2,895 pins: the scan enables of the 2,835 scan flops and the
+test enables of the 60 clock gates. Liberty allows 8 loads a net, so we build the tree with
+the fewest levels that reach them at 8 a level. That is four, because 8^4 = 4,096, and the
+port buffer at the north pin is the first of them. The tree is built in placement, after the
+timing-driven pass and before repair:
+
+* the buffers and inverter pairs that the timing-driven pass put on the enable are taken out;
+* each level splits the loads of its region by recursive bisection across the longer side,
+  into as many parts as the levels below need, and shares the leaf groups of 8 evenly;
+* each buffer is placed at the centroid of its region's loads and then legalised.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - cells
+     - loads a net
+   * - 1 (port buffer)
+     - ``sg13g2_buf_16``
+     - 1
+     - 6
+   * - 2
+     - ``sg13g2_buf_8``
+     - 6
+     - 8
+   * - 3
+     - ``sg13g2_buf_4``
+     - 48
+     - 7 or 8
+   * - 4
+     - ``sg13g2_buf_2``
+     - 362
+     - 7 or 8
+
+The tree's cells and nets are kept from repair. When repair was free to work on them, it put
+buffers of its own into the upper levels, and the loads ended up behind four to six cells.
+The clock tree and global route stages walk the tree again and stop the flow if a net has
+more than 8 loads or a load sits behind any other number of cells than the plan's.
+
+The same stages time the tree under the ``scan_shift`` constraints with the enable itself left
+free, for the later of its rise and fall and with the constraints' derates. Figures from
+``make route-tile`` (``build/tile/logs/4_cts.log`` and ``5_1_grt.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - corner
+     - insertion delay (ns)
+     - skew (ns)
+   * - placement
+     - slow
+     - 1.050 to 1.275
+     - 0.225
+   * - placement
+     - fast
+     - 0.518 to 0.638
+     - 0.119
+   * - global routes
+     - slow
+     - 0.994 to 1.245
+     - 0.252
+   * - global routes
+     - fast
+     - 0.446 to 0.577
+     - 0.131
+
+Both modes hold the enable constant, so sign-off times none of these paths. The tree that
+repair built in run 006 had 518 cells in 14 levels and 38,700 um of routed wire. This one has
+417 cells in 4 levels and 50,500 um, of which 34,300 um is in the 362 leaf nets.
+
+Tile port diodes
+----------------
+
+The top routes to the tile's pins without seeing the gates behind them, and the kit's antenna
+deck counts any diffusion on a net as protection, even a driver that only a higher metal
+joins. We therefore give every gate on a tile input's net a diode (``sg13g2_antennanp``) of
+its own before global routing. Each of the 378 inputs has one such gate: 215 hold delay cells
+and 163 buffers.
+
+A gate is protected if its diode joins it at a routing stage no later than the pin does, or
+the pin's own layer if that is later, because a top wire can join the pin no earlier. The
+diodes are placed to make that likely:
+
+* behind a Metal3 pin (west and east edges), against the gate in its own row;
+* behind a Metal2 pin (north edge), in a row up to three rows away with its pin on the gate
+  pin's Metal2 track, so that a straight Metal2 wire can join them. Against the gate in its
+  own row, the diode was joined through Metal3 for 71 of the 91 north gates, which protects
+  them only where the pin, too, reaches them no lower than Metal3.
+
+The rows beside the pins are nearly full. The legaliser alone took diodes up to 19.6 um from
+their gates, so the cells in the way move along their row instead (2,785 cells). Gates and
+diodes are then fixed, and the gates kept at their size, until repair on the global routes is
+done, because that repair moved 17 pairs up to 20.4 um apart. The input nets are kept from
+repair, so no cell comes between a pin and its diodes, and the detailed router routes them
+first. The final stage fails unless every gate has a diode of its own within 12 um, centre to
+centre. The farthest is 11.40 um.
+
+Whether each diode joins in time depends on the detailed router, so it is checked on the GDS
+with ``flow/tile/port_diode_stages.py``. It extracts the connectivity up to Metal2, Metal3 and
+Metal4 with KLayout and finds, for each gate, the stage at which the diode and the pin join
+it. It is run by hand::
+
+   $PYTHON_EXE flow/tile/port_diode_stages.py --def build/tile/6_final.def \
+      --gds build/tile/6_final.gds --lef $PLATFORM_DIR/lef/sg13g2_stdcell.lef
+
+On this layout all 378 gates have their diode in time, 204 of them through Metal2 (76 of the
+91 behind Metal2 pins). On the run 006 tile it reports 29 of 378, the router's own diodes,
+and exits 1. Without the input nets routed first, one north gate (``cp_rsp_data[24]``) was
+joined to its diode only on Metal4.
+
+We judged the GDS by hand with the kit's antenna deck in a stricter reading, derived from the
+kit's deck at run time: a diffusion counts only from the stage at which it joins the gate,
+so a driver that only a higher metal joins protects nothing below it, and the rules without
+a diode apply throughout. It ran in deep mode for the markers (2 min 42 s), and a second
+time in flat mode to log the worst ratios (6 min 51 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 006 tile
+     - this tile
+   * - diodes
+     - 29, from the router's repair
+     - 378, all beside input gates
+   * - markers
+     - 0
+     - 0
+   * - worst cumulative metal ratio (limit 200)
+     - 199.4
+     - 197.4
+   * - worst cumulative via ratio (limit 20)
+     - 1.40
+     - 1.65
+   * - input gates whose diode joins later than the pin
+     - 349 of 378
+     - 0 of 378
+
+The worst metal ratio on this tile belongs to an internal net, the 477 um net
+``u_fwd_buffer.out_data[48]`` into ``lane_x0[24]``. It lies 1.3% under the limit, where the
+router's own check, which repaired with a 30% margin, sees no violation.

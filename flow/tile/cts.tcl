@@ -53,42 +53,12 @@ report_checks -corner slow -path_delay min -group_path_count 5 -sort_by_slack >>
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_limits.rpt
 report_design_area > $reports/4_cts_area.rpt
 
-# SCAN ENABLE TREE
-# Repair builds it from buffers and inverter pairs.
-set block [ord::get_db_block]
-set nets [list [[$block findBTerm scan_en] getNet]]
-set levels 0
-set buffers 0
-set widest 0
-set sinks 0
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-    set widest [expr {max($widest, [llength $loads])}]
-    foreach iterm $loads {
-      set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-        incr buffers
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend next [$output getNet]
-          }
-        }
-      } else {
-        incr sinks
-      }
-    }
-  }
-  incr levels
-  set nets $next
-}
-puts "scan_en tree: $sinks loads behind $buffers buffers and inverters in $levels levels, at most $widest loads a net"
-if {$widest > 8} {
-  error "cts: a net of the scan_en tree has $widest loads"
-}
-
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+
+# SCAN ENABLE TREE
+# Timed last, because the scan shift constraints replace the functional ones.
+source [file join [file dirname [info script]] scan_enable_report.tcl]
+report_scan_enable_tree [file join [file dirname $::env(SDC_FILE)] ${design}_scan_shift.sdc]

@@ -9,6 +9,10 @@ if {[check_antennas]} {
   error "final: antenna violations are left"
 }
 
+# PORT DIODES
+source [file join [file dirname [info script]] port_diode_check.tcl]
+check_port_diodes $port_diode_reach
+
 # SAVE
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def

@@ -7,6 +7,8 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
 
+source [file join [file dirname [info script]] port_diodes.tcl]
+
 # GLOBAL ROUTE
 # Metal2 carries most of the cells' pin access, so it gets the largest cut. Metal3 and Metal4
 # keep most of their room because the tile has no signal layer above them.
@@ -27,10 +29,13 @@ repair_timing -setup -setup_margin 0.02 -max_passes 20 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_dont_touch [get_cells -quiet hold*]
 detailed_placement
+foreach inst $port_cells {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -ratio_margin 30
+repair_antennas $port_diode_cell -ratio_margin 30
 check_antennas
 
 # FILL
@@ -53,3 +58,7 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+
+# SCAN ENABLE TREE
+source [file join [file dirname [info script]] scan_enable_report.tcl]
+report_scan_enable_tree [file join [file dirname $::env(SDC_FILE)] ${design}_scan_shift.sdc]

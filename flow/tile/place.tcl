@@ -16,6 +16,13 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # PLACEMENT
 buffer_ports
 global_placement -density $place_density -timing_driven -incremental
+
+# SCAN ENABLE TREE
+# Repair would build scan_en as a deep chain of fanout fixes, so the tree is planned by
+# region here.
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# REPAIR
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -42,3 +42,7 @@ set place_density 0.64
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer Metal4
+
+# ANTENNAS
+set port_diode_cell sg13g2_antennanp
+set port_diode_reach 12.0      ;# um from a port gate to its diode, centre to centre (three rows)
