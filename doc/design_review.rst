@@ -4,6 +4,9 @@ Allier-IIE design review
 The plan was reviewed twice before the RTL was written, by readers who had only the
 requirements and the plan. Each finding below came with a failing case worked through the
 plan. All were fixed in the plan or in the specification, and none eases a requirement.
+R17 to R23 came later, from reading the first full pass as a block owner would before
+hand-off, and from checking the revised floorplan against its budgets. They were fixed in the
+floorplan, the flow, the bench and the checks, and the RTL is unchanged.
 The last column names the bench run, model or flow run that shows the failing case passing.
 Bench runs are those of the top-level testbench (``+test=NAME``), listed in the
 verification plan (Allier-IIE verification).
@@ -140,3 +143,66 @@ verification plan (Allier-IIE verification).
      - ``SCALE`` and ``STAGES`` follow the stage table's rule: writes only while idle,
        otherwise SLVERR with no effect.
      - ``axil``
+   * - R17
+     - high
+     - The first routed top notched x > 1,859.52 um and y > 1,217.16 um of a 3,545.76 x
+       1,848.42 um box, 0.48 W by 0.34 H, so the die covered 0.57 mm2 of the northeast
+       quarter that the scaler partition takes.
+     - The notch is exactly x >= W/2 and y >= H/2. The feature store moved under the banks, so
+       that the NW quadrant and the south half need about the same height, and W and H were
+       derived again (Allier-IIE floorplan, The three sums).
+     - ``check-floorplan-top`` in CI, seen to fail on the withdrawn outline; run 008, sign-off
+       of the top on the L
+   * - R18
+     - high
+     - Some 2 mm of top-level wire runs from the hub to each tile's north corner ports. The
+       router's antenna check sees no gate behind a tile's pins, and the kit's deck credits a
+       driver that only a higher metal joins, so an antenna over the limit there passes both.
+     - An antenna diode at the first gate behind every tile input, inside the tile, and beside
+       every tile input and every gate that a tile drives at the top. The kit's antenna rules
+       in the stricter reading run on both GDS files.
+     - ``check-antenna-strict`` in ``make signoff``; ``check_port_diodes.py`` in
+       ``check-final-tile``
+   * - R19
+     - medium
+     - Flat timing reported 250 drivers without parasitics, so those nets were timed on the
+       session's wire load and the flat figures rested partly on estimates.
+     - The cause was found and fixed at its source (Allier-IIE checks, Flat timing), and the
+       flat check fails on any loaded net without parasitics.
+     - ``check-flat-timing``, both modes at both corners
+   * - R20
+     - medium
+     - Four mutants at the top (bank 15's round-robin state, bank 11's pointer update, the
+       scheduler's raster-versus-pool choice, tile 2's last-rectangle index) survived because
+       the bench checked only detections, and the reset output checks started 3 and 8 cycles
+       late.
+     - The bench checks each bank's grants against the round-robin rule and its bound on a
+       port's wait, the group order against the priority list, and the outputs in the
+       specified cycle after a reset, with directed cases for all 16 ports on one bank and for
+       the rows left at a hold.
+     - mutants at the top; the directed cases (Allier-IIE verification)
+   * - R21
+     - medium
+     - The top's own logic is 36,053 cells against a planned 13,000, with no breakdown, so
+       storage built of flops where the plan has SRAM, or queues deeper than their loop, would
+       pass unseen.
+     - A breakdown by unit with registers, cells and the reason for each size. No flop array
+       stands in for an SRAM and every queue matches its loop. 354 registers that the function
+       does not need are listed as findings for an RTL revision.
+     - ``make breakdown`` (Allier-IIE cell count)
+   * - R22
+     - medium
+     - With W kept at 3,545.76 um and H/2 at 990 um the band would hold the top's cells at 64%
+       to 68%, against 60%, where the first top already ran 92% mean congestion at the
+       spine's foot.
+     - H/2 derived for each way of building the spine. The chosen wide spine has H/2 = 990.36
+       um and a band sized at 56%.
+     - band density after placement, 46.9% (run 007, trial 9)
+   * - R23
+     - medium
+     - W/2 = 1,772.88 um is half a site off the grid, and rounding the inner corner up puts the
+       die 0.24 um into the scaler's quarter over about 990 um.
+     - W is a multiple of 0.96 um and H/2 of 3.78 um, so the corner lands exactly on W/2 and
+       H/2 (3,719.04 and 990.36 x 2 um).
+     - ``check-floorplan-top``, which compares the inner corner with W/2 and H/2 exactly
+
