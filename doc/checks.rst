@@ -9,8 +9,9 @@ measured by sign-off at all. We check those with short scripts of our own, liste
 All of them run with ``make own-checks`` (``flow/checks.mk``), which runs every check even
 when an earlier one fails, and fails if any did. Each also has a target of its own. The checks
 read the final files as they stand and never build them, so every check runs each time and
-fails when an input is missing. The whole set takes about a minute and a half at four
-threads, and its results go to ``build/checks``. A check can be pointed at an altered copy of
+fails when an input is missing. The antenna check takes about 20 minutes, nearly all of it on
+the top's GDS, and the other checks together about a minute and a half at four threads. The
+results go to ``build/checks``. A check can be pointed at an altered copy of
 its input by setting ``CHECK_TOP_DEF``, ``CHECK_TOP_NETLIST`` and the like, together with
 ``CHECK_OUT``.
 
@@ -27,9 +28,9 @@ Checks
    * - flat timing across the hierarchy
      - ``check-flat-timing`` (``scripts/flat_timing.tcl``)
      - ``build/top/6_final.v``, ``build/tile/views/allier_tile.v`` for each tile, both levels'
-       parasitics, both SDCs of the top
+       parasitics, the tile's Liberty view, both SDCs of the top
      - no negative setup or hold slack, in ``func`` and ``scan_shift``, at the slow and fast
-       corners
+       corners, and no loaded net without parasitics at either level
    * - core skew across all tiles
      - ``check-core-skew`` (``scripts/check_core_skew.py``)
      - clock arrivals from the functional flat sessions
@@ -60,6 +61,11 @@ Checks
      - ``check-scan-top`` (``scripts/scan_shift_top_tb.sv``)
      - ``build/top/6_final.v``, ``build/tile/views/allier_tile.v``
      - all eight chains pass a pattern, and together hold every scan flop
+   * - antenna ratios, gates behind the tiles' pins included
+     - ``check-antenna-strict`` (``flow/antenna.mk``, ``scripts/antenna_deck.sh``,
+       ``scripts/antenna_probe.py``, ``scripts/antenna_summary.py``)
+     - ``build/top/6_final.gds``, ``build/tile/6_final.gds``, the kit's ``antenna.drc``
+     - no marker of the kit's antenna rules in the stricter reading
 
 No SDC of either level sets ``set_max_transition -clock_path``, so there is no clock-path
 slew target to check.
@@ -81,14 +87,53 @@ and the SPEF is read again after it. Note that in a flat session this mean takes
 tiles' registers as well as the top's, which moves the port budgets slightly against
 sign-off's.
 
-Each report gives setup and hold WNS and TNS, the parasitic annotation, and the worst setup
-and hold path of these groups:
+Each report gives setup and hold WNS and TNS, and places the worst setup and hold path by its
+ends: inside a tile, from one tile to another, between a tile and the top, or in the top. It
+then gives the worst setup and hold path of these groups:
 
 * between neighbouring tiles, the forward chain (through ``u_tileK/fwd_out_*``), the return
   chain (through ``u_tileK+1/ret_out_*``) and every path either way, readies and scan included
   (review finding R11),
 * the hub's registers (``u_hub.*``) to each tile's corner-port registers, and back,
+* the paths inside each tile,
 * paths from and into the SRAMs.
+
+A net that runs through a tile's port takes its parasitics from both files. The tile's SPEF
+holds the part between the port and the cells inside, and the top's SPEF the part outside.
+Linked flat, such a net counts as annotated as long as one of the two files holds a part of
+it, so a part missing from the other file goes unreported. With the top's entry for
+``_01117_`` (``u_tile0/fwd_out_data[89]`` into ``u_tile1``) deleted, the flat design still
+showed no driver without parasitics. Each session therefore checks the annotation three
+times:
+
+* the top alone, each tile linked as the cell of the tile's Liberty view, with the top's SPEF,
+* the tile alone, with the tile's SPEF,
+* the flat design, with both.
+
+At each step a driver without parasitics fails the check when its net has a load, and so does
+a driver whose parasitics cover only part of its loads. A net without a load is never routed,
+so no extraction holds it. These drivers are counted apart, by kind, and are not timed. On
+run 006 they are:
+
+* 236 SRAM outputs, at both the top and the flat level: bits 20 to 31 of ``A_DOUT`` on the
+  sixteen band banks, which are 32 bits wide for a 20-bit integral image, and the line
+  store's ``A_DOUT`` and bits 20 to 31 of its ``B_DOUT``,
+* 14 input ports that nothing reads: ``s_axil_awprot``, ``s_axil_arprot``, ``s_axil_wstrb``
+  and bits 1 and 0 of both addresses,
+* 157 outputs of ``u_tile3`` at the top, the forward chain's ``fwd_out_*`` and
+  ``ret_in_ready``, which lead nowhere at the east end. Linked flat, their nets end in the
+  tile's output buffers and are annotated by the tile's SPEF.
+
+These account for the 250 drivers without parasitics that the flat sessions reported before,
+so no change to the layout flow is needed. Sign-off's extraction leaves out the 14 unused
+input ports, and the flow's views hold them, which is why the views gave 236.
+
+The reader also warns that it sums several entries for 23 nets (STA-3280, 70 warnings each
+time the tile's SPEF is read under ``u_tile3``). These are top nets that drive two to six of
+``u_tile3``'s return-chain inputs at once. The tile's SPEF holds a separate port net for each
+of those inputs, and linked flat they become one net, so adding their parasitics is right. For
+the same reason a coupling capacitor between two such inputs is counted at both of its ends
+(STA-3493).
 
 The full paths are in ``build/checks/flat/MODE_CORNER_paths.rpt``. A session writes its
 report whatever the slack, and the verdict is taken over all four reports afterwards.
@@ -147,6 +192,53 @@ LFSR pattern into each ``scan_in[i]``. Each chain's length is the delay at which
 top plus those of each tile instance. The cells are zero-delay models written from the
 typical Liberty (``scripts/cell_models.py``), and the SRAMs are the kit's models.
 
+Stricter antenna check
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off checks antennas on each level's routed database. At the top a tile is its abstract,
+so the gates behind a tile's input pins are not seen with the top's wires that lead to them.
+The kit's KLayout deck (``antenna.drc``, the kit's antenna rules 7.1) reads the whole GDS, but
+it takes a net as protected once any diffusion of more than 0.16 um2 joins it, and then
+applies the limits with a diode (Ant.e 20,000, Ant.f 500). The drain of the net's driver is
+such a diffusion, even where only a higher metal joins it. While the lower metals are etched
+that driver is not yet connected, so it does not protect the gate.
+
+We run the kit's deck in a stricter reading on the GDS of both levels. The top's GDS holds
+the tiles' full layouts, so the gates behind the tiles' pins are included. In this reading:
+
+* the ratio of a layer counts as zero only where a diffusion of more than 0.16 um2 is joined
+  to the gate by that layer or the layers below it,
+* every net is judged against the limits without a diode, Ant.b (200, cumulative metal to
+  gate area) and Ant.d (20, cumulative via to gate area).
+
+The deck is derived at run time from the kit's ``antenna.drc`` by three substitutions
+(``scripts/antenna_deck.sh``), and its values still come from the kit's
+``sg13g2_tech_default.json``. No file of the kit is kept in the repository. Rules Ant.a, Ant.c
+and Ant.g to Ant.i are as in the kit.
+
+A small probe layout (``scripts/antenna_probe.py``) is checked first, with both decks. It
+has three gates of 0.13 um2, each under a Metal1 plate of 64 um2 (ratio 492). The first has
+no diode, the second a diode joined in Metal1, and the third a diode joined only through
+Metal2. The kit's deck must flag the first net alone and the stricter deck the first and the
+third, which shows that the derivation took effect and not only that the text changed.
+
+``scripts/antenna_summary.py`` then counts the markers of each level by rule, with the worst
+cumulative ratio, and by net. A marker is the gate area of its net, and its report entry
+carries the ratio of each layer, from which the cumulative ratio is summed. Markers that the
+report keeps in the tile's cell are placed at all four tiles. The net is named by following
+the gate up through poly, contacts and metals, within 3 um and then 10 and 30 um, until a wire
+with a net name is reached (the DEF reader writes the names onto the wires), with the tile
+instance in front where that wire lies inside a tile. The check fails when:
+
+* a substitution did not apply exactly once, or the derived deck equals the kit's,
+* the probe does not give exactly its expected nets,
+* the deck ends with an error, or its report is missing, unreadable or lacks any of the 31
+  rules,
+* any marker is left on either level.
+
+The deck runs in deep mode and uses one core for most of its time. It took 17 minutes on the
+top and 3 minutes on the tile, in 3.4 GB.
+
 Results
 -------
 
@@ -157,6 +249,17 @@ signed-off run 004 (``build/tile/6_final.def`` 58da9063, views netlist 99db51cd)
 sign-off run on that DEF in ``build/signoff/allier_top`` (verdict OPEN, gatesim pending). The
 top's parasitics came from that run's extraction.
 
+Flat timing, core skew and the antenna check were run again on the same files as kept for
+run 006 (``build/top_006``, ``build/tile_006``, with the hashes above), with the top's
+parasitics from sign-off's run 006 (``build/signoff/run006/allier_top``), after the changes
+described in their sections. Those rows and the tables below come from these commands::
+
+    make check-flat-timing check-core-skew CHECK_OUT=build/checks_dev/flat006 \
+        CHECK_TOP_NETLIST=build/top_006/6_final.v CHECK_TOP_VIEWS=build/top_006/views \
+        CHECK_TOP_SIGNOFF=build/signoff/run006/allier_top CHECK_TILE_VIEWS=build/tile_006/views
+    make check-antenna-strict CHECK_OUT=build/checks_dev/run006 \
+        CHECK_TOP_GDS=build/top_006/6_final.gds CHECK_TILE_GDS=build/tile_006/6_final.gds
+
 .. list-table::
    :header-rows: 1
 
@@ -165,11 +268,12 @@ top's parasitics came from that run's extraction.
      - figures
    * - flat timing
      - pass
-     - see the table below; 250 drivers unannotated (unused SRAM outputs and tie cells),
-       none in part
+     - see the tables below; no loaded net without parasitics at the top, in the tile or
+       flat; 407, 0 and 250 drivers of unloaded nets
    * - core skew
      - pass, aim met
-     - 0.195 ns slow, 0.120 ns fast; the top's own registers 0.181 and 0.089 ns
+     - 0.195 ns slow, 0.120 ns fast; the top's own registers 0.168 and 0.089 ns (0.181 slow
+       while the SRAMs' clock pins were counted with them)
    * - IR drop split
      - pass
      - VDD 0.0345 % tile + 0.0890 % top = 0.1235 %; VSS 0.0389 % + 0.0938 % = 0.1328 %
@@ -190,6 +294,9 @@ top's parasitics came from that run's extraction.
      - pass
      - chains 0 to 3: 2,832, 2,836, 2,836, 2,836; chains 4 to 7: 2,564, 2,565, 2,565, 92;
        19,126 registers in all
+   * - stricter antenna check
+     - pass
+     - no marker on the tile or the top; the probe gave its expected nets with both decks
 
 Flat timing by mode and corner (ns; TNS 0 everywhere):
 
@@ -227,12 +334,94 @@ Flat timing by mode and corner (ns; TNS 0 everywhere):
      - +0.369
      - +0.059
 
+Where the worst path of each session lies (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS
+     - worst setup path
+     - hold WNS
+     - worst hold path
+   * - ``func`` slow
+     - +0.251
+     - top, ``u_regs.access_write`` to ``u_regs.read_data[8]``
+     - +0.238
+     - top, ``u_hub.bank_write_data[9]`` to ``g_bank[0]`` ``A_DIN[9]``
+   * - ``func`` fast
+     - +2.402
+     - top, port ``m_axis_det_tready`` to ``u_scheduler.u_detections.word[3][30]``
+     - +0.059
+     - top, ``u_hub.g_bank[3].u_arbiter.bank_enable`` to ``g_bank[3]`` ``A_MEN``
+   * - ``scan_shift`` slow
+     - +25.970
+     - top into ``u_tile0``, port ``scan_in[3]`` to ``u_tile0/ret_out_data[93]`` (scan input)
+     - +0.238
+     - top, as in ``func``
+   * - ``scan_shift`` fast
+     - +28.232
+     - ``u_tile3`` to the top, ``u_tile3/g_port[3].u_port.g_entry[5].value[11]`` to port
+       ``scan_out[3]``
+     - +0.059
+     - top, as in ``func``
+
 The whole-design WNS equals sign-off's for the top (setup +0.251, hold +0.059 ns), so the
-worst paths lie in the top's own logic. In ``func`` at the slow corner the worst setup paths of
-the groups are +1.443 ns between tiles (``u_tile0/u_ret_buffer.skid_empty`` to ``u_tile1``),
+worst paths lie in the top's own logic. Inside the tiles the worst setup slack is +0.659 ns
+in ``func`` at the slow corner (``u_combiner.a_corner[22]`` to ``u_combiner.b_rect_sum[19]``,
+alike in all four), and the worst hold slack +0.107 ns at the fast corner, on a scan path
+between two of the combiner's stage sums. In ``func`` at the slow corner the worst setup paths
+of the groups are +1.443 ns between tiles (``u_tile0/u_ret_buffer.skid_empty`` to ``u_tile1``),
 +1.604 ns from a tile's corner port into the hub, and +0.658 ns from a feature store SRAM to
 its read register. The chain hold margin of +1.05 ns at the fast corner stands on top of the
 0.6 ns of skew that the tiles' input budgets allow (review finding R11).
+
+The stricter antenna check leaves no marker on either level, but with little margin. We ran
+the same deck once more by hand with the limits of Ant.b and Ant.d at a quarter (50 and 5),
+which is not part of the check, and summed its reports with ``scripts/antenna_summary.py``
+(``build/checks_dev/try/quarter_tile.summary`` and ``quarter_top.summary``). About 3,600
+nets of the top and 590 of the tile exceed a quarter of Ant.b, none of Ant.d. The highest
+ratios are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - where
+     - ratio
+     - from
+   * - ``u_tileK/net147``
+     - inside each tile
+     - 199.4 (the same in the tile alone)
+     - Metal3
+   * - ``net5180``
+     - top
+     - 199.3
+     - Metal5
+   * - ``u_tileK/_02765_``
+     - inside each tile
+     - 199.2
+     - Metal3
+   * - ``net13484``
+     - top
+     - 198.3
+     - Metal3
+   * - ``g_bank[2].u_bank.read_data[6]``
+     - top
+     - 198.1
+     - Metal4
+   * - ``u_tile1/fwd_in_data[50]``, also in ``u_tile2`` and ``u_tile3``
+     - top net from the west neighbour into a forward-chain pin
+     - 191.2 (150.7 in the tile alone)
+     - Metal3
+   * - ``u_tile3/ret_in_data[97]``
+     - top net into the return-chain pin at the east end
+     - 181.8 (105.8 in the tile alone)
+     - Metal3
+
+The nets into the tiles' pins gain ratio at the top, so the top's wires up to Metal3 reach
+the gate before its driver is joined. Gates inside the SRAMs reach 122.8 at Metal2, in the kit's own
+macro layout.
 
 The earlier finals of 02:59 and 03:10 were checked as they appeared. The one of 02:59 failed
 two of these checks:
@@ -285,6 +474,39 @@ Each check was run once on a deliberately altered copy of the 03:30 files under
      - ``6_final.v`` with bit 3 of ``u_tile1``'s ``scan_in`` tied to 0
      - fail: chain 3 does not pass the pattern; the other seven pass
 
+The annotation steps of flat timing and the antenna check were shown failing in the same way
+on copies of run 006's files under ``build/checks_dev/fault/`` (logs ``flat_top.log``,
+``flat_tile.log`` and ``ant_*.log`` there).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - altered copy
+     - result
+   * - flat timing
+     - the top's slow SPEF without the entry of ``_01117_`` (``u_tile0/fwd_out_data[89]`` into
+       ``u_tile1``), given as ``FLAT_TOP_SPEF_slow_1p08V_125C``
+     - fail in both slow sessions: no parasitics in the top on ``u_tile0/fwd_out_data[89]``;
+       the flat step alone still found every loaded net annotated
+   * - flat timing
+     - the tile's slow SPEF without the entry of ``fwd_in_data[89]``, in a copy of the tile's
+       views given as ``CHECK_TILE_VIEWS``
+     - fail in both slow sessions: no parasitics in the tile on ``fwd_in_data[89]``; again
+       nothing at the flat step
+   * - antenna
+     - a copy of the kit's ``antenna.drc`` with ``>=`` for ``>`` in the diode test, given as
+       ``ANTENNA_DECKS``; and a deck on which no substitution applies
+     - fail: the derivation did not apply, ``put('has_diode', 0)`` found 0 times
+   * - antenna
+     - ``KLAYOUT=true``, so that no report is written; and the tile's report cut off after
+       2,000 bytes, given to ``scripts/antenna_summary.py`` directly
+     - fail: cannot read the report (file missing at the probe; XML parser error)
+   * - antenna
+     - the probe layout renamed ``allier_tile``, given as ``CHECK_TILE_GDS``
+     - fail: 14 markers on 2 nets, ``probe_bare`` and ``probe_diode_metal2``, ratio 492.3 from
+       Ant.b_Metal1 up
+
 Open points
 -----------
 
@@ -292,12 +514,19 @@ Open points
   registers of ``clk``, the tiles' included, where sign-off counts the top's registers only.
   The difference is the few tens of picoseconds between the two means, and touches only the
   top's own ports.
-* The tile's views SPEF holds several entries for about 35 nets, which the reader sums
-  (warning STA-3280, 23 of them named in each session). We have not traced them back to
-  the tile's extraction.
 * The current density check took 89 vias on VDD and 19 on VSS as one cut because no DEF via
   lay near their nodes. That is pessimistic, and the worst via is still at 2.4 % of its limit.
 * The core skew covers the rising-edge registers of ``clk``. The registers of ``cfg_clk``
   (chain 7) are outside it.
 * The TopMetal2 check reads the DEF's special pins as placed in orientation N and fails on
   any other.
+* The stricter antenna reading passes at 199.4 of 200 on the tile and 199.3 at the top, so a
+  small change of the routing can tip it over. It must be repeated on every new layout.
+* The antenna summary names a net by the first named wire it reaches from the gate. A gate
+  that reaches none within 30 um, such as one inside an SRAM, is named by the instances that
+  hold it. On run 006 no marker of the check needed a name, so the naming was tried on the
+  probe and on the quarter-limit run only.
+* Where a diode joins a net, the stricter reading counts that layer and those above it as
+  zero, and does not judge them against the limits with a diode (Ant.e 20,000, Ant.f 500).
+  So it is not tighter than the kit's reading in every respect. No ratio seen here comes
+  near those limits (metal at most 199.4, no via over 5).

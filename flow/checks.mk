@@ -49,9 +49,10 @@ own-checks:
 # Both levels' routed netlists linked flat, each tile with its own parasitics under its
 # instance, one session for each mode and corner. The top's parasitics are the newer of
 # sign-off's extraction and the flow's views, and must be newer than the top's netlist: a
-# stale file leaves nets unannotated or summed, and the timing is wrong. A session writes its report
-# whatever the slack, so that the skew check still gets its arrivals, and the verdict comes
-# after.
+# stale file leaves nets unannotated or summed, and the timing is wrong. Each SPEF must also
+# hold every loaded net of its own level, which the session checks with the top linked to the
+# tile's Liberty view before it links flat. A session writes its report whatever the slack, so
+# that the skew check still gets its arrivals, and the verdict comes after.
 FLAT_MODES := func scan_shift
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FLAT_LIBS_slow_1p08V_125C := $(SLOW_LIB_FILES) $(foreach sram,$(CHECK_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
@@ -63,12 +64,14 @@ flat_top_spef = $(or $(FLAT_TOP_SPEF_$(1)),$(if $(call flat_spefs,$(1)),$(firstw
 define flat_timing
 $(CHECK_OUT)/flat/$(1)_$(2).rpt $(if $(filter func,$(1)),$(CHECK_OUT)/flat/$(2)_arrivals.tsv) &: check-inputs \
 		constraints/allier_top_$(1).sdc scripts/flat_timing.tcl
-	@$$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(call flat_top_spef,$(2)) $(CHECK_TILE_VIEWS)/allier_tile_$(2).spef)
+	@$$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(call flat_top_spef,$(2)) $(CHECK_TILE_VIEWS)/allier_tile_$(2).spef \
+		$(CHECK_TILE_VIEWS)/allier_tile_$(2).lib)
 	@[ $(call flat_top_spef,$(2)) -nt $(CHECK_TOP_NETLIST) ] || { echo "$$@: $(call flat_top_spef,$(2)) is older than $(CHECK_TOP_NETLIST)" >&2; exit 1; }
 	mkdir -p $$(@D)
 	$$(call route,FLAT_MODE=$(1) FLAT_CORNER=$(2) "FLAT_LIBS=$(FLAT_LIBS_$(2))" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 		FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
-		FLAT_TILE_SPEF=$(CHECK_TILE_VIEWS)/allier_tile_$(2).spef FLAT_SDC=constraints/allier_top_$(1).sdc \
+		FLAT_TILE_SPEF=$(CHECK_TILE_VIEWS)/allier_tile_$(2).spef FLAT_TILE_LIB=$(CHECK_TILE_VIEWS)/allier_tile_$(2).lib \
+		FLAT_SDC=constraints/allier_top_$(1).sdc \
 		FLAT_REPORT=$(CHECK_OUT)/flat/$(1)_$(2).rpt FLAT_PATHS=$(CHECK_OUT)/flat/$(1)_$(2)_paths.rpt \
 		$(if $(filter func,$(1)),FLAT_ARRIVALS=$(CHECK_OUT)/flat/$(2)_arrivals.tsv),scripts/flat_timing.tcl,$(CHECK_OUT)/flat/$(1)_$(2).log)
 	grep -v "^top \|^tile " $(CHECK_OUT)/flat/$(1)_$(2).rpt
@@ -78,7 +81,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_OUT)/flat/$(mode)_$(corner).rpt))
 check-flat-timing: $(CHECK_OUT)/flat_timing.log
 $(CHECK_OUT)/flat_timing.log: $(FLAT_REPORTS)
-	@$(call check_log,grep -h "^flat timing\|^parasitics\|^setup\|^hold\|^FLAT" $(FLAT_REPORTS); \
+	@$(call check_log,grep -h "^flat timing\|^parasitics \|^no parasitics\|^setup\|^hold\|^FLAT" $(FLAT_REPORTS); \
 		[ $$(grep -l "^FLAT TIMING PASS" $(FLAT_REPORTS) | wc -l) -eq $(words $(FLAT_REPORTS)) ])
 
 # CORE SKEW
@@ -148,3 +151,21 @@ $(CHECK_OUT)/scan_shift_top/scan_shift.log: check-inputs scripts/cell_models.py 
 	grep "^scan shift\|^SCAN SHIFT PASS" $@.tmp
 	grep -q "^SCAN SHIFT PASS" $@.tmp
 	mv $@.tmp $@
+
+# EXTRA DRC RULES
+# The kit's residual rule set, which sign-off's deck leaves out, on the top's GDS. It takes
+# about an hour, so it runs once on the final layout and is not one of the own checks. The
+# runner exits with an error on markers too, so the verdict is the count of the reports'
+# markers, which also fails when the residual rules left no report.
+DRC_EXTRA_THREADS ?= 4
+.PHONY: check-drc-extra
+check-drc-extra: $(CHECK_OUT)/drc_extra.log
+$(CHECK_OUT)/drc_extra.log: check-inputs scripts/drc_markers.py
+	@$(call need,$(CHECK_TOP_GDS))
+	rm -rf $(CHECK_OUT)/drc_extra
+	mkdir -p $(CHECK_OUT)/drc_extra
+	$(PYTHON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $(CHECK_TOP_GDS)) \
+		--topcell=allier_top --run_dir=$(abspath $(CHECK_OUT)/drc_extra) --no_feol --no_beol --no_offgrid --no_angle \
+		--no_density --density_thr=$(DRC_EXTRA_THREADS) --mp=1 > $(CHECK_OUT)/drc_extra/run.log 2>&1 \
+		|| tail -5 $(CHECK_OUT)/drc_extra/run.log
+	@$(call check_log,$(PYTHON) scripts/drc_markers.py --require sg13g2_maximal $(CHECK_OUT)/drc_extra/*.lyrdb)

@@ -2,32 +2,6 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 
-# DESIGN
-# No LEF is read, so the cells link from Liberty and each tile from its routed netlist.
-foreach lib $::env(FLAT_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(FLAT_TILE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design allier_top
-
-# PARASITICS
-proc read_parasitics {} {
-  read_spef $::env(FLAT_TOP_SPEF)
-  foreach tile $::tiles {
-    read_spef -path $tile $::env(FLAT_TILE_SPEF)
-  }
-}
-read_parasitics
-
-# CONSTRAINTS
-# The top's SDC counts its port budgets from the mean arrival of the built tree, which here
-# takes in the tiles' registers as well. The SPEF is read again because the SDC sets loads.
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-read_parasitics
-
 # REPORT
 set report [open $::env(FLAT_REPORT) w]
 proc note {text} {
@@ -39,19 +13,143 @@ note "top netlist $::env(FLAT_TOP_NETLIST)"
 note "top parasitics $::env(FLAT_TOP_SPEF)"
 note "tile netlist $::env(FLAT_TILE_NETLIST)"
 note "tile parasitics $::env(FLAT_TILE_SPEF)"
-with_output_to_variable text { report_parasitic_annotation }
-foreach line [split $text "\n"] {
-  if {[string match "Found *" $line]} {
-    note "parasitics: [string range $line 6 end]"
+note "tile view $::env(FLAT_TILE_LIB)"
+
+# ANNOTATION
+# A net that nothing loads is never routed, so no extraction holds it (unused SRAM outputs,
+# input ports and tile outputs). Their drivers are counted apart. Every other driver without
+# parasitics, and every one with parasitics in part, is a fault.
+proc check_annotation {level} {
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set drivers {}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
+      dict set drivers $section {}
+      dict set expected $section $count
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      dict lappend drivers $section $name
+    } elseif {[string trim $line] ne ""} {
+      error "flat timing: unparsed annotation line '$line'"
+    }
+  }
+  foreach section {unannotated "partially unannotated"} {
+    if {![dict exists $drivers $section] || [llength [dict get $drivers $section]] != [dict get $expected $section]} {
+      error "flat timing: the $section drivers of the $level are not listed"
+    }
+  }
+
+  set unloaded {sram 0 tile 0 port 0 cell 0}
+  set bare {}
+  foreach name [dict get $drivers unannotated] {
+    set driver [get_pins -quiet $name]
+    if {[llength $driver]} {
+      set cell [$driver instance]
+      set kind cell
+      if {[get_property $cell is_memory]} {
+        set kind sram
+      } elseif {[get_property $cell ref_name] eq "allier_tile"} {
+        set kind tile
+      }
+    } else {
+      set driver [get_ports -quiet $name]
+      set kind port
+    }
+    if {![llength $driver]} {
+      error "flat timing: no pin or port $name"
+    }
+    set loads 0
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net]} {
+      with_output_to_variable text { report_net $net }
+      if {![regexp {Number of loads: (\d+)} $text -> loads]} {
+        error "flat timing: no load count for $name"
+      }
+    }
+    if {$loads} {
+      lappend bare $name
+    } else {
+      dict incr unloaded $kind
+    }
+  }
+  set partial [dict get $drivers "partially unannotated"]
+  note [format "parasitics %-4s %d loaded nets without, %d in part; %d unloaded (%d SRAM, %d tile, %d port, %d cell)" \
+    $level [llength $bare] [llength $partial] [expr [join [dict values $unloaded] +]] {*}[dict values $unloaded]]
+  foreach name [concat $bare $partial] {
+    note "no parasitics in the $level on $name"
+  }
+  return [expr {[llength $bare] + [llength $partial]}]
+}
+
+# EACH LEVEL ALONE
+# A net through a tile's port takes its parasitics from both files. Linked flat, a net that
+# one file lacks still counts as annotated by the other, so each level is first linked and
+# annotated alone, the top with the tile's Liberty view.
+foreach lib [concat $::env(FLAT_LIBS) $::env(FLAT_TILE_LIB)] {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design allier_top
+read_spef $::env(FLAT_TOP_SPEF)
+set missing [check_annotation top]
+
+read_verilog $::env(FLAT_TILE_NETLIST)
+link_design allier_tile
+read_spef $::env(FLAT_TILE_SPEF)
+incr missing [check_annotation tile]
+
+# FLAT DESIGN
+# No LEF is read, so the cells link from Liberty. Each tile now links to its routed netlist,
+# since a module wins over the Liberty cell of the same name.
+link_design allier_top
+foreach tile $tiles {
+  if {![get_property [get_cells $tile] is_hierarchical]} {
+    error "flat timing: $tile did not link to the tile's netlist"
   }
 }
 
+# PARASITICS
+proc read_parasitics {} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach tile $::tiles {
+    read_spef -path $tile $::env(FLAT_TILE_SPEF)
+  }
+}
+read_parasitics
+incr missing [check_annotation flat]
+
+# CONSTRAINTS
+# The top's SDC counts its port budgets from the mean arrival of the built tree, which here
+# takes in the tiles' registers as well. The SPEF is read again because the SDC sets loads.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
+
 # WHOLE DESIGN
+# The worst path of each check is placed by its ends: inside a tile, from one tile to
+# another, between a tile and the top, or in the top alone.
+proc place {pin} {
+  if {[regexp {^(u_tile[0-3])/} [get_full_name $pin] -> tile]} {
+    return $tile
+  }
+  return top
+}
+
 set failed 0
 foreach side {max min} check {setup hold} {
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]
-  note [format "%-6s wns %8.3f ns  tns %10.3f ns" $check $worst $total]
+  set found [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+  set where "no path"
+  if {[llength $found]} {
+    set path [lindex $found 0]
+    set from [place [get_property $path startpoint]]
+    set to [place [get_property $path endpoint]]
+    set where [expr {$from eq $to ? ($from eq "top" ? "top" : "inside $from") : "$from > $to"}]
+    append where "  [get_full_name [get_property $path startpoint]] > [get_full_name [get_property $path endpoint]]"
+  }
+  note [format "%-6s wns %8.3f ns  tns %10.3f ns  %s" $check $worst $total $where]
   if {$worst < 0} {
     incr failed
   }
@@ -59,7 +157,8 @@ foreach side {max min} check {setup hold} {
 
 # PATH GROUPS
 # Worst setup and hold path of each group, with its ends. Between neighbouring tiles, the
-# forward chain, the return chain, and every path either way (scan and readies too).
+# forward chain, the return chain, and every path either way (scan and readies too). Within
+# each tile, and between each tile and the hub.
 proc outputs {pattern} {
   get_pins $pattern -filter "direction == output"
 }
@@ -76,7 +175,7 @@ for {set index 0} {$index < 3} {incr index} {
 }
 foreach tile $tiles {
   set cells [get_cells $tile/*]
-  lappend groups "hub > $tile" $hub {} $cells "$tile > hub" $cells {} $hub
+  lappend groups "hub > $tile" $hub {} $cells "$tile > hub" $cells {} $hub "$tile inside" $cells {} $cells
 }
 lappend groups "sram > any" $srams {} {} "any > sram" {} {} $srams
 
@@ -106,13 +205,14 @@ close $paths
 
 # CLOCK ARRIVALS
 # The latency of every rising-edge register of clk, midway between early and late, tiles'
-# registers by tile and the top's apart. Macros and clock gates are left out.
+# registers by tile and the top's apart. SRAMs and clock gates are left out. Without LEF no
+# cell is a macro, so the SRAMs are known by the memory group of their Liberty.
 if {[info exists ::env(FLAT_ARRIVALS)]} {
   set arrivals [open $::env(FLAT_ARRIVALS) w]
   set head "(clk ^) r "
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro]} continue
+    if {[get_property $cell is_memory]} continue
     if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
     set name [get_full_name $pin]
     set group top
@@ -129,8 +229,15 @@ if {[info exists ::env(FLAT_ARRIVALS)]} {
   close $arrivals
 }
 
+set faults {}
+if {$missing} {
+  lappend faults "loaded nets without parasitics"
+}
 if {$failed} {
-  note "FLAT TIMING FAIL: negative slack"
+  lappend faults "negative slack"
+}
+if {[llength $faults]} {
+  note "FLAT TIMING FAIL: [join $faults {, }]"
 } else {
   note "FLAT TIMING PASS"
 }
