@@ -30,6 +30,10 @@ simulate = poppy sim --top $(1) $(2) $(3) > $(4) 2>&1
 # since RTL has no delays.
 simulate_rtl = poppy sim -nospecify --top $(1) $(2) > $(3) 2>&1
 
+# $(call simulate_bench,TOP,FILES,LOG): a bench on the RTL with the SRAM models' functional
+# bodies, as sign-off's bench runs it; plusargs go among the files.
+simulate_bench = poppy sim -nospecify -DFUNCTIONAL --top $(1) $(2) > $(3) 2>&1
+
 # $(call simulate_netlist,TOP,FILES,PLUSARGS,LOG): a netlist of zero-delay cell models beside
 # the SRAM models, whose timing checks are off as in simulate_rtl.
 simulate_netlist = poppy sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) $(2) $(3) > $(4) 2>&1
