@@ -227,7 +227,7 @@ sim: bench-tile bench-top
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others, and ci fails if any did.
 CI_STEPS := bench-tile bench-top place-tile equiv-tile early-tile early-top check-floorplan check-final-tile check-scan-tile \
-	check-floorplan-top check-abstract-floorplan
+	check-floorplan-top check-abstract-floorplan bench-monitors
 .PHONY: ci bench-tile bench-top early-top
 ci:
 	@failed=""; passed=0; \
@@ -238,6 +238,21 @@ ci:
 	[ -z "$$failed" ] || echo "failed steps:$$failed"; \
 	echo "ci: $$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
 	[ -z "$$failed" ]
+
+# The bank and scheduler monitors bind inside the design, which sign-off's bench does not
+# allow, so they run here on the RTL, every run of the bench with +monitors.
+TOP_BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/allier_top.json"))["bench"]["plusargs"]))')
+.PHONY: bench-monitors
+bench-monitors: $(call design_files,designs/allier_top.json) $(TOP_MODELS) tb/allier_tb.sv tb/allier_monitors.sv
+	mkdir -p build/bench_monitors
+	failed=""; for run in $(TOP_BENCH_RUNS); do \
+		name=$${run#+test=}; \
+		$(call simulate_bench,allier_tb,$(call design_files,designs/allier_top.json) $(TOP_MODELS) tb/allier_tb.sv \
+			tb/allier_monitors.sv $$run +period_ns=7.3 +monitors,build/bench_monitors/$$name.log) || true; \
+		if grep -q "^BENCH PASS" build/bench_monitors/$$name.log; then echo "$$name: pass"; \
+		else echo "$$name: FAIL"; tail -5 build/bench_monitors/$$name.log; failed="$$failed $$name"; fi; \
+		grep -h "^bank monitors\|^scheduler monitor" build/bench_monitors/$$name.log || true; \
+	done; [ -z "$$failed" ] || { echo "bench-monitors failed:$$failed"; exit 1; }
 
 bench-tile:
 	signoff run signoff/allier_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/allier_tile.ci

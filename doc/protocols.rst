@@ -307,9 +307,15 @@ Bench tests
 
 The band counterexamples are covered by the ``protocols`` run of the top testbench
 (Allier-IIE verification, "Runs"), at full size and with exact detections per stripe. The
-crossbar counterexamples have no directed run. Assertions in the RTL cover the credit and
-queue rules in every run, and the ``conflicts`` run covers the rest only through its
-detections.
+crossbar counterexamples are covered at the ports by two directed groups of the
+``conflicts`` run, whose ``LATENCY`` is held to a cycle-by-cycle figure, and inside the hub
+by the bank monitors of the monitor run (Allier-IIE verification, "Crossbar timing" and "RTL
+monitors"). Assertions in the RTL cover the credit and queue rules in every RTL run.
+
+With 16 ports the model's age bound of 3 does not carry over. Round robin lets at most the
+15 other ports ahead of a head, and the builder writes a bank at most once in 16 cycles, so
+a head is refused at most 16 cycles in a row. The bank monitor checks this bound and the
+write spacing it rests on.
 
 .. list-table::
    :header-rows: 1
@@ -349,19 +355,31 @@ detections.
        detections must match the model. The generator confirms that 834 of the 848 windows
        it can test would change if row y0 + 31 had overwritten row y0 - 1.
    * - rows left at a hold
-     - nothing
-     - No bench check. The margin is derived in "Rows left at a lifetime hold" above.
+     - ``protocols``, stripe 5
+     - A 64-row stripe with one stage of 12 two-rectangle features that every window passes,
+       input always valid and output always ready. A group keeps each tile busy for 240
+       cycles while the input brings 40 windows in about 193, so the builder stops at the
+       limit at every other row (17 waits of 64 cycles or more, the longest 603 cycles), and
+       20 of the 27 raster groups need the next origin row because fewer than 40 windows are
+       left in their own. Nothing but a new group can release the builder, so a hold that
+       left no full group ready would stop the frame. The bench requires 10 such waits or
+       more, the last beat within 40,000 cycles and the exact 1,113 detections. With the
+       builder rule cut to ``r <= y_oldest + 24`` in a scratch copy of the RTL, only origin
+       row y_oldest is complete at a hold, and the stripe stops with 4,989 beats left.
    * - grant to a written bank
-     - ``conflicts``, through detections
-     - No directed test. The ``conflicts`` run idles the pixel input 40 % of cycles during
+     - bank monitor; ``conflicts``, through detections
+     - The bank monitor fails any grant in a cycle where the builder writes that bank. At
+       the ports, the ``conflicts`` run idles the pixel input 40 % of cycles during
        classification, so builder writes meet window reads, and a wrong read shows as a
-       wrong detection. The bench cannot see a bank, so a read enable on a written bank is
-       not checked directly.
+       wrong detection.
    * - fixed-priority starvation, worst-case age
-     - every run, through detections
-     - No directed test. A head that is never granted ends in a hang, which the wait limits
-       catch. A long but finite wait changes only timing and is not seen. The age of a queue
-       head is not measured, so the worst case with 16 ports is still unknown.
+     - ``conflicts``, directed groups 0 and 1; bank monitor
+     - The directed groups give ``LATENCY`` 9 and 6, and a fixed-priority arbiter 15 in
+       both. Group 0 reaches a wait of 15 cycles with 9 heads on one bank. The bank monitor
+       holds every grant to the round-robin order and every head to the bound of 16 cycles.
+       In the monitor run of all twelve runs the longest wait was 15 cycles and at most 13
+       heads met on one bank. Sixteen ports on one bank cannot be reached from the inputs
+       (Allier-IIE verification, "Crossbar timing"), so the bound itself is not met.
    * - credit returned early
      - RTL assertions, every run
      - The hub's port queue asserts that it never overflows or underflows, and each tile

@@ -2,11 +2,17 @@ Allier-IIE verification
 =======================
 
 Allier-IIE is verified at its ports. Two self-checking testbenches drive ``allier_top`` and
-``allier_tile`` and judge every detection word, result beat and AXI4-Lite response against the
-reference model, the interface (Allier-IIE interface) and the tile rules of the specification
-(Allier-IIE specification, sections "Classifier tile" and "Bank crossbar"). Neither bench looks
-inside the design, overrides a parameter or depends on X, so both run unchanged on gate-level
-netlists that start from random flop states.
+``allier_tile`` and judge every detection word, result beat, AXI4-Lite response and corner
+latency against the reference model, the interface (Allier-IIE interface) and the tile rules
+of the specification (Allier-IIE specification, sections "Classifier tile" and "Bank
+crossbar"). Neither bench looks inside the design, overrides a parameter or depends on X, so
+both run unchanged on gate-level netlists that start from random flop states.
+
+The order of service inside the top is also checked from inside, by monitors of the bank
+arbiters and the window scheduler in ``tb/allier_monitors.sv``. They are bound into the RTL
+only in a separate monitor run of the top bench (see "RTL monitors" below), because the
+sign-off runs allow no bench that reaches inside the design and their netlists and mutants
+are flat.
 
 The expected results are never computed in the bench. ``tests/gen_cases.py`` runs the
 reference model with fixed seeds and writes the stimulus and the expected words as hex files
@@ -51,16 +57,44 @@ Checks that run throughout
 
 * ``m_axis_det_tvalid`` stays 1 and ``m_axis_det_tdata`` stays unchanged from a stalled cycle to
   the transfer.
-* ``s_axis_pix_tready`` and ``m_axis_det_tvalid`` are 0 from the third ``clk`` edge after
-  ``rst_n`` falls until it rises.
-* ``awready``, ``wready`` and ``arready`` are 0 from the eighth ``clk`` edge after either reset
-  falls until it rises. The margin covers the synchroniser and the configuration side's sampling
-  of the core reset, so this check only acts on resets longer than the minimum.
+* The outputs behind a reset are 0 from the edge at which the reset takes effect, as the
+  reset rules of the interface give it (table below). Every reset of a run is judged, the
+  minimum length of 8 ``clk`` cycles included.
 * ``s_axis_pix_tready`` is 0 while the bench has ``CTRL.enable`` cleared (from the response of
   the write that clears it, and after a core reset).
 * ``bvalid`` and ``rvalid`` never appear with no access outstanding, and ``bresp``, ``rresp`` and
   ``rdata`` hold from a stalled cycle to the handshake.
 * Every access checks its response code against the register map, and reads check the value.
+
+A reset pin changes at a falling edge of ``clk``. Edges are counted from there, and the
+outputs are sampled a quarter period before every rising edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - reset
+     - outputs held at 0
+     - from
+     - until
+   * - ``rst_n``
+     - ``s_axis_pix_tready``, ``m_axis_det_tvalid``
+     - 2nd ``clk`` edge after the fall
+     - 2nd ``clk`` edge after the rise
+   * - ``rst_n``
+     - ``awready``, ``wready``, ``arready``
+     - 1st ``cfg_clk`` edge at least 3 ``clk`` edges after the fall
+     - 2nd ``clk`` edge after the rise
+   * - ``cfg_rst_n``
+     - ``awready``, ``wready``, ``arready``
+     - 2nd ``cfg_clk`` edge after the fall
+     - 3rd ``cfg_clk`` edge after the rise
+
+The core reset takes effect at the second ``clk`` edge, and the configuration side can only
+see it at a later edge of ``cfg_clk``, because at the second edge itself it samples the value
+from before. Each check ends before the edge in the last column. For the configuration reset
+that is one edge after the slave leaves its reset, because its readies are registers that
+change at the next edge.
 
 Detections are compared per stripe. The words received in a phase are cut into consecutive
 runs, one per expected stripe and as long as that stripe's list, and each run must equal its
@@ -97,7 +131,14 @@ can be given another seed with ``+seed=N``.
        the beat that completes row 23 to the last of the 32 detections of that group, and
        ``feat2`` is the difference over 16 features, scaled by 32 / (4 * LANES). The rest of the
        stripe follows after a flush and is checked exactly. ``LATENCY`` is read at the end.
-     - Detection output, ``LATENCY``
+       Four more passes run 8 and 24 features of three rectangles and of one rectangle,
+       whose rectangles share the columns of one conflict-free rectangle. The walk covers the
+       used rectangles only, one item a cycle, so three rectangles must take exactly
+       16 * 3 * LANES cycles more (24.0 cycles a feature on 32 windows, 480 measured). One
+       rectangle is shorter than the time a tile needs to free a context, which the
+       documents do not give, so it is held below the two-rectangle walk (under 16.0 cycles,
+       10.4 measured).
+     - Detection output, ``LATENCY``; Classifier tile (issue of one and three rectangles)
    * - ``reset_core``
      - ``rst_n`` alone for 24 cycles while a stripe streams, one cycle after a feature-store
        write to an unused feature has been accepted, with the stripe near row 30, column 40.
@@ -148,8 +189,13 @@ can be given another seed with ``+seed=N``.
      - A 56-row stripe, 4-stage cascade made only of even-width rectangles (widths 2 to 20,
        many of 16), which the model puts in conflict on every cycle of the first group's stage
        0 (about half of the requests retried). The pixel input idles 40 % of cycles so that the
-       builder writes into the band while groups read it. Exact detections.
-     - Where requests meet (bank conflicts, builder write against window read)
+       builder writes into the band while groups read it. Exact detections. Then two directed
+       crossbar groups (see "Crossbar timing"), each the first group after a core reset: a
+       24-row stripe at full rate, one feature that every window passes, ``LATENCY`` read
+       once the first 40 detections are out and held to the figure of the crossbar timing
+       (9 and 6), then the flush and the exact 53 detections.
+     - Where requests meet (bank conflicts, builder write against window read, two corner
+       ports on one bank), ``LATENCY``
    * - ``malformed``
      - Nine beats before the first ``tuser`` (discarded), a line ended by ``tlast`` at column
        70, a line without ``tlast`` followed by three beats up to a ``tlast`` (discarded), and a
@@ -190,8 +236,140 @@ can be given another seed with ``+seed=N``.
        random (90 % high). After a flush, the bench clears enable and writes a second cascade
        whose stage 0 passes 29 windows of an 80-row stripe, too few for a full stage-1 group,
        so they wait in the pool for the builder hold. Exact detections per stripe in both
-       frames, ``STATUS.line_error`` = 1 after the first.
-     - Pixel input (stripe change, zero fill), Windows and the cascade (row y0 - 1)
+       frames, ``STATUS.line_error`` = 1 after the first. A fifth stripe (64 rows, one stage
+       of 12 two-rectangle features that every window passes, input always valid, output
+       always ready) is slower to classify than to receive, so the builder stops at the
+       lifetime limit at every other row. The input must wait 64 cycles or more at least 10
+       times, take its last beat within 40,000 cycles, and the 1,113 detections must be
+       exact.
+     - Pixel input (stripe change, zero fill), Windows and the cascade (row y0 - 1), Band
+       lifetime (rows left at a hold)
+
+Crossbar timing
+~~~~~~~~~~~~~~~
+
+The detection set does not depend on the order in which the hub serves its ports, so that
+order can only be judged at the ports through ``LATENCY``. The generator holds a
+cycle-by-cycle model of one group of one feature, built from the step list of "Bank
+crossbar" and the issue rules of "Classifier tile" in the specification:
+
+* tile k starts 2k cycles after tile 0, and ports 2 and 3 one cycle after ports 0 and 1
+* a port issues one item a cycle while it holds a credit (a null corner needs none) and its
+  return queue of 8 has room, the entry freed by a combiner pop counting at once
+* a request registered at edge e enters the hub queue at e + 1, can be granted in that
+  cycle, returns its credit at the grant edge g, and its data is registered in the tile at
+  g + 4, so 6 edges without contention
+* each bank grants the first head at or after its pointer, and the pointer moves to the
+  port after the granted one on a grant only
+* a tile's combiner takes an item once all four of its corners are there, the corner that
+  arrives in a cycle included
+* ``LATENCY`` times a real request issued with nothing outstanding, saturates at 15, and is
+  the largest such figure of the group
+
+The directed groups are run as the first group after a core reset, on the 40 windows of row
+0 at full input rate, so that every pointer starts at port 0 and no builder write meets a
+read. We checked the model against the RTL on 180 groups of random features (widths 1 to 20,
+one to three rectangles, rectangles on the window edge among them), with
+``python3 tests/gen_cases.py crossbar SEED 30`` for seeds 5 to 10 and the ``conflicts`` run,
+and every ``LATENCY`` agreed (values 6 to 14). The generator is then run again without the
+argument.
+
+The generator chooses two groups with a fixed seed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 12 38
+
+   * - group
+     - chosen as
+     - ``LATENCY``
+     - model with a wrong arbiter
+   * - 0
+     - the most heads on one bank and the longest wait among 1,500 features: 9 heads and a
+       wait of 15 cycles, one below the bound of 16
+     - 9
+     - 13 with bank 15's pointer bit for port 5 inverted, 15 with fixed priority
+   * - 1
+     - the first feature whose ``LATENCY`` changes when bank 11's pointer is cleared in a
+       cycle without a head
+     - 6
+     - 8 with that pointer, 8 with port 3 served at bank 7 only when no other port asks,
+       15 with fixed priority
+
+The top's inputs cannot put all 16 ports on one bank for a whole group. In a group of one
+row the lanes of a tile are 2 columns apart, so a rectangle of width 16 keeps the four tiles
+on four banks at a time, and heads pile up on one bank only while queues back up (9 in the
+generator's 1,500 features, 13 in the monitor run). A bank reached by every lane needs
+windows whose x0 agree modulo 16, which are 7 an origin row. The band lifetime keeps 4
+origin rows live, so at most 28 such windows form a group, and tile 3, which takes the last
+10 windows of a group, gets none of them. The worst sustained case is therefore 12 ports on
+one bank in a pool group, where the bank pointers at the start depend on the earlier groups
+and the model cannot give the figure. The RTL monitors below measure the waits in every run
+instead.
+
+RTL monitors
+~~~~~~~~~~~~
+
+``tb/allier_monitors.sv`` binds a monitor into each of the 16 bank arbiters and one into the
+window scheduler. The bench counts them: with ``+monitors`` it requires 16 and 1, and
+without it and with none bound it prints that only the ports were checked. Each monitor
+reports through the bench, so its errors fail the run and its figures are printed before
+the verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - monitor
+     - checks, every cycle after a reset
+     - prints
+   * - bank
+     - At most one grant, only to a head. No grant while the builder writes the bank. With
+       heads and no write, the grant goes to the first head at or after the monitor's own
+       pointer, which moves to the port after the granted one on a grant only. The builder
+       writes a bank at most once in 16 cycles. No head is refused more than 16 cycles in a
+       row (15 grants to the other ports and one write).
+     - grants, refusals, longest wait and where, most heads on one bank
+   * - scheduler
+     - At each group start, the choice against the priority list of "Window scheduler",
+       judged on the monitor's own count of pool windows per stage: a full group of the
+       deepest stage, else raster windows if the pool has room for 40, else a partial group
+       of the deepest stage if the pool has no room, the builder is held or a flush is on,
+       else a wait. No wait while a rule applies. A full pool group has 40 windows, a
+       partial one every window of its stage up to 40, and a raster group 40 unless a flush
+       is on.
+     - groups of each rule, and the choices where rules 1 and 2 both applied
+
+The readiness of origin rows, the builder hold and the flush are taken from the scheduler's
+own signals, so the scheduler monitor judges the order of the rules and not the row count
+behind them.
+
+What each check can see:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - check
+     - RTL bench run
+     - monitor run (RTL)
+     - netlists and mutants
+   * - detections, AXI4-Lite, reset outputs
+     - yes
+     - yes
+     - yes
+   * - ``LATENCY`` of the directed groups, feature timing in ``peak``
+     - yes
+     - yes
+     - yes
+   * - RTL assertions of the hub queues and tile ports
+     - yes
+     - yes
+     - no, they are not in the netlist
+   * - bank and scheduler monitors
+     - no
+     - yes
+     - no, the names do not exist
 
 Tile testbench
 --------------
@@ -262,6 +440,9 @@ Figures
    * - ``corner_latency``
      - top ``peak`` (``LATENCY`` register), tile ``peak`` (result beat)
      - 7 or less
+   * - three- and one-rectangle features (printed, no ``FIGURE`` line)
+     - top ``peak``
+     - exactly 24.0, and under 16.0
 
 Case files
 ----------
@@ -275,7 +456,9 @@ Each top case folder holds four files. The tile cases hold their own set.
      - content
    * - ``meta.hex``
      - 32-bit words: register writes, beats, expected lists, expected ``line_error``, run
-       parameters in words 4 to 15, and the length of list n in word 16 + n
+       parameters in words 4 to 15, and the length of list n in word 16 + n. In
+       ``conflicts``, words 8 to 15 hold the expected ``LATENCY`` of directed group n in bits
+       4(n mod 8) + 3 to 4(n mod 8) of word 8 + n / 8.
    * - ``regs.hex``
      - the cascade's register writes in the model's order, ``{addr[15:0], data[31:0]}``
    * - ``pix.hex``
@@ -308,8 +491,19 @@ The tile bench is built the same way with ``--top-module allier_tile_tb`` and
 relative to. ``FUNCTIONAL`` selects the functional body of the SRAM models. After a change to
 the model or to the generator, run ``python3 tests/gen_cases.py`` and commit the cases with it.
 
-On the RTL the twelve top runs take about 16 s together and the three tile runs well under a
-second. ``reset_sweep`` (about 220,000 cycles) and ``workload`` (about 115,000) take most of it.
+The monitor run adds ``tb/allier_monitors.sv`` after ``tb/allier_tb.sv`` to the same
+command and gives every run ``+monitors``::
+
+    obj_dir/Vallier_tb +test=workload +period_ns=7.3 +monitors
+
+``make bench-monitors`` does the same for all twelve runs in the simulator (about 11 s) and
+is a step of CI. It prints each run's verdict and the monitors' figures, and fails if any
+run fails.
+
+In the bench check of run r20 (see "Mutants") the twelve top runs took 15.8 s together (the walltimes that
+Verilator prints in each run's log), and built as above with the monitors and started one
+after another 19.2 s. ``reset_sweep`` (about 220,000 cycles, 5.2 s) and ``workload`` (about
+116,000, 2.9 s) take most of it. The three tile runs take well under a second.
 
 Readings of the documents
 -------------------------
@@ -330,6 +524,14 @@ Where the documents leave a choice, the benches take the reading below.
 * The discard after a line without ``tlast`` is never given a ``tuser`` beat. Pixel input now
   says that such a beat ends the discard and starts a new stripe, and the model follows it,
   but no bench run drives the case yet.
+* "Round robin per bank" is read as in the crossbar model (Protocol models, "Bank
+  crossbar"): the pointer moves only on a grant, to the port after the granted one, and a
+  builder write leaves it where it is. The bank monitor and the crossbar timing both use
+  this reading.
+* The builder writes one column a cycle, so a bank is written at most once in 16 cycles. The
+  monitor's bound of 16 cycles on a head's wait rests on this, and the monitor checks it.
+* ``LATENCY`` is 4 bits wide and is read as saturating at 15, as the tile's counter does.
+  The directed groups are chosen below 15, where the figure still tells waits apart.
 
 Mutants
 -------
@@ -340,13 +542,46 @@ the result beat carries only the largest of the four ports' figures. The tile be
 ``features`` run now grants one port at a time late by a fixed amount and expects that port's
 figure, and both are caught.
 
-At the top, mutants of the ports' issue lag, the configuration reset's synchroniser and one
-stage-table enable survived the first whole run. The peak run now holds its figures to their
-goals (16.0 cycles and a latency of 6), a monitor checks that the AXI4-Lite slave stays closed
-for two ``cfg_clk`` edges after the configuration reset is released, and the ``axil`` run
-writes and reads back every stage-table entry. All three are caught in run 006.
+At the top, run 006 left six survivors. Four of them changed only the order of service and
+are now handled as follows in run r20 (``signoff run signoff/allier_top.toml --only
+lock,design,bench,coverage,mutants -j 3 --out build/signoff/r20_top``):
 
-Six survivors remain at the top, and we list them as known weaknesses:
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - mutant
+     - result
+     - seen by
+   * - bank 15's ``granted_before[5]`` inverted
+     - caught
+     - ``conflicts``, directed group 0: ``LATENCY`` 13, expected 9
+   * - bank 11's ``any_request`` stuck at 1 in the pointer update
+     - caught
+     - ``conflicts``, directed group 1: ``LATENCY`` 8, expected 6
+   * - tile 2's ``slot_last``, the constant of ``3'b111``
+     - caught
+     - ``peak``: a one-rectangle feature at 19.6 cycles, not below 16.0
+   * - ``!choose_full`` stuck at 1 in ``from_raster``
+     - survives
+     - nothing can, see below
+
+The message for tile 2's mutant names the line of ``3'b111``, but the constant is the
+default arm of the multiplexer that synthesis builds for the case, so the mutant makes tile 2
+walk two rectangles for a feature with at most one used rectangle. We saw this by building the
+flattened mutant design of the run with the bench and running ``peak`` with
+``+signoff_mutant=107``: three rectangles stay at 24.0 cycles a feature and one rectangle
+rises from 10.4 to 19.6. The three-rectangle pass is kept, because it holds the issue rate
+that the mutant was thought to break.
+
+``!choose_full`` stuck at 1 only matters when rules 1 and 2 both apply, and they never can.
+Rule 1 needs 40 windows of one stage in the pool and rule 2 needs room for 40 more in 64
+entries, so at most 24 in the pool. The scheduler monitor counts the choices where both
+applied, and found none in the twelve runs, which gave 93 full pool groups in all. A proof
+from a start of zeros needs the pool's count to be tied to its per-stage totals, which is
+why the mutant stands as a survivor rather than as equivalent.
+
+Two survivors remain from run 006, for reasons that have not changed:
 
 * ``u_tile3.ret_out_ready`` inverted in the tile's output room
   (``~ret_out_valid | ret_out_ready``). Tile 3 has its return input tied idle, so it holds
@@ -356,21 +591,81 @@ Six survivors remain at the top, and we list them as known weaknesses:
 * ``u_tile2.u_ret_buffer.skid_empty`` stuck at 1. The second entry of tile 2's return buffer
   fills only when two beats arrive from the east while the output is held, and tile 3 sends
   one beat per group. The tile bench, where the east side is free, reaches it.
-* Bank 15's round-robin state (``granted_before[5]`` inverted), bank 11's pointer update
-  (``any_request`` stuck at 1), the scheduler's choice of a raster group over a full pool
-  group (``!choose_full`` stuck at 1), and tile 2's last-rectangle index for a feature with
-  three weighted rectangles. Each changes only when a request or a group is served, never
-  which windows pass, so the detection set at the ports is unchanged. Catching them needs a
-  cycle-exact reference, which the model does not have.
+
+Run r20 caught 29 of the 30 mutants drawn over all modules (96.7 %, two more proved
+equivalent and replaced) and 18 of the 20 in control logic (90 %), against bars of 85 % and
+70 %. Coverage in the same run stood at 98.5 % of lines (1,144 of 1,161) and 97.5 % of
+branches (503 of 516). The tile bench and its cases did not change, and the same command on
+``signoff/allier_tile.toml`` (``--out build/signoff/r20_tile``) gave 30 of 30 and 20 of 20
+mutants caught, 99.4 % of lines and 98.4 % of branches.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Every check added in this revision was run once on a wrong design, made by hand in a scratch
+copy of the RTL, with all twelve runs and ``+monitors``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - check
+     - wrong design
+     - result
+   * - bank monitor, round-robin order
+     - bank 15's pointer bit for port 5 inverted; bank 11's pointer cleared in a cycle
+       without a head
+     - 11 of 12 runs fail in the monitor, and ``conflicts`` at the ports in both
+   * - bank monitor, wait bound
+     - fixed priority at every bank; bank 7 serves port 3 only when no other port asks
+     - "refused 17 cycles in a row" (ports 14 and 3), 11 of 12 runs fail, ``conflicts``
+       ``LATENCY`` 15 and 8
+   * - bank monitor, write spacing
+     - bank 0 also takes the builder write of column 1
+     - "builder writes 1 cycles apart" at bank 0, all 12 runs fail
+   * - scheduler monitor
+     - the pool's room test raised to 63 entries and raster groups ahead of full ones
+     - "raster group of stage 0, the priority list gives rule 1 with stage 2" in
+       ``holdoff``, 11 of 12 runs fail
+   * - three-rectangle issue rate
+     - tile 2 walks a fourth rectangle
+     - ``peak`` at 41.45 cycles a feature, expected 24.00
+   * - one-rectangle bound
+     - the sign-off mutant 107 above
+     - ``peak`` at 19.6 cycles, not below 16.0
+   * - core reset outputs
+     - one more flop after the core reset synchroniser
+     - ``s_axis_pix_tready`` 1 two edges after ``rst_n`` fell (``reset_core``,
+       ``conflicts``), AXI4-Lite ready 3 edges after (``reset_sweep``)
+   * - configuration reset readies
+     - one more flop after the configuration reset synchroniser
+     - ``reset_sweep``
+   * - readies under the core reset
+     - the slave samples the core reset one ``cfg_clk`` edge late
+     - ready 4 ``clk`` edges after ``rst_n`` fell (``conflicts``, ``reset_sweep``)
+   * - rows ahead (``protocols``, stripe 5)
+     - builder rule ``r <= y_oldest + 24``, stripe 5 run alone
+     - "pixel input stalled, 4989 beats left", and 1 long input wait instead of 10
+
+With ``!choose_full`` stuck at 1 made the same way, all twelve runs pass, as the argument
+above predicts. The builder rule cut to 24 also stops most of the other runs, because their
+stripes are slower to classify than to receive as well.
 
 Known limits
 ------------
 
-* The reset output checks start 3 (stream) and 8 (AXI4-Lite) cycles after a reset falls, so a
-  design that is a cycle or two slow to stop is not caught. The four-cycle minimum reset is
-  only checked for its outcome.
-* Bank conflicts, builder writes and the round-robin order are judged only through exact
-  detections. The bench has no view of a bank.
+* At the ports the order of service is judged only through ``LATENCY`` on two directed
+  groups, which start from known bank pointers. Any other difference in the order shows at
+  the ports only if it changes a detection. The bank monitors see every grant, but only in
+  the monitor run, which is not part of the sign-off command's runs and runs as
+  ``make bench-monitors`` in CI.
+* The crossbar timing covers one group of one feature with no builder write. It has no
+  figure for a group that starts from the pointers of earlier groups.
+* The gate-level runs were not repeated after the checks of this revision were added. The
+  new checks use ports only and start from a reset, but their pass on netlists is not yet
+  shown.
+* Sixteen ports on one bank are out of reach of the inputs (see "Crossbar timing"), so the
+  wait bound of 16 cycles is checked but never met. The longest wait seen is 15 cycles.
 * ``scan_out`` is not checked (0 in the RTL, stitched after placement).
 * Both benches take the lane count and chain widths as local constants equal to those of the
   package, so that they compile against a netlist without it. They must follow a change of

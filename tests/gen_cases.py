@@ -1,6 +1,7 @@
 import os
 import random
 import sys
+from collections import deque
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
@@ -31,9 +32,11 @@ def folder(name):
     return path
 
 
-def write_case(name, cascade, beats, lists, line_error=False, params=None, second=None):
+def write_case(name, cascade, beats, lists, line_error=False, params=None, later=()):
     path = folder(name)
-    writes = cascade.register_writes() + (second.register_writes() if second else [])
+    writes = cascade.register_writes()
+    for more in later:
+        writes += more.register_writes()
     meta = [0] * (LIST_BASE + len(lists))
     meta[0] = len(writes)
     meta[1] = len(beats)
@@ -144,6 +147,134 @@ def feature_index_write(cascade, feature, word):
     return 2 + 2 * cascade.stages + 4 * feature + word
 
 
+# CROSSBAR TIMING
+# One group of one stage, cycle by cycle, from the step list of the bank crossbar and the
+# issue rules of the classifier tile. Every bank pointer starts at port 0, as after a reset,
+# and the builder does not write. Cycle t runs from edge t to edge t + 1.
+
+PORTS = 16
+BANKS = 16
+CREDITS = 4
+RETURN_DEPTH = 8
+LATENCY_MAX = 15
+
+
+def port_items(tile_windows, features):
+    items = [[] for _ in range(PORTS)]
+    for r in sorted(model.group_schedule(LANES, tile_windows, features), key=lambda r: r.cycle):
+        items[4 * r.tile + r.port].append((r.column % BANKS, r.null))
+    return items
+
+
+def crossbar(tile_windows, features, fault=None, limit=20000):
+    # fault names a wrong arbiter that the directed groups must expose: "pointer_5" inverts
+    # bank 15's pointer bit for port 5, "pointer_idle" clears bank 11's pointer in a cycle
+    # without a head, "fixed" never moves a pointer, and "starve" serves port 3 at bank 7
+    # only when no other port asks.
+    items = port_items(tile_windows, features)
+    count = len(items[0])
+    start = [2 * (p // 4) + int(p % 4 >= 2) for p in range(PORTS)]
+    issued = [0] * PORTS
+    credits = [CREDITS] * PORTS
+    queued = [0] * PORTS
+    ready = [[None] * count for _ in range(PORTS)]
+    hub = [deque() for _ in range(PORTS)]
+    arriving = deque()
+    credit_back = [False] * PORTS
+    responses = [deque() for _ in range(PORTS)]
+    mask = [0] * BANKS                  # ports after the last grant
+    outstanding = [0] * PORTS
+    measuring = [False] * PORTS
+    edges = [0] * PORTS
+    combined = [0] * 4
+    waited = [0] * PORTS
+    result = dict(latency=0, longest_wait=0, most_heads=0)
+    t = 0
+    while min(combined) < count:
+        if t > limit:
+            raise SystemExit("crossbar model did not finish")
+
+        # Hub queues and arbiters
+        while arriving and arriving[0][0] == t:
+            _, p, bank, j = arriving.popleft()
+            hub[p].append((bank, j))
+        heads = {}
+        for p in range(PORTS):
+            if hub[p]:
+                heads.setdefault(hub[p][0][0], []).append(p)
+        grant = [False] * PORTS
+        for bank in range(BANKS):
+            ports = heads.get(bank, [])
+            if not ports:
+                if fault == "pointer_idle" and bank == 11:
+                    mask[bank] = 0
+                continue
+            eligible = sum(1 << p for p in ports)
+            if fault == "starve" and bank == 7 and eligible != 1 << 3:
+                eligible &= ~(1 << 3)
+            pick = eligible & mask[bank] or eligible
+            granted = (pick & -pick).bit_length() - 1
+            grant[granted] = True
+            mask[bank] = ((1 << PORTS) - 1) & ~((2 << granted) - 1)
+            if fault == "pointer_5" and bank == 15:
+                mask[bank] ^= 1 << 5
+            if fault == "fixed":
+                mask[bank] = 0
+            result["most_heads"] = max(result["most_heads"], len(ports))
+            for p in ports:
+                waited[p] = 0 if p == granted else waited[p] + 1
+                result["longest_wait"] = max(result["longest_wait"], waited[p])
+
+        # Responses registered at edge t, then combiners and issue
+        response = [bool(responses[p]) and responses[p][0][0] == t for p in range(PORTS)]
+        for p in range(PORTS):
+            if response[p]:
+                ready[p][responses[p].popleft()[1]] = t
+        pop = [combined[k] < count and all(issued[p] > combined[k] and ready[p][combined[k]] is not None
+                                           and ready[p][combined[k]] <= t
+                                           for p in range(4 * k, 4 * k + 4)) for k in range(4)]
+        issue = [False] * PORTS
+        real = [False] * PORTS
+        for p in range(PORTS):
+            room = queued[p] != RETURN_DEPTH or pop[p // 4]
+            if t >= start[p] and issued[p] < count and room:
+                null = items[p][issued[p]][1]
+                issue[p] = null or credits[p] > 0
+                real[p] = issue[p] and not null
+
+        # Corner latency, timed for a request issued with nothing outstanding
+        for p in range(PORTS):
+            if measuring[p] and response[p]:
+                result["latency"] = max(result["latency"], edges[p])
+            if real[p] and outstanding[p] == int(response[p]):
+                measuring[p] = True
+                edges[p] = 0
+            else:
+                measuring[p] = measuring[p] and not response[p]
+                edges[p] = min(edges[p] + 1, LATENCY_MAX)
+            outstanding[p] += int(real[p]) - int(response[p])
+
+        # Edge t + 1
+        for p in range(PORTS):
+            if issue[p]:
+                bank, null = items[p][issued[p]]
+                if null:
+                    ready[p][issued[p]] = t + 1
+                else:
+                    arriving.append((t + 2, p, bank, issued[p]))
+                issued[p] += 1
+            credits[p] += int(credit_back[p]) - int(real[p])
+            queued[p] += int(issue[p]) - int(pop[p // 4])
+            if grant[p]:
+                responses[p].append((t + 5, hub[p].popleft()[1]))
+        arriving = deque(sorted(arriving))
+        for k in range(4):
+            combined[k] += int(pop[k])
+        credit_back = grant
+        t += 1
+    return result
+
+
 # TOP CASES
 
 def workload():
@@ -154,7 +285,7 @@ def workload():
     write_case("workload", cascade, beats, lists, line_error)
 
 
-def peak_features(rng, windows, count):
+def peak_features(rng, windows, count, name="peak"):
     # Conflict-free features alone and in pairs, chained so that every neighbour pair is too
     good = []
     for _ in range(2500):
@@ -178,33 +309,61 @@ def peak_features(rng, windows, count):
         chain.append(pick)
     features = [good[i] for i in chain]
     if not model.conflict_free(features, windows):
-        raise SystemExit("peak: no conflict-free chain")
-    print(f"peak: {len(good)} conflict-free features, {len(used)} of them in the chain")
+        raise SystemExit(f"{name}: no conflict-free chain")
+    print(f"{name}: {len(good)} conflict-free features, {len(used)} of them in the chain")
     return features
+
+
+def column_features(rng, windows, count, codes):
+    # Rectangles on the columns of one conflict-free rectangle, so that no port meets another
+    # bank when it moves to the next rectangle or feature
+    for _ in range(200):
+        w = rng.randrange(1, 12, 2)
+        x = rng.randint(1, WINDOW - w)
+        features = []
+        for _ in range(count):
+            rects = []
+            for code in codes:
+                h = rng.randint(1, 12)
+                rects.append(Rect(x, rng.randint(1, WINDOW - h), w, h, code))
+            features.append(Feature(tuple(rects), rng.randint(-2000, 2000), rng.randint(-300, 300),
+                                    rng.randint(-300, 300)))
+        if model.conflict_free(features, windows):
+            return features
+    raise SystemExit(f"peak: no conflict-free chain of {len(codes)} rectangles")
 
 
 def peak():
     rng = random.Random(12)
     windows = model.row_group(0, 0, LANES)
     chosen = peak_features(rng, windows, 24)
+    three = column_features(random.Random(121), windows, 24, (1, 2, 3))
+    one = column_features(random.Random(122), windows, 24, (2,))
     short, long = 8, 24
     filler = Feature((Rect(1, 1, 3, 3, 1),), 0, 1, 1, True)
-    features = [Feature(f.rects, f.threshold, f.left, f.right, k == short - 1)
-                for k, f in enumerate(chosen[:short])]
-    features += [filler] * (32 - short)
-    features += [Feature(f.rects, f.threshold, f.left, f.right, k == long - 1)
-                 for k, f in enumerate(chosen)]
-    first = Cascade(features, [0], [-32768], 1, 1)
-    second = Cascade(features, [32], [-32768], 1, 1)
+
+    def chain(features, n):
+        return [Feature(f.rects, f.threshold, f.left, f.right, k == n - 1)
+                for k, f in enumerate(features[:n])]
+
+    features = chain(chosen, short) + [filler] * (32 - short) + chain(chosen, long)
+    features += chain(three, short) + chain(three, long) + chain(one, short) + chain(one, long)
+    firsts = (0, 32, 56, 64, 88, 96)
     rows = model.synthetic_image(7, 24)
     beats = model.stream_beats([rows])
-    one, _ = stream(first, beats)
-    two, _ = stream(second, beats)
-    for n in (short, long):
-        requests = model.group_schedule(LANES, model.group_tiles(windows, LANES),
-                                        chosen[:n])
-        print(f"peak: {n} features, {model.bank_conflicts(requests).retries} retries")
-    write_case("peak", first, beats, one + two, params={4: short, 5: 32, 6: long})
+    lists = []
+    for first in firsts:
+        more, _ = stream(Cascade(features, [first], [-32768], 1, 1), beats)
+        lists += more
+    for name, group in (("two rectangles", chosen), ("three rectangles", three),
+                        ("one rectangle", one)):
+        for n in (short, long):
+            requests = model.group_schedule(LANES, model.group_tiles(windows, LANES), group[:n])
+            print(f"peak: {n} features of {name}, "
+                  f"{model.bank_conflicts(requests).retries} retries")
+    write_case("peak", Cascade(features, [0], [-32768], 1, 1), beats, lists,
+               params={4: short, 5: firsts[1], 6: long, 7: firsts[2], 8: firsts[3], 9: firsts[4],
+                       10: firsts[5]})
 
 
 def reset_core():
@@ -292,7 +451,50 @@ def holdoff():
     write_case("holdoff", cascade, beats, lists, line_error)
 
 
-def conflicts():
+def crossbar_feature(rng, widths):
+    rects = []
+    for code in rng.sample((1, 2, 3), rng.choice((1, 2, 3))):
+        h = rng.randint(1, 12)
+        rects.append(Rect(rng.randint(0, WINDOW - 1), rng.randint(0, WINDOW - h), rng.choice(widths),
+                          h, code))
+    return Feature(tuple(rects), rng.randint(-2000, 2000), rng.randint(-300, 300),
+                   rng.randint(-300, 300), True)
+
+
+CROSSBAR_FAULTS = ("pointer_5", "pointer_idle", "fixed", "starve")
+
+
+def crossbar_directed(tile_windows):
+    # The worst meeting of heads on one bank among widths that are mostly multiples of 8, then
+    # for each wrong arbiter that none of the chosen groups exposes yet, the first feature
+    # whose LATENCY it changes. Every choice keeps LATENCY below its saturation at 15.
+    rng = random.Random(181)
+    worst = None
+    for _ in range(1500):
+        feature = crossbar_feature(rng, (16, 16, 16, 8, 24) + tuple(range(1, 32)))
+        timing = crossbar(tile_windows, [feature])
+        key = (timing["most_heads"], timing["longest_wait"])
+        if timing["latency"] < LATENCY_MAX and (worst is None or key > worst[0]):
+            worst = (key, feature)
+    chosen = [worst[1]]
+
+    def exposes(feature, fault):
+        good = crossbar(tile_windows, [feature])["latency"]
+        return good < LATENCY_MAX and crossbar(tile_windows, [feature], fault)["latency"] != good
+
+    for fault in CROSSBAR_FAULTS:
+        tries = 0
+        while not any(exposes(feature, fault) for feature in chosen):
+            tries += 1
+            if tries > 5000:
+                raise SystemExit(f"conflicts: no directed group exposes {fault}")
+            feature = crossbar_feature(rng, tuple(range(1, 21)) + (16, 8, 4))
+            if exposes(feature, fault):
+                chosen.append(feature)
+    return chosen
+
+
+def conflicts(directed=None):
     rng = random.Random(18)
     rows = model.synthetic_image(8001, 56)
 
@@ -308,7 +510,30 @@ def conflicts():
     found = model.bank_conflicts(requests)
     print(f"conflicts: stage 0 on the first group: {found.conflict_cycles} of {found.cycles}"
           f" cycles in conflict, {found.retries} of {found.requests} requests retried")
-    write_case("conflicts", cascade, beats, lists, line_error)
+
+    # Directed groups, one feature each on the first group of a 24-row stripe
+    tile_windows = model.group_tiles(windows, LANES)
+    if directed is None:
+        directed = crossbar_directed(tile_windows)
+    short = model.synthetic_image(8002, WINDOW)
+    latencies = [0] * 8
+    for n, feature in enumerate(directed):
+        timing = crossbar(tile_windows, [feature])
+        latencies[n // 8] |= timing["latency"] << (4 * (n % 8))
+        single = Cascade([feature], [0], [-32768], 1)
+        more, _ = stream(single, model.stream_beats([short]))
+        lists += more
+        wrong = ", ".join(f"{fault} {crossbar(tile_windows, [feature], fault)['latency']}"
+                          for fault in CROSSBAR_FAULTS)
+        print(f"conflicts: directed group {n}: LATENCY {timing['latency']} ({wrong}), longest"
+              f" wait {timing['longest_wait']}, {timing['most_heads']} heads on one bank, rectangles"
+              f" {[(r.x, r.y, r.w, r.h) for r in feature.rects if r.code]}")
+    combined = Cascade(cascade.features + list(directed), cascade.stage_first,
+                       cascade.stage_threshold, cascade.stages, cascade.scale)
+    params = {4: len(directed), 5: len(beats), 6: WINDOW * COLUMNS, 7: len(cascade.features)}
+    params.update({8 + k: word for k, word in enumerate(latencies)})
+    write_case("conflicts", combined, beats + model.stream_beats([short]), lists, line_error,
+               params)
 
 
 def malformed():
@@ -441,9 +666,25 @@ def protocols():
     assert 10 < len(rows) < GROUP and min(rows) + 31 < len(held)
 
     more, _ = stream(sparse, model.stream_beats([held]))
-    params = {4: len(edge.register_writes()), 5: second_start, 6: tall_start, 7: len(beats)}
-    write_case("protocols", edge, beats + model.stream_beats([held]), lists + more, line_error,
-               params, second=sparse)
+
+    # Slow cascade for stripe 5: one stage of 12 features that every window passes takes each
+    # tile 240 cycles a group, longer than the input needs for 40 windows, so the builder runs
+    # into the lifetime limit again and again with the raster anywhere in its row.
+    ahead = model.synthetic_image(12005, 64)
+    chain = peak_features(random.Random(221), model.row_group(0, 0, LANES), 12, "protocols")
+    slow = Cascade([Feature(f.rects, f.threshold, f.left, f.right, k == len(chain) - 1)
+                    for k, f in enumerate(chain)], [0], [-32768], 1, 4)
+    last, _ = stream(slow, model.stream_beats([ahead]))
+    spanning = sum(1 for k in range(len(model.window_origins(len(ahead))) // GROUP)
+                   if GROUP * k % ROW_WINDOWS > ROW_WINDOWS - GROUP)
+    print(f"protocols: stripe 5 has {len(last[0])} windows, {spanning} raster groups reach into"
+          " the next origin row")
+
+    params = {4: len(edge.register_writes()), 5: second_start, 6: tall_start, 7: len(beats),
+              8: len(edge.register_writes()) + len(sparse.register_writes()),
+              9: len(beats) + len(held) * COLUMNS}
+    write_case("protocols", edge, beats + model.stream_beats([held]) + model.stream_beats([ahead]),
+               lists + more + last, line_error, params, later=(sparse, slow))
 
 
 # TILE CASES
@@ -610,6 +851,13 @@ def tile_peak():
 
 
 def main():
+    # "crossbar SEED COUNT" writes the conflicts case with COUNT random directed groups instead,
+    # to hold the crossbar timing against the RTL. Run the generator again afterwards.
+    if sys.argv[1:2] == ["crossbar"]:
+        rng = random.Random(int(sys.argv[2]))
+        conflicts([crossbar_feature(rng, tuple(range(1, 21)) + (16, 8, 4))
+                   for _ in range(int(sys.argv[3]))])
+        return
     for make in (workload, peak, reset_core, reset_cfg, reset_sweep, stripes, holdoff, conflicts,
                  malformed, axil, disable, protocols, tile_features, tile_peak):
         make()
