@@ -278,7 +278,7 @@ The west-edge pins are on Metal3 and the pixel pins on Metal4, all 1 um long, on
      - from 80 um above the tile row, beside the registers and the slave
    * - ``s_axis_pix_*``
      - notch's south edge, y = H/2
-     - from 70 um west of the line store, every 2.52 um, straight above the builder
+     - from 70 um west of the line store, 2.52 um apart rounded to the Metal4 tracks (2.40 or 2.88 um), straight above the builder
 
 TopMetal1 over the banks
 ------------------------

@@ -2,7 +2,7 @@ Run 007: the top on a true L, two ways to build the spine
 =========================================================
 
 The top was laid out again with its notch exactly the northeast quarter of the bounding box
-(doc/floorplan.rst). The feature store moved from the band into the NW quadrant under the
+(Allier-IIE floorplan). The feature store moved from the band into the NW quadrant under the
 banks. Both ways of building the spine were taken through placement and the flow's global
 route (``make build/top_<way>/5_1_grt.odb`` with ``TOP_SPINE=wide`` or ``narrow``, 4
 threads, on the tile views of run 006), and the floorplan was corrected between trials from
@@ -79,6 +79,17 @@ the slow corner's setup on global-route parasitics.
      - bank pin channels 64.26 um
      - flow 1 edge of one track, -0.14 ns
      -
+   * - 10
+     - no cells at the mouth of the gap in the feature store's lower row
+     - flow 3 edges of one track, +0.19 ns; routed, +0.62 ns and hold +0.09 ns at the flow's
+       extraction
+     -
+
+The last edge in trials 9 and 10 sits at the mouth of the 4.8 um gap between the lower feature
+macros, where vertical capacity is six tracks with or without cells. The stage now stops
+only when more than ten edges are over or any is over by more than one track, since
+detailed routing clears such single tracks (Allier-IIE floorplan, Global route). Trial 10 is
+the floorplan of run 008, where the top routed with one such edge.
 
 In trial 3 the narrow way routed without overflow and reached +0.563 ns setup and +0.077 ns
 hold at the flow's own extraction after detailed routing, with repair's own scan_en
@@ -88,7 +99,7 @@ buffering. With the planned scan_en tree it overflowed by 681 and 858 edges, all
 The wide spine never overflowed. Its trouble was the strip west of the feature store, where
 the sequencer's links to the scheduler and tile 0 come down, and the band logic that
 placement put into the sequencer's channel (807 nets between that channel and the band in
-trial 5). Trials 5 to 9 fixed those at their cause.
+trial 5). Trials 5 to 10 fixed those at their cause.
 
 Paths that judge the floorplan, placement stage, trial 3:
 
@@ -123,5 +134,5 @@ with margin once the strip west of the feature store and the sequencer's channel
 corrected. It costs 2.1% in L area against the narrow way.
 
 Not checked: the narrow way was not taken past global routing with the corrections of
-trials 5 to 9, since they concern the strip and channel that both ways share and would not
+trials 5 to 10, since they concern the strip and channel that both ways share and would not
 widen its spine.

@@ -8,3 +8,10 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 005,top,sign-off (routed GDS),0.251,0.000,0.059,0,0,894376
 006,tile,sign-off on the frozen RTL,0.032,0.000,0.048,0,0,303736
 006,top,sign-off on the frozen RTL,0.251,0.000,0.059,0,0,894376
+007,top,global route (narrow spine; trial 3),-1.343,-13.358,0.039,0,n/a,n/a
+007,top,global route (narrow spine with the scan_en tree; trial 4),-0.301,-0.783,0.072,858,n/a,n/a
+007,top,global route (wide spine; trial 3),-5.505,-84.099,0.022,92,n/a,n/a
+007,top,global route (wide spine; trial 10),0.186,0.000,0.083,3,n/a,n/a
+008,tile,sign-off (scan_en tree and port diodes),0.079,0.000,0.030,0,0,307655
+008,top,global route (final L),0.244,0.000,0.059,1,n/a,n/a
+008,top,sign-off on the L,0.220,0.000,0.085,0,0,892607
