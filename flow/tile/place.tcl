@@ -21,6 +21,7 @@ global_placement -density $place_density -timing_driven -incremental
 # Repair would build scan_en as a deep chain of fanout fixes, so the tree is planned by
 # region here.
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
+global_connect
 
 # REPAIR
 estimate_parasitics -placement

@@ -138,7 +138,7 @@ report_design_area > $reports/4_cts_area.rpt
 source [file join [file dirname [info script]] clock_report.tcl]
 
 # SCAN ENABLE TREE
-# Repair builds it from buffers and inverter pairs.
+# Placement built it as a planned tree (scan_tree.tcl). The walk counts its levels from the port.
 set nets [list [[$block findBTerm scan_en] getNet]]
 set levels 0
 set buffers 0
