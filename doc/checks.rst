@@ -239,6 +239,22 @@ instance in front where that wire lies inside a tile. The check fails when:
 The deck runs in deep mode and uses one core for most of its time. It took 17 minutes on the
 top and 3 minutes on the tile, in 3.4 GB.
 
+Extra DRC rules
+~~~~~~~~~~~~~~~
+
+Sign-off runs the kit's residual rule set (``sg13g2_maximal.drc``) on the tile but leaves it
+out on a design of over 10,000 cells, so the top's GDS gets it from
+``make check-drc-extra``. The kit's runner takes the merged GDS with the FEOL and BEOL tables,
+off-grid, angle and density checks turned off, so that only the residual set runs, and merges
+its reports into one. The check passes when the residual deck's log says that it completed
+and the merged report holds no marker. It is not one of the own checks, because it takes
+about an hour and a half at three threads. It was seen to fail on a copy of the merged report
+with one marker added, and on a copy of the log without its completion line.
+
+On the layout of run 008 the residual deck completed in 5,296 s at three threads, and the
+merged report holds no marker (``build/checks_final/drc_extra``). The top's GDS holds the
+tiles' full layouts, so the tiles' geometry was checked there too. Metal density was not run.
+
 Results
 -------
 

@@ -155,8 +155,9 @@ $(CHECK_OUT)/scan_shift_top/scan_shift.log: check-inputs scripts/cell_models.py 
 # EXTRA DRC RULES
 # The kit's residual rule set, which sign-off's deck leaves out, on the top's GDS. It takes
 # about an hour, so it runs once on the final layout and is not one of the own checks. The
-# runner exits with an error on markers too, so the verdict is the count of the reports'
-# markers, which also fails when the residual rules left no report.
+# runner exits with an error on markers too, and merges the decks' reports into one, so the
+# verdict is the residual deck's own line that it completed and the count of the merged
+# report's markers.
 DRC_EXTRA_THREADS ?= 4
 .PHONY: check-drc-extra
 check-drc-extra: $(CHECK_OUT)/drc_extra.log
@@ -168,4 +169,5 @@ $(CHECK_OUT)/drc_extra.log: check-inputs scripts/drc_markers.py
 		--topcell=allier_top --run_dir=$(abspath $(CHECK_OUT)/drc_extra) --no_feol --no_beol --no_offgrid --no_angle \
 		--no_density --density_thr=$(DRC_EXTRA_THREADS) --mp=1 > $(CHECK_OUT)/drc_extra/run.log 2>&1 \
 		|| tail -5 $(CHECK_OUT)/drc_extra/run.log
-	@$(call check_log,$(PYTHON) scripts/drc_markers.py --require sg13g2_maximal $(CHECK_OUT)/drc_extra/*.lyrdb)
+	@$(call check_log,grep -H "maximum ruleSet completed" $(CHECK_OUT)/drc_extra/*_sg13g2_maximal.log \
+		&& $(PYTHON) scripts/drc_markers.py $(CHECK_OUT)/drc_extra/*.lyrdb)
