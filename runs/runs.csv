@@ -15,3 +15,5 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 008,tile,sign-off (scan_en tree and port diodes),0.079,0.000,0.030,0,0,307655
 008,top,global route (final L),0.244,0.000,0.059,1,n/a,n/a
 008,top,sign-off on the L,0.220,0.000,0.085,0,0,892607
+009,tile,release 1.0 (clean clone; --release),0.079,0.000,0.030,0,0,307655
+009,top,release 1.0 (clean clone; --release),0.220,0.000,0.085,0,0,892607
