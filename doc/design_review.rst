@@ -197,7 +197,7 @@ verification plan (Allier-IIE verification).
        spine's foot.
      - H/2 derived for each way of building the spine. The chosen wide spine has H/2 = 990.36
        um and a band sized at 56%.
-     - band density after placement, 46.9% (run 007, trial 9)
+     - band density 47.1% after placement and 49.9% routed (run 008)
    * - R23
      - medium
      - W/2 = 1,772.88 um is half a site off the grid, and rounding the inner corner up puts the

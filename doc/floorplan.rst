@@ -190,14 +190,17 @@ region comes from the same script on the placed DEF:
    :header-rows: 1
 
    * - region
-     - cell area over free sites
-     - run
+     - placed
+     - routed, without fill
    * - band, tile row's top to H/2
-     - 46.9% (642,641 of 1,370,384 um2)
-     - 007, trial 9 placement
+     - 47.1% (645,447 of 1,370,384 um2)
+     - 49.9% (683,279 um2)
    * - NW quadrant
-     - 20.5% (108,269 of 527,602 um2)
-     - 007, trial 9 placement
+     - 21.7% (114,289 of 527,602 um2)
+     - 25.4% (134,195 um2)
+
+Both columns are from run 008 (the release's layout), the placed one from
+``build/top/3_place.def`` and the routed one from ``build/top/6_final.def``.
 
 Macro placement
 ---------------
