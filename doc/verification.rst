@@ -661,9 +661,8 @@ Known limits
   ``make bench-monitors`` in CI.
 * The crossbar timing covers one group of one feature with no builder write. It has no
   figure for a group that starts from the pointers of earlier groups.
-* The gate-level runs were not repeated after the checks of this revision were added. The
-  new checks use ports only and start from a reset, but their pass on netlists is not yet
-  shown.
+* The gate-level runs with the checks of this revision passed in the whole sign-off runs of
+  runs 008 and 009 (``gatesim``, 24 of 24 items, on the synthesized and the final netlists).
 * Sixteen ports on one bank are out of reach of the inputs (see "Crossbar timing"), so the
   wait bound of 16 cycles is checked but never met. The longest wait seen is 15 cycles.
 * ``scan_out`` is not checked (0 in the RTL, stitched after placement).
