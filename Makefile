@@ -34,11 +34,12 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 OPENROAD ?= openroad
 
 include tools/tools.mk
--include flow/top/top.mk
--include flow/checks.mk
--include flow/antenna.mk
--include flow/handoff.mk
--include flow/breakdown.mk
+include flow/top/top.mk
+include flow/checks.mk
+include flow/antenna.mk
+include flow/handoff.mk
+include flow/breakdown.mk
+include eco/eco.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -266,15 +267,18 @@ early-top: synth-top
 	signoff run signoff/allier_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/allier_top.early
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS and views, then the command on each. The tile
-# goes first, because the top's check of levels reads the tile's passed run. The own checks
-# (flow/checks.mk, where it exists) read both runs, so they come last, and run even when
-# the top's run fails.
+# Release 1.0 from a clean checkout, both levels to GDS and views, then the command on each,
+# and then ECO 1 on the release's routed top, signed off as release 1.1. The tile goes first,
+# because the top's check of levels reads the tile's passed run. The own checks read the
+# sign-off runs, so each set comes after its run, and runs even when that run fails.
 .PHONY: signoff signoff-top
 signoff: signoff-tile
-	$(MAKE) --no-print-directory signoff-top
+	status=0; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
 
 signoff-top: route-top views-top
 	signoff run signoff/allier_top.toml --out build/signoff/allier_top; echo $$? > $(TOP)/signoff.status
-	$(if $(wildcard flow/checks.mk),$(MAKE) --no-print-directory own-checks)
+	$(MAKE) --no-print-directory own-checks
 	exit "$$(cat $(TOP)/signoff.status)"

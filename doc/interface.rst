@@ -271,7 +271,8 @@ Register map
 
 Addresses are byte addresses of 32-bit registers. ``awaddr[1:0]`` and ``araddr[1:0]`` are
 ignored, and ``wstrb`` is ignored (every write writes the whole word). ``awprot`` and
-``arprot`` are ignored. Unused bits read 0.
+``arprot`` are ignored. Unused bits read 0. The last column gives the release that first has
+the register. In release 1.0, address 0x0014 is outside the map.
 
 .. list-table::
    :header-rows: 1
@@ -281,47 +282,63 @@ ignored, and ``wstrb`` is ignored (every write writes the whole word). ``awprot`
      - access
      - reset
      - fields
+     - release
    * - 0x0000
      - ``CTRL``
      - RW
      - 0
      - [0] enable; [1] flush, write 1 to end the current stripe, reads 0
+     - 1.0
    * - 0x0004
      - ``STATUS``
      - RO / W1C
      - 0
      - [0] busy (RO); [1] line_error (write 1 to clear)
+     - 1.0
    * - 0x0008
      - ``SCALE``
      - RW, idle only
      - 0
      - [3:0] scale tag copied into each detection
+     - 1.0
    * - 0x000C
      - ``STAGES``
      - RW, idle only
      - 1
      - [5:0] number of stages, 1 to 32
+     - 1.0
    * - 0x0010
      - ``LATENCY``
      - RO / W
      - 0
      - [3:0] largest corner latency seen since the last write to this register (any write
        clears it)
+     - 1.0
+   * - 0x0014
+     - ``DETECTIONS``
+     - RO / W
+     - 0
+     - [15:0] transfers on ``m_axis_det`` since the last write to this register or the last
+       core reset, held at 0xFFFF (any write clears it)
+     - 1.1
    * - 0x0100 + 4s
      - ``STAGE_THRESHOLD[s]``, s = 0 to 31
      - RW, idle only
      - 0
      - [15:0] signed stage threshold
+     - 1.0
    * - 0x0180 + 4s
      - ``STAGE_FIRST[s]``, s = 0 to 31
      - RW, idle only
      - 0
      - [8:0] first feature of stage s
+     - 1.0
    * - 0x2000 + 16i + 4j
      - ``FEATURE[i]``, i = 0 to 511, word j = 0 to 3
      - RW, idle only
      - not reset
      - bits 32j + 31 to 32j of feature i
+     - 1.0
 
 The block is idle when ``CTRL.enable`` = 0 and ``STATUS.busy`` = 0. A register marked
 "idle only" can be read at any time, except the feature store, which takes the same rule for
@@ -332,6 +349,14 @@ read there returns 0.
 ``LATENCY`` counts, for the first request that a corner port issues while it has nothing
 outstanding, the ``clk`` edges from the one that registers the request in the tile to the one
 that registers its data in the tile. It is the largest such count since the last write.
+
+``DETECTIONS`` counts the ``clk`` edges at which ``m_axis_det_tvalid`` and
+``m_axis_det_tready`` are both 1. The handshake is registered once before the counter, so the
+count moves at the edge after the transfer. The register can be read and written at any time
+and never answers SLVERR. A write of any value sets it to 0, and a transfer registered at the
+same edge is counted after the clear. The count stops at 0xFFFF until the next write or core
+reset. Words that ``CTRL.enable`` = 0 drops from the output queue are never transfers, so they
+are not counted.
 
 ``STATUS.busy`` is 1 while a stripe is open (from its ``tuser`` beat until its flush has
 drained), while any window is queued or running, and while a detection is waiting in the
@@ -379,3 +404,14 @@ Where requests meet
      - the classifier stalls; nothing is lost
    * - ``CTRL.flush`` while a ``tuser`` beat is already held
      - one flush; the held beat starts the next stripe
+   * - write to ``DETECTIONS`` at the edge after a transfer (the edge that registers it)
+     - the clear and then the transfer: the register reads 1 and no transfer is lost
+   * - read of ``DETECTIONS`` while transfers go on
+     - the value at the edge that takes the read, which counts every transfer up to the edge
+       before it
+   * - ``CTRL.enable`` = 0 with detections queued
+     - the dropped words are not counted; the word already presented counts at its transfer
+   * - ``cfg_rst_n`` alone
+     - ``DETECTIONS`` keeps its count, and transfers go on being counted
+   * - ``rst_n``
+     - ``DETECTIONS`` returns to 0 with the rest of the core
