@@ -6,7 +6,11 @@ requirements and the plan. Each finding below came with a failing case worked th
 plan. All were fixed in the plan or in the specification, and none eases a requirement.
 R17 to R23 came later, from reading the first full pass as a block owner would before
 hand-off, and from checking the revised floorplan against its budgets. They were fixed in the
-floorplan, the flow, the bench and the checks, and the RTL is unchanged.
+floorplan, the flow, the bench and the checks, and the RTL is unchanged. R24 to R28 concern
+ECO 1 and release 1.1. R24 to R26 came from reading the ECO's plan against its budgets and
+the sign-off checks of an ECO, and R27 and R28 from reading release 1.0 as a block owner
+would. R24 to R26 were fixed in the ECO's stages, R27 in the Makefile and R28 in the README
+and the run records.
 The last column names the bench run, model or flow run that shows the failing case passing.
 Bench runs are those of the top-level testbench (``+test=NAME``), listed in the
 verification plan (Allier-IIE verification).
@@ -206,3 +210,46 @@ verification plan (Allier-IIE verification).
        H/2 (3,719.04 and 990.36 x 2 um).
      - ``check-floorplan-top``, which compares the inner corner with W/2 and H/2 exactly
 
+   * - R24
+     - high
+     - Address 0x0014 changes the next state of ``read_data[15:0]`` and ``response``. Copying
+       their fan-in cones from the resynthesized netlist would copy the stage-table read mux
+       (at least 275 cells, 1,329 cells for the counter's cones) and remove the old one, so the
+       frozen placement check and the ECO's cell goals fail.
+     - The ECO patches the D pins: ``read_data[k]`` takes its old next state OR (read of word
+       0x005 AND ``count[k]``), and ``response`` its old next state AND NOT the decode. No
+       release cell is removed.
+     - ECO sign-off run: ``frozen``, ``equiv``, ``rtl`` and ``goals`` (run 010)
+   * - R25
+     - high
+     - New registers from a netlist without a clock tree land on the clock and reset roots,
+       about 2.1 ns off the mean arrival, short of hold from the counter into the read data,
+       and over the fanout limit of 8.
+     - A hook-up stage puts each new clock pin on a leaf with room within 0.15 ns of the mean
+       arrival, or on a new copy of such a leaf's buffer, and each reset pin on a core reset
+       leaf. Slew, capacitance and hold are then repaired on the new and touched nets.
+     - ECO sign-off run: ``clocks``, ``electrical``, ``slack`` at every corner; scan shift on
+       the ECO netlist (run 010)
+   * - R26
+     - low
+     - Antenna repair after the last detailed route leaves its diodes joined only in the
+       netlist, and a stitch to a chain end near ``scan_out`` runs over 300 um each way.
+     - Rounds of antenna check, repair and detailed route until none is left, before fill.
+       The new flops go into a core chain between two registers beside them.
+     - ECO sign-off run: ``routing``, ``antenna``, ``lvs``; the stricter antenna check on
+       the ECO's GDS (run 010)
+   * - R27
+     - medium
+     - ``make signoff`` ran the own checks only where ``flow/checks.mk`` existed, and read the
+       other flow makefiles with ``-include``, so a missing file ended the run with the
+       verdict and no own checks.
+     - Every flow makefile is included unconditionally, and the own checks always run.
+     - ``make signoff`` from a clean checkout; with ``flow/checks.mk`` moved away, make stops
+       at once (run 010)
+   * - R28
+     - low
+     - The README named a tag that is not in the repository, and cited commit ``9791627`` for
+       release 1.0 although flow files changed after it.
+     - Releases are named by commit. The README and the run records say which commit each
+       figure comes from and what changed after it.
+     - The release record of release 1.1 (run 011)

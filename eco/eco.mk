@@ -148,3 +148,11 @@ own-checks-eco:
 	echo "== xcheck of the patched RTL"; \
 	$(MAKE) --no-print-directory $(ECO)/xcheck/xcheck.log || status=1; \
 	exit $$status
+
+# HAND-OFF
+# The views of release 1.1: the release's tile and the ECO's top, whose abstract was compared
+# equal to the release's when it was written, with a manifest naming the ECO's sign-off run.
+.PHONY: handoff-eco
+handoff-eco: $(ECO_VIEWS)/allier_top.lef
+	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco HANDOFF_WORK=build/handoff_eco_work \
+		HANDOFF_TOP=$(ECO_TOP) HANDOFF_TOP_VIEWS=$(ECO_VIEWS) HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF)

@@ -9,6 +9,8 @@ HANDOFF_TILE ?= build/tile
 HANDOFF_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
 HANDOFF_TILE_SIGNOFF ?= build/signoff/allier_tile
 HANDOFF_TOP_SIGNOFF ?= build/signoff/allier_top
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS)
 
 # The re-laid top leaves the northeast quarter of its bounding box to the scaler partition.
 # HANDOFF_NOTCH=outline judges a layout by its own outline instead, such as one with an
@@ -22,11 +24,12 @@ HANDOFF_HOLD_CORNER := fast_1p32V_m40C
 
 HANDOFF_TILE_FILES := $(addprefix $(HANDOFF_TILE_VIEWS)/allier_tile,.lef .v .gds \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
-HANDOFF_TOP_FILES := $(TOP_VIEW_FILES)
+HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP_VIEWS)/allier_top,.lef .v .gds \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 HANDOFF_SRAM_LEFS := $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
 HANDOFF_VIEWS_allier_tile := $(HANDOFF_TILE_VIEWS)
-HANDOFF_VIEWS_allier_top := $(TOP_VIEWS)
+HANDOFF_VIEWS_allier_top := $(HANDOFF_TOP_VIEWS)
 
 # $(call handoff_libs_LEVEL,CORNER): the Liberty files that time the level's netlist. The kit
 # characterises its SRAMs at -55 C for the fast corner.
@@ -52,7 +55,7 @@ handoff: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_MADE) $(HANDOFF_CH
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --out $(HANDOFF)/manifest.tsv \
 		--note "Abstract check of allier_top under the notch rule '$(HANDOFF_NOTCH)'; constraints checked by port slack against sign-off's." \
 		--level allier_tile $(HANDOFF_TILE_SIGNOFF) $(HANDOFF_TILE)/6_final.def \
-		--level allier_top $(HANDOFF_TOP_SIGNOFF) $(TOP)/6_final.def \
+		--level allier_top $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_TOP)/6_final.def \
 		$(foreach level,allier_tile allier_top,$(foreach mode,$(HANDOFF_MODES),--source $(level)/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc))
 
 # SUPPLY NETLISTS
@@ -60,7 +63,7 @@ $(HANDOFF_WORK)/allier_tile_supply.v: $(HANDOFF_TILE)/6_final.def scripts/supply
 	mkdir -p $(@D)
 	$(call route,NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_LEFS=,scripts/supply_netlist.tcl,$(@:.v=.log))
 
-$(HANDOFF_WORK)/allier_top_supply.v: $(TOP)/6_final.def scripts/supply_netlist.tcl $(TOP_TILE_LEF)
+$(HANDOFF_WORK)/allier_top_supply.v: $(HANDOFF_TOP)/6_final.def scripts/supply_netlist.tcl $(TOP_TILE_LEF)
 	mkdir -p $(@D)
 	$(call route,NETLIST_DEF=$< NETLIST_OUT=$@ "NETLIST_LEFS=$(HANDOFF_SRAM_LEFS) $(TOP_TILE_LEF)",scripts/supply_netlist.tcl,$(@:.v=.log))
 
@@ -74,11 +77,11 @@ $(HANDOFF_WORK)/abstract_allier_tile.log: $(HANDOFF_TILE_VIEWS)/allier_tile.lef 
 	cat $@.tmp
 	mv $@.tmp $@
 
-$(HANDOFF_WORK)/abstract_allier_top.log: $(TOP_VIEWS)/allier_top.lef $(TOP)/6_final.def $(TOP_VIEWS)/allier_top.gds \
-		scripts/check_abstract.py
+$(HANDOFF_WORK)/abstract_allier_top.log: $(HANDOFF_TOP_VIEWS)/allier_top.lef $(HANDOFF_TOP)/6_final.def \
+		$(HANDOFF_TOP_VIEWS)/allier_top.gds scripts/check_abstract.py
 	mkdir -p $(@D)
-	$(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $< --macro allier_top --notch $(HANDOFF_NOTCH) --def $(TOP)/6_final.def \
-		--gds $(TOP_VIEWS)/allier_top.gds > $@.tmp || { cat $@.tmp; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $< --macro allier_top --notch $(HANDOFF_NOTCH) --def $(HANDOFF_TOP)/6_final.def \
+		--gds $(HANDOFF_TOP_VIEWS)/allier_top.gds > $@.tmp || { cat $@.tmp; exit 1; }
 	cat $@.tmp
 	mv $@.tmp $@
 
