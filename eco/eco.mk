@@ -11,6 +11,8 @@ ECO_DESIGN := designs/allier_top_eco1.json
 ECO_CONFIG := signoff/allier_top_eco1.toml
 ECO_RTL = $(call design_files,$(ECO_DESIGN))
 
+include eco/bench.mk
+
 .PHONY: eco-src eco-bench
 eco-src: $(ECO_SRC)/.applied
 
@@ -137,7 +139,7 @@ ECO_SIGNOFF := build/signoff/allier_top_eco1
 ECO_CHECKS := CHECK_OUT=build/checks_eco CHECK_TOP_DEF=$(ECO_TOP)/6_final.def CHECK_TOP_GDS=$(ECO_TOP)/6_final.gds \
 	CHECK_TOP_NETLIST=$(ECO_TOP)/6_final.v CHECK_TOP_VIEWS=$(ECO_VIEWS) CHECK_TOP_SIGNOFF=$(ECO_SIGNOFF)
 .PHONY: signoff-eco own-checks-eco
-signoff-eco: route-eco views-eco eco-equiv
+signoff-eco: route-eco views-eco eco-equiv eco-saturation
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF); echo $$? > $(ECO_TOP)/signoff.status
 	$(MAKE) --no-print-directory own-checks-eco
 	exit "$$(cat $(ECO_TOP)/signoff.status)"
@@ -156,3 +158,10 @@ own-checks-eco:
 handoff-eco: $(ECO_VIEWS)/allier_top.lef
 	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco HANDOFF_WORK=build/handoff_eco_work \
 		HANDOFF_TOP=$(ECO_TOP) HANDOFF_TOP_VIEWS=$(ECO_VIEWS) HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF)
+
+# PICTURE
+# The west side of the ECO'd top with the new cells highlighted; doc/pictures holds a copy.
+$(ECO_TOP)/eco_cells.png: $(ECO_TOP)/6_final.def eco/picture.tcl
+	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.8 \
+		$(OPENROAD) -gui -no_splash eco/picture.tcl > $(ECO_TOP)/logs/picture.log 2>&1 || { tail -20 $(ECO_TOP)/logs/picture.log; exit 1; }
+	grep "^eco picture" $(ECO_TOP)/logs/picture.log

@@ -41,6 +41,15 @@ max = 0
 figure = "nets_rerouted"
 max = 700
 
+# FAULTS
+# Saturation needs over 65,535 transfers, which only the long run of make eco-saturation
+# reaches, so a count that wraps is planted here to show that the run catches it.
+[[fault]]
+name = "no_saturation"
+build = "sh eco/faults/no_saturation.sh"
+command = "make --no-print-directory eco-saturation"
+says = "DETECTIONS 000000ed"
+
 # DECKS
 # The main rules alone, as at a release over 10,000 cells: the extra rules run on one core
 # and took over an hour on dies of this size.
