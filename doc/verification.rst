@@ -371,6 +371,83 @@ What each check can see:
      - yes
      - no, the names do not exist
 
+Release 1.1: DETECTIONS
+-----------------------
+
+Release 1.1 adds the ``DETECTIONS`` register (Allier-IIE interface, "Register map"). Its
+bench changes are part of the ECO's one patch, ``eco/detections.patch``, which make applies
+with the RTL, model and specification changes to a copy under ``build/eco/src``. The
+repository's ``tb/`` stays as released. The checks were written from the interface alone.
+The twelve runs keep their names, because the sign-off command allows twelve, and the new
+checks sit in the runs whose traffic they need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks of ``DETECTIONS``
+   * - ``workload``
+     - a read about every 4,000 cycles lies between the bench's own count of transfers at
+       the read's AR handshake and at its ``rvalid``, and the final read equals the count
+       exactly. Bits 31:16 read 0 and the response is OKAY.
+   * - ``axil``
+     - writes of 0xFFFFFFFF and of 0 both clear it. A single transfer is swept over 16 start
+       offsets against a clearing write and against a read: at each distance exactly one of
+       them sees the transfer, so none is lost or counted twice. 0x0018 now stands for an
+       unmapped address, since 0x0014 no longer gives DECERR.
+   * - ``disable``
+     - the count holds while ``CTRL.enable`` falls with words queued, rises by one when the
+       presented word transfers, and is exact at the end
+   * - ``reset_core``
+     - a core reset while detections leave clears it, checked by a read presented as the
+       reset ends, and the reset value is 0
+   * - ``reset_cfg``
+     - a configuration reset keeps the count, and the count is exact at the end of the frame
+   * - ``saturation`` (``make eco-saturation``)
+     - every window is a detection over stripes of 1,024, 1,024 and 500 rows: 65,773
+       transfers read 0xFFFF, and a clear then restarts the count at 53
+
+``saturation`` takes 330,565 cycles (3.3 s in the simulator), too long for the runs that
+sign-off repeats on netlists and mutants, so it is not among the design's runs. It runs in
+CI and before the ECO's sign-off, and the ECO's configuration plants a count that wraps
+(``eco/faults/no_saturation.sh``) to show that it fails then. The bench's cycle count for
+``bench_cycles`` is unchanged (116,223), and the twelve runs grew by about 29,000 cycles,
+mostly in ``axil`` and ``reset_core``.
+
+Each new check was seen to fail on a copy of the patched RTL that broke its rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule broken in the copy
+     - runs that failed
+   * - the clear drops a transfer registered at the same edge
+     - ``axil`` (a transfer 3 edges after the handshake is lost)
+   * - the increment wins over the clear
+     - ``axil``
+   * - the handshake ignores ``tready``
+     - ``workload``, ``reset_core``, ``reset_cfg``, ``axil``, ``disable``
+   * - the count does not saturate
+     - ``saturation`` (reads 0x00ED)
+   * - words dropped by ``CTRL.enable`` = 0 are counted
+     - ``disable``
+   * - the core reset keeps the count
+     - ``reset_core`` (reads 54)
+   * - the configuration reset clears the count
+     - ``reset_cfg``
+   * - a write loads its data instead of clearing
+     - ``axil``
+   * - 0x0014 decoded as ``LATENCY``
+     - several runs
+   * - the RTL of release 1.0
+     - every run that reads 0x0014 (DECERR)
+
+Under the ECO's configuration the mutant draw of sign-off caught 29 of 30 (96.7%) and 18 of
+20 control mutants (90%). The survivors are the three of release 1.0 (see "Mutants"). The
+draw put ``detection_ready`` stuck at 0 into the new logic, which ``disable`` caught, and two
+further draws with other seeds put ``is_detections`` inverted there among others, all
+caught. What the bench cannot see is listed under "Known limits".
+
 Tile testbench
 --------------
 
@@ -669,3 +746,9 @@ Known limits
 * Both benches take the lane count and chain widths as local constants equal to those of the
   package, so that they compile against a netlist without it. They must follow a change of
   ``LANES``.
+* ``DETECTIONS``: the bench cannot see which ``clk`` edge takes a read or a clearing write, so
+  a count that moved at the transfer's own edge rather than the next would pass. Clears are
+  checked against single transfers, not in steady traffic. A count that does not saturate
+  is caught only by ``make eco-saturation``, so a mutant of that kind would survive the
+  sign-off runs; the planted fault of the ECO's configuration shows that the long run
+  catches it.

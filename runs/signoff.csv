@@ -29,3 +29,19 @@ allier_top,setup_slack_ns,0.22034
 allier_top,synth_cells,35919
 allier_top,timed_endpoints,38418
 allier_top,wire_length_um,4.76512e+06
+allier_top_eco1,bench_corner_latency,6
+allier_top_eco1,bench_cycles,116223
+allier_top_eco1,bench_feat2_cycles,16
+allier_top_eco1,cell_area_um2,894907
+allier_top_eco1,core_area_um2,7.24255e+06
+allier_top_eco1,die_area_um2,7.36638e+06
+allier_top_eco1,excepted_endpoints,8
+allier_top_eco1,exceptions,8
+allier_top_eco1,hold_slack_ns,0.085328
+allier_top_eco1,max_delays_ns,3
+allier_top_eco1,period_ns,7.3
+allier_top_eco1,power_mw,86.7592
+allier_top_eco1,setup_slack_ns,0.223486
+allier_top_eco1,synth_cells,35900
+allier_top_eco1,timed_endpoints,38503
+allier_top_eco1,wire_length_um,4.77964e+06
