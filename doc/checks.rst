@@ -263,6 +263,42 @@ tiles' full layouts, so the tiles' geometry was checked there too. Metal density
 Results
 -------
 
+Release 1.1
+~~~~~~~~~~~
+
+``make own-checks-eco`` on the layout of run 010 (``build/eco/top`` with the tile of release
+1.0, sign-off run ``build/signoff/allier_top_eco1``) passed every check in 1,594 s (log
+``build/eco_own_checks.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, func
+     - setup +0.223 ns slow and +2.468 ns fast, hold +0.230 ns slow and +0.085 ns fast, TNS 0
+   * - flat timing, scan_shift
+     - setup +26.00 ns slow and +28.26 ns fast, hold +0.230 and +0.085 ns, TNS 0
+   * - core skew across the tiles
+     - 0.238 ns slow, 0.135 ns fast
+   * - IR split
+     - top 0.090% VDD and 0.103% VSS; with the tile 0.129% and 0.140%
+   * - SRAM grid current
+     - at most 18.4% of the limit
+   * - TopMetal2 spacing
+     - closest wide pair 27.8 um, in the DEF and the GDS
+   * - channels, pin alignment, tile utilization
+     - 19.20 um with no cells; 287 of 287 east pins on their partner's track; 54.0% and 67.1%
+   * - scan shift through every chain
+     - 8 chains, 19,143 registers (chain 4 2,565 and chain 5 2,581)
+   * - stricter antenna reading
+     - no marker on the ECO's top GDS nor on the tile's
+   * - four-state check of the patched RTL
+     - pass
+
+Release 1.0
+~~~~~~~~~~~
+
 The figures below are from ``make own-checks`` (log ``build/checks/own_checks.log``) on the
 top's final files of the flow run that wrote ``build/top/6_final.*`` at 03:30 (sha256 of
 ``6_final.v`` 16203fe4, ``6_final.def`` b1f2edbb, ``6_final.gds`` aa14b7c1), the tile's
