@@ -157,7 +157,7 @@ own-checks-eco:
 .PHONY: handoff-eco
 handoff-eco: $(ECO_VIEWS)/allier_top.lef
 	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco HANDOFF_WORK=build/handoff_eco_work \
-		HANDOFF_TOP=$(ECO_TOP) HANDOFF_TOP_VIEWS=$(ECO_VIEWS) HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF)
+		HANDOFF_TOP=$(ECO_TOP) HANDOFF_TOP_VIEWS=$(ECO_VIEWS) HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF_TOP_RUN=allier_top_eco1
 
 # PICTURE
 # The west side of the ECO'd top with the new cells highlighted; doc/pictures holds a copy.

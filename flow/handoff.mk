@@ -9,6 +9,7 @@ HANDOFF_TILE ?= build/tile
 HANDOFF_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
 HANDOFF_TILE_SIGNOFF ?= build/signoff/allier_tile
 HANDOFF_TOP_SIGNOFF ?= build/signoff/allier_top
+HANDOFF_TOP_RUN ?= allier_top
 HANDOFF_TOP ?= $(TOP)
 HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS)
 
@@ -55,7 +56,7 @@ handoff: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_MADE) $(HANDOFF_CH
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --out $(HANDOFF)/manifest.tsv \
 		--note "Abstract check of allier_top under the notch rule '$(HANDOFF_NOTCH)'; constraints checked by port slack against sign-off's." \
 		--level allier_tile $(HANDOFF_TILE_SIGNOFF) $(HANDOFF_TILE)/6_final.def \
-		--level allier_top $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_TOP)/6_final.def \
+		--level allier_top $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_TOP)/6_final.def --run-name allier_top=$(HANDOFF_TOP_RUN) \
 		$(foreach level,allier_tile allier_top,$(foreach mode,$(HANDOFF_MODES),--source $(level)/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc))
 
 # SUPPLY NETLISTS

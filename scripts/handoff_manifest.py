@@ -79,10 +79,13 @@ def main():
     parser.add_argument("--source", action="append", default=[], metavar="FILE=SOURCE",
                         help="a hand-off file written from a file that sign-off read, such as an SDC from the constraints")
     parser.add_argument("--note", action="append", default=[], help="a line for the manifest's head, such as a check's setting")
+    parser.add_argument("--run-name", action="append", default=[], metavar="LEVEL=NAME",
+                        help="the configuration name of a level's sign-off run where it is not the level's, as for an ECO")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     sources = dict(item.split("=", 1) for item in args.source)
+    run_names = dict(item.split("=", 1) for item in args.run_name)
     rows, problems = [], []
     try:
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
@@ -92,8 +95,8 @@ def main():
         header += [f"# {note}" for note in args.note]
         for name, run_folder, def_file in args.level:
             run, report_digest = read_run(run_folder)
-            if run["name"] != name:
-                problems.append(f"{run_folder} is the sign-off run of {run['name']}, not of {name}")
+            if run["name"] != run_names.get(name, name):
+                problems.append(f"{run_folder} is the sign-off run of {run['name']}, not of {run_names.get(name, name)}")
             read = {value: path for path, value in run["inputs"].items()}
             header.append(f"# {name}: sign-off run {run_folder} (report.json sha256 {report_digest[:16]}), "
                           f"SIGNOFF {run['verdict']}, signoff {run.get('version', 'version not given')}")
