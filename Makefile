@@ -279,6 +279,6 @@ signoff: signoff-tile
 	exit $$status
 
 signoff-top: route-top views-top
-	signoff run signoff/allier_top.toml --out build/signoff/allier_top; echo $$? > $(TOP)/signoff.status
+	status=0; signoff run signoff/allier_top.toml --out build/signoff/allier_top || status=$$?; echo $$status > $(TOP)/signoff.status
 	$(MAKE) --no-print-directory own-checks
 	exit "$$(cat $(TOP)/signoff.status)"

@@ -140,7 +140,7 @@ ECO_CHECKS := CHECK_OUT=build/checks_eco CHECK_TOP_DEF=$(ECO_TOP)/6_final.def CH
 	CHECK_TOP_NETLIST=$(ECO_TOP)/6_final.v CHECK_TOP_VIEWS=$(ECO_VIEWS) CHECK_TOP_SIGNOFF=$(ECO_SIGNOFF)
 .PHONY: signoff-eco own-checks-eco
 signoff-eco: route-eco views-eco eco-equiv eco-saturation
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF); echo $$? > $(ECO_TOP)/signoff.status
+	status=0; signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF) || status=$$?; echo $$status > $(ECO_TOP)/signoff.status
 	$(MAKE) --no-print-directory own-checks-eco
 	exit "$$(cat $(ECO_TOP)/signoff.status)"
 
