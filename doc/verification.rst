@@ -739,7 +739,8 @@ Known limits
 * The crossbar timing covers one group of one feature with no builder write. It has no
   figure for a group that starts from the pointers of earlier groups.
 * The gate-level runs with the checks of this revision passed in the whole sign-off runs of
-  runs 008 and 009 (``gatesim``, 24 of 24 items, on the synthesized and the final netlists).
+  runs 008 and 009 (``gatesim``, 24 of 24 items, on the synthesized and the final netlists),
+  and with the patched bench on the ECO's netlists in runs 010 and 011 (24 of 24).
 * Sixteen ports on one bank are out of reach of the inputs (see "Crossbar timing"), so the
   wait bound of 16 cycles is checked but never met. The longest wait seen is 15 cycles.
 * ``scan_out`` is not checked (0 in the RTL, stitched after placement).
