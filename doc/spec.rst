@@ -247,6 +247,15 @@ address and data at the edge where it sees the request, so an access is performe
 not at all. The slave also samples the synchronised core reset, ends an access in progress
 with SLVERR when it sees it, and accepts nothing new until it falls.
 
+Release 1.1 adds ``DETECTIONS`` at word 0x005 (interface, "Register map"). A register in
+``allier_regs`` takes the detection port's handshake (``m_axis_det_tvalid`` and
+``m_axis_det_tready``) at every edge, because ``tready`` arrives 3.6 ns into the cycle and a
+16-bit increment behind it would not close at the slow corner. A 16-bit count beside
+``LATENCY`` adds the registered handshake at the next edge and stops at 0xFFFF. A write to the
+register loads the count with the registered handshake, so a transfer at the clearing edge is
+kept. The count is read and cleared through the same handshake as every other register, and
+the core reset clears it.
+
 Clocks, resets and test
 -----------------------
 
@@ -263,3 +272,5 @@ The RTL was frozen at commit ``017dd56``, after the first whole sign-off of both
 Coverage then stood at 99.4% of lines and 98.4% of branches in the tile and 98.5% and 97.4%
 at the top, and it is checked in CI from then on. A later RTL change needs a reason from a
 report, a review finding or a failing test, and is listed with it in the run records.
+Release 1.1 changes the RTL once, by the ECO that adds ``DETECTIONS``. That change is kept as a
+patch of the frozen files, and the repository's RTL stays as frozen.

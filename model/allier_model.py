@@ -32,9 +32,11 @@ STATUS = 0x0004
 SCALE = 0x0008
 STAGES = 0x000C
 LATENCY = 0x0010
+DETECTIONS = 0x0014
 STAGE_THRESHOLD = 0x0100
 STAGE_FIRST = 0x0180
 FEATURE = 0x2000
+DETECTIONS_MAX = 0xFFFF
 
 
 def to_signed(value, bits):
@@ -286,6 +288,24 @@ def _window(I, P, x0, y0, cascade, compiled):
 
 def detection_word(x0, y0, scale, value):
     return (x0 & 0x7F) << 25 | (y0 & 0x3FF) << 15 | (scale & 0xF) << 11 | (value & 0x7FF)
+
+
+# DETECTION COUNT
+
+class DetectionCount:
+    def __init__(self):
+        self.value = 0
+        self.registered = False
+
+    # One clk edge. The handshake is registered first, so a transfer is counted at the next
+    # edge, after a clear by a write at that edge.
+    def edge(self, transfer, write=False):
+        if write:
+            self.value = int(self.registered)
+        elif self.registered:
+            self.value = min(self.value + 1, DETECTIONS_MAX)
+        self.registered = bool(transfer)
+        return self.value
 
 
 def window_origins(height):

@@ -6,10 +6,10 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from allier_model import (  # noqa: E402
-    COLUMNS, Cascade, Feature, Rect, band_of, bank_conflicts, classify_stripe, conflict_free,
-    detection_word, feature_sum, group_tiles, integral, issue_schedule, lane_result,
-    row_group, realistic_cascade, rect_sum, run_stream, stage_trace, stream_beats,
-    synthetic_image, to_signed, window_origins, window_result)
+    COLUMNS, DETECTIONS_MAX, Cascade, DetectionCount, Feature, Rect, band_of, bank_conflicts,
+    classify_stripe, conflict_free, detection_word, feature_sum, group_tiles, integral,
+    issue_schedule, lane_result, row_group, realistic_cascade, rect_sum, run_stream,
+    stage_trace, stream_beats, synthetic_image, to_signed, window_origins, window_result)
 
 
 def flat(height, value):
@@ -305,6 +305,35 @@ def test_realistic():
     for word in words:
         x0, y0 = word >> 25, word >> 15 & 0x3FF
         assert window_result(integral(rows), x0, y0, cascade)[0]
+
+
+# DETECTION COUNT
+
+def test_detection_count():
+    count = DetectionCount()
+    assert [count.edge(t) for t in (1, 1, 0, 1, 0, 0)] == [0, 1, 2, 2, 3, 3]
+
+    # A write at the edge that registers a transfer keeps it, one edge later it does not
+    count.edge(1)
+    assert count.edge(0, write=True) == 1
+    count.edge(1)
+    count.edge(0)
+    assert count.value == 2
+    assert count.edge(0, write=True) == 0
+    assert count.edge(0, write=True) == 0
+
+    count.value = DETECTIONS_MAX - 1
+    assert [count.edge(t) for t in (1, 1, 1, 0)] == [DETECTIONS_MAX - 1, DETECTIONS_MAX,
+                                                      DETECTIONS_MAX, DETECTIONS_MAX]
+    assert count.edge(0, write=True) == 0
+
+
+def test_every_window_detected():
+    # One feature without rectangles against the lowest stage threshold
+    cascade = Cascade([Feature((), 0, 0, 0, True)], [0], [-32768], 1)
+    assert len(classify_stripe(flat(24, 0), cascade)) == len(window_origins(24)) == 53
+    transfers = sum(len(window_origins(height)) for height in (1024, 1024, 500))
+    assert transfers == 65773 > DETECTIONS_MAX
 
 
 # ISSUE SCHEDULE
