@@ -39,7 +39,6 @@ include flow/checks.mk
 include flow/antenna.mk
 include flow/handoff.mk
 include flow/breakdown.mk
-include eco/eco.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -228,7 +227,7 @@ sim: bench-tile bench-top
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others, and ci fails if any did.
 CI_STEPS := bench-tile bench-top place-tile equiv-tile early-tile early-top check-floorplan check-final-tile check-scan-tile \
-	check-floorplan-top check-abstract-floorplan bench-monitors eco-bench eco-saturation
+	check-floorplan-top check-abstract-floorplan bench-monitors bench-saturation
 .PHONY: ci bench-tile bench-top early-top
 ci:
 	@failed=""; passed=0; \
@@ -255,6 +254,18 @@ bench-monitors: $(call design_files,designs/allier_top.json) $(TOP_MODELS) tb/al
 		grep -h "^bank monitors\|^scheduler monitor" build/bench_monitors/$$name.log || true; \
 	done; [ -z "$$failed" ] || { echo "bench-monitors failed:$$failed"; exit 1; }
 
+# SATURATION RUN
+# More than 65,535 detections need about 330,000 clk cycles, which is too long for the runs
+# that sign-off repeats on netlists and mutants, so this run is kept out of the design's
+# plusargs.
+.PHONY: bench-saturation
+bench-saturation: $(call design_files,designs/allier_top.json) $(TOP_MODELS) tb/allier_tb.sv
+	mkdir -p build/bench_saturation
+	$(call simulate_bench,allier_tb,$(call design_files,designs/allier_top.json) $(TOP_MODELS) tb/allier_tb.sv \
+		+test=saturation +period_ns=7.3,build/bench_saturation/saturation.log) || true
+	grep -h "saturation:\|^checks" build/bench_saturation/saturation.log || true
+	grep -q "^BENCH PASS" build/bench_saturation/saturation.log || { tail -20 build/bench_saturation/saturation.log; exit 1; }
+
 bench-tile:
 	signoff run signoff/allier_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/allier_tile.ci
 
@@ -267,16 +278,12 @@ early-top: synth-top
 	signoff run signoff/allier_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/allier_top.early
 
 # SIGN-OFF
-# Release 1.0 from a clean checkout, both levels to GDS and views, then the command on each,
-# and then ECO 1 on the release's routed top, signed off as release 1.1. The tile goes first,
-# because the top's check of levels reads the tile's passed run. The own checks read the
-# sign-off runs, so each set comes after its run, and runs even when that run fails.
+# Both levels from a clean checkout to GDS and views, then the command on each. The tile goes
+# first, because the top's check of levels reads the tile's passed run. The own checks read
+# the sign-off run, so they come after it, and run even when it fails.
 .PHONY: signoff signoff-top
 signoff: signoff-tile
-	status=0; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-top
 
 signoff-top: route-top views-top
 	status=0; signoff run signoff/allier_top.toml --out build/signoff/allier_top || status=$$?; echo $$status > $(TOP)/signoff.status

@@ -8,6 +8,15 @@ synth = "build/top/synth.v"
 def = "build/top/6_final.def"
 gds = "build/top/6_final.gds"
 
+# PLANTED FAULTS
+# The count's saturation needs more transfers than the design's bench runs give, so the long
+# run catches a count that wraps.
+[[fault]]
+name = "no_saturation"
+build = "sh tests/faults/no_saturation.sh"
+command = "make --no-print-directory bench-saturation"
+says = "DETECTIONS 000000ed"
+
 # DECKS
 # The main rules alone, as at a release over 10,000 cells: the extra rules run on one core
 # and took over an hour on dies of this size.

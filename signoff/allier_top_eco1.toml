@@ -1,141 +1,0 @@
-# ECO 1 of the top: the DETECTIONS register, made on the routed database of release 1.0
-# (build/top) by the stages of eco/eco.mk, and signed off as release 1.1. The locked limits are
-# the release's; the patched design, the resynthesized netlist, the [frozen] table against the
-# release and the ECO's own goals are below.
-include = "signoff/allier_top.limits.toml"
-design = "designs/allier_top_eco1.json"
-patience = 6                      # 41,000 cells after the tree and repair, 21 SRAMs, four hardened tiles and a 5.5 mm2 die for the decks
-related_clocks = [["clk", "cfg_clk"]]
-
-[files]
-synth = "build/eco/synth.v"
-def = "build/eco/top/6_final.def"
-gds = "build/eco/top/6_final.gds"
-
-# FROZEN
-# The ECO starts from the routed top of release 1.0. Ports, pins, pin order, outline and the
-# places of its cells are kept. The clock tree takes the 17 new registers and the leaf
-# buffers that clock them, each named here.
-[frozen]
-start = "build/top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.detections*", "u_regs.detection_transfer*", "eco1_clock_leaf_*"]
-reason = "the DETECTIONS counter and its registered handshake are new registers of release 1.1, clocked from new leaf buffers beside existing leaves where no neighbouring leaf had room under the fanout limit of 8"
-
-# ECO GOALS
-# Derived in the run record of ECO 1 from the plan's estimate of under 200 cells added and
-# none removed.
-[[goal]]
-figure = "cells_added"
-max = 200
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 700
-
-# FAULTS
-# Saturation needs over 65,535 transfers, which only the long run of make eco-saturation
-# reaches, so a count that wraps is planted here to show that the run catches it.
-[[fault]]
-name = "no_saturation"
-build = "sh eco/faults/no_saturation.sh"
-command = "make --no-print-directory eco-saturation"
-says = "DETECTIONS 000000ed"
-
-# DECKS
-# The main rules alone, as at a release over 10,000 cells: the extra rules run on one core
-# and took over an hour on dies of this size.
-[decks]
-extra_rules = false
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/allier_top_func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/allier_top_scan_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "allier_tile"
-lef = "build/tile/views/allier_tile.lef"
-gds = "build/tile/views/allier_tile.gds"
-lib = { slow = "build/tile/views/allier_tile_slow_1p08V_125C.lib", typical = "build/tile/views/allier_tile_typ_1p20V_25C.lib", fast = "build/tile/views/allier_tile_fast_1p32V_m40C.lib" }
-
-# PORTS IN THE OTHER MODE
-# The locked budgets hold the scan ports in shift and the functional ports in func. In the
-# other mode each keeps a budget too, counted from the registers' mean clock arrival: the scan
-# ports a quarter of the period, as in shift, and the functional ports their functional
-# budgets against the shift clock.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 1.825]
-output_ns = [0.0, 1.825]
-driver = "sg13g2_buf_4"
-load_ff = 10.0
-
-[[timing.port]]
-name = ["s_axis_pix_*"]
-modes = ["scan_shift"]
-input_ns = [0.0, 2.6]
-output_ns = [0.0, 2.6]
-driver = "sg13g2_buf_4"
-load_ff = 10.0
-
-[[timing.port]]
-name = ["m_axis_det_*"]
-modes = ["scan_shift"]
-input_ns = [0.0, 3.6]
-output_ns = [0.0, 3.6]
-driver = "sg13g2_buf_4"
-load_ff = 10.0
-
-[[timing.port]]
-name = ["s_axil_*"]
-modes = ["scan_shift"]
-input_ns = [0.0, 6.6]
-output_ns = [0.0, 6.6]
-driver = "sg13g2_buf_4"
-load_ff = 10.0
-
-# UNREAD PORTS
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot", "s_axil_wstrb"]
-reason = "the register map (Allier-IIE interface, Register map) ignores the byte-address bits, the protection bits and the write strobes: every access is a whole 32-bit register"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the core's flops are swapped for scan flops after the floorplan and stitched into chains 4 to 7 after global placement; the RTL ties scan_out[7:4] low and leaves scan_in[7:4] open"
-
-# RESETS
-# Scan shift holds both resets inactive by case analysis, and sign-off does not search a mode
-# that only shifts, so the resets' crossing is listed for func alone.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "each reset reaches only the first stage of the two-flop synchroniser of its own clock (allier_reset_sync)"
