@@ -27,3 +27,31 @@ $(BREAKDOWN)/kept/cells.txt: $(BREAKDOWN_INPUTS)
 $(BREAKDOWN)/trial/cells.txt: $(BREAKDOWN_INPUTS)
 	mkdir -p $(@D)
 	$(call synthesize_trial,allier_top,$(TOP_RTL),$(TOP_SDC),$(@D),$(BREAKDOWN_WORDS))
+
+# POWER BREAKDOWN
+# Reads a sign-off run of each level, with its power, layout and parasitics, and splits the
+# power by group and by unit. Each register's power at its clock pin comes from a second
+# power analysis with its data pins held still.
+POWER_TOP_RUN ?= build/signoff/allier_top
+POWER_TILE_RUN ?= build/signoff/allier_tile
+POWER_OUT ?= build/power
+
+.PHONY: power-breakdown
+power-breakdown: scripts/power_breakdown.py scripts/power_clock_pins.tcl
+	mkdir -p $(POWER_OUT)
+	for level in top tile; do \
+		run=$$( [ $$level = top ] && echo $(POWER_TOP_RUN) || echo $(POWER_TILE_RUN) ); \
+		env "POWER_LIBS=$(TYP_LIB_FILES) $$(ls $$run/power/macro*.lib 2>/dev/null | tr '\n' ' ')" \
+			POWER_ODB=$$run/layout/final.odb POWER_SPEF=$$run/parasitics/typ_1p20V_25C.spef \
+			POWER_PORTS_SDC=$$run/power/ports.sdc POWER_ACTIVITY=$$run/activity/activity.tcl \
+			POWER_REGISTER_CELLS='^sg13g2_s?dfrbp' POWER_OUT=$(POWER_OUT)/$${level}_registers.tsv \
+			$(OPENROAD) -no_splash -exit scripts/power_clock_pins.tcl > $(POWER_OUT)/$${level}_registers.log 2>&1 \
+			|| { tail -20 $(POWER_OUT)/$${level}_registers.log; exit 1; }; \
+		grep "^registers" $(POWER_OUT)/$${level}_registers.log; \
+	done
+	tile_mw=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+		$(POWER_TILE_RUN)/report.json); \
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_TILE_RUN) --registers $(POWER_OUT)/tile_registers.tsv \
+		--level tile --out $(POWER_OUT)/tile.rst; \
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_TOP_RUN) --registers $(POWER_OUT)/top_registers.tsv \
+		--level top --tile-mw $$tile_mw --out $(POWER_OUT)/top.rst
