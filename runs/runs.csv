@@ -20,3 +20,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 010,top,ECO 1 on the routed top (release 1.1 layout),0.223,0.000,0.085,0,0,894907
 011,top,release 1.1 (clean clone; ECO --release),0.223,0.000,0.085,0,0,894907
 012,top,power of release 1.1 by group and unit (no layout run),n/a,n/a,n/a,n/a,n/a,894907
+013,top,release 1.2 RTL: synthesis and goals (no layout run),n/a,n/a,n/a,n/a,n/a,627283

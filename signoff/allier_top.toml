@@ -8,6 +8,18 @@ synth = "build/top/synth.v"
 def = "build/top/6_final.def"
 gds = "build/top/6_final.gds"
 
+# RELEASE 1.2 GOALS
+# Derived in run 013 before the first layout run, from run 012's breakdown and the synthesis
+# of the revised RTL: the expected saving less half of it for the area and less 30% for the
+# power. Release 1.1 gave 894,907 um2 and 86.76 mW.
+[[goal]]
+figure = "cell_area_um2"
+max = 883800
+
+[[goal]]
+figure = "power_mw"
+max = 76.4
+
 # PLANTED FAULTS
 # The count's saturation needs more transfers than the design's bench runs give, so the long
 # run catches a count that wraps.
