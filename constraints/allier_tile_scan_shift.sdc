@@ -9,10 +9,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# TEST CONTROL
-# Shift holds the enable high: every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
@@ -43,6 +39,12 @@ set_input_delay {*}$outside -min 0.00 [get_ports {cp_rsp_valid[*] cp_rsp_data[*]
 set_output_delay {*}$outside -max 38.28 [get_ports {cp_req_valid[*] cp_req_bank[*] cp_req_addr[*]}]
 set_output_delay {*}$outside -min 0.00 [get_ports {cp_req_valid[*] cp_req_bank[*] cp_req_addr[*]}]
 
-# RESET AND SCAN ENABLE
-set_input_delay {*}$outside -max 36.28 [get_ports {rst_n scan_en}]
-set_input_delay {*}$outside -min 0.00 [get_ports {rst_n scan_en}]
+# RESET
+set_input_delay {*}$outside -max 36.28 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.00 [get_ports rst_n]
+
+# SCAN ENABLE
+# Shift leaves the enable free, so that its tree is timed to every SCE pin. It gets the
+# top's quarter of the shift period.
+set_input_delay {*}$outside -max 10.00 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.00 [get_ports scan_en]

@@ -8,8 +8,7 @@ set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST CONTROL
-# Shift holds the scan enable and the synchroniser bypass high.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds the synchroniser bypass high.
 set_case_analysis 1 [get_ports test_mode]
 
 # The tester holds both resets inactive while it shifts; with the bypass on they reach every
@@ -43,6 +42,16 @@ set_input_delay {*}$outside -max 10.00 [get_ports {scan_in[7]}]
 set_input_delay {*}$outside -min 0.00 [get_ports {scan_in[7]}]
 set_output_delay {*}$outside -max 10.00 [get_ports {scan_out[7]}]
 set_output_delay {*}$outside -min 0.00 [get_ports {scan_out[7]}]
+
+# SCAN ENABLE (clk, cfg_clk)
+# Shift leaves the enable free, so that its tree is timed to every SCE pin in the core, the
+# configuration registers and the tiles. It keeps the scan ports' quarter of the period.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 10.00 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.00 [get_ports scan_en]
+set outside [at_mean_arrival cfg_clk]
+set_input_delay {*}$outside -max 10.00 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0.00 -add_delay [get_ports scan_en]
 
 # FUNCTIONAL PORTS
 # Their registers hold shifted data while the tester masks the pins, so they keep their

@@ -29,8 +29,8 @@ Clock and margins
      - 5% early and late, cells and nets
 
 Timing is judged at the slow corner (1.08 V, 125 C), and hold also at the fast corner.
-``scan_en`` is held at 0 in ``func`` and at 1 in ``scan_shift``. The layout flow leaves it
-free so that repair also sees the shift paths.
+``scan_en`` is held at 0 in ``func`` and timed from its port in ``scan_shift``. The layout
+flow leaves it free in ``func`` too, so that repair also sees the shift paths.
 
 Every budget counts from the mean clock arrival at the tile's registers
 (``at_mean_arrival clk``). For a port, we first choose the time that the tile may use
@@ -133,8 +133,9 @@ Reset and scan enable
 removal. Inside the tile it fans out to every register, so it gets an allowance of 3.50 ns
 for its buffer tree: 7.30 - 0.22 - 3.50 = 3.58 ns. That leaves the top 3.58 ns for the
 synchroniser's clock to output (0.5 ns), its distribution to the four tiles, skew and
-variation. ``scan_en`` is held by case analysis in both modes and carries the same figures
-for the flow, which leaves it free.
+variation. ``scan_en`` carries the same figures in ``func``, where it is held at 0 outside the
+flow. In ``scan_shift`` it is free and gets the top's budget for the scan ports, a quarter of
+the shift period (0 / 10.00 ns), so that its tree is timed to every SCE pin.
 
 Scan chains
 -----------
@@ -219,9 +220,15 @@ Delays count from the mean clock arrival, and each port has the driver and load 
      - 0 / 38.28 ns
      - ``sg13g2_buf_4``
      - 20 fF on requests
-   * - ``rst_n``, ``scan_en``
+   * - ``rst_n``
      - scan_shift
      - 0 / 36.28 ns
+     - 
+     - ``sg13g2_buf_4``
+     - 
+   * - ``scan_en``
+     - scan_shift
+     - 0 / 10.00 ns
      - 
      - ``sg13g2_buf_4``
      - 

@@ -369,9 +369,18 @@ Placement
 
 Global placement alone puts a register between two two-pin nets anywhere on the line
 between them, and it drew each bank's registers halfway to the hub. The flow therefore sets
-each bank's read register and the hub's address, enable and write data registers for that
-bank on the three rows nearest the bank's pins, each near its pin, and holds them there. The
-write data then crosses into the quadrant once, not sixteen times.
+each bank's read register and the hub's address and enable registers for that bank on the
+three rows nearest the bank's pins, each near its pin, and holds them there.
+
+The hub's one write data register (``u_hub.bank_write_data[19:0]``) drives the data pins of
+all sixteen banks. Their centroid lies on the seam between the two middle bank rows, which
+has no rows. The placement script finds the register's flops by name and sets them at the
+point on the rows of a bank pin channel, spine end included, with the shortest longest
+Manhattan route to the 320 pins. They are held there through global placement, legalised
+with the rest and then fixed, and repair buffers their loads. The final stage times the
+path into the farthest bank at the slow corner and into the nearest at the fast corner
+(``build/top/reports/6_final_write_data.rpt``), and ``make pictures-top`` draws the register
+with its buffered nets (``build/top/6_final_write_data.png``).
 
 The partial blockages only steer global placement. They go before repair, because the
 legaliser takes them as full and pushed the tie cells of the banks' pins out of the channels.

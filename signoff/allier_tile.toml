@@ -91,9 +91,16 @@ driver = "sg13g2_buf_4"
 against = "mean"
 
 [[timing.port]]
-name = ["rst_n", "scan_en"]
+name = ["rst_n"]
 modes = ["scan_shift"]
 input_ns = [0.0, 36.28]
+driver = "sg13g2_buf_4"
+against = "mean"
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 against = "mean"
 

@@ -97,6 +97,15 @@ output_ns = [0.0, 6.6]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
+# SCAN ENABLE
+# Shift times the enable from its port to every SCE pin, with the scan ports' quarter of the
+# period.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
 # UNREAD PORTS
 [[allow]]
 what = "unread_input"

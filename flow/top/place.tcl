@@ -6,15 +6,37 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
 
-# BANK REGISTERS
-# Each bank's registers sit in the pin channel in front of its macro: the read register,
-# since the read takes most of the cycle, and the hub's address, enable and write data
-# registers, so that the write data crosses into the quadrant once as a broadcast bus and
-# not once for each bank. Global placement alone leaves them anywhere on the way to the
-# hub, since a register between two wires costs the same all along, so they are set here
-# by hand on the three rows nearest the macro, each near its pin, and held there.
 set block [ord::get_db_block]
 set rows [$block getRows]
+
+# WRITE DATA REGISTER
+# One register of the hub drives the write data pins of all sixteen banks.
+set write_data {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_hub\.bank_write_data\\?\[([0-9]+)\\?\]} [$inst getName] -> bit] && [[$inst getMaster] getName] in $scan_masters} {
+    dict set write_data $bit $inst
+  }
+}
+set data_pins {}
+dict for {bit inst} $write_data {
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $bank_master && [$iterm isInputSignal]} {
+      dict lappend data_pins $bit $iterm
+    }
+  }
+}
+set pin_count [llength [concat {*}[dict values $data_pins]]]
+if {[dict size $write_data] != 20 || [lindex [lsort -integer [dict keys $write_data]] end] != 19 || $pin_count != 320} {
+  error "place: expected one write data register u_hub.bank_write_data\[19:0\] on 320 bank pins, found [dict size $write_data] flops on $pin_count pins"
+}
+set write_data_names [lmap inst [dict values $write_data] { $inst getName }]
+
+# BANK REGISTERS
+# Each bank's registers sit in the pin channel in front of its macro: the read register,
+# since the read takes most of the cycle, and the hub's address and enable registers.
+# Global placement alone leaves them anywhere on the way to the hub, since a register
+# between two wires costs the same all along, so they are set here by hand on the three
+# rows nearest the macro, each near its pin, and held there.
 set step [[[lindex $rows 0] getSite] getWidth]
 set register_rows 3
 for {set bank 0} {$bank < 16} {incr bank} {
@@ -41,7 +63,7 @@ for {set bank 0} {$bank < 16} {incr bank} {
     if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
     foreach other [$net getITerms] {
       set inst [$other getInst]
-      if {$inst eq $macro || [[$inst getMaster] getName] ni $scan_masters} continue
+      if {$inst eq $macro || [[$inst getMaster] getName] ni $scan_masters || [$inst getName] in $write_data_names} continue
       if {([$iterm isOutputSignal] && [[$other getMTerm] getName] eq "D") || ([$iterm isInputSignal] && [$other isOutputSignal])} {
         lappend registers [list $inst [lindex [$iterm getAvgXY] 1]]
       }
@@ -63,6 +85,61 @@ for {set bank 0} {$bank < 16} {incr bank} {
     incr index
   }
 }
+
+# WRITE DATA POINT
+# The write data pins' centroid lies on the seam between the two middle bank rows, where
+# there are no rows. The register goes instead to the point on the rows of a bank pin
+# channel, spine end included, with the shortest longest route to the 320 pins, and repair
+# buffers its loads from there. The longest Manhattan distance from x, y is the largest of
+# u - min(u), max(u) - u, v - min(v) and max(v) - v, with u = x + y and v = x - y.
+set dbu [$block getDbUnitsPerMicron]
+set us {}
+set vs {}
+foreach pin [concat {*}[dict values $data_pins]] {
+  lassign [$pin getAvgXY] found x y
+  lappend us [expr {$x + $y}]
+  lappend vs [expr {$x - $y}]
+}
+lassign [list [tcl::mathfunc::min {*}$us] [tcl::mathfunc::max {*}$us] [tcl::mathfunc::min {*}$vs] [tcl::mathfunc::max {*}$vs]] u_min u_max v_min v_max
+set channels {}
+foreach {lower upper} {0 1 2 3} {
+  set bottom [tcl::mathfunc::max {*}[lmap bank {0 1 2 3} { [[$block findInst "g_bank\[[expr {4 * $lower + $bank}]\].u_bank.u_macro"] getBBox] yMax }]]
+  set top [tcl::mathfunc::min {*}[lmap bank {0 1 2 3} { [[$block findInst "g_bank\[[expr {4 * $upper + $bank}]\].u_bank.u_macro"] getBBox] yMin }]]
+  lappend channels [list $bottom $top]
+}
+set flop [lindex [dict values $write_data] 0]
+set flop_width [[$flop getMaster] getWidth]
+set best {}
+foreach row $rows {
+  set box [$row getBBox]
+  set in_channel 0
+  foreach channel $channels {
+    lassign $channel bottom top
+    set in_channel [expr {$in_channel || ([$box yMin] >= $bottom && [$box yMax] <= $top)}]
+  }
+  if {!$in_channel} continue
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set a [expr {max($y - $u_min, -$y - $v_min)}]
+  set b [expr {max($u_max - $y, $v_max + $y)}]
+  set x [expr {min(max(($b - $a) / 2, [$box xMin] + $flop_width / 2), [$box xMax] - $flop_width / 2)}]
+  set reach [expr {max($x + $a, $b - $x)}]
+  if {![llength $best] || $reach < [lindex $best 0]} {
+    set best [list $reach $x $y]
+  }
+}
+if {![llength $best]} {
+  error "place: no rows in the bank pin channels"
+}
+lassign $best reach point_x point_y
+
+# Held there through global placement, which draws the load enable's gates to it.
+foreach inst [dict values $write_data] {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($point_x - [$master getWidth] / 2)}] [expr {round($point_y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus FIRM
+}
+puts [format "write data: point %.2f, %.2f um, longest route %.1f um to the 320 bank pins" \
+  [expr {$point_x / $dbu}] [expr {$point_y / $dbu}] [expr {$reach / $dbu}]]
 
 # FIRST PLACEMENT
 global_placement -density $place_density
@@ -87,6 +164,7 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
 estimate_parasitics -placement
 repair_design
 
@@ -114,8 +192,23 @@ puts "ties: $moved moved to their macro pins"
 source [file join [file dirname [info script]] scan_tree.tcl]
 $scan_enable setDoNotTouch 0
 build_scan_tree $scan_enable 7 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+foreach inst [dict values $write_data] {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 check_placement -verbose
+
+# The register keeps the sites that legalization gave it.
+set reach 0
+dict for {bit inst} $write_data {
+  $inst setPlacementStatus FIRM
+  lassign [[$inst findITerm Q] getAvgXY] found x y
+  foreach pin [dict get $data_pins $bit] {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set reach [expr {max($reach, abs($pin_x - $x) + abs($pin_y - $y))}]
+  }
+}
+puts [format "write data: legalized, longest route %.1f um from a flop's output" [expr {$reach / $dbu}]]
 
 # SAVE
 write_db $::env(RESULTS_DIR)/3_place.odb

@@ -1,42 +1,45 @@
 source [file join [file dirname [info script]] open.tcl]
 
 read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # SCAN ENABLE TREE
-# Shift holds scan_en high. For this report it is freed and given a zero input delay, and
-# both clocks share the shift period, so every arrival counts from the same edge.
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 -clock clk [get_ports scan_en]
+# Shift times the enable from its port against both clocks. Insertion is the delay from the
+# port to each load, and the stage fails on a load that misses setup or hold.
 set sinks [concat [get_pins -hierarchical */SCE] [get_pins u_tile*/scan_en]]
 set report $::env(SCAN_ENABLE_REPORT)
 set out [open $report w]
+set misses {}
 foreach corner {slow fast} {
-  set latest 0.0
-  set earliest 1e9
-  set count 0
   foreach delay {max min} {
-    set file $report.$corner.$delay
-    report_checks -corner $corner -path_delay $delay -from [get_ports scan_en] -to $sinks -format end \
-      -group_path_count 100000 -endpoint_path_count 1 > $file
-    set text [open $file]
-    foreach line [split [read $text] \n] {
-      if {![regexp {^(\S+)\s+\(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required arrival slack]} continue
-      if {$delay eq "max"} {
-        set latest [expr {max($latest, $arrival)}]
-        incr count
-      } else {
-        set earliest [expr {min($earliest, $arrival)}]
-      }
+    set paths [find_timing_paths -from [get_ports scan_en] -to $sinks -corner $corner -path_delay $delay \
+      -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $paths] != [llength $sinks]} {
+      error "scan_en tree: [llength $paths] of [llength $sinks] loads timed at the $corner corner"
     }
-    close $text
+    set slacks {}
+    set insertions {}
+    foreach path $paths {
+      set points [get_property $path points]
+      lappend slacks [get_property $path slack]
+      lappend insertions [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    }
+    set slack($delay) [tcl::mathfunc::min {*}$slacks]
+    set latest($delay) [tcl::mathfunc::max {*}$insertions]
+    set earliest($delay) [tcl::mathfunc::min {*}$insertions]
+    if {$slack($delay) < 0} {
+      lappend misses "[dict get {max setup min hold} $delay] at the $corner corner"
+    }
+    report_checks -from [get_ports scan_en] -to $sinks -corner $corner -path_delay $delay > $report.$corner.$delay
   }
-  if {$count != [llength $sinks]} {
-    error "scan_en tree: $count of [llength $sinks] loads reported at the $corner corner"
-  }
-  puts $out [format "scan_en tree, scan_shift, %s corner: %d loads, insertion %.3f ns, earliest %.3f ns, skew %.3f ns" \
-    $corner $count $latest $earliest [expr {$latest - $earliest}]]
+  puts $out [format "scan_en tree, scan_shift, %s corner: %d loads, insertion %.3f ns, earliest %.3f ns, skew %.3f ns, setup slack %.3f ns, hold slack %.3f ns" \
+    $corner [llength $sinks] $latest(max) $earliest(min) [expr {$latest(max) - $earliest(min)}] $slack(max) $slack(min)]
 }
 close $out
+if {[llength $misses]} {
+  error "scan_en tree: misses [join $misses {, }]"
+}

@@ -44,11 +44,15 @@ $(TOP)/2_3_pdn.odb $(TOP)/2_3_pdn.def &: $(TOP)/2_2_scan.odb flow/top/pdn.tcl $(
 
 $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.guide &: $(TOP)/2_3_pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_FLOW)
 	$(call route,$(TOP_ENV),flow/top/place.tcl,$(TOP)/logs/3_place.log)
-	grep -E "^chain|^worst slack|^tns|^judge|^scan_en" $(TOP)/logs/3_place.log
+	grep -E "^chain|^write data|^worst slack|^tns|^judge|^scan_en" $(TOP)/logs/3_place.log
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/top/cts.tcl flow/top/channels.tcl flow/top/clock_report.tcl $(TOP_FLOW)
+# The scan enable's hold in shift is mended once the clock tree is built.
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/top/cts.tcl flow/top/channels.tcl flow/top/clock_report.tcl \
+		flow/top/scan_enable_hold.tcl constraints/allier_top_scan_shift.sdc $(TOP_FLOW)
 	$(call route_tree,$(TOP_ENV),flow/top/cts.tcl,$(TOP)/logs/4_cts.log,0.15)
 	grep -E "^reset trunk|^clock |^channels|^scan_en|^worst slack|^tns" $(TOP)/logs/4_cts.log
+	$(call route,$(TOP_ENV) SDC_FILE=constraints/allier_top_scan_shift.sdc,flow/top/scan_enable_hold.tcl,$(TOP)/logs/4_scan_enable.log)
+	grep "^scan_en hold" $(TOP)/logs/4_scan_enable.log
 
 $(TOP)/5_1_grt.odb $(TOP)/5_1_grt.guide &: $(TOP)/4_cts.odb flow/top/global_route.tcl flow/top/channels.tcl flow/top/clock_report.tcl $(TOP_FLOW)
 	$(call route,$(TOP_ENV),flow/top/global_route.tcl,$(TOP)/logs/5_1_grt.log)
@@ -59,14 +63,16 @@ route-top: $(TOP)/6_final.gds $(TOP)/reports/6_final_scan_enable.rpt
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/top/detail_route.tcl $(TOP_FLOW)
 	$(call route,$(TOP_ENV) RCX_RULES=$(RCX_RULES),flow/top/detail_route.tcl,$(TOP)/logs/5_2_route.log)
+	grep -E -A2 "^routed|^repair|^antenna round" $(TOP)/logs/5_2_route.log
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_2_route.odb flow/top/final.tcl flow/top/channels.tcl \
-		flow/top/clock_report.tcl $(TOP_FLOW)
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_2_route.odb flow/top/final.tcl \
+		flow/top/channels.tcl flow/top/clock_report.tcl $(TOP_FLOW)
 	$(call route,$(TOP_ENV) RCX_RULES=$(RCX_RULES),flow/top/final.tcl,$(TOP)/logs/6_final.log)
-	grep -E "^clock |^channels|^scan_en|^worst slack|^tns" $(TOP)/logs/6_final.log
+	grep -E "^clock |^channels|^scan_en|^write data|^worst slack|^tns" $(TOP)/logs/6_final.log
 
-$(TOP)/reports/6_final_scan_enable.rpt: $(TOP)/6_final.odb flow/top/scan_enable_report.tcl constraints/allier_top_scan_shift.sdc $(TOP_FLOW)
-	$(call route,$(TOP_ENV) SDC_FILE=constraints/allier_top_scan_shift.sdc RCX_RULES=$(RCX_RULES) SCAN_ENABLE_REPORT=$@,flow/top/scan_enable_report.tcl,$(TOP)/logs/6_scan_enable.log)
+$(TOP)/reports/6_final_scan_enable.rpt: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/top/scan_enable_report.tcl \
+		constraints/allier_top_scan_shift.sdc $(TOP_FLOW)
+	$(call route,$(TOP_ENV) SDC_FILE=constraints/allier_top_scan_shift.sdc SCAN_ENABLE_REPORT=$@,flow/top/scan_enable_report.tcl,$(TOP)/logs/6_scan_enable.log)
 	cat $@
 
 # The tiles and SRAMs come in whole from their own GDS.
@@ -84,12 +90,18 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def flow/top/gds.py $(TOP_TILE_VIEWS)/allier_
 # placed DEF, which is close to the flow's own route but not the same. The map needs the
 # router's heat map, which only the graphical build writes.
 .PHONY: pictures-top
-pictures-top: $(TOP)/3_place.png $(TOP)/3_place_congestion.png
+pictures-top: $(TOP)/3_place.png $(TOP)/3_place_congestion.png $(TOP)/6_final_write_data.png
 
 $(TOP)/3_place.png: $(TOP)/3_place.def flow/top/picture.tcl
 	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_DIR=$(TOP) PICTURE_RESOLUTION=2.0 \
 		$(OPENROAD) -no_splash -exit flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/picture.log; exit 1; }
+
+$(TOP)/6_final_write_data.png: $(TOP)/6_final.def flow/top/write_data_picture.tcl
+	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 \
+		$(OPENROAD) -no_splash -exit flow/top/write_data_picture.tcl > $(TOP)/logs/write_data_picture.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/write_data_picture.log; exit 1; }
+	grep "^write data picture" $(TOP)/logs/write_data_picture.log
 
 $(TOP)/3_place_congestion.png: $(TOP)/3_place.def flow/top/congestion.tcl
 	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_DIR=$(TOP) \
