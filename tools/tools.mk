@@ -83,3 +83,69 @@ synthesize_trial = sed -e 's/^set_register_policy keep$$/set_register_policy fre
 	gatesyn $(4)/synth_trial.tcl threads=$(THREADS) top=$(1) "files=$(2)" sdc=$(3) out=$(4) \
 	lib=$(SLOW_LIB_FILES) tech_lef=$(TECH_LEF) cell_lef=$(SC_LEF) "dont_use=$(SYNTH_DONT_USE)" $(5) \
 	> $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
+
+# EQUIVALENCE WITH AN EARLIER RELEASE
+RELEASE_EQUIVALENCE_BUDGET ?= 600
+RELEASE_RESET_TICKS ?= 4
+
+# $(call release_equivalence,TOP,GOLDEN_FILES,NETLIST,STAGES,DIR,CONSTANTS,CLOCKS,RESETS,MACRO_LIBS,BLACKBOXES)
+# Proves a netlist equal at its ports to the RTL of an earlier release, which is written as the
+# reference. Registers are free, so registers that were merged, made constant or given an enable
+# pass, and a library clock gate may stand for an enable. The run starts with RESETS (a YAML map
+# such as {rst_n: 0}) held for RELEASE_RESET_TICKS ticks, and the earlier release may power up
+# as any state serves. A register without a reset that the new RTL replaced by a constant shows
+# its power-up value in the earlier release, so only this one-way claim holds for them. Only
+# exit 0 passes.
+define release_equivalence
+	rm -rf $(5) && mkdir -p $(5)/in
+	gatesyn ref --top $(1) $(foreach lib,$(SLOW_LIB_FILES) $(9),--lib $(lib)) $(foreach box,$(10),--blackbox $(box)) \
+		--findings $(5)/in/golden.findings -o $(5)/in/golden.v $(2) > $(5)/golden.log 2>&1 || { tail -20 $(5)/golden.log; exit 1; }
+	cp $(3) $(5)/in/net.v
+	cp -r $(4) $(5)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/golden.v', 'in/golden.v.boxes']" \
+		"  - ['in/net.v', 'in/golden.v.boxes']" \
+		"verilog_design1_top: '$(1)'" \
+		"verilog_design2_top: '$(1)'" \
+		"liberty_files:" $(foreach lib,$(SLOW_LIB_FILES) $(9),"  - '$(abspath $(lib))'") \
+		"mode: replace" \
+		"reset: $(8)" \
+		"reset_cycles: $(RELEASE_RESET_TICKS)" \
+		"registers: free" \
+		"golden_x: dont_care" \
+		"coarse_cells: true" \
+		"clock_gates: as_enables" \
+		"clock:" $(foreach clock,$(7),"  - '$(clock)'") \
+		$(if $(word 2,$(7)),"control_rule: off") \
+		"constants: $(or $(6),{})" \
+		"hints: ['in/stages']" \
+		"budget_wall_s: $(RELEASE_EQUIVALENCE_BUDGET)" \
+		"threads: $(THREADS)" \
+		"report_json: 'report.json'" \
+		"log_file: 'eqcheck.log'" > $(5)/job.yaml
+	cd "$$(readlink -f $(5))" && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; \
+		tail -2 run.log; exit $$status; }
+endef
+
+# PORT TRACES
+# $(call simulate_bench_capped,TOP,FILES,LOG,THREADS): as simulate_bench, within THREADS threads.
+simulate_bench_capped = poppy sim -nospecify -DFUNCTIONAL --threads $(4) --build-threads $(4) --top $(1) $(2) > $(3) 2>&1
+
+# FORMAL PROPERTIES
+# $(call prove_properties,TOP,VERILOG_FILES,SV_FILES,DIR,DEPTH,CHECKER): proves by k-induction
+# the assertions of the checker instance CHECKER that SV_FILES bind into TOP. Every clock edge is
+# a step of its own, so the clock gates' latches and gated clocks act as in the circuit. The
+# RTL's own assertions are dropped, because they hold only with the rest of the design around
+# them. The reader inlines the bound checker, so its assertions are kept by instance name, and
+# the run stops if none is left. Only DONE (PASS) passes.
+define prove_properties
+	rm -rf $(4) && mkdir -p $(4)
+	printf '%s\n' "[options]" "mode prove" "depth $(5)" "multiclock on" "" "[engines]" "smtbmc yices" "" "[script]" \
+		"read_verilog -sv -formal $(abspath $(2))" "read_slang -D FORMAL $(abspath $(3)) --top $(1)" \
+		"prep -top $(1)" "chformal -remove -assert t:\$$check t:\$$assert %u */$(6).* %d" \
+		"select -assert-min 1 t:\$$check t:\$$assert %u */$(6).* %i" > $(4)/check.sby
+	sby -f -d $(4)/run $(4)/check.sby > $(4)/sby.log 2>&1 || { grep "summary\|DONE\|ERROR" $(4)/sby.log | tail -6; exit 1; }
+	grep -q "DONE (PASS, rc=0)" $(4)/sby.log || { tail -6 $(4)/sby.log; exit 1; }
+	grep "summary: successful\|DONE" $(4)/sby.log
+endef
