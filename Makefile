@@ -39,6 +39,7 @@ include flow/checks.mk
 include flow/antenna.mk
 include flow/handoff.mk
 include flow/breakdown.mk
+include flow/proofs.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -227,7 +228,7 @@ sim: bench-tile bench-top
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others, and ci fails if any did.
 CI_STEPS := bench-tile bench-top place-tile equiv-tile early-tile early-top check-floorplan check-final-tile check-scan-tile \
-	check-floorplan-top check-abstract-floorplan bench-monitors bench-saturation
+	check-floorplan-top check-abstract-floorplan bench-monitors bench-saturation proofs port-compare proof-faults
 .PHONY: ci bench-tile bench-top early-top
 ci:
 	@failed=""; passed=0; \

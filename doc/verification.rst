@@ -448,6 +448,141 @@ draw put ``detection_ready`` stuck at 0 into the new logic, which ``disable`` ca
 further draws with other seeds put ``is_detections`` inverted there among others, all
 caught. What the bench cannot see is listed under "Known limits".
 
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 removes, merges and ties off registers of the top and puts others behind clock
+gates. In functional mode it must behave at the top's ports exactly as release 1.1, cycle for
+cycle, and the bench, the model and the detection words do not see order or timing. Three
+checks therefore compare the RTL in ``rtl/`` with release 1.1's RTL in ``golden/release_1.1``:
+a proof for each changed unit, two properties where a value at an SRAM's pins is a don't-care,
+and a comparison of every port over the bench's runs. ``flow/proofs.mk`` holds the targets and
+the views, checkers and black-box ports they use are in ``proofs/``.
+
+Unit proofs
+~~~~~~~~~~~
+
+Each unit is synthesized from the new RTL with the flow's settings, its netlist is proved
+equal to that RTL as every netlist is, and the netlist is then proved equal at its ports to
+the release 1.1 RTL (``make proofs``). The second proof has free registers, so that merged,
+constant and newly enabled registers pass, and a clock gate may stand for an enable. It
+starts from the unit's reset held for four ticks, and release 1.1 may power up in whatever
+state serves. The one-way claim is needed because release 1.2 ties to 0 some bits that
+release 1.1 kept in registers without a reset (bits 15 and 25 of the detection words, bits
+112, 120 and 127 of the forward beat), and those show their power-up value in release 1.1
+until the first write. A proof that started both designs from the same power-up found that
+difference in the detection queue, and one that left the first ticks unseen found
+``priority_mask[0]`` powering up as 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - unit
+     - how it is compared
+   * - ``allier_hub``
+     - through ``allier_hub_view``, which leaves out the bank addresses and the shared write
+       data (see the properties); the port queues and bank arbiters are black boxes
+   * - ``allier_hub_bank_arbiter``
+     - through ``allier_hub_bank_arbiter_view``, without the bank address
+   * - ``allier_hub_port_queue``
+     - through a view that only renames it, since release 1.2 added ``scan_en``
+   * - ``allier_scheduler``
+     - with ``seq_data`` bits 112, 120 and 127 held at 0, as the feature store drives them
+   * - ``allier_scheduler_detections``
+     - with ``push_word`` bits 15 and 25 held at 0, as the scheduler drives them
+   * - ``allier_scheduler_pool``
+     - through a view whose ``insert_early`` is ``insert`` or any further cycle
+   * - ``allier_builder``, ``allier_feature_store``
+     - as they stand, with the SRAM macros compared at their pins
+   * - ``allier_top``
+     - with the tiles, port queues and bank arbiters as black boxes, and the three SRAM
+       wrappers swapped for views in ``proofs/`` that drive 0 on every pin the macro does
+       not read at that edge; the band banks' address and data pins are left to the
+       properties
+
+Every proof holds ``scan_en`` (and at the top ``test_mode``) at 0. The hub and the top take the
+port queues and bank arbiters as black boxes because the queues' entry gates open on a
+superset of the load that holds only while the valid bits form a thermometer: the checker
+finds that in one queue in 4 s but gave no answer within 600 s for sixteen. Release 1.1's
+boxes take their ports from ``proofs/boxes/``, where the ``scan_en`` that its instances leave
+open defaults to 0.
+
+The modules that did not change are covered by the equivalence of the netlists with their
+RTL, as before: ``allier_axil_slave``, ``allier_regs``, ``allier_chain_buffer`` (now on a gated
+clock, which the scheduler's proof covers), ``allier_clock_gate``, ``allier_reset_sync``,
+``allier_sync``, ``allier_scheduler_pick``, the three SRAM wrappers and the tile.
+
+Properties
+~~~~~~~~~~
+
+A bank's address now holds on idle cycles, and one write-data register serves the sixteen
+banks and loads only on a builder write. Release 1.1 loaded new values on such cycles that no
+bank read, so the two designs agree at these pins only where the bank reads them. The
+checker could not find that conditional relation (no answer within 600 s for the hub), so a
+checker module rebuilds release 1.1's register beside the new RTL and SymbiYosys proves by
+k-induction, with every clock edge a step of its own, that the two agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - checker
+     - assertion
+   * - ``proofs/allier_hub_bank_arbiter_check.sv``
+     - ``address_held``: while ``bank_enable`` is high, ``bank_address`` equals
+       ``write ? write_address : granted_address`` of the edge before
+   * - ``proofs/allier_hub_check.sv``
+     - ``write_data_held``: while any ``bank_write`` is high, ``bank_write_data`` equals
+       ``write_data`` of the edge before
+
+No SRAM enable is asserted in fewer cycles than in release 1.1. ``bank_enable``,
+``bank_write`` and ``bank_read`` are outputs of the hub and arbiter proofs, and the line store's
+and feature store's enables are macro pins in the builder, feature store and top proofs, so
+the proofs show them equal and no property on unused read data is needed.
+
+Port comparison
+~~~~~~~~~~~~~~~
+
+``make port-compare`` runs the locked bench on both releases with ``proofs/allier_port_trace.sv``
+bound into ``allier_top``. The trace samples every port 1 ps after each edge of ``clk`` and
+``cfg_clk`` and writes the samples that changed, and ``scripts/compare_port_traces.py`` compares
+the two files sample by sample. A missing or cut trace fails, and so does a run of another
+length. A bit that release 1.1 shows as x matches any value, because release 1.2 ties the two
+detection-word bits above to 0. All such samples were on ``m_axis_det_tdata`` bits 15 and 25,
+none while ``m_axis_det_tvalid`` was high.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make proof-faults`` applies each script in ``tests/faults/`` to a copy of the RTL and
+expects the checks named for it in ``flow/proofs.mk`` to fail by their verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - ``arbiter_priority``: ``priority_mask[0]`` reads 1
+     - arbiter proof, port comparison (13 of 13 runs)
+   * - ``arbiter_address_gate``: address clocked only on a granted read
+     - arbiter property
+   * - ``write_data_gate``: write data clocked only on writes to bank 0
+     - hub property
+   * - ``return_stage``: return tracking starts from the grant
+     - hub and top proofs
+   * - ``queue_head_gate``: head entry clocked only on a push
+     - queue proof, port comparison (13 of 13 runs)
+   * - ``forward_bit``: forward bit 121 tied to 0
+     - scheduler proof
+   * - ``detection_word_gate``: detection words clocked only on a push
+     - detection queue proof
+   * - ``pool_take_gate``: the pool's state gate leaves out the take
+     - pool proof
+   * - ``line_store_half``: the builder reads the half it writes
+     - builder proof
+   * - ``config_gate``: word half taken only on configuration writes
+     - feature store proof
+
 Tile testbench
 --------------
 
@@ -730,6 +865,11 @@ stripes are slower to classify than to receive as well.
 
 Known limits
 ------------
+
+* The release 1.2 proof of the top takes the port queues and bank arbiters as black boxes,
+  proved on their own, and ties the band banks' address and write-data pins to 0. The
+  properties cover those pins at the hub, so the wiring from the hub to the banks is checked
+  only by the port comparison.
 
 * At the ports the order of service is judged only through ``LATENCY`` on two directed
   groups, which start from known bank pointers. Any other difference in the order shows at

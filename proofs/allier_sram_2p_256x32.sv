@@ -1,0 +1,56 @@
+// Proof view of the two-port 256x32 SRAM wrapper: pins the macro does not read are shown as 0.
+module allier_sram_2p_256x32 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] macro_data;
+  logic [31:0] unused_port_a_data;
+
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(write_enable),
+    .A_WEN(write_enable),
+    .A_REN(1'b0),
+    .A_ADDR(write_enable ? write_address : 8'd0),
+    .A_DIN(write_enable ? write_data : 32'd0),
+    .A_DLY(1'b1),
+    .A_DOUT(unused_port_a_data),
+    .A_BM(write_enable ? {32{1'b1}} : 32'd0),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN(32'd0),
+    .A_BIST_BM(32'd0),
+    .B_CLK(clk),
+    .B_MEN(read_enable),
+    .B_WEN(1'b0),
+    .B_REN(read_enable),
+    .B_ADDR(read_enable ? read_address : 8'd0),
+    .B_DIN(32'd0),
+    .B_DLY(1'b1),
+    .B_DOUT(macro_data),
+    .B_BM(32'd0),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(8'd0),
+    .B_BIST_DIN(32'd0),
+    .B_BIST_BM(32'd0)
+  );
+
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+// Release 1.1 hub port queue with the scan enable that release 1.2 added to its ports.
+module allier_hub_port_queue_view
+  import allier_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   push,
+  input  logic [3:0]             push_bank,
+  input  logic [BANK_ADDR_W-1:0] push_address,
+  input  logic                   pop,
+  output logic                   head_valid,
+  output logic [BANKS-1:0]       head_select,
+  output logic [3:0]             head_bank,
+  output logic [BANK_ADDR_W-1:0] head_address
+);
+
+  logic unused_scan_en;
+
+  assign unused_scan_en = scan_en;
+
+  allier_hub_port_queue u_queue (.*);
+
+endmodule
