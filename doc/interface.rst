@@ -261,6 +261,8 @@ Each detection is one transfer on ``m_axis_det``.
    * - 10:0
      - score: the last stage's ``stage_sum - STAGE_THRESHOLD``, limited to 2047
 
+Windows start at even columns and rows, so bits 25 and 15 are always 0.
+
 The detections of one stripe come out in an order that depends on timing, so a checker
 must compare them as a set. Every detection of a stripe leaves before any detection of the
 next stripe. ``m_axis_det_tready`` may be held low for any time, and no detection is lost

@@ -262,8 +262,13 @@ Clocks, resets and test
 ``clk`` drives the tiles, the hub, the builder, the scheduler, the registers and all 21
 SRAMs. ``cfg_clk`` drives the AXI4-Lite slave only. Each reset passes a two-flop synchroniser
 of its own clock, which ``test_mode`` bypasses. The tiles take the synchronised core reset.
-The chain registers, the lane accumulators and the scheduler pool are clock-gated. Scan
-shift runs both clocks at 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1.
+The chain registers, the lane accumulators and the scheduler pool are clock-gated, and so is
+every register of the top that holds its value through a load enable in groups of eight bits
+or more: the hub's port queues, arbiter masks, bank addresses and shared write data, the
+scheduler's group store, pool state, forward beat, return buffer, result scores and
+detection words, and the feature store's write data. Each gate opens on an early superset of
+its registers' load condition, and the load condition stays in the RTL. Scan shift runs both
+clocks at 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1.
 
 RTL freeze
 ----------
@@ -272,5 +277,10 @@ The RTL was frozen at commit ``017dd56``, after the first whole sign-off of both
 Coverage then stood at 99.4% of lines and 98.4% of branches in the tile and 98.5% and 97.4%
 at the top, and it is checked in CI from then on. A later RTL change needs a reason from a
 report, a review finding or a failing test, and is listed with it in the run records.
-Release 1.1 changes the RTL once, by the ECO that adds ``DETECTIONS``. That change is kept as a
-patch of the frozen files, and the repository's RTL stays as frozen.
+Release 1.1 changed the RTL once, by the ECO that adds ``DETECTIONS``, kept then as a patch
+of the frozen files. Release 1.2 merges that patch into the RTL (commit ``abd78bd``), takes out
+the 354 registers that the function does not need and puts registers that hold behind clock
+gates (commits ``40cd09b``, ``b5d68cc`` and ``065855c``). Its RTL is frozen at commit ``065855c``, once the
+top's bench, coverage and mutants passed and every changed unit was proved equal to release
+1.1's RTL. In functional mode it behaves at the ports as release 1.1, cycle for cycle. The
+scan chains are shorter, so their lengths and order change.

@@ -42,11 +42,13 @@ PROOF_CONSTANTS_allier_feature_store := {scan_en: 0}
 
 # The hub and the top take the port queues and bank arbiters, proved on their own above, as black
 # boxes: the queues' entry gates open on a superset of the load that holds only while the valid
-# bits stay a thermometer, and the search finds that in one queue but not in sixteen. Release
-# 1.1's boxes take their ports from proofs/boxes/, where the scan enable that its instances
-# leave open defaults to 0.
+# bits stay a thermometer, and the search finds that in one queue but not in sixteen. The top
+# takes the scheduler as a box too: its group store is packed in release 1.2, so its registers'
+# names no longer match release 1.1's, and the search, which takes 70 s for the scheduler
+# alone, gave no answer in 600 s for the whole top. Release 1.1's boxes take their ports from
+# proofs/boxes/, where the scan enable that its instances leave open defaults to 0.
 PROOF_BOXES_allier_hub := allier_hub_port_queue allier_hub_bank_arbiter
-PROOF_BOXES_allier_top := allier_hub_port_queue allier_hub_bank_arbiter
+PROOF_BOXES_allier_top := allier_hub_port_queue allier_hub_bank_arbiter allier_scheduler
 
 PROOF_GOLDEN_allier_top := $(call sram_views,$(GOLDEN_RTL))
 PROOF_CANDIDATE_allier_top := $(call sram_views,$(CANDIDATE_RTL))

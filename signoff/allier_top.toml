@@ -112,6 +112,12 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot", "s_axil_wstrb"]
 reason = "the register map (Allier-IIE interface, Register map) ignores the byte-address bits, the protection bits and the write strobes: every access is a whole 32-bit register"
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["m_axis_det_tdata[15]", "m_axis_det_tdata[25]"]
+reason = "windows start at even columns and rows, so the lowest bits of x0 (bit 25) and y0 (bit 15) of a detection word are always 0 (Allier-IIE interface, Detection output), and release 1.2 ties them off"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
