@@ -10,7 +10,10 @@ floorplan, the flow, the bench and the checks, and the RTL is unchanged. R24 to 
 ECO 1 and release 1.1. R24 to R26 came from reading the ECO's plan against its budgets and
 the sign-off checks of an ECO, and R27 and R28 from reading release 1.0 as a block owner
 would. R24 to R26 were fixed in the ECO's stages, R27 in the Makefile and R28 in the README
-and the run records.
+and the run records. R29 to R34 concern release 1.2. R29 to R31 came from reading release 1.1
+as a block owner would, and R32 to R34 from a reader who had only the requirements and the
+plan with its release 1.2 section, and looked for faults in operation, at limits and mode
+changes, and against the budgets.
 The last column names the bench run, model or flow run that shows the failing case passing.
 Bench runs are those of the top-level testbench (``+test=NAME``), listed in the
 verification plan (Allier-IIE verification).
@@ -253,3 +256,44 @@ verification plan (Allier-IIE verification).
      - Releases are named by commit. The README and the run records say which commit each
        figure comes from and what changed after it.
      - The release record of release 1.1 (run 011)
+   * - R29
+     - medium
+     - ``flow/top/detail_route.tcl`` called the router's own post-route repair command, so the
+       top's layout scripts did not keep to OpenROAD's commands.
+     - Extraction, ``repair_design`` and ``repair_timing`` on the extracted wires,
+       legalization with the other cells locked and an incremental route of the changed nets,
+       repeated for load and slew until nothing changes. ``extract_parasitics`` is followed
+       by ``write_spef`` and ``read_spef`` everywhere.
+     - The release 1.2 top layout (run 014) and the step table of the tools README
+   * - R30
+     - medium
+     - ``scan_en`` was never timed. Both modes held it constant, so a late or racing enable at
+       the shift-to-capture edge would pass every check.
+     - Shift times ``scan_en`` from its port with the scan ports' quarter period at both
+       levels. On the released top it missed hold by 0.25 ns, and a flow stage now adds
+       delay cells at the port until every enable pin has 0.2 ns of hold.
+     - Sign-off's ``scan_shift`` mode at both levels (run 014), and the flow's scan-enable
+       report, which fails on a miss
+   * - R31
+     - low
+     - The kit's residual DRC rules ran on the top of release 1.0 but not on the ECO's top of
+       release 1.1.
+     - They run on each released top GDS.
+     - ``make check-drc-extra`` on the top of release 1.2 (run 015)
+   * - R33
+     - medium
+     - The plan claimed cycle equality in both modes, but shorter chains change every
+       ``scan_out`` sequence of release 1.1.
+     - Cycle equality is claimed in functional mode only. The new chain lengths and order are
+       published as a change that the integrator must take.
+     - The scan-shift simulation of the 1.2 netlist (own checks, run 014) and the
+       integration notes
+   * - R34
+     - low
+     - The centroid of the sixteen banks' write-data pins lies on the seam between the two
+       middle bank rows, where there is no site.
+     - The placement script puts the register by query at the point on a pin channel's rows
+       with the shortest longest route to the 320 pins. The final stage times the farthest
+       bank for setup and the nearest for hold.
+     - The placement picture of the register with its buffered nets and the timing report of
+       its path (run 014)

@@ -280,7 +280,7 @@ report, a review finding or a failing test, and is listed with it in the run rec
 Release 1.1 changed the RTL once, by the ECO that adds ``DETECTIONS``, kept then as a patch
 of the frozen files. Release 1.2 merges that patch into the RTL (commit ``abd78bd``), takes out
 the 354 registers that the function does not need and puts registers that hold behind clock
-gates (commits ``40cd09b``, ``b5d68cc`` and ``065855c``). Its RTL is frozen at commit ``065855c``, once the
-top's bench, coverage and mutants passed and every changed unit was proved equal to release
-1.1's RTL. In functional mode it behaves at the ports as release 1.1, cycle for cycle. The
+gates (commits ``40cd09b``, ``b5d68cc`` and ``065855c``). Its RTL is frozen at commit
+``065855c``, once the top's bench, coverage and mutants passed and every changed unit was
+proved equal to release 1.1's RTL. In functional mode it behaves at the ports as release 1.1, cycle for cycle. The
 scan chains are shorter, so their lengths and order change.

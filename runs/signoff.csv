@@ -5,30 +5,30 @@ allier_tile,cell_area_um2,307655
 allier_tile,core_area_um2,458506
 allier_tile,die_area_um2,470140
 allier_tile,excepted_endpoints,0
-allier_tile,exceptions,2
+allier_tile,exceptions,1
 allier_tile,hold_slack_ns,0.029513
 allier_tile,period_ns,7.3
 allier_tile,power_mw,9.43698
 allier_tile,setup_slack_ns,0.079201
 allier_tile,synth_cells,9984
-allier_tile,timed_endpoints,12546
+allier_tile,timed_endpoints,15441
 allier_tile,wire_length_um,886097
 allier_top,bench_corner_latency,6
 allier_top,bench_cycles,116223
 allier_top,bench_feat2_cycles,16
-allier_top,cell_area_um2,892607
+allier_top,cell_area_um2,867724
 allier_top,core_area_um2,7.24255e+06
 allier_top,die_area_um2,7.36638e+06
 allier_top,excepted_endpoints,8
-allier_top,exceptions,8
-allier_top,hold_slack_ns,0.084839
+allier_top,exceptions,7
+allier_top,hold_slack_ns,0.072496
 allier_top,max_delays_ns,3
 allier_top,period_ns,7.3
-allier_top,power_mw,86.6081
-allier_top,setup_slack_ns,0.22034
-allier_top,synth_cells,35919
-allier_top,timed_endpoints,38418
-allier_top,wire_length_um,4.76512e+06
+allier_top,power_mw,65.389
+allier_top,setup_slack_ns,0.445291
+allier_top,synth_cells,35396
+allier_top,timed_endpoints,45056
+allier_top,wire_length_um,4.86612e+06
 allier_top_eco1,bench_corner_latency,6
 allier_top_eco1,bench_cycles,116223
 allier_top_eco1,bench_feat2_cycles,16
