@@ -280,6 +280,19 @@ verification plan (Allier-IIE verification).
        release 1.1.
      - They run on each released top GDS.
      - ``make check-drc-extra`` on the top of release 1.2 (run 015)
+   * - R32
+     - high
+     - The changed units rest on the bench, the model and the detection stream, none of which
+       sees order or timing. An arbiter whose ``priority_mask[0]`` reads 1 makes port 0 win
+       every contested grant, yet every corner value and detection word stays the same.
+     - Each changed unit is proved equal at its ports to release 1.1's RTL with free
+       registers, two properties hold the bank address and shared write data where the bank
+       reads them, and every port of the top is compared with release 1.1 at every edge over
+       all bench runs. No SRAM enable changed. Each check fails on its planted fault, the
+       arbiter above included. The two surviving mutants in changed logic are listed in
+       ``tb/pending``.
+     - ``make proofs``, ``make port-compare`` and ``make proof-faults`` in CI (Allier-IIE
+       verification, "Release 1.2 against release 1.1")
    * - R33
      - medium
      - The plan claimed cycle equality in both modes, but shorter chains change every

@@ -7,9 +7,35 @@ notch is left for the scaler partition. These notes are for the SoC integrator. 
 at the ports is in the interface (Allier-IIE interface), and the floorplan behind the
 figures in the floorplan notes (Allier-IIE floorplan).
 
-Every figure below that comes from a layout is from run 008, the layout of both levels that
-gives SIGNOFF PASS in the whole sign-off run of each, and names the file or command that gave
-it. The hand-off views in ``build/handoff`` were written from the same layout.
+Figures below that come from a layout are from run 008, the layout of both levels that
+gave SIGNOFF PASS in release 1.0, unless a section names a later run, and each names the file
+or command that gave it. The section on release 1.2 gives what changed since, from run 014,
+and the hand-off views in ``build/handoff`` are now written from that layout.
+
+Release 1.2
+-----------
+
+Release 1.2 lays the top out again from revised RTL (run 014). In functional mode the block
+behaves at its ports exactly as release 1.1, cycle for cycle. For the integrator:
+
+* The outline, pins, pin order, supply straps, macro placement and tile row are those of
+  release 1.1. The tile and its views are unchanged.
+* The top's LEF, Liberty, SPEF, GDS and netlists are new, and ``make handoff`` writes them.
+  The mean ``clk`` arrival at the top's registers is 2.224 ns at the slow corner (2.209 ns in
+  release 1.1), and the port skew 0.117 ns.
+* The scan chains change, and test patterns must be generated again. The core chains are
+  shorter and rebalanced, and their order follows the new placement (Scan, below).
+* ``scan_shift`` now times ``scan_en`` from its port with 10 ns of input delay at the mean
+  clock arrival, the budget of the scan ports, at both levels. In the top it reaches 7,728
+  loads with 23.02 ns of setup slack. The tile's own budget assumes the enable within 10 ns of
+  its clock, while the top delivers it up to 4.7 ns after its port, so the enable reaches the
+  tile's pins later than the tile alone assumes. The own flat timing check, which times
+  through the tiles' routed netlists, holds it with +23.02 ns of setup at the slow corner
+  (``make check-flat-timing``).
+* Power on the workload is 64.86 mW against 86.76 mW, the static IR drop 0.090% on the top's
+  VSS against 0.103%.
+* ``m_axis_det_tdata[15]`` and ``[25]`` are tied to 0. They carry the low bits of x0 and y0,
+  which are always even.
 
 Release 1.1
 -----------
@@ -375,28 +401,36 @@ chain 7 the configuration registers on ``cfg_clk``.
      - clock
      - registers, release 1.0 (run 008)
      - registers, release 1.1 (run 010)
+     - registers, release 1.2 (run 014)
    * - 0
      - ``clk``
      - 2,832 (4 x 708)
+     - 2,832
      - 2,832
    * - 1 to 3
      - ``clk``
      - 2,836 each (4 x 709)
      - 2,836 each
+     - 2,836 each
    * - 4, 5, 6
      - ``clk``
      - 2,564, 2,565, 2,565
      - 2,565, 2,581, 2,565
+     - 2,452, 2,452, 2,453
    * - 7
      - ``cfg_clk``
      - 92
      - 92
+     - 92
 
-The 19,126 registers of release 1.0 and the 19,143 of release 1.1 are every register of the
-top and its four tiles. The lengths are those of ``make check-scan-top`` on run 008
+The 19,126 registers of release 1.0, the 19,143 of release 1.1 and the 18,789 of release 1.2
+are every register of the top and its four tiles. The lengths are those of ``make check-scan-top`` on run 008
 (``build/checks/scan_shift_top/scan_shift.log``) and of ``make own-checks-eco`` on run 010
-(``build/checks_eco/scan_shift_top/scan_shift.log``), which shifted a pattern through each
-chain of the routed netlists. In release 1.1 the handshake register of ``DETECTIONS`` sits in
+(``build/checks_eco/scan_shift_top/scan_shift.log``), and of ``make own-checks`` on run 014,
+which shifted a pattern through each chain of the routed netlists. In release 1.2 the
+placement script stitches the core's registers into three chains of equal length by
+location, so the order of release 1.1 does not carry over, and the netlist
+``build/handoff/allier_top/allier_top.v`` gives the new order. In release 1.1 the handshake register of ``DETECTIONS`` sits in
 chain 4 between two words of the detection queue, and the 16 counter registers in chain 5
 between ``u_feature_store.active`` and ``u_regs.stage_count[0]``.
 

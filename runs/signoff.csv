@@ -16,19 +16,19 @@ allier_tile,wire_length_um,886097
 allier_top,bench_corner_latency,6
 allier_top,bench_cycles,116223
 allier_top,bench_feat2_cycles,16
-allier_top,cell_area_um2,867724
+allier_top,cell_area_um2,865128
 allier_top,core_area_um2,7.24255e+06
 allier_top,die_area_um2,7.36638e+06
 allier_top,excepted_endpoints,8
 allier_top,exceptions,7
-allier_top,hold_slack_ns,0.072496
+allier_top,hold_slack_ns,0.017786
 allier_top,max_delays_ns,3
 allier_top,period_ns,7.3
-allier_top,power_mw,65.389
-allier_top,setup_slack_ns,0.445291
-allier_top,synth_cells,35396
+allier_top,power_mw,64.8645
+allier_top,setup_slack_ns,0.238944
+allier_top,synth_cells,35533
 allier_top,timed_endpoints,45056
-allier_top,wire_length_um,4.86612e+06
+allier_top,wire_length_um,4.89036e+06
 allier_top_eco1,bench_corner_latency,6
 allier_top_eco1,bench_cycles,116223
 allier_top_eco1,bench_feat2_cycles,16
