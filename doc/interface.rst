@@ -8,7 +8,9 @@ detection words on an AXI4-Stream output. The host loads the cascade and control
 over AXI4-Lite.
 
 Everything on this page can be checked at the ports of ``allier_top``. The microarchitecture
-is in the specification (Allier-IIE specification).
+is in the specification (Allier-IIE specification). Release 1.2 (RTL frozen at ``065855c``)
+behaves at every port exactly as release 1.1 in functional mode, cycle for cycle. Only the
+scan chains change.
 
 Clocks and resets
 -----------------

@@ -374,10 +374,10 @@ What each check can see:
 Release 1.1: DETECTIONS
 -----------------------
 
-Release 1.1 adds the ``DETECTIONS`` register (Allier-IIE interface, "Register map"). Its
-bench changes are part of the ECO's one patch, ``eco/detections.patch``, which make applies
-with the RTL, model and specification changes to a copy under ``build/eco/src``. The
-repository's ``tb/`` stays as released. The checks were written from the interface alone.
+Release 1.1 adds the ``DETECTIONS`` register (Allier-IIE interface, "Register map"). In
+release 1.1 its bench changes were part of the ECO's one patch, applied with the RTL, model
+and specification changes to a copy of the release's files. Release 1.2 merges them into
+``tb/``, which is now release 1.1's bench. The checks were written from the interface alone.
 The twelve runs keep their names, because the sign-off command allows twelve, and the new
 checks sit in the runs whose traffic they need:
 
@@ -403,14 +403,14 @@ checks sit in the runs whose traffic they need:
        reset ends, and the reset value is 0
    * - ``reset_cfg``
      - a configuration reset keeps the count, and the count is exact at the end of the frame
-   * - ``saturation`` (``make eco-saturation``)
+   * - ``saturation`` (``make bench-saturation``)
      - every window is a detection over stripes of 1,024, 1,024 and 500 rows: 65,773
        transfers read 0xFFFF, and a clear then restarts the count at 53
 
 ``saturation`` takes 330,565 cycles (3.3 s in the simulator), too long for the runs that
 sign-off repeats on netlists and mutants, so it is not among the design's runs. It runs in
-CI and before the ECO's sign-off, and the ECO's configuration plants a count that wraps
-(``eco/faults/no_saturation.sh``) to show that it fails then. The bench's cycle count for
+CI, and the top's configuration plants a count that wraps (``tests/faults/no_saturation.sh``)
+to show that it fails then. The bench's cycle count for
 ``bench_cycles`` is unchanged (116,223), and the twelve runs grew by about 29,000 cycles,
 mostly in ``axil`` and ``reset_core``.
 
@@ -547,9 +547,10 @@ Port comparison
 bound into ``allier_top``. The trace samples every port 1 ps after each edge of ``clk`` and
 ``cfg_clk`` and writes the samples that changed, and ``scripts/compare_port_traces.py`` compares
 the two files sample by sample. A missing or cut trace fails, and so does a run of another
-length. A bit that release 1.1 shows as x matches any value, because release 1.2 ties the two
-detection-word bits above to 0. All such samples were on ``m_axis_det_tdata`` bits 15 and 25,
-none while ``m_axis_det_tvalid`` was high.
+length. A bit that release 1.1 shows as x matches any value of release 1.2 only on
+``m_axis_det_tdata`` and only while ``m_axis_det_tvalid`` is not high in either trace, because
+release 1.2 ties the two detection-word bits above to 0 and release 1.1 shows them as x until
+the first write. Every other x is compared as it stands.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -811,6 +812,19 @@ branches (503 of 516). The tile bench and its cases did not change, and the same
 ``signoff/allier_tile.toml`` (``--out build/signoff/r20_tile``) gave 30 of 30 and 20 of 20
 mutants caught, 99.4 % of lines and 98.4 % of branches.
 
+In release 1.2 (run 014, commit ``065855c``) the top's draw caught 29 of the 30 mutants over
+all modules, one more proved equivalent and replaced (96.7 %), and 16 of the 20 in control
+logic (80 %). Coverage stood at 98.6 % of lines (1,157 of 1,174) and 97.5 % of branches (507 of
+520). Besides the three survivors above (``!choose_full``, ``ret_out_ready`` and
+``skid_empty``), two survive in logic that release 1.2 changed, and ``tb/pending`` lists them.
+The arbiter's mask with ``any_request`` inverted as its load condition changes only the order of
+grants, which the locked bench does not check. The arbiter's proof against release 1.1 and the
+port comparison catch the same change (planted fault ``arbiter_priority``). The pool's stage
+totals without their reset change nothing, because ``clear`` is high whenever the reset is and
+clears them at the first edge. An earlier draw, on commit ``40cd09b``, also left ``push`` stuck
+at 1 in a queue entry gate's enable, which only opens the gate in more cycles.
+
+Checks seen to fail
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -866,10 +880,11 @@ stripes are slower to classify than to receive as well.
 Known limits
 ------------
 
-* The release 1.2 proof of the top takes the port queues and bank arbiters as black boxes,
-  proved on their own, and ties the band banks' address and write-data pins to 0. The
-  properties cover those pins at the hub, so the wiring from the hub to the banks is checked
-  only by the port comparison.
+* The release 1.2 proof of the top takes the port queues, the bank arbiters and the scheduler
+  as black boxes, proved on their own, and ties the band banks' address and write-data pins
+  to 0. The properties cover those pins at the hub, so the wiring from the hub to the banks is
+  checked only by the port comparison. The claim of the proofs is one way, from reset: every
+  run of release 1.2 is a run of release 1.1 from some power-up. Scan mode is not compared.
 
 * At the ports the order of service is judged only through ``LATENCY`` on two directed
   groups, which start from known bank pointers. Any other difference in the order shows at
@@ -880,7 +895,8 @@ Known limits
   figure for a group that starts from the pointers of earlier groups.
 * The gate-level runs with the checks of this revision passed in the whole sign-off runs of
   runs 008 and 009 (``gatesim``, 24 of 24 items, on the synthesized and the final netlists),
-  and with the patched bench on the ECO's netlists in runs 010 and 011 (24 of 24).
+  with the patched bench on the ECO's netlists in runs 010 and 011 (24 of 24), and on the
+  netlists of release 1.2 in run 014 (24 of 24).
 * Sixteen ports on one bank are out of reach of the inputs (see "Crossbar timing"), so the
   wait bound of 16 cycles is checked but never met. The longest wait seen is 15 cycles.
 * ``scan_out`` is not checked (0 in the RTL, stitched after placement).
@@ -890,6 +906,6 @@ Known limits
 * ``DETECTIONS``: the bench cannot see which ``clk`` edge takes a read or a clearing write, so
   a count that moved at the transfer's own edge rather than the next would pass. Clears are
   checked against single transfers, not in steady traffic. A count that does not saturate
-  is caught only by ``make eco-saturation``, so a mutant of that kind would survive the
-  sign-off runs; the planted fault of the ECO's configuration shows that the long run
-  catches it.
+  is caught only by ``make bench-saturation``, so a mutant of that kind would survive the
+  sign-off runs. The planted fault ``no_saturation`` of the top's configuration shows that
+  the long run catches it.
