@@ -21,10 +21,13 @@ What the first layouts showed
   which joined the mask beside the hub to the address registers at the bank's pins. Each
   group got a gate of its own (commit ``b5d68cc``), and the corner cleared.
 * The next run left 10 edges at most 2 tracks over, at the west channel and the east end of
-  the middle bank channel, where bank read data leave the array. The router found free
-  tracks on each, and the flow now lets such a route go to detailed routing, whose result the
-  routing check of sign-off judges. Detailed routing ended with the 12 known markers at the
-  notch's edge only.
+  the middle bank channel, where bank read data leave the array. For that run the gate of the
+  stage was opened to two tracks, and detailed routing ended with the 12 known markers at the
+  notch's edge only. The layout of the frozen RTL (``065855c``) routes globally with no edge
+  over capacity, so the gate is back at one track. A clean clone then showed that the stage
+  had read the report of an older run, because the router writes none when no edge is over.
+  The stage now removes the old report first, and a missing one means none. The rebuilt
+  layout is the same byte for byte.
 * Sign-off's electrical check then found three bank read-data nets at up to 386 fF (limit
   300 fF) and two feature-macro read enables at 0.643 ns slew (limit 0.595 ns). Repair had
   buffered them on the first extraction, and the routes of the new buffers took detours.

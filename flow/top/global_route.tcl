@@ -117,24 +117,28 @@ check_channels
 # FRESH ROUTE
 # The guides for detailed routing come from a route made again from scratch after repair.
 # The router accepts overflow once -allow_congestion has been given in the session, so the
-# stage stops here on the route's congestion report. Up to ten gcell edges at most two tracks
-# over the adjusted capacity are left to detailed routing, since the router finds free tracks
-# on each of them, and anything more stops the flow. The routing check of sign-off then
-# judges the result.
+# stage stops here on the route's congestion report. A few gcell edges a single track over
+# are left to detailed routing, which clears them, and anything more stops the flow. The
+# router writes the report only when some edge stays over capacity, so an old report is
+# removed first and a missing one means none.
 puts "fresh route"
-global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
-set report [open $::env(REPORTS_DIR)/5_1_congestion.rpt]
+set congestion_report $::env(REPORTS_DIR)/5_1_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion_report
 set edges 0
 set worst 0
-foreach line [split [read $report] \n] {
-  if {[regexp {congestion:([0-9]+)} $line -> over]} {
-    incr edges
-    set worst [expr {max($worst, $over)}]
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  foreach line [split [read $report] \n] {
+    if {[regexp {congestion:([0-9]+)} $line -> over]} {
+      incr edges
+      set worst [expr {max($worst, $over)}]
+    }
   }
+  close $report
 }
-close $report
 puts "overflow: $edges gcell edges, at most $worst tracks over"
-if {$edges > 10 || $worst > 2} {
+if {$edges > 10 || $worst > 1} {
   error "global route: $edges gcell edges over capacity, up to $worst tracks"
 }
 
