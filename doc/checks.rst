@@ -263,6 +263,44 @@ tiles' full layouts, so the tiles' geometry was checked there too. Metal density
 Results
 -------
 
+Release 1.2
+~~~~~~~~~~~
+
+``make own-checks`` on the layout of run 014 (``build/top`` with the tile of release 1.0,
+sign-off runs ``build/signoff/allier_top`` and ``build/signoff/allier_tile``) passed every
+check in 1,295 s (21 min 35 s, log ``build/own_checks_12.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, func
+     - setup +0.050 ns slow and +2.421 ns fast, hold +0.249 ns slow and +0.030 ns fast, TNS 0
+   * - flat timing, scan_shift
+     - setup +23.02 ns slow and +27.01 ns fast (on ``scan_en`` into tile 3), hold +0.249 and
+       +0.030 ns, TNS 0
+   * - core skew across the tiles
+     - 0.184 ns slow, 0.095 ns fast
+   * - IR split
+     - top 0.090% VSS; with the tile 0.129% VDD and 0.127% VSS
+   * - SRAM grid current
+     - at most 12.3% of the limit within 20 um of the SRAMs
+   * - TopMetal2 spacing
+     - closest wide pair 27.8 um
+   * - channels, pin alignment, tile utilization
+     - 19.20 um with no cells; 287 of 287 east pins on their partner's track
+   * - scan shift through every chain
+     - 8 chains, 18,789 registers (chains 4 to 6 2,452, 2,452 and 2,453)
+   * - stricter antenna reading
+     - no marker on the top's GDS nor on the tile's
+
+The flat timing takes the top's parasitics from its slow view, which scales the flow's
+extraction by 1.12. Its worst setup path, from ``u_feature_store.config_upper[3]`` into
+``u_regs.read_data[19]``, has +0.050 ns there, where sign-off's own extraction gives the
+top's worst path +0.239 ns. In release 1.1 both read +0.223 ns. The worst hold path is the one
+that run 014 describes, into a feature macro's data pin.
+
 Release 1.1
 ~~~~~~~~~~~
 
