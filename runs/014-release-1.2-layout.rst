@@ -226,6 +226,20 @@ The saving of 21.9 mW is above the 14.8 mW that run 013 estimated, because the c
 share (6.07 mW), which the estimate left out, came as well. The area saving of 29,780 um2 is
 above the estimate of 22,160 um2.
 
+Excerpts of the sign-off logs (the top's run with ``--record``, then the tile's):
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 13 s
+   figures: ... cell_area_um2=8.6513e+05 wire_length_um=4.8904e+06 power_mw=64.865
+            period_ns=7.3 setup_slack_ns=0.23894 hold_slack_ns=0.017786 timed_endpoints=45056
+   SIGNOFF PASS allier_top: 31 passed; not applicable: frozen, rebuilt, record
+
+   figures: ... power_mw=9.437 period_ns=7.3 setup_slack_ns=0.079201 hold_slack_ns=0.029513
+            timed_endpoints=15441 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS allier_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
 Not run or not met here
 -----------------------
 
