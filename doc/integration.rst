@@ -20,7 +20,9 @@ behaves at its ports exactly as release 1.1, cycle for cycle. For the integrator
 
 * The outline, pins, pin order, supply straps, macro placement and tile row are those of
   release 1.1. The tile and its views are unchanged.
-* The top's LEF, Liberty, SPEF, GDS and netlists are new, and ``make handoff`` writes them.
+* The top's LEF, Liberty, SPEF, GDS and netlists are new, and ``make handoff`` writes them. On
+  run 014 it wrote 24 files for the two levels, with a manifest that names both sign-off runs
+  as PASS.
   The mean ``clk`` arrival at the top's registers is 2.224 ns at the slow corner (2.209 ns in
   release 1.1), and the port skew 0.117 ns.
 * The scan chains change, and test patterns must be generated again. The core chains are

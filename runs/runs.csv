@@ -22,3 +22,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 012,top,power of release 1.1 by group and unit (no layout run),n/a,n/a,n/a,n/a,n/a,894907
 013,top,release 1.2 RTL: synthesis and goals (no layout run),n/a,n/a,n/a,n/a,n/a,627283
 014,top,release 1.2 laid out again from the revised RTL (whole sign-off PASS),0.239,0.000,0.018,0,12,865128
+015,both,release 1.2 (clean clone of 65919b3; --release at both),0.239,0.000,0.018,0,12,865128
