@@ -15,10 +15,9 @@ results go to ``build/checks``. A check can be pointed at an altered copy of
 its input by setting ``CHECK_TOP_DEF``, ``CHECK_TOP_NETLIST`` and the like, together with
 ``CHECK_OUT``.
 
-``make own-checks-eco`` runs the same checks on the layout of release 1.1 (the ECO'd top in
-``build/eco/top`` with the tile of release 1.0, results in ``build/checks_eco``), and then the
-four-state check on the patched RTL. ``make signoff`` runs it after the ECO's sign-off run.
-The results of both releases are under "Results".
+In release 1.1, ``make own-checks-eco`` ran the same checks on the ECO's top, with results in
+``build/checks_eco``. That target left with the ECO's stages, and the head runs the checks on
+the layout of release 1.2. The results of every release are under "Results".
 
 Checks
 ------

@@ -49,7 +49,8 @@ on the routed top of release 1.0 (run 010). For the integrator:
   ECO's LEF is written again from its layout and compared equal, byte for byte, to the
   release's before any view is handed off.
 * The tile and its views are unchanged.
-* The top's Liberty, SPEF, GDS and netlists are new, and ``make handoff-eco`` writes them into
+* The top's Liberty, SPEF, GDS and netlists are new, and ``make handoff-eco`` of commit
+  ``a8ba081`` writes them into
   ``build/handoff_eco`` with the release's tile and a manifest naming the ECO's sign-off run
   (``build/signoff/allier_top_eco1``). On run 010 it wrote 24 files, the abstract checks and
   the four constraint comparisons passed, and the manifest named both sign-off runs as PASS. Port budgets, clocks and resets are as below; the
@@ -637,5 +638,6 @@ What was not checked
 * The figures for the whole ``scan_en`` tree come from a timing session run once on the
   hand-off views, not from a make target, and the routed tile's own tree was not timed apart
   from it.
-* Release 1.1 was not checked with the kit's residual DRC rules or for metal density. Its
-  new ``scan_en`` leaves were not timed in shift, since sign-off holds the enable constant.
+* Release 1.1 was not checked with the kit's residual DRC rules or for metal density, and its
+  new ``scan_en`` leaves were not timed in shift. From release 1.2, ``scan_shift`` times every
+  enable pin at both levels. Metal density is still not checked.
