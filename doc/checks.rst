@@ -256,7 +256,9 @@ about an hour and a half at three threads. It was seen to fail on a copy of the 
 with one marker added, and on a copy of the log without its completion line.
 
 On the layout of run 008 the residual deck completed in 5,296 s at three threads, and the
-merged report holds no marker (``build/checks_final/drc_extra``). The top's GDS holds the
+merged report holds no marker (``build/checks_final/drc_extra``). On the top of release 1.2
+(run 015) it completed in 5,447 s at four threads with no marker
+(``build/checks_drc12/drc_extra``). The top's GDS holds the
 tiles' full layouts, so the tiles' geometry was checked there too. Metal density was not run.
 
 Results

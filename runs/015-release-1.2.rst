@@ -38,5 +38,14 @@ Commits after ``65919b3`` change documents only.
 Residual DRC rules
 ------------------
 
-``make check-drc-extra`` runs the kit's residual rules on the top's GDS of run 014, the same
-bytes as the release's, outside CI. Its result is below.
+``make check-drc-extra CHECK_OUT=build/checks_drc12`` ran the kit's residual rules (the
+``sg13g2_maximal`` table) on the top's GDS of run 014, the same bytes as the release's
+(``2d1885ed7702253a``), outside CI. The table completed in 5,447 s at four threads with no
+marker (``build/checks_drc12/drc_extra/6_final_allier_top_sg13g2_maximal.lyrdb``).
+
+The kit's script also runs its main table first, which sign-off's ``drc`` check already
+covers. That table completed in 239 s, but an earlier, stopped run of the same target in the
+same folder outlived its stop, wrote a merged report there at its own end and took the main
+table's report with it, so the kit's script could not merge the two and the main table's
+markers of this run were not read. The earlier run had started on an older layout, and its
+merged report is not a result. The target passed, since it judges the residual table.
