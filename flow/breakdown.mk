@@ -55,3 +55,23 @@ power-breakdown: scripts/power_breakdown.py scripts/power_clock_pins.tcl
 		--level tile --out $(POWER_OUT)/tile.rst; \
 	$(PYTHON) scripts/power_breakdown.py --run $(POWER_TOP_RUN) --registers $(POWER_OUT)/top_registers.tsv \
 		--level top --tile-mw $$tile_mw --out $(POWER_OUT)/top.rst
+
+# TILE BREAKDOWN
+# Cell area and power of one sign-off run of the tile by group. Hold and delay cells are split
+# by the ports that start their paths.
+BREAKDOWN_TILE_RUN ?= build/signoff/allier_tile
+BREAKDOWN_TILE_OUT ?= build/breakdown_tile
+
+.PHONY: tile-breakdown
+tile-breakdown: scripts/tile_groups.tcl scripts/chain_hold_delay.tcl scripts/tile_breakdown.py
+	mkdir -p $(BREAKDOWN_TILE_OUT)
+	env GROUPS_LIBS=$(TYP_LIB_FILES) GROUPS_ODB=$(BREAKDOWN_TILE_RUN)/layout/final.odb GROUPS_OUT=$(BREAKDOWN_TILE_OUT)/groups.tsv \
+		$(OPENROAD) -no_splash -exit scripts/tile_groups.tcl > $(BREAKDOWN_TILE_OUT)/groups.log 2>&1 \
+		|| { tail -20 $(BREAKDOWN_TILE_OUT)/groups.log; exit 1; }
+	env HOLD_LIBS=$(FAST_LIB_FILES) HOLD_ODB=$(BREAKDOWN_TILE_RUN)/layout/final.odb \
+		HOLD_SPEF=$(BREAKDOWN_TILE_RUN)/parasitics/fast_1p32V_m40C.spef \
+		HOLD_SDC=$(BREAKDOWN_TILE_RUN)/timing/func/fast_1p32V_m40C/effective.sdc HOLD_OUT=$(BREAKDOWN_TILE_OUT)/hold_fast.tsv \
+		$(OPENROAD) -no_splash -exit scripts/chain_hold_delay.tcl > $(BREAKDOWN_TILE_OUT)/hold_fast.log 2>&1 \
+		|| { tail -20 $(BREAKDOWN_TILE_OUT)/hold_fast.log; exit 1; }
+	$(PYTHON) scripts/tile_breakdown.py --groups $(BREAKDOWN_TILE_OUT)/groups.tsv --power $(BREAKDOWN_TILE_RUN)/power/instances.tsv \
+		--report $(BREAKDOWN_TILE_RUN)/report.json --hold-delay $(BREAKDOWN_TILE_OUT)/hold_fast.tsv --out $(BREAKDOWN_TILE_OUT)/tile.rst

@@ -28,3 +28,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 017,top,release 1.3 top with 85 spare clusters and fill (slack check after the scan-port repair),0.380,0.000,0.103,5,12,888290
 018,top,trial of a metal-only change on the spares (frozen routing antenna lvs pass),n/a,n/a,n/a,n/a,12,888290
 019,both,release 1.3 (clean clone of d7e9f02; OPEN at both: tile area goal and the density windows over the notch),0.380,0.000,0.103,5,12,888290
+020,tile,release 1.3 tile by group before release 1.4 (no layout run),n/a,n/a,n/a,n/a,n/a,319171
