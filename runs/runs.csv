@@ -29,3 +29,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 018,top,trial of a metal-only change on the spares (frozen routing antenna lvs pass),n/a,n/a,n/a,n/a,12,888290
 019,both,release 1.3 (clean clone of d7e9f02; OPEN at both: tile area goal and the density windows over the notch),0.380,0.000,0.103,5,12,888290
 020,tile,release 1.3 tile by group before release 1.4 (no layout run),n/a,n/a,n/a,n/a,n/a,319171
+021,both,release 1.4 goals and chain input window (no layout run),n/a,n/a,n/a,n/a,n/a,n/a

@@ -22,15 +22,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
 
-# RELEASE 1.3 GOALS
-# Derived in run 016: release 1.2's figures plus the spares' and the fill's share.
+# RELEASE 1.4 GOALS
+# Derived in run 021 from the breakdown of release 1.3 and the new chain input window.
 [[goal]]
 figure = "cell_area_um2"
-max = 315900
+max = 305000
 
 [[goal]]
 figure = "power_mw"
-max = 9.9
+max = 9.484
 
 [[goal]]
 figure = "hold_slack_ns"

@@ -8,17 +8,17 @@ synth = "build/top/synth.v"
 def = "build/top/6_final.def"
 gds = "build/top/6_final.gds"
 
-# RELEASE 1.3 GOALS
-# Derived in run 016 before the first layout run: release 1.2's figures plus the spares'
-# and the fill's share and a margin for hold repair. They replace release 1.2's goals of
-# 883,800 um2 and 76.4 mW. The fast-corner hold goal is release 1.1's margin.
+# RELEASE 1.4 GOALS
+# Derived in run 021 before the first layout run: release 1.3's area goal, and its power less
+# four tiles' saving plus a margin for the relayout. The fast-corner hold goal is release 1.1's
+# margin.
 [[goal]]
 figure = "cell_area_um2"
 max = 890700
 
 [[goal]]
 figure = "power_mw"
-max = 68.2
+max = 65.69
 
 [[goal]]
 figure = "hold_slack_ns"
