@@ -39,6 +39,10 @@ Checks
      - ``check-core-skew`` (``scripts/check_core_skew.py``)
      - clock arrivals from the functional flat sessions
      - 0.6 ns, aim 0.3 ns
+   * - clock spread between the tiles
+     - ``check-tile-spread`` (``scripts/check_tile_spread.py``)
+     - each tile's clock pin and chain registers, from all four flat sessions
+     - 0.15 ns between the earliest and the latest tile, at the pins and in the register means
    * - static drop split between the levels
      - ``check-ir-split`` (``scripts/check_ir_split.py``)
      - both levels' sign-off ``report.json``
@@ -149,6 +153,43 @@ The functional sessions also write the clock arrival, midway between early and l
 every rising-edge register of ``clk`` (``build/checks/flat/CORNER_arrivals.tsv``). Macros and
 clock gates are left out. The skew is the latest arrival at any register of the four tiles
 less the earliest, at each corner. The top's own registers are reported apart.
+
+Tile clock spread
+~~~~~~~~~~~~~~~~~
+
+The tile's hold budget on its chain and scan inputs assumes that the tiles' clocks arrive
+within 0.15 ns of each other, the skew target of the top's clock tree. Every flat session
+therefore also writes, for each tile, the clock arrival at ``u_tileK/clk`` and the mean
+arrival over the tile's chain registers (``build/checks/flat/MODE_CORNER_tile_clocks.tsv``),
+each midway between early and late as for the core skew. The chain registers are:
+
+* those whose D or SCD input is reached from ``fwd_in_valid``, ``fwd_in_kind``,
+  ``fwd_in_data``, ``fwd_out_ready``, ``ret_in_valid``, ``ret_in_data``, ``ret_out_ready`` or
+  ``scan_in``,
+* those that launch ``fwd_in_ready``, ``fwd_out_valid``, ``fwd_out_kind``, ``fwd_out_data``,
+  ``ret_in_ready``, ``ret_out_valid``, ``ret_out_data`` or ``scan_out``.
+
+The cones are traced on every arc from the port nets inside the tile, because the forward
+outputs of ``u_tile3`` lead nowhere at the top and show no fanin through the tile's pins. On
+release 1.3 each tile has 862 chain registers, 581 after the inputs and 287 before the
+outputs (``build/checks_spread``). Note that the timer gives a hierarchical pin the arrival of
+its driver in the top, so the top's wire into the tile shows in the register means only.
+
+The check fails when the spread of the pins or of the means, the latest tile less the
+earliest, exceeds 0.15 ns in any session. It also fails when a table is missing, lacks a
+tile or holds a line that it cannot parse, and when the counts differ between tiles or
+sessions.
+
+``make fault-tile-spread`` writes a copy of the top's netlist with two
+``sg13g2_dlygate4sd3_1`` in series on the clock of ``u_tile1``
+(``scripts/plant_tile_clock_delay.py``, into ``build/faults/tile_spread``) and runs the flat
+sessions and the check on it. The copy keeps the time stamp of its source, so that the top's
+SPEF is still accepted. The flat reports then list the two new nets as loaded nets without
+parasitics, and the leaf net that fed the tile as annotated in part. The target passes only when the check fails and every failing line names
+``u_tile1`` as the latest tile. On release 1.3 the check failed in all four sessions. At the
+slow corner the clock pin of ``u_tile1`` was at 2.630 ns against 1.211 to 1.294 ns for the
+other tiles, a spread of 1.419 ns at the pins and 1.514 ns in the register means. At the fast
+corner the spreads were 0.591 and 0.605 ns.
 
 IR drop split
 ~~~~~~~~~~~~~

@@ -33,7 +33,7 @@ need = for file in $(1); do [ -f "$$file" ] || { echo "$@: no $$file" >&2; exit 
 # $(call check_log,COMMAND): runs a check into $@ and shows it; a failing one is kept as $@.failed.
 check_log = rm -f $@.failed; ( $(1) ) > $@.tmp 2>&1 || { cat $@.tmp; mv $@.tmp $@.failed; exit 1; }; cat $@.tmp; mv $@.tmp $@
 
-OWN_CHECKS := check-flat-timing check-core-skew check-ir-split check-current-density check-tm2-spacing \
+OWN_CHECKS := check-flat-timing check-core-skew check-tile-spread check-ir-split check-current-density check-tm2-spacing \
 	check-channels check-tile-utilization check-scan-top check-density-tile check-density-windows check-spares-tile check-spares-top
 .PHONY: own-checks $(OWN_CHECKS) check-inputs check-spares
 
@@ -64,7 +64,8 @@ flat_top_spef = $(or $(FLAT_TOP_SPEF_$(1)),$(if $(call flat_spefs,$(1)),$(firstw
 	$(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef)
 
 define flat_timing
-$(CHECK_OUT)/flat/$(1)_$(2).rpt $(if $(filter func,$(1)),$(CHECK_OUT)/flat/$(2)_arrivals.tsv) &: check-inputs \
+$(CHECK_OUT)/flat/$(1)_$(2).rpt $(CHECK_OUT)/flat/$(1)_$(2)_tile_clocks.tsv \
+		$(if $(filter func,$(1)),$(CHECK_OUT)/flat/$(2)_arrivals.tsv) &: check-inputs \
 		constraints/allier_top_$(1).sdc scripts/flat_timing.tcl
 	@$$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(call flat_top_spef,$(2)) $(CHECK_TILE_VIEWS)/allier_tile_$(2).spef \
 		$(CHECK_TILE_VIEWS)/allier_tile_$(2).lib)
@@ -75,6 +76,7 @@ $(CHECK_OUT)/flat/$(1)_$(2).rpt $(if $(filter func,$(1)),$(CHECK_OUT)/flat/$(2)_
 		FLAT_TILE_SPEF=$(CHECK_TILE_VIEWS)/allier_tile_$(2).spef FLAT_TILE_LIB=$(CHECK_TILE_VIEWS)/allier_tile_$(2).lib \
 		FLAT_SDC=constraints/allier_top_$(1).sdc \
 		FLAT_REPORT=$(CHECK_OUT)/flat/$(1)_$(2).rpt FLAT_PATHS=$(CHECK_OUT)/flat/$(1)_$(2)_paths.rpt \
+		FLAT_TILE_CLOCKS=$(CHECK_OUT)/flat/$(1)_$(2)_tile_clocks.tsv \
 		$(if $(filter func,$(1)),FLAT_ARRIVALS=$(CHECK_OUT)/flat/$(2)_arrivals.tsv),scripts/flat_timing.tcl,$(CHECK_OUT)/flat/$(1)_$(2).log)
 	grep -v "^top \|^tile " $(CHECK_OUT)/flat/$(1)_$(2).rpt
 endef
@@ -91,6 +93,38 @@ $(CHECK_OUT)/flat_timing.log: $(FLAT_REPORTS)
 check-core-skew: $(CHECK_OUT)/core_skew.log
 $(CHECK_OUT)/core_skew.log: $(foreach corner,$(FLAT_CORNERS),$(CHECK_OUT)/flat/$(corner)_arrivals.tsv) scripts/check_core_skew.py
 	@$(call check_log,$(PYTHON) scripts/check_core_skew.py --limit 0.6 --aim 0.3 $(filter %.tsv,$^))
+
+# TILE CLOCK SPREAD
+# Each tile's clock pin and the mean over its chain registers, from every flat session, held
+# to the top tree's skew target, which the tiles' hold budgets on their chain and scan inputs
+# assume.
+TILE_CLOCK_TABLES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_OUT)/flat/$(mode)_$(corner)_tile_clocks.tsv))
+check-tile-spread: $(CHECK_OUT)/tile_spread.log
+$(CHECK_OUT)/tile_spread.log: $(TILE_CLOCK_TABLES) scripts/check_tile_spread.py
+	@$(call check_log,$(PYTHON) scripts/check_tile_spread.py --bound 0.15 $(filter %.tsv,$^))
+
+# Two delay cells in series on u_tile1's clock, in a copy of the top's netlist, must fail the
+# check with u_tile1 the late tile. The copy keeps the time stamp of its source, so that the
+# top's SPEF still counts as newer. Flat timing then notes the two new nets as loaded nets
+# without parasitics, and the leaf net that fed the tile as annotated in part.
+FAULT_TILE_SPREAD ?= build/faults/tile_spread
+FAULT_LATE_TILE := u_tile1
+.PHONY: fault-tile-spread
+fault-tile-spread: check-inputs scripts/plant_tile_clock_delay.py
+	@$(call need,$(CHECK_TOP_NETLIST))
+	mkdir -p $(FAULT_TILE_SPREAD)
+	$(PYTHON) scripts/plant_tile_clock_delay.py $(CHECK_TOP_NETLIST) $(FAULT_LATE_TILE) $(FAULT_TILE_SPREAD)/6_final.v
+	touch -r $(CHECK_TOP_NETLIST) $(FAULT_TILE_SPREAD)/6_final.v
+	rm -f $(FAULT_TILE_SPREAD)/tile_spread.log $(FAULT_TILE_SPREAD)/tile_spread.log.failed
+	@if $(MAKE) --no-print-directory check-tile-spread CHECK_OUT=$(FAULT_TILE_SPREAD) \
+		CHECK_TOP_NETLIST=$(FAULT_TILE_SPREAD)/6_final.v; then \
+		echo "$@: check-tile-spread passed on the planted fault" >&2; exit 1; fi
+	@log=$(FAULT_TILE_SPREAD)/tile_spread.log.failed; \
+	[ -f $$log ] || { echo "$@: check-tile-spread stopped before its verdict" >&2; exit 1; }; \
+	late=$$(grep -c "^FAIL .*, latest $(FAULT_LATE_TILE)," $$log || true); \
+	other=$$(grep "^FAIL" $$log | grep -vc ", latest $(FAULT_LATE_TILE)," || true); \
+	[ $$late -gt 0 ] && [ $$other -eq 0 ] || { echo "$@: expected failures with $(FAULT_LATE_TILE) latest alone" >&2; exit 1; }; \
+	echo "$@: check-tile-spread failed $$late times, with $(FAULT_LATE_TILE) latest each time"
 
 # IR DROP SPLIT
 check-ir-split: $(CHECK_OUT)/ir_split.log

@@ -208,27 +208,105 @@ close $paths
 # The latency of every rising-edge register of clk, midway between early and late, tiles'
 # registers by tile and the top's apart. SRAMs and clock gates are left out. Without LEF no
 # cell is a macro, so the SRAMs are known by the memory group of their Liberty.
+proc clock_arrival {pin} {
+  with_output_to_variable text { report_arrival -digits 6 $pin }
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "flat timing: no arrival of clk at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set clock_pins {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set cell [$pin instance]
+  if {[get_property $cell is_memory]} continue
+  if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+  dict set clock_pins [get_full_name $cell] $pin
+}
+
 if {[info exists ::env(FLAT_ARRIVALS)]} {
   set arrivals [open $::env(FLAT_ARRIVALS) w]
-  set head "(clk ^) r "
-  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    set cell [$pin instance]
-    if {[get_property $cell is_memory]} continue
-    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+  foreach pin [dict values $clock_pins] {
     set name [get_full_name $pin]
     set group top
     if {[regexp {^(u_tile[0-3])/} $name -> tile]} {
       set group $tile
     }
-    with_output_to_variable text { report_arrival -digits 6 $pin }
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-      error "flat timing: no arrival of clk at $name"
-    }
-    puts $arrivals "$group\t$name\t[expr {($early + $late) / 2}]"
+    puts $arrivals "$group\t$name\t[clock_arrival $pin]"
   }
   close $arrivals
 }
+
+# TILE CLOCKS
+# Each tile's clock pin, and the mean over its chain registers: those whose D or SCD is reached
+# from a chain or scan input, and those that launch a chain or scan output. The cones are
+# traced from the port nets inside the tile, because the hierarchical pin of an output that
+# leads nowhere at the top (u_tile3's forward chain) has no fanin. All arcs are followed, so
+# that the count does not depend on the mode's case analysis.
+# Note that the arrival of a hierarchical pin is that of its driver in the top, so the top's
+# wire into the tile counts in the register mean alone.
+set chain_inputs {fwd_in_valid fwd_in_kind fwd_in_data[*] fwd_out_ready ret_in_valid ret_in_data[*] ret_out_ready scan_in[*]}
+set chain_outputs {fwd_in_ready fwd_out_valid fwd_out_kind fwd_out_data[*] ret_in_ready ret_out_valid ret_out_data[*] scan_out[*]}
+
+proc port_pins {tile ports direction} {
+  set pins {}
+  foreach port $ports {
+    set nets [get_nets -quiet $tile/$port]
+    set found {}
+    if {[llength $nets]} {
+      set found [get_pins -quiet -of_objects $nets -filter "direction == $direction"]
+    }
+    if {![llength $found]} {
+      error "flat timing: no $direction pin on the net $tile/$port"
+    }
+    lappend pins {*}$found
+  }
+  return $pins
+}
+
+proc chain_register {pin} {
+  set cell [get_full_name [$pin instance]]
+  if {![dict exists $::clock_pins $cell]} {
+    error "flat timing: [get_full_name $pin] is on the chain but not on a rising-edge register of clk"
+  }
+  return $cell
+}
+
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+
+set table [open $::env(FLAT_TILE_CLOCKS) w]
+puts $table "tile\tpin\tfrom_inputs\tto_outputs\tregisters\tmean"
+foreach tile $tiles {
+  set from_inputs {}
+  foreach pin [get_fanout -from [port_pins $tile $chain_inputs input] -endpoints_only -flat -trace_arcs all] {
+    if {[get_property $pin lib_pin_name] in {D SCD}} {
+      dict set from_inputs [chain_register $pin] 1
+    }
+  }
+  set to_outputs {}
+  foreach pin [get_fanin -to [port_pins $tile $chain_outputs output] -startpoints_only -flat -trace_arcs all] {
+    if {[dict exists $register_clock_pins [get_full_name $pin]]} {
+      dict set to_outputs [chain_register $pin] 1
+    }
+  }
+
+  set registers [dict merge $from_inputs $to_outputs]
+  if {![dict size $from_inputs] || ![dict size $to_outputs]} {
+    error "flat timing: $tile has [dict size $from_inputs] registers after its chain inputs and [dict size $to_outputs] before its outputs"
+  }
+  set sum 0.0
+  foreach cell [dict keys $registers] {
+    set sum [expr {$sum + [clock_arrival [dict get $clock_pins $cell]]}]
+  }
+  puts $table [join [list $tile [format %.6f [clock_arrival [get_pins $tile/clk]]] [dict size $from_inputs] [dict size $to_outputs] \
+    [dict size $registers] [format %.6f [expr {$sum / [dict size $registers]}]]] "\t"]
+}
+close $table
 
 set faults {}
 if {$missing} {
