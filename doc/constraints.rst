@@ -43,9 +43,9 @@ Forward and return chain
 ------------------------
 
 The chain ports join two neighbouring tiles across a channel. Inputs are registered on
-entry and outputs come straight from flops. The capturing side also carries the hold delay
-for the skew between tiles (below), so it gets the larger share of the hop: 2.30 ns for the
-launching tile and 3.70 ns for the capturing one. One tile-to-tile hop then takes, at most:
+entry and outputs come straight from flops. The launching tile gets 2.30 ns and the capturing
+tile 3.70 ns of a hop, because the capturing side carries the hold delay. One tile-to-tile hop
+then takes, at most:
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +56,8 @@ launching tile and 3.70 ns for the capturing one. One tile-to-tile hop then take
      - 2.30 ns
    * - channel wire, 20 um without cells
      - 0.05 ns
-   * - skew between tiles (top's limit)
-     - 0.60 ns
+   * - difference in clock arrival between tiles (bound below)
+     - 0.15 ns
    * - variation on the unshared clock path
      - 0.20 ns
    * - capturing tile, west pin to register with setup
@@ -65,24 +65,14 @@ launching tile and 3.70 ns for the capturing one. One tile-to-tile hop then take
    * - setup uncertainty
      - 0.22 ns
    * - total, against 7.30 ns
-     - 7.07 ns
-
-The unshared clock path runs from the last buffer that two tiles share to their registers,
-through the top's branch and the tile's own tree. We take it as at most 2.0 ns at the slow
-corner, so 5% early on the launching side and 5% late on the capturing side give 0.20 ns.
+     - 6.62 ns
 
 Hold is the harder side. The channels hold no cells, so a hold miss between tiles can only
-be repaired inside the tile. The early input bound therefore assumes that the data can
-leave the neighbour at its own mean clock edge (no credit for its clock-to-output time or
-the channel) and that the capturing tile is clocked late by the whole margin:
-
-* 0.60 ns of skew between any two tiles, in either direction,
-* 0.05 ns of hold uncertainty at the top,
-* 0.20 ns of variation on the unshared clock path, as above.
-
-The input delay ``-min`` is thus -0.85 ns. The tile's own check adds its 0.05 ns of hold
-uncertainty on top. A tile padded for only 0.3 ns of skew fails hold on the chain bits as
-soon as the top's tree has 0.45 ns, which the 0.6 ns limit allows.
+be repaired inside the tile. The early input bound assumes that the data can leave the
+neighbour at its own mean clock edge (no credit for its clock-to-output time or the channel)
+and that the capturing tile is clocked late by the whole margin between tiles. That margin is
+derived in "Chain and scan input window" below. It gives an input delay ``-min`` of
+-0.40 ns, and the tile's own check adds its 0.05 ns of hold uncertainty on top.
 
 The output ``-min`` is 0, so the tile only has to change an output after its own mean clock
 edge, which any flop does.
@@ -150,19 +140,74 @@ their allowances at 40.0 ns, since the flops behind them shift.
 Chain and scan input window
 ---------------------------
 
-Run 003 first gave each side of a hop 2.50 ns. That leaves the chain and scan inputs a
-window that no path can meet at both corners. Hold at the fast corner asks the path from the
-west pin to its register for at least about 0.83 ns, and setup at the slow corner allowed it
-at most about 2.05 ns. A delay cell takes about 2.7 times as long at the slow corner as at
-the fast one once the derates are in (``sg13g2_dlygate4sd3_1``: 0.62 ns against 0.23 ns),
-so the 0.83 ns of hold delay alone costs 2.24 ns at the slow corner. In run 003 the worst
-setup slack from these inputs was -1.13 ns on 588 endpoints, in both modes, with hold met.
+A hop depends only on the difference in clock arrival between the launching and the
+capturing register. Each tile's own sign-off already covers its registers' spread around its
+mean arrival, at both ends of the hop, because its port budgets count from that mean. The
+launching tile shows that its outputs change after its mean edge, with its tree early at the
+register and late at the reference. The capturing tile shows that its inputs meet hold from its
+mean edge, with its tree early at the reference and late at the register. What is left for
+the window is the part between the tiles:
 
-We close hold inside the tile, because a hold miss between tiles cannot be repaired in the
-channels, and move time from the launching side of the hop to the capturing side. The chain
-outputs used at most 2.16 ns of their 2.50 ns in run 003 (``fwd_in_ready``, whose flop also
-drives the skid buffer's enables), so they now get 2.30 ns and the inputs 3.70 ns. The hop
-still closes with 0.23 ns to spare against 7.30 ns.
+* The bound between tiles, ``B``, on the difference of the tiles' mean clock arrivals. The
+  top's tree is built to a skew target of 0.15 ns, and we take ``B`` = 0.15 ns. On release
+  1.3's layout the tiles' clock pins were within 0.083 ns of each other at the slow corner and
+  0.037 ns at the fast one, and the means over their chain registers within 0.086 ns and
+  0.039 ns (``check-tile-spread``). That own check holds every layout to ``B``, at both
+  corners and in both modes.
+* The hold uncertainty at the top, 0.05 ns.
+* The variation on the top's unshared clock path, ``V``. Flat timing derates the launching
+  tile's branch early and the capturing tile's branch late by 5%. Taking the whole path from
+  the top's clock port to a tile's clock pin as unshared, as a tree rebuilt by an integrator
+  could make it, that path is at most 1.29 ns at the slow corner and 0.57 ns at the fast one in
+  release 1.3, so ``V`` is 0.13 ns and 0.06 ns. In release 1.3's tree the tiles share all but
+  the last one or two buffers (0.21 to 0.45 ns). We keep the earlier allowance of 0.20 ns,
+  which covers an unshared path of 2.0 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the early bound
+     - needed, slow
+     - needed, fast
+     - taken
+   * - bound between tiles ``B``
+     - 0.15 ns
+     - 0.15 ns
+     - 0.15 ns
+   * - hold uncertainty
+     - 0.05 ns
+     - 0.05 ns
+     - 0.05 ns
+   * - variation ``V``
+     - 0.13 ns
+     - 0.06 ns
+     - 0.20 ns
+   * - input ``-min``
+     - -0.33 ns
+     - -0.26 ns
+     - -0.40 ns
+
+The window leaves 0.07 ns at the slow corner and 0.14 ns at the fast one, where hold binds.
+Of each side's share at hold, the launching tile gives its output no earlier than its mean
+edge (``-min`` 0, plus its own 0.05 ns of uncertainty), and the capturing tile takes the
+0.40 ns. At setup the launching tile gives 2.30 ns and the capturing one 3.70 ns, at both
+corners, and the hop closes with 0.68 ns to spare against 7.30 ns at the slow corner.
+
+Release 1.3 used 0.60 ns for ``B``, the specification's skew ceiling for the whole core, so
+its bound was -0.85 ns. Hold at the fast corner then asked each input path for about 0.83 ns
+of delay, and a delay cell takes about 2.7 times as long at the slow corner
+(``sg13g2_dlygate4sd3_1``: 0.62 ns against 0.23 ns), so those cells also took about 2.2 ns of
+the input's setup allowance. Run 020 found them to be 10% of the tile's cell area. The core's
+0.6 ns ceiling stays checked as before, by ``check-core-skew``.
+
+Every register on a hop is a rising-edge flip-flop of ``clk`` (``sg13g2_sdfrbpq``), and the
+clock gates that drive some of them (``sg13g2_slgcp_1``) pass the rising edge. The chains
+carry no lockup latch, so no hop depends on the clock's duty cycle, which the specification
+does not give. Flat timing across the hierarchy proves every hop at both corners and in both
+modes, with the same uncertainty and derates as sign-off.
+
+An integrator who builds the top's tree again must keep the tiles' mean clock arrivals within
+0.15 ns of each other at every corner.
 
 Budgets
 -------
@@ -180,13 +225,13 @@ Delays count from the mean clock arrival, and each port has the driver and load 
      - load
    * - ``fwd_*``, ``ret_*``
      - func
-     - -0.85 / 3.38 ns
+     - -0.40 / 3.38 ns
      - 0 / 4.78 ns
      - ``sg13g2_buf_4``
      - 10 fF
    * - ``scan_in``, ``scan_out``
      - func
-     - -0.85 / 3.38 ns
+     - -0.40 / 3.38 ns
      - 0 / 4.78 ns
      - ``sg13g2_buf_4``
      - 10 fF
@@ -210,7 +255,7 @@ Delays count from the mean clock arrival, and each port has the driver and load 
      - 
    * - ``fwd_*``, ``ret_*``, ``scan_in``, ``scan_out``
      - scan_shift
-     - -0.85 / 36.08 ns
+     - -0.40 / 36.08 ns
      - 0 / 37.48 ns
      - ``sg13g2_buf_4``
      - 10 fF
@@ -336,6 +381,6 @@ by the difference.
 Open points
 -----------
 
-* The 2.0 ns unshared clock path and the 0.6 ns skew are checked only once the top's tree
-  is built, by flat timing across the hierarchy at the fast corner.
+* The bound between tiles and the variation term are checked only once the top's tree is
+  built, by ``check-tile-spread`` and by flat timing across the hierarchy.
 * Run 004 signed off the tile with the new split of a hop (setup +0.032 ns, hold +0.048 ns).

@@ -49,12 +49,13 @@ figure = "ir_drop_pct"
 max = 0.060
 
 # FORWARD AND RETURN CHAIN
-# Registered on entry and driven from flops. The early input bound carries 0.6 ns of skew
-# between tiles, 0.05 ns of hold uncertainty and 0.2 ns of variation on the unshared clock path.
+# Registered on entry and driven from flops. The early input bound carries 0.15 ns between
+# the tiles' clock arrivals, 0.05 ns of hold uncertainty and 0.2 ns of variation on the
+# unshared clock path.
 [[timing.port]]
 name = ["fwd_in_*", "fwd_out_*", "ret_in_*", "ret_out_*"]
 modes = ["func"]
-input_ns = [-0.85, 3.38]
+input_ns = [-0.40, 3.38]
 output_ns = [0.0, 4.78]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
@@ -63,7 +64,7 @@ against = "mean"
 [[timing.port]]
 name = ["fwd_in_*", "fwd_out_*", "ret_in_*", "ret_out_*"]
 modes = ["scan_shift"]
-input_ns = [-0.85, 36.08]
+input_ns = [-0.40, 36.08]
 output_ns = [0.0, 37.48]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
@@ -73,7 +74,7 @@ against = "mean"
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [-0.85, 3.38]
+input_ns = [-0.40, 3.38]
 output_ns = [0.0, 4.78]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
@@ -82,7 +83,7 @@ against = "mean"
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["scan_shift"]
-input_ns = [-0.85, 36.08]
+input_ns = [-0.40, 36.08]
 output_ns = [0.0, 37.48]
 driver = "sg13g2_buf_4"
 load_ff = 10.0

@@ -30,11 +30,10 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
 # HOLD ON THE CHAIN AND SCAN INPUTS
-# Their window (-0.85 ns early at the fast corner, 4.58 ns late at the slow one) is narrower
-# than the delay cells' ratio between the corners allows, so these ends cannot meet both.
-# Hold is closed here at the cost of setup on these paths alone, because the channels
-# between the tiles hold no cells and the top has setup to spare on each hop. The delay
-# cells are then kept, so that later setup repair cannot take them out again.
+# The repair above stops short on these ends (in release 1.4's tile it placed 25 cells and
+# left 521 ends short). They are repaired here even at the cost of setup on these paths,
+# because the channels between the tiles hold no cells. The delay cells are then kept, so
+# that later setup repair cannot take them out again.
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_dont_touch [get_cells -quiet hold*]
 detailed_placement

@@ -51,9 +51,8 @@ foreach bterm [$block getBTerms] {
 remove_fillers
 
 # HOLD FROM THE CHAIN PORTS
-# Their window is too narrow for repair to meet both checks by itself, and it leaves some
-# ends short of hold. Each end short of the target gets a delay cell of its own where its
-# setup allows one.
+# Repair on the flow's own extraction leaves some of their ends short of hold on sign-off's.
+# Each end short of the target gets a delay cell of its own where its setup allows one.
 set chain_inputs [get_ports {fwd_in_valid fwd_in_kind fwd_in_data[*] fwd_out_ready ret_in_valid ret_in_data[*] ret_out_ready}]
 set chain_ends [concat [all_registers -data_pins] [get_pins -quiet -hierarchical */GATE]]
 lassign [repair_hold_class $block $chain_inputs $chain_ends 0.08 \

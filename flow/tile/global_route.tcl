@@ -20,7 +20,7 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_D
 
 # REPAIR ON GLOBAL ROUTES
 # As after the tree, hold comes first on the chain and scan inputs and their delay cells
-# stay. Setup repair is bounded in passes, because those ends miss setup whatever it does.
+# stay. Setup repair is bounded in passes.
 estimate_parasitics -global_routing
 set hold_margin 0.06
 global_route -start_incremental
