@@ -57,6 +57,9 @@ proc spare_obstacles {halo gate_clearance} {
     set box [$blockage getBBox]
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  if {[info exists ::spare_keepouts]} {
+    lappend obstacles {*}$::spare_keepouts
+  }
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[[$inst getMaster] isBlock]} {

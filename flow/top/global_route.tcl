@@ -110,6 +110,11 @@ global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# The spare slack beyond the margin goes back as smaller cells. The top's synthesis maps for
+# area wherever the tiles' views leave it time, and placement's repair then buffers more, so
+# with release 1.4's views the top came out 7,500 um2 larger than release 1.3 without this.
+repair_timing -recover_power 100 -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 check_channels
@@ -119,10 +124,12 @@ check_channels
 # The router accepts overflow once -allow_congestion has been given in the session, so the
 # stage stops here on the route's congestion report. Up to ten gcell edges, two tracks over
 # at most, are left to detailed routing, which clears them, and anything more stops the flow.
-# The spare clusters in the bank pin channels took the worst edge of release 1.3 to two
-# tracks at the channels' east mouth. The
-# router writes the report only when some edge stays over capacity, so an old report is
-# removed first and a missing one means none.
+# The edges left over lie at the east mouth of the lower bank pin channel, where the banks'
+# read data leave for the hub and their write data and addresses come in. Keeping the spare
+# clusters out of the mouths took them from five to one, and out of the channels' last
+# 300 um to two, so the rest is the channel's own traffic. The router writes the report only
+# when some edge stays over capacity, so an old report is removed first and a missing one
+# means none.
 puts "fresh route"
 set congestion_report $::env(REPORTS_DIR)/5_1_congestion.rpt
 file delete -force $congestion_report

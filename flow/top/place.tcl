@@ -194,6 +194,15 @@ $scan_enable setDoNotTouch 0
 build_scan_tree $scan_enable 7 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # SPARES
+# A cluster at the east mouth of a bank pin channel took global routing over capacity there
+# in release 1.3, so the mouths are kept clear. Clusters further in still cover the banks'
+# registers.
+set east [tcl::mathfunc::max {*}[lmap bank {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  [[$block findInst "g_bank\[$bank\].u_bank.u_macro"] getBBox] xMax }]]
+set ::spare_keepouts [lmap channel $channels {
+  lassign $channel bottom top
+  list [expr {$east - round($spare_mouth_inside * $dbu)}] $bottom [expr {$east + round($spare_mouth_outside * $dbu)}] $top
+}]
 source [file join [file dirname [info script]] .. spares.tcl]
 insert_spares $spare_pitch $spare_reach $spare_dense_reach $spare_dense_units $spare_halo 0 $::env(RESULTS_DIR)/3_place_spares.csv
 global_connect

@@ -44,6 +44,8 @@ set spare_dense_reach 180.0    ;# the same for the scheduler, registers, AXI4-Li
 set spare_dense_units {u_scheduler* u_regs* u_axil* u_hub.g_bank*u_arbiter*}
 set spare_halo 3.78            ;# the macros' halo, as cut from the rows
 set spare_allowance 5.0        ;# um short of the reach, for detailed placement's moves
+set spare_mouth_inside 100.0   ;# bank pin channels kept clear of spares, from their east end
+set spare_mouth_outside 50.0
 
 # ROUTING
 set min_signal_layer Metal2

@@ -66,7 +66,12 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/top/detail_route.tcl flow/top/hold
 	$(call route,$(TOP_ENV) RCX_RULES=$(RCX_RULES),flow/top/detail_route.tcl,$(TOP)/logs/5_2_route.log)
 	grep -E -A2 "^routed|^repair|^antenna round" $(TOP)/logs/5_2_route.log
 
-$(TOP)/5_3_fill.odb: $(TOP)/5_2_route.odb flow/top/fill.tcl flow/top/fill_rules.json flow/fill_region.tcl $(TOP_FLOW)
+# Setup on sign-off's parasitics, with the nets that repair changes routed again.
+$(TOP)/5_2_setup.odb: $(TOP)/5_2_route.odb flow/top/setup_repair.tcl flow/route_repair.tcl $(TOP_FLOW)
+	$(call route,$(TOP_ENV) RCX_RULES=$(RCX_RULES),flow/top/setup_repair.tcl,$(TOP)/logs/5_2_setup.log)
+	grep -E "^setup on|^repair|^antenna round|^worst slack" $(TOP)/logs/5_2_setup.log
+
+$(TOP)/5_3_fill.odb: $(TOP)/5_2_setup.odb flow/top/fill.tcl flow/top/fill_rules.json flow/fill_region.tcl $(TOP_FLOW)
 	$(call route,$(TOP_ENV),flow/top/fill.tcl,$(TOP)/logs/5_3_fill.log)
 	grep -E "^fill check|^density" $(TOP)/logs/5_3_fill.log
 
