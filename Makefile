@@ -165,6 +165,13 @@ $(TILE)/3_place.png $(TILE)/6_final.png: $(TILE)/%.png: $(TILE)/%.def flow/tile/
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=1.0 \
 		$(OPENROAD) -no_splash -exit flow/tile/picture.tcl > $(TILE)/logs/picture_$*.log 2>&1
 
+# The hold and delay cells alone, so that those on the chain inputs show along the west edge.
+$(TILE)/6_final_hold.png: $(TILE)/6_final.def flow/tile/hold_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=1.0 \
+		$(OPENROAD) -no_splash -exit flow/tile/hold_picture.tcl > $(TILE)/logs/picture_hold.log 2>&1 \
+		|| { tail -20 $(TILE)/logs/picture_hold.log; exit 1; }
+	grep "^hold picture" $(TILE)/logs/picture_hold.log
+
 # TILE CHECKS
 early-tile: $(TILE)/3_place.def
 	signoff run signoff/allier_tile.toml --early $< --out build/signoff/allier_tile.early

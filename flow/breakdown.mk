@@ -75,3 +75,17 @@ tile-breakdown: scripts/tile_groups.tcl scripts/chain_hold_delay.tcl scripts/til
 		|| { tail -20 $(BREAKDOWN_TILE_OUT)/hold_fast.log; exit 1; }
 	$(PYTHON) scripts/tile_breakdown.py --groups $(BREAKDOWN_TILE_OUT)/groups.tsv --power $(BREAKDOWN_TILE_RUN)/power/instances.tsv \
 		--report $(BREAKDOWN_TILE_RUN)/report.json --hold-delay $(BREAKDOWN_TILE_OUT)/hold_fast.tsv --out $(BREAKDOWN_TILE_OUT)/tile.rst
+
+# Worst setup and hold from the chain and scan inputs and between registers, for each mode and
+# corner of the same run, on its parasitics and its effective constraints.
+.PHONY: tile-port-slack
+tile-port-slack: scripts/tile_port_slack.tcl
+	mkdir -p $(BREAKDOWN_TILE_OUT)
+	for mode in func scan_shift; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		env PORT_LIBS=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$corner.lib PORT_ODB=$(BREAKDOWN_TILE_RUN)/layout/final.odb \
+			PORT_SPEF=$(BREAKDOWN_TILE_RUN)/parasitics/$$corner.spef PORT_SDC=$(BREAKDOWN_TILE_RUN)/timing/$$mode/$$corner/effective.sdc \
+			PORT_OUT=$(BREAKDOWN_TILE_OUT)/port_slack_$${mode}_$$corner.tsv \
+			$(OPENROAD) -no_splash -exit scripts/tile_port_slack.tcl > $(BREAKDOWN_TILE_OUT)/port_slack_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(BREAKDOWN_TILE_OUT)/port_slack_$${mode}_$$corner.log; exit 1; }; \
+		sed "1d; s/^/$$mode $$corner\t/" $(BREAKDOWN_TILE_OUT)/port_slack_$${mode}_$$corner.tsv; \
+	done; done
