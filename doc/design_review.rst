@@ -15,7 +15,12 @@ as a block owner would, and R32 to R34 from a reader who had only the requiremen
 plan with its release 1.2 section, and looked for faults in operation, at limits and mode
 changes, and against the budgets. R35 to R42 concern release 1.3. R35 to R37 came from reading
 release 1.2 as a block owner would, and R38 to R42 from a reader who had only the requirements
-and the plan with its release 1.3 section.
+and the plan with its release 1.3 section. R43 to R48 concern release 1.4. R43 and R44 came
+from reading release 1.3 as a block owner would, and R45 to R48 from a reader who had only the
+requirements and the plan with a first release 1.4 section, which also gated the tile's
+forward buffer and opened the tile's RTL. After R45 the forward buffer was taken out of
+release 1.4, and the RTL stays as in release 1.3. R45 to R47 stay open until the tile
+revision that gates the buffer.
 The last column names the bench run, model or flow run that shows the failing case passing.
 Bench runs are those of the top-level testbench (``+test=NAME``), listed in the
 verification plan (Allier-IIE verification).
@@ -384,3 +389,69 @@ verification plan (Allier-IIE verification).
        the antenna length as well as by timing: 200 um from a register to a cluster's centre.
      - ``make check-spares-tile`` and ``check-spares-top``, and the trial of the ECO path with
        its antenna check (run 018)
+   * - R43
+     - high
+     - Release 1.3's tile misses its own area goal, 319,171 um2 against 315,900 um2, so the
+       tile is OPEN and the top's levels check with it. The goal allowed 2,000 um2 for hold
+       repair without a breakdown. The chain and scan inputs' early bound of -0.85 ns takes the
+       core's 0.6 ns skew ceiling between adjacent tiles and asks each of about 290 inputs for
+       about 0.83 ns of delay cells at the fast corner, which also cost about 2.2 ns of
+       slow-corner setup.
+     - The budget is derived from the bound between tiles that the top's tree holds (0.15 ns),
+       giving an early bound of -0.40 ns. An own check measures that bound and flat timing
+       proves every hop. The goals come from a breakdown of the tile's area and power by group,
+       made before any change.
+     - Runs 020 and 021, and the tile's sign-off against the new goals (run 022)
+   * - R44
+     - low
+     - Release 1.3's top reached global route with five gcell edges over capacity, at the east
+       mouth of the bank pin channels where a spare cluster sat. The flow's gate was opened to
+       two tracks over on up to ten edges, so a gate put back at zero stops the unchanged top.
+     - The spare stage keeps the last 100 um of each bank pin channel and 50 um beyond its
+       mouth clear, and the cover distance of every register is checked again. That took the
+       mouth from five edges over to one. Kept clear over 300 um, two edges were left, so the
+       rest is the channel's own traffic, and release 1.3's gate stays for that reason.
+     - The top's global route and ``make check-spares-top`` (run 022)
+   * - R45
+     - high
+     - The tile's core is fixed at 458,506 um2 at a floorplan utilization of 0.540. Gating the
+       forward buffer would remove 310 ``sg13g2_mux2_1`` (about 5,620 um2) and take the
+       utilization to about 0.528, and gating the shared chain buffer too to about 0.518.
+       Either fails CI's floorplan check and the own utilization check, and sizing the outline
+       again from area / 0.54 would move every edge pin.
+     - Release 1.4 leaves the RTL as it is. The forward buffer waits for a revision that
+       derives the tile's outline and the top's tile row again, under its own review. No logic
+       is added to reach a size.
+     - Open until that revision. Release 1.4's floorplan checks, with the utilization
+       unchanged
+   * - R46
+     - high
+     - Gating the forward buffer's entries would end the ``fwd_out_ready`` cone at the new
+       gates' enable pins. Their clock pins lead the 155 registers by about 0.65 ns, and
+       removing the multiplexer gives back only about 0.27 ns, so the path lands near -0.3 ns.
+     - When the buffer is gated, load the skid entry on every push, split the out entry's gate
+       into groups of at most eight registers, and carry the gate insertion delay in the input
+       window's derivation.
+     - Open until the revision that gates the buffer, by its setup report on
+       ``fwd_out_ready``
+   * - R47
+     - medium
+     - The clock-gate wrapper needs ``scan_en``, which ``allier_chain_buffer`` lacks, and the
+       scheduler connects its instance by name. Without a default the scheduler's gates have an
+       undriven enable, and with a default of 0 its 248 return-buffer flops miss edges in shift.
+       A proof that ties ``scan_en`` to 0 passes in both cases.
+     - Leave the shared buffer as it is and put a gated buffer in a module used only by the
+       tile, or keep the present structure as the shared module's default, and run the top's
+       scan-shift simulation as well as the proof.
+     - Open until the revision that gates the buffer, by its scan-shift and proof runs
+   * - R48
+     - medium
+     - No planned check measured the difference in clock arrival between tiles that the new
+       budget rests on. Sign-off's skew at the top counts only the top's registers, and
+       ``check-core-skew`` includes each tile's own spread, so two delay cells on
+       ``u_tile1``'s clock pass both.
+     - ``make check-tile-spread`` measures the spread of the tiles' clock-pin arrivals and of
+       their mean arrivals at the chain registers in every flat session, against 0.15 ns.
+       Sign-off's skew goals stay as they are.
+     - ``make check-tile-spread`` on release 1.4 (run 022), and ``make fault-tile-spread``,
+       which fails it with the two delay cells on ``u_tile1``'s clock (1.514 ns)

@@ -655,7 +655,9 @@ less an allowance for the moves of detailed placement (10 um in the tile, 5 um a
 Such a cluster goes to the median of the uncovered registers near the first one. Sites stay
 clear of the macros' halos (3.78 um), of hard blockages, and so of the channels between the
 tiles and the notch, which hold no rows. At the tile they stay 15 um from the gates on input
-ports, where the port diodes go.
+ports, where the port diodes go. At the top they also stay out of the east end of each bank
+pin channel, the last 100 um inside it and 50 um beyond its mouth, where the banks' read data
+leave for the hub (design review R44).
 
 .. list-table::
    :header-rows: 1

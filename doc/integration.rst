@@ -12,6 +12,33 @@ gave SIGNOFF PASS in release 1.0, unless a section names a later run, and each n
 or command that gave it. The section on release 1.2 gives what changed since, from run 014,
 and the hand-off views in ``build/handoff`` are now written from that layout.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the tile's hold budget on its chain and scan inputs derived
+from the bound between tiles, and both levels laid out again (runs 020 to 022). The RTL, the
+function and the outline, pins, macros, grid, tile row and channels are those of release 1.3.
+For the integrator:
+
+* **New tile views.** The tile's netlist and timing models change, because it carries about
+  1,400 fewer hold and delay cells on its chain and scan inputs. Its LEF keeps every pin's
+  place, layer and size, and only the pins' antenna figures change. The top must be timed
+  and verified again on the new ``allier_tile`` Liberty, SPEF and netlist.
+* **Bound between tiles.** The tile's early bound on its chain and scan inputs is -0.40 ns
+  from its mean clock arrival (release 1.3: -0.85 ns). It assumes that the four tiles' mean
+  clock arrivals lie within 0.15 ns of each other at every corner, with the top's 0.05 ns of
+  hold uncertainty and 0.20 ns for variation on the top's unshared clock path
+  (Classifier tile constraints, "Chain and scan input window"). An integrator who builds the
+  top's clock tree again must keep the tiles within 0.15 ns, which
+  ``make check-tile-spread`` measures at the tiles' clock pins and over their chain registers.
+  Release 1.4's tree keeps them within 0.039 ns. The specification's 0.6 ns for the whole core
+  still stands and is checked by ``make check-core-skew``.
+* The spare lists are issued again. The tile keeps its 24 clusters. The top has 83 clusters
+  (release 1.3: 85), none at the east mouths of the bank pin channels.
+* The chain lengths are those of release 1.3 (2,452, 2,452, 2,453 and 92 in the core, 708 and
+  709 in each tile). The core's chains are stitched again on the new placement, so test
+  patterns must be generated again from the hand-off netlist.
+
 Release 1.3
 -----------
 

@@ -1,34 +1,34 @@
 name,figure,value
 allier_tile,bench_corner_latency,6
 allier_tile,bench_feat2_cycles,16
-allier_tile,cell_area_um2,319171
+allier_tile,cell_area_um2,294648
 allier_tile,core_area_um2,458506
 allier_tile,die_area_um2,470140
 allier_tile,excepted_endpoints,0
 allier_tile,exceptions,1
-allier_tile,hold_slack_ns,0.045694
+allier_tile,hold_slack_ns,0.036251
 allier_tile,period_ns,7.3
-allier_tile,power_mw,9.54749
-allier_tile,setup_slack_ns,0.096032
+allier_tile,power_mw,9.43924
+allier_tile,setup_slack_ns,0.250061
 allier_tile,synth_cells,9984
 allier_tile,timed_endpoints,15441
-allier_tile,wire_length_um,889555
+allier_tile,wire_length_um,841709
 allier_top,bench_corner_latency,6
 allier_top,bench_cycles,116223
 allier_top,bench_feat2_cycles,16
-allier_top,cell_area_um2,888269
+allier_top,cell_area_um2,888172
 allier_top,core_area_um2,7.24255e+06
 allier_top,die_area_um2,7.36638e+06
 allier_top,excepted_endpoints,8
 allier_top,exceptions,7
-allier_top,hold_slack_ns,0.075372
+allier_top,hold_slack_ns,0.090207
 allier_top,max_delays_ns,3
 allier_top,period_ns,7.3
-allier_top,power_mw,65.4522
-allier_top,setup_slack_ns,0.380433
-allier_top,synth_cells,36342
+allier_top,power_mw,65.452
+allier_top,setup_slack_ns,0.326684
+allier_top,synth_cells,35377
 allier_top,timed_endpoints,45056
-allier_top,wire_length_um,4.89314e+06
+allier_top,wire_length_um,4.88498e+06
 allier_top_eco1,bench_corner_latency,6
 allier_top_eco1,bench_cycles,116223
 allier_top_eco1,bench_feat2_cycles,16
