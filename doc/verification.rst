@@ -602,6 +602,16 @@ tie, fill and layout-repair cells, so the function is checked again on them as b
 The spare flops have their clocks tied and stand on no chain, so no bench or scan pattern
 reaches them. A metal-only change that uses a spare must bring its own test.
 
+Release 1.4: the tile's chain window
+------------------------------------
+
+Release 1.4 changes no RTL and no testbench either. Its netlists differ from release 1.3's by
+hold, delay and repair cells only, and the same checks ran on them: sign-off's bench,
+gatesim, equiv and rtl checks at both levels (run 022), CI's proof of the placed tile
+netlist, and the scan-shift simulations of ``make own-checks``. The new early bound on the
+chain and scan inputs rests on the bound between tiles, which ``make check-tile-spread``
+measures, and flat timing proves every hop between tiles in both modes at both corners.
+
 Tile testbench
 --------------
 
