@@ -351,6 +351,47 @@ notch windows, and failed with one window left unfilled.
 Results
 -------
 
+Release 1.4
+~~~~~~~~~~~
+
+``make own-checks`` ran on the layouts of run 022 (tile GDS ``d72d7b0868f8a809``), with the
+top's parasitics from its sign-off run. Every check passed, the new ``check-tile-spread``
+included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - flat timing
+     - func setup +0.327 ns (slow, bank 0's read data into the hub's response register), hold
+       +0.081 ns (fast, ``s_axis_pix_tdata[0]`` into the builder); shift setup +22.59 ns; hops
+       between tiles +1.909 ns setup and +0.611 ns hold
+   * - core skew across the tiles
+     - 0.142 ns slow, 0.085 ns fast
+   * - clock spread between the tiles
+     - clock pins 0.036 ns slow and 0.025 ns fast, chain register means 0.039 ns and
+       0.033 ns, against 0.15 ns
+   * - IR split
+     - VDD 0.1294%, VSS 0.1351% over both levels
+   * - current density
+     - worst 20.7% of the limit, 12.4% within 20 um of the SRAMs
+   * - TopMetal2 spacing, with the fill
+     - closest wide pair 27.8 um
+   * - channels, tile utilization
+     - 19.20 um and no cell; 54.0% and 64.3%
+   * - scan shift of the top
+     - 18,789 registers in 8 chains, 214 spare flops left out
+   * - density of the tile
+     - 29.70% to 53.00% on its own layers
+   * - density windows over the L
+     - every window at least 29.18%; the deck's 39 window markers all over the notch
+   * - spares
+     - tile 2.36%, 142.2 um; top 2.69%, 193.8 um and 169.2 um
+   * - stricter antenna reading
+     - 0 markers on both GDS files
+
 Release 1.3
 ~~~~~~~~~~~
 
