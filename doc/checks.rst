@@ -372,7 +372,9 @@ included:
      - 0.142 ns slow, 0.085 ns fast
    * - clock spread between the tiles
      - clock pins 0.036 ns slow and 0.025 ns fast, chain register means 0.039 ns and
-       0.033 ns, against 0.15 ns
+       0.033 ns, against 0.15 ns; ``make fault-tile-spread`` on the same layout fails it in
+       all eight lines, with ``u_tile1`` 1.386 ns late at its pin and 1.481 ns in its mean
+       at the slow corner
    * - IR split
      - VDD 0.1294%, VSS 0.1351% over both levels
    * - current density
@@ -391,6 +393,10 @@ included:
      - tile 2.36%, 142.2 um; top 2.69%, 193.8 um and 169.2 um
    * - stricter antenna reading
      - 0 markers on both GDS files
+
+``make check-drc-extra`` ran on the top's GDS of release 1.4 in ``build/checks_drc14``: the main
+table in 146 s and the maximal table in 5,306 s at four threads, 0 markers in the merged
+report of both.
 
 Release 1.3
 ~~~~~~~~~~~
