@@ -17,6 +17,7 @@ CHECK_TILE_VIEWS ?= build/tile/views
 CHECK_TILE_NETLIST ?= $(CHECK_TILE_VIEWS)/allier_tile.v
 CHECK_TILE_SPARES ?= $(CHECK_TILE_VIEWS)/allier_tile_spares.csv
 CHECK_TOP_SPARES ?= build/top/3_place_spares.csv
+CHECK_TOP_USED_SPARES ?=
 CHECK_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 CHECK_MACRO_LEFS := $(foreach sram,$(CHECK_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(CHECK_TILE_VIEWS)/allier_tile.lef
 CHECK_DRC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
@@ -173,16 +174,18 @@ $(CHECK_OUT)/tile_floorplan.log: check-inputs scripts/check_floorplan.py flow/ti
 
 # SCAN SHIFT AT THE TOP
 # A pattern through all eight chains of the routed top, each tile as its routed netlist. The
-# spare flops of both levels are on no chain and are left out of the count.
+# spare flops of both levels are on no chain and are left out of the count, except the top's
+# spare flops that CHECK_TOP_USED_SPARES names, which an ECO has stitched into a chain.
 check-scan-top: $(CHECK_OUT)/scan_shift_top/scan_shift.log
 $(CHECK_OUT)/scan_shift_top/scan_shift.log: check-inputs scripts/scan_flops.py scripts/cell_models.py scripts/scan_shift_top_tb.sv \
 		$(TOP_MODELS)
-	@$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TOP_SPARES) $(CHECK_TILE_SPARES))
+	@$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TOP_SPARES) $(CHECK_TILE_SPARES) $(CHECK_TOP_USED_SPARES))
 	mkdir -p $(@D)
 	cat $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) > $(@D)/netlists.v
 	$(PYTHON) scripts/cell_models.py --liberty $(TYP_LIB_FILES) --netlist $(@D)/netlists.v --own $(TILE_MODELS) --out $(@D)/cells.v
 	tiles=$$(grep -cE '^\s*allier_tile\s' $(CHECK_TOP_NETLIST)); \
-		top_flops=$$($(PYTHON) scripts/scan_flops.py --netlist $(CHECK_TOP_NETLIST) --spares $(CHECK_TOP_SPARES)); \
+		top_flops=$$($(PYTHON) scripts/scan_flops.py --netlist $(CHECK_TOP_NETLIST) --spares $(CHECK_TOP_SPARES) \
+			$(if $(CHECK_TOP_USED_SPARES),--used $(CHECK_TOP_USED_SPARES))); \
 		tile_flops=$$($(PYTHON) scripts/scan_flops.py --netlist $(CHECK_TILE_NETLIST) --spares $(CHECK_TILE_SPARES)); \
 		flops=$$(( top_flops + tiles * tile_flops )); \
 		echo "scan shift: $$tiles tiles, $$flops scan flops"; \
@@ -192,10 +195,48 @@ $(CHECK_OUT)/scan_shift_top/scan_shift.log: check-inputs scripts/scan_flops.py s
 	grep -q "^SCAN SHIFT PASS" $@.tmp
 	mv $@.tmp $@
 
+# A design register in a used list must stop the count before the simulation. An unused
+# spare flop in it is on no chain, so the count must come out one over the registers that
+# the chains hold.
+FAULT_SCAN_USED ?= build/faults/scan_used
+FAULT_USED_FLOP := spare_000_flop1
+.PHONY: fault-scan-used
+fault-scan-used: check-inputs scripts/plant_used_spares.py
+	@$(call need,$(CHECK_TOP_SPARES) $(CHECK_TOP_NETLIST))
+	rm -rf $(FAULT_SCAN_USED)
+	mkdir -p $(FAULT_SCAN_USED)/register $(FAULT_SCAN_USED)/flop
+
+	$(PYTHON) scripts/plant_used_spares.py --spares $(CHECK_TOP_SPARES) --register $(CHECK_TOP_NETLIST) \
+		--out $(FAULT_SCAN_USED)/register/used_spares.csv
+	@if $(MAKE) --no-print-directory check-scan-top CHECK_OUT=$(FAULT_SCAN_USED)/register \
+		CHECK_TOP_USED_SPARES=$(FAULT_SCAN_USED)/register/used_spares.csv 2>&1 | tee $(FAULT_SCAN_USED)/register/make.log; then \
+		echo "$@: check-scan-top passed with a design register in the used list" >&2; exit 1; fi
+	@[ ! -e $(FAULT_SCAN_USED)/register/scan_shift_top/scan_shift.log.tmp ] || \
+		{ echo "$@: the simulation ran with a design register in the used list" >&2; exit 1; }
+	@grep "^scan_flops: .* is not a spare flop of " $(FAULT_SCAN_USED)/register/make.log || \
+		{ echo "$@: the count did not name the design register" >&2; exit 1; }
+
+	$(PYTHON) scripts/plant_used_spares.py --spares $(CHECK_TOP_SPARES) --pick $(FAULT_USED_FLOP) \
+		--out $(FAULT_SCAN_USED)/flop/used_spares.csv
+	@if $(MAKE) --no-print-directory check-scan-top CHECK_OUT=$(FAULT_SCAN_USED)/flop \
+		CHECK_TOP_USED_SPARES=$(FAULT_SCAN_USED)/flop/used_spares.csv; then \
+		echo "$@: check-scan-top passed with $(FAULT_USED_FLOP) counted" >&2; exit 1; fi
+	@log=$(FAULT_SCAN_USED)/flop/scan_shift_top/scan_shift.log.tmp; \
+	[ -f $$log ] || { echo "$@: check-scan-top stopped before the simulation" >&2; exit 1; }; \
+	found=$$(grep -o "the chains hold [0-9]* registers, the netlists [0-9]* scan flops" $$log) || \
+		{ echo "$@: the simulation did not fail on the count" >&2; exit 1; }; \
+	echo "$$found"; \
+	set -- $$(echo "$$found" | tr -cs '0-9' ' '); \
+	[ $$(( $$2 - $$1 )) -eq 1 ] || { echo "$@: the count is not one over the chains" >&2; exit 1; }; \
+	echo "$@: check-scan-top failed with $(FAULT_USED_FLOP) counted, one scan flop over the chains"
+
 # SPARE CLUSTERS
 # Each level's spare list against its final DEF: every spare in place, fixed and tied, every
 # cluster full, every register near a full cluster, and the spares' share of the cell area.
-# The top's control units take the shorter reach.
+# The top's control units take the shorter reach. After a metal-only ECO of the top, the
+# release's spare list stays as issued and CHECK_TOP_USED_SPARES names the spares that the ECO
+# wired into logic (build/eco/top/6_final_used_spares.csv). The used spares must then carry
+# signals, and only the others are held to their ties.
 SPARE_DENSE_UNITS := u_scheduler* u_regs* u_axil* u_hub.g_bank*u_arbiter*
 check-spares: check-spares-tile check-spares-top
 check-spares-tile: $(CHECK_OUT)/spares_tile.log
@@ -208,11 +249,35 @@ $(CHECK_OUT)/spares_tile.log: check-inputs scripts/check_spares.py
 		--lef $(SC_LEF) --reach 200 --share-min 1.5 --share-max 3.0)
 
 $(CHECK_OUT)/spares_top.log: check-inputs scripts/check_spares.py
-	@$(call need,$(CHECK_TOP_DEF) $(CHECK_TOP_SPARES) $(CHECK_MACRO_LEFS))
+	@$(call need,$(CHECK_TOP_DEF) $(CHECK_TOP_SPARES) $(CHECK_MACRO_LEFS) $(CHECK_TOP_USED_SPARES))
 	mkdir -p $(@D)
 	@$(call check_log,$(PYTHON) scripts/check_spares.py --level top --def $(CHECK_TOP_DEF) --spares $(CHECK_TOP_SPARES) \
 		--lef $(SC_LEF) $(foreach lef,$(CHECK_MACRO_LEFS),--lef $(lef)) --reach 200 --share-min 1.5 --share-max 3.0 \
-		--dense-reach 180 $(foreach unit,$(SPARE_DENSE_UNITS),--dense-unit '$(unit)'))
+		--dense-reach 180 $(foreach unit,$(SPARE_DENSE_UNITS),--dense-unit '$(unit)') \
+		$(if $(CHECK_TOP_USED_SPARES),--used $(CHECK_TOP_USED_SPARES)))
+
+# A used list that names spares which the release leaves tied must fail the check with one
+# problem for each of them and no other problem.
+FAULT_SPARES_USED ?= build/faults/spares_used
+FAULT_USED_PICKS := spare_000_nand2 spare_000_flop1 spare_041_mux2
+.PHONY: fault-spares-used
+fault-spares-used: check-inputs scripts/plant_used_spares.py
+	@$(call need,$(CHECK_TOP_SPARES))
+	mkdir -p $(FAULT_SPARES_USED)
+	$(PYTHON) scripts/plant_used_spares.py --spares $(CHECK_TOP_SPARES) $(foreach spare,$(FAULT_USED_PICKS),--pick $(spare)) \
+		--out $(FAULT_SPARES_USED)/used_spares.csv
+	rm -f $(FAULT_SPARES_USED)/spares_top.log $(FAULT_SPARES_USED)/spares_top.log.failed
+	@if $(MAKE) --no-print-directory check-spares-top CHECK_OUT=$(FAULT_SPARES_USED) \
+		CHECK_TOP_USED_SPARES=$(FAULT_SPARES_USED)/used_spares.csv; then \
+		echo "$@: check-spares-top passed on the planted list" >&2; exit 1; fi
+	@log=$(FAULT_SPARES_USED)/spares_top.log.failed; \
+	[ -f $$log ] || { echo "$@: check-spares-top stopped before its verdict" >&2; exit 1; }; \
+	for spare in $(FAULT_USED_PICKS); do \
+		grep "^problem: $$spare is listed as used but " $$log || { echo "$@: no problem for $$spare" >&2; exit 1; }; \
+	done; \
+	other=$$(grep "^problem:" $$log | grep -vc " is listed as used but " || true); \
+	[ $$other -eq 0 ] || { echo "$@: $$other other problems" >&2; exit 1; }; \
+	echo "$@: check-spares-top failed on the $(words $(FAULT_USED_PICKS)) planted spares alone"
 
 # DENSITY
 # The tile has no TopMetal and is smaller than one of the kit's 800 um windows, so its own

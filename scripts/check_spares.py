@@ -23,6 +23,17 @@ TIE_OUTPUTS = {"L_LO": "low", "L_HI": "high"}
 # The flops' resets are tied high, every other spare input low.
 TIED_HIGH = {"RESET_B"}
 
+# Tie of each spare input as placed
+TIE_PLAN = {
+    "tielo0": "nand2/A nand2/B nor2/A nor2/B inv/A buf/A mux2/A0",
+    "tielo1": "mux2/A1 mux2/S xor2/A xor2/B aoi21/A1 aoi21/A2 aoi21/B1",
+    "tielo2": "oai21/A1 oai21/A2 oai21/B1 flop0/D flop0/SCD flop0/SCE flop0/CLK",
+    "tielo3": "flop1/D flop1/SCD flop1/SCE flop1/CLK clock_gate/GATE clock_gate/SCE clock_gate/CLK",
+    "tiehi0": "flop0/RESET_B flop1/RESET_B",
+}
+PLANNED_TIE = {tuple(load.split("/")): tie for tie, loads in TIE_PLAN.items() for load in loads.split()}
+USED_COLUMNS = ["instance", "cell", "x_um", "y_um", "cluster", "use"]
+
 # Positions in the list carry two decimals.
 PLACE_TOLERANCE_UM = 0.006
 
@@ -130,6 +141,31 @@ def read_list(path):
     return rows
 
 
+def read_used(path):
+    with open(path, newline="") as file:
+        reader = csv.DictReader(file)
+        if reader.fieldnames != USED_COLUMNS:
+            raise InputError(f"{path}: columns {reader.fieldnames}, not {','.join(USED_COLUMNS)}")
+        rows = list(reader)
+    if not rows:
+        raise InputError(f"{path}: no spares listed as used")
+    for line, row in enumerate(rows, start=2):
+        if None in row or None in row.values():
+            raise InputError(f"{path}: line {line} does not have the {len(USED_COLUMNS)} columns")
+        try:
+            row["x"], row["y"] = float(row["x_um"]), float(row["y_um"])
+        except ValueError:
+            raise InputError(f"{path}: line {line} has no position in um")
+    return rows
+
+
+def direction(instance, pin_name, components, macros):
+    if instance == "PIN":
+        return "PORT"
+    pin = macros[components[instance]["cell"]]["pins"].get(pin_name) if instance in components else None
+    return pin["direction"] if pin else None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check a level's spare clusters against its final DEF: place, ties, "
                                                  "distance from every register and share of the cell area.")
@@ -142,6 +178,7 @@ def main():
     parser.add_argument("--dense-unit", action="append", default=[], help="pattern of the instance names of a dense unit")
     parser.add_argument("--share-min", type=float, default=1.5, help="%% of the cell area")
     parser.add_argument("--share-max", type=float, default=3.0, help="%% of the cell area")
+    parser.add_argument("--used", help="spares that an ECO wired into logic, with the columns of the spare list and use")
     args = parser.parse_args()
     if args.dense_unit and args.dense_reach is None:
         parser.error("--dense-unit needs --dense-reach")
@@ -151,6 +188,7 @@ def main():
         macros = read_lefs(args.lef)
         components, nets, connections = read_def(args.def_file)
         listed = read_list(args.spares)
+        used_rows = read_used(args.used) if args.used else None
     except (OSError, ValueError, InputError) as error:
         print(f"check_spares: {error}", file=sys.stderr)
         print("SPARES FAIL")
@@ -195,6 +233,36 @@ def main():
     for name in unlisted:
         problems.append(f"{name}: in the layout but not listed")
 
+    # USED LIST
+    used = {}
+    if used_rows is not None:
+        release = {}
+        for row in listed:
+            release.setdefault(row["instance"], row)
+        for row in used_rows:
+            name = row["instance"]
+            spare = release.get(name)
+            if name in used:
+                problems.append(f"{name} is listed as used twice")
+                continue
+            if spare is None:
+                problems.append(f"{name} is listed as used but is not in the spare list")
+                continue
+            used[name] = row["use"]
+            if row["cell"] != spare["cell"] or row["cluster"] != spare["cluster"] or \
+                    abs(row["x"] - float(spare["x_um"])) > PLACE_TOLERANCE_UM or \
+                    abs(row["y"] - float(spare["y_um"])) > PLACE_TOLERANCE_UM:
+                problems.append(f"{name} is listed as used as {row['cell']} at {row['x_um']}, {row['y_um']} in cluster "
+                                f"{row['cluster']}, but the spare list has {spare['cell']} at {spare['x_um']}, "
+                                f"{spare['y_um']} in cluster {spare['cluster']}")
+            if not row["use"].strip():
+                problems.append(f"{name} is listed as used but with no use")
+            if name not in components:
+                problems.append(f"{name} is listed as used but is not in the layout")
+
+    def stray(name):
+        return f" ({name} is changed but not listed as used)" if used_rows is not None else ""
+
     full = {}
     for number, roles in sorted(clusters.items()):
         missing = sorted(set(ROLES) - set(roles))
@@ -207,40 +275,77 @@ def main():
 
     # TIES AND OPEN OUTPUTS
     # Every input of a cluster hangs on a net that one of the cluster's own ties drives, and
-    # which holds nothing else but that cluster's inputs. The diodes stay open.
+    # which holds nothing else but that cluster's inputs. The diodes stay open. A used spare
+    # is judged on its use instead, and the unused inputs of its cluster keep the ties that
+    # placement gave them.
     ties = inputs = 0
+    free_ties = []
     for number, roles in sorted(clusters.items()):
         members = set(roles.values())
         for role, name in sorted(roles.items()):
             pins = macros[components[name]["cell"]]["pins"]
+            if name in used:
+                faults = []
+                signals = 0
+                for pin_name, pin in sorted(pins.items()):
+                    if pin["use"] in ("POWER", "GROUND"):
+                        continue
+                    net = connections.get((name, pin_name))
+                    if net is None:
+                        faults.append(f"{pin_name} is open")
+                    elif pin["direction"] != "OUTPUT":
+                        if not any(direction(instance, other, components, macros) in ("OUTPUT", "INOUT", "PORT")
+                                   for instance, other in nets[net]):
+                            faults.append(f"{pin_name} is on net {net}, which has no driver")
+                        elif not any(instance in members and other in TIE_OUTPUTS for instance, other in nets[net]):
+                            signals += 1
+                    else:
+                        loads = [(instance, other) for instance, other in nets[net] if (instance, other) != (name, pin_name)
+                                 and direction(instance, other, components, macros) in ("INPUT", "INOUT", "PORT")]
+                        if not loads:
+                            faults.append(f"{pin_name} drives no load")
+                        elif pin_name in TIE_OUTPUTS and all(instance in seen and instance not in used for instance, _ in loads):
+                            faults.append(f"{pin_name} ties unused spares alone")
+                if not signals and any(pin["direction"] == "INPUT" for pin in pins.values()):
+                    faults.insert(0, f"no input is off the ties of cluster {number}")
+                if faults:
+                    problems.append(f"{name} is listed as used but {' and '.join(faults)}")
+                continue
             for pin_name, pin in sorted(pins.items()):
                 if pin["use"] in ("POWER", "GROUND"):
                     continue
                 net = connections.get((name, pin_name))
                 if role.startswith("diode") or pin["direction"] == "OUTPUT" and pin_name not in TIE_OUTPUTS:
                     if net is not None:
-                        problems.append(f"{name}/{pin_name} is on net {net}, it must stay open")
+                        problems.append(f"{name}/{pin_name} is on net {net}, it must stay open{stray(name)}")
                     continue
                 if pin_name in TIE_OUTPUTS:
-                    if net is None:
+                    loads = [(instance, other) for instance, other in nets.get(net, []) if (instance, other) != (name, pin_name)]
+                    strays = [f"{instance}/{other}" for instance, other in loads if instance not in members]
+                    planned = [roles.get(load) for (load, _), tie in PLANNED_TIE.items() if tie == role]
+                    if used_rows is not None and not loads and all(load in used for load in planned):
+                        free_ties.append(name)
+                    elif net is None or used_rows is not None and not loads:
                         problems.append(f"{name}/{pin_name} ties nothing")
-                    elif any(instance not in members for instance, _ in nets[net]):
-                        strays = [f"{instance}/{other}" for instance, other in nets[net] if instance not in members]
-                        problems.append(f"{name} also drives {' '.join(strays[:3])}")
+                    elif strays:
+                        problems.append(f"{name} also drives {' '.join(strays[:3])}{stray(name)}")
                     else:
                         ties += 1
                     continue
                 inputs += 1
                 if net is None:
-                    problems.append(f"{name}/{pin_name} is open, not tied")
+                    problems.append(f"{name}/{pin_name} is open, not tied{stray(name)}")
                     continue
                 drivers = [(instance, other) for instance, other in nets[net]
                            if instance in members and other in TIE_OUTPUTS]
                 wanted = "high" if pin_name in TIED_HIGH else "low"
+                planned = roles.get(PLANNED_TIE.get((role, pin_name)))
                 if len(drivers) != 1:
-                    problems.append(f"{name}/{pin_name}: net {net} has no tie of cluster {number}")
+                    problems.append(f"{name}/{pin_name}: net {net} has no tie of cluster {number}{stray(name)}")
                 elif TIE_OUTPUTS[drivers[0][1]] != wanted:
-                    problems.append(f"{name}/{pin_name} is tied {TIE_OUTPUTS[drivers[0][1]]}, not {wanted}")
+                    problems.append(f"{name}/{pin_name} is tied {TIE_OUTPUTS[drivers[0][1]]}, not {wanted}{stray(name)}")
+                elif used_rows is not None and drivers[0][0] != planned:
+                    problems.append(f"{name}/{pin_name} is tied by {drivers[0][0]}, placed on {planned}{stray(name)}")
 
     # DISTANCE
     registers = []
@@ -284,6 +389,15 @@ def main():
     print(f"spares {args.level}: {len(clusters)} clusters, {len(full)} full, {len(listed)} cells listed, "
           f"{sum(1 for name in components if name.startswith('spare_'))} in the layout")
     print(f"ties {args.level}: {inputs} inputs checked, {ties} tie cells")
+    if used_rows is not None:
+        for number, roles in sorted(clusters.items()):
+            taken = [role for role in ROLES if roles.get(role) in used]
+            left = [role for role in ROLES if role in roles and roles[role] not in used]
+            if taken:
+                print(f"used {args.level} cluster {number}: {' '.join(taken)} used, {len(left)} left ({' '.join(left)})")
+        for name in free_ties:
+            print(f"free tie {args.level}: {name} has no load left, every input that it tied is used")
+        print(f"used {args.level}: {len(used)} spare cells used, {len(seen) - len(used)} unused")
     print(f"share {args.level}: {spare_area:,.0f} um2 of spares over {cell_area:,.0f} um2 of cells, {share:.2f}% "
           f"(goal {args.share_min}% to {args.share_max}%)")
     for dense in (False, True):
