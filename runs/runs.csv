@@ -33,3 +33,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 022,tile,release 1.4 tile on the -0.40 ns chain window (SIGNOFF PASS; --release),0.250,0.000,0.036,0,0,294648
 022,top,release 1.4 top on the new tile views (OPEN: density windows over the notch only),0.327,0.000,0.090,2,12,888172
 023,both,release 1.4 (clean clone of a3ad750; tile PASS and --release; top OPEN: density windows over the notch),0.327,0.000,0.090,2,12,888172
+024,top,release 1.5 pre-edit record on release 1.4's routed top (no layout run),n/a,n/a,n/a,n/a,n/a,n/a

@@ -1,0 +1,109 @@
+# THE CHANGE
+# Cluster 53 holds the flag, its next state and the read term beside read_data[2]; cluster 49
+# decodes the clear. Each entry is {instance pin net}: the pin leaves its tie or its open
+# output and joins the net, which is made when it does not exist. Nets of the release were
+# found by random simulation of the routed netlist, and the ECO's equivalence proves them.
+set eco_flag_cell spare_053_flop0
+set eco_connections {
+  {spare_053_nand2  A    {u_regs.detection_transfer}}
+  {spare_053_nand2  B    {net11116}}
+  {spare_053_nand2  Y    {eco_overflow_kept_n}}
+  {spare_053_nor2   A    {_24290_}}
+  {spare_053_nor2   B    {eco_overflow_kept_n}}
+  {spare_053_nor2   Y    {eco_overflow_lost}}
+  {spare_053_aoi21  A1   {u_regs.det_overflow}}
+  {spare_053_aoi21  A2   {eco_overflow_clear_n}}
+  {spare_053_aoi21  B1   {eco_overflow_lost}}
+  {spare_053_aoi21  Y    {eco_overflow_next_n}}
+  {spare_053_inv    A    {eco_overflow_next_n}}
+  {spare_053_inv    Y    {eco_overflow_next}}
+  {spare_053_flop0  D    {eco_overflow_next}}
+  {spare_053_flop0  Q    {u_regs.det_overflow}}
+  {spare_053_oai21  A1   {_23286_}}
+  {spare_053_oai21  B1   {_23193_}}
+  {spare_053_oai21  Y    {eco_status_read_n}}
+  {spare_053_mux2   A0   {u_regs.det_overflow}}
+  {spare_053_mux2   A1   {_23432_}}
+  {spare_053_mux2   S    {eco_status_read_n}}
+  {spare_053_mux2   X    {eco_read_data_2_next}}
+  {u_regs.read_data\[2\]$_DFFE_PP0P_ D {eco_read_data_2_next}}
+  {spare_049_nor2   A    {_23230_}}
+  {spare_049_nor2   B    {net17934}}
+  {spare_049_nor2   Y    {eco_status_write}}
+  {spare_049_nand2  A    {eco_status_write}}
+  {spare_049_nand2  B    {u_regs.access_data\[2\]}}
+  {spare_049_nand2  Y    {eco_overflow_clear_n}}
+  {spare_053_flop0  CLK     {clknet_leaf_124_clk}}
+  {spare_053_flop0  RESET_B {net9174}}
+  {spare_053_flop0  SCE     {scan_enable_0_309}}
+  {spare_053_flop0  SCD     {u_regs.read_data\[2\]}}
+  {u_feature_store.threshold\[14\]$_DFFE_PP0P_ SCD {u_regs.det_overflow}}
+}
+
+# Pins that stay on their ties act as constants: oai21's A2 low makes it a NAND of A1 and B1.
+set eco_kept_ties {spare_053_oai21/A2}
+
+# CLOCK, RESET, SCAN
+# The flag takes read_data[2]'s clock leaf, so its arrival is that register's, and its scan
+# enable leaf. read_data[2]'s reset leaf is full, so the flag takes the nearest one with room.
+# It is stitched between read_data[2] and the threshold register that followed it.
+set eco_register_source {u_regs.read_data\[2\]$_DFFE_PP0P_}
+set eco_chain_next {u_feature_store.threshold\[14\]$_DFFE_PP0P_}
+
+proc eco_new_net {name} {
+  expr {[string match eco_* $name] || $name eq "u_regs.det_overflow"}
+}
+
+proc eco_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType SIGNAL
+  }
+  return $net
+}
+
+# Applies the change to the open database and returns the nets that it touched.
+proc eco_apply {block} {
+  global eco_connections eco_flag_cell eco_register_source eco_chain_next
+  set touched {}
+  set source [$block findInst $eco_register_source]
+  set flag [$block findInst $eco_flag_cell]
+  set next [$block findInst $eco_chain_next]
+  if {$source eq "NULL" || $flag eq "NULL" || $next eq "NULL"} {
+    error "eco: the register, the flag's spare or the next chain register is missing"
+  }
+  set connections $eco_connections
+  foreach connection $connections {
+    lassign $connection instance_name pin_name net_name
+    set instance [$block findInst $instance_name]
+    if {$instance eq "NULL"} {
+      error "eco: no instance $instance_name"
+    }
+    set iterm [$instance findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $instance_name/$pin_name"
+    }
+    # Spares and their ties are dont_touch, which blocks any change of their pins.
+    $instance setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      if {[$old getName] eq $net_name} continue
+      dict set touched [$old getName] 1
+      set held [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $iterm disconnect
+      $old setDoNotTouch $held
+    }
+    if {[$block findNet $net_name] eq "NULL" && ![eco_new_net $net_name]} {
+      error "eco: net $net_name of the release is missing"
+    }
+    set net [eco_net $block $net_name]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+    dict set touched $net_name 1
+  }
+  return [lsort [dict keys $touched]]
+}
