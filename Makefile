@@ -41,6 +41,7 @@ include flow/handoff.mk
 include flow/breakdown.mk
 include flow/proofs.mk
 include flow/eco_trial.mk
+include eco/eco.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 

@@ -1,6 +1,7 @@
 # THE CHANGE
-# Cluster 53 holds the flag, its next state and the read term beside read_data[2]; cluster 49
-# decodes the clear. Each entry is {instance pin net}: the pin leaves its tie or its open
+# Cluster 53 holds the flag, its next state and the read term beside read_data[2]. Cluster 49
+# decodes the STATUS read and write in DECODE and the clear. Cluster 53's oai21 is not used,
+# because held wiring on Metal2 shuts in its output pin. Each entry is {instance pin net}: the pin leaves its tie or its open
 # output and joins the net, which is made when it does not exist. Nets of the release were
 # found by random simulation of the routed netlist, and the ECO's equivalence proves them.
 set eco_flag_cell spare_053_flop0
@@ -19,36 +20,52 @@ set eco_connections {
   {spare_053_inv    Y    {eco_overflow_next}}
   {spare_053_flop0  D    {eco_overflow_next}}
   {spare_053_flop0  Q    {u_regs.det_overflow}}
-  {spare_053_oai21  A1   {_23286_}}
-  {spare_053_oai21  B1   {_23193_}}
-  {spare_053_oai21  Y    {eco_status_read_n}}
-  {spare_053_mux2   A0   {u_regs.det_overflow}}
-  {spare_053_mux2   A1   {_23432_}}
-  {spare_053_mux2   S    {eco_status_read_n}}
+  {spare_053_mux2   A0   {_23432_}}
+  {spare_053_mux2   A1   {u_regs.det_overflow}}
+  {spare_053_mux2   S    {eco_status_read}}
   {spare_053_mux2   X    {eco_read_data_2_next}}
   {u_regs.read_data\[2\]$_DFFE_PP0P_ D {eco_read_data_2_next}}
-  {spare_049_nor2   A    {_23230_}}
-  {spare_049_nor2   B    {net17934}}
-  {spare_049_nor2   Y    {eco_status_write}}
+  {spare_049_nor2   A    {_23312_}}
+  {spare_049_nor2   B    {_23230_}}
+  {spare_049_nor2   Y    {eco_status_read}}
+  {spare_049_mux2   A0   {_23193_}}
+  {spare_049_mux2   S    {net17934}}
+  {spare_049_mux2   X    {eco_status_write}}
   {spare_049_nand2  A    {eco_status_write}}
   {spare_049_nand2  B    {u_regs.access_data\[2\]}}
   {spare_049_nand2  Y    {eco_overflow_clear_n}}
   {spare_053_flop0  CLK     {clknet_leaf_124_clk}}
   {spare_053_flop0  RESET_B {net9174}}
   {spare_053_flop0  SCE     {scan_enable_0_309}}
-  {spare_053_flop0  SCD     {u_regs.read_data\[2\]}}
-  {u_feature_store.threshold\[14\]$_DFFE_PP0P_ SCD {u_regs.det_overflow}}
+  {spare_053_flop0  SCD     {u_regs.g_stage\[3\].threshold\[15\]}}
+  {u_regs.g_stage\[0\].threshold\[9\]$_DFF_PP0_ SCD {u_regs.det_overflow}}
 }
 
-# Pins that stay on their ties act as constants: oai21's A2 low makes it a NAND of A1 and B1.
-set eco_kept_ties {spare_053_oai21/A2}
+# USES
+# For the second spare list, beside release 1.4's.
+set eco_uses {
+  {spare_053_flop0  "det_overflow register"}
+  {spare_053_nand2  "transfer kept, inverted"}
+  {spare_053_nor2   "lost transfer"}
+  {spare_053_aoi21  "next state, inverted"}
+  {spare_053_inv    "next state"}
+  {spare_053_mux2   "read term at read_data[2]"}
+  {spare_049_nor2   "STATUS read in DECODE"}
+  {spare_049_mux2   "STATUS write in DECODE"}
+  {spare_049_nand2  "clear, inverted"}
+}
+
+# A pin that stays on its tie is a constant: mux2's A1 low makes it an AND of A0 and not S.
+set eco_kept_ties {spare_049_mux2/A1}
 
 # CLOCK, RESET, SCAN
 # The flag takes read_data[2]'s clock leaf, so its arrival is that register's, and its scan
 # enable leaf. read_data[2]'s reset leaf is full, so the flag takes the nearest one with room.
-# It is stitched between read_data[2] and the threshold register that followed it.
+# In scan it goes between the two stage thresholds nearest to it, whose link has no wire above
+# Metal3. read_data[2]'s own link reaches Metal5, which the change must not touch.
 set eco_register_source {u_regs.read_data\[2\]$_DFFE_PP0P_}
-set eco_chain_next {u_feature_store.threshold\[14\]$_DFFE_PP0P_}
+set eco_chain_previous {u_regs.g_stage\[3\].threshold\[15\]$_DFF_PP0_}
+set eco_chain_next {u_regs.g_stage\[0\].threshold\[9\]$_DFF_PP0_}
 
 proc eco_new_net {name} {
   expr {[string match eco_* $name] || $name eq "u_regs.det_overflow"}
@@ -65,16 +82,9 @@ proc eco_net {block name} {
 
 # Applies the change to the open database and returns the nets that it touched.
 proc eco_apply {block} {
-  global eco_connections eco_flag_cell eco_register_source eco_chain_next
+  global eco_connections
   set touched {}
-  set source [$block findInst $eco_register_source]
-  set flag [$block findInst $eco_flag_cell]
-  set next [$block findInst $eco_chain_next]
-  if {$source eq "NULL" || $flag eq "NULL" || $next eq "NULL"} {
-    error "eco: the register, the flag's spare or the next chain register is missing"
-  }
-  set connections $eco_connections
-  foreach connection $connections {
+  foreach connection $eco_connections {
     lassign $connection instance_name pin_name net_name
     set instance [$block findInst $instance_name]
     if {$instance eq "NULL"} {

@@ -131,7 +131,9 @@ foreach pin {CLK RESET_B SCE} {
 
 # SCAN CHAIN
 set chain_next [$block findInst $eco_chain_next]
-say "chain: [$source getName] Q drives [[[$chain_next findITerm SCD] getNet] getName] into [$chain_next getName] SCD; the flag goes between"
+set link [[$chain_next findITerm SCD] getNet]
+say "chain: $eco_chain_previous Q drives [$link getName] into $eco_chain_next SCD; the flag goes between"
+say "chain link now: hold [pin_slack $eco_chain_next/SCD fast min] ns (fast), clock leaves [[[[$block findInst $eco_chain_previous] findITerm CLK] getNet] getName] and [[[$chain_next findITerm CLK] getNet] getName]"
 
 # ESTIMATE OF THE READ TERM
 # Placement parasitics before and after the change: their difference is the change's wire and
