@@ -256,7 +256,7 @@ sim: bench-tile bench-top
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others, and ci fails if any did.
 CI_STEPS := bench-tile bench-top place-tile equiv-tile early-tile early-top check-floorplan check-final-tile check-scan-tile \
-	check-floorplan-top check-abstract-floorplan bench-monitors bench-saturation proofs port-compare proof-faults
+	check-floorplan-top check-abstract-floorplan bench-monitors bench-saturation eco-saturation eco-mutants proofs port-compare proof-faults
 .PHONY: ci bench-tile bench-top early-top
 ci:
 	@failed=""; passed=0; \
@@ -307,12 +307,16 @@ early-top: synth-top
 	signoff run signoff/allier_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/allier_top.early
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS and views, then the command on each. The tile goes
-# first, because the top's check of levels reads the tile's passed run. The own checks read
-# the sign-off run, so they come after it, and run even when it fails.
+# Both levels from a clean checkout to GDS and views, then the command on each, and then the
+# ECO of release 1.5 on release 1.4's routed top, signed off on its own configuration. The tile
+# goes first, because the top's check of levels reads the tile's passed run. The own checks
+# read the sign-off runs, so each set comes after its run, and runs even when that run fails.
 .PHONY: signoff signoff-top
 signoff: signoff-tile
-	$(MAKE) --no-print-directory signoff-top
+	status=0; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
 
 signoff-top: route-top views-top
 	status=0; signoff run signoff/allier_top.toml --out build/signoff/allier_top || status=$$?; echo $$status > $(TOP)/signoff.status

@@ -25,8 +25,10 @@ set eco_connections {
   {spare_053_mux2   S    {eco_status_read}}
   {spare_053_mux2   X    {eco_read_data_2_next}}
   {u_regs.read_data\[2\]$_DFFE_PP0P_ D {eco_read_data_2_next}}
+  {spare_049_aoi21  B1   {_23193_}}
+  {spare_049_aoi21  Y    {eco_status_n}}
   {spare_049_nor2   A    {_23312_}}
-  {spare_049_nor2   B    {_23230_}}
+  {spare_049_nor2   B    {eco_status_n}}
   {spare_049_nor2   Y    {eco_status_read}}
   {spare_049_mux2   A0   {_23193_}}
   {spare_049_mux2   S    {net17934}}
@@ -50,13 +52,16 @@ set eco_uses {
   {spare_053_aoi21  "next state, inverted"}
   {spare_053_inv    "next state"}
   {spare_053_mux2   "read term at read_data[2]"}
+  {spare_049_aoi21  "STATUS decoded, inverted"}
   {spare_049_nor2   "STATUS read in DECODE"}
   {spare_049_mux2   "STATUS write in DECODE"}
   {spare_049_nand2  "clear, inverted"}
 }
 
-# A pin that stays on its tie is a constant: mux2's A1 low makes it an AND of A0 and not S.
-set eco_kept_ties {spare_049_mux2/A1}
+# A pin that stays on its tie is a constant. mux2's A1 low makes it an AND of A0 and not S, and
+# aoi21's A1 and A2 low make it an inverter of B1. Cluster 49's inverter has its output shut in
+# by held wiring, as has cluster 53's oai21.
+set eco_kept_ties {spare_049_mux2/A1 spare_049_aoi21/A1 spare_049_aoi21/A2}
 
 # CLOCK, RESET, SCAN
 # The flag takes read_data[2]'s clock leaf, so its arrival is that register's, and its scan

@@ -96,3 +96,114 @@ $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_
 		eco/final.tcl eco/det_overflow.tcl flow/fill_region.tcl flow/top/fill_rules.json flow/top/open.tcl
 	$(call route,$(ECO_ENV) ECO_SPLICED_DEF=$<,eco/final.tcl,$(ECO_TOP)/logs/eco_3_final.log)
 	grep -E "^eco|^refill|^fill check|^worst slack|^tns" $(ECO_TOP)/logs/eco_3_final.log
+
+# The tiles and SRAMs come in whole from their own GDS, as in the release.
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def flow/top/gds.py flow/frontend_fill.py $(TOP_TILE_VIEWS)/allier_tile.gds
+	$(KLAYOUT_PYTHON) flow/top/gds.py --def $< --top allier_top --tech $(PLATFORM_DIR)/sg13g2.lyt \
+		--map $(PLATFORM_DIR)/sg13g2.map --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(TOP_MACRO_LEFS),--lef $(abspath $(lef))) \
+		--cells $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+		$(foreach sram,$(TOP_SRAMS),--macro $(sram)=$(SRAM_DIR)/gds/$(sram).gds) \
+		--macro allier_tile=$(abspath $(TOP_TILE_VIEWS)/allier_tile.gds) --out $@ > $(ECO_TOP)/logs/6_gds.log 2>&1 \
+		|| { tail -20 $(ECO_TOP)/logs/6_gds.log; exit 1; }
+	tail -1 $(ECO_TOP)/logs/6_gds.log
+
+.PHONY: route-eco views-eco eco-equiv
+route-eco: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final_used_spares.csv
+
+# SYNTHESIS
+# The patched copy with release 1.4's settings: sign-off's synthesized netlist for the ECO.
+$(ECO)/synth.v: $(ECO)/src/.applied $(TOP_SDC) tools/synth.tcl designs/allier_top_eco.json $(wildcard $(TOP_TILE_SLOW_LIB))
+	mkdir -p $(ECO)/synth
+	$(call synthesize,allier_top,$(ECO_RTL),$(TOP_SDC),$(ECO)/synth,"macro_libs=$(TOP_MACRO_LIBS)" \
+		"macro_lefs=$(TOP_MACRO_LEFS)" blackboxes=allier_tile "resets=rst_n cfg_rst_n" clock_gate=sg13g2_slgcp_1)
+	grep FLOW-040 $(ECO)/synth/synth.log
+	cp $(ECO)/synth/allier_top.v $@
+
+# VIEWS
+# As for release 1.4: one session a corner, from the functional constraints less their
+# set_driving_cell lines. Outline, pins and grid are kept, so the abstract must equal 1.4's.
+ECO_VIEWS := $(ECO_TOP)/views
+ECO_VIEW_FILES := $(ECO_VIEWS)/allier_top.lef $(ECO_VIEWS)/allier_top.v $(ECO_VIEWS)/allier_top.gds \
+	$(foreach corner,$(TOP_CORNERS),$(ECO_VIEWS)/allier_top_$(corner).lib $(ECO_VIEWS)/allier_top_$(corner).spef)
+views-eco: $(ECO_VIEW_FILES)
+
+$(ECO_VIEWS)/allier_top_views.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO_VIEWS)/allier_top_%.lib $(ECO_VIEWS)/allier_top_%.spef &: $(ECO_TOP)/6_final.def $(ECO_VIEWS)/allier_top_views.sdc \
+		flow/top/views.tcl flow/top/settings.tcl $(TOP_TILE_VIEW_LIBS)
+	$(call route,$(TOP_ENV) RESULTS_DIR=$(ECO_TOP) SDC_FILE=$(ECO_VIEWS)/allier_top_views.sdc VIEWS_DIR=$(ECO_VIEWS) \
+		TILE_VIEWS=$(TOP_TILE_VIEWS) RCX_RULES=$(RCX_RULES) VIEW_CORNER=$* VIEW_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$*.lib,\
+		flow/top/views.tcl,$(ECO_TOP)/logs/views_$*.log)
+	grep -A4 "^corner" $(ECO_TOP)/logs/views_$*.log
+
+$(ECO_VIEWS)/allier_top.lef: $(ECO_TOP)/6_final.def flow/top/abstract.tcl flow/top/settings.tcl $(TOP_VIEWS)/allier_top.lef
+	mkdir -p $(@D)
+	$(call route,$(TOP_ENV) RESULTS_DIR=$(ECO_TOP) VIEWS_DIR=$(ECO_VIEWS),flow/top/abstract.tcl,$(ECO_TOP)/logs/abstract.log)
+	cmp $@ $(TOP_VIEWS)/allier_top.lef || { echo "views-eco: the abstract differs from release 1.4's" >&2; rm -f $@; exit 1; }
+
+$(ECO_VIEWS)/allier_top.v: $(ECO_TOP)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/allier_top.gds: $(ECO_TOP)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# EQUIVALENCE
+# The routed ECO netlist against the patched RTL in functional mode, with the synthesized
+# netlist's stages as hints. Tiles are black boxes, proved at their own level.
+eco-equiv: $(ECO_TOP)/equivalence/report.json
+$(ECO_TOP)/6_final_equiv.v: $(ECO_TOP)/6_final.odb eco/equiv_netlist.tcl
+	$(call route,ECO_FINAL_ODB=$< ECO_EQUIV_NETLIST=$@,eco/equiv_netlist.tcl,$(ECO_TOP)/logs/equiv_netlist.log)
+
+$(ECO_TOP)/equivalence/report.json: $(ECO_TOP)/6_final_equiv.v $(ECO)/synth.v $(ECO)/src/.applied
+	$(call equivalence,allier_top,$(ECO_RTL),$(ECO_TOP)/6_final_equiv.v,$(ECO)/synth/stages,$(ECO_TOP)/equivalence,scan_out,\
+		{scan_en: 0},clk cfg_clk,$(filter-out $(TOP_TILE_SLOW_LIB),$(TOP_MACRO_LIBS)) $(TOP_TILE_SLOW_LIB),allier_tile)
+
+# FOUR-STATE CHECK OF THE PATCHED RTL
+.PHONY: eco-xcheck
+eco-xcheck: $(ECO)/xcheck/xcheck.log
+$(ECO)/xcheck/xcheck.log: $(ECO)/src/.applied $(TOP_MODELS)
+	mkdir -p $(@D)
+	$(call simulate_rtl,allier_xcheck_tb,$(ECO_RTL) $(TOP_MODELS) $(ECO)/src/tb/allier_xcheck_tb.sv,$@.tmp) \
+		|| { tail -5 $@.tmp; exit 1; }
+	grep -q "^XCHECK PASS" $@.tmp
+	mv $@.tmp $@
+
+# SIGN-OFF
+# The command on the ECO's configuration, then the own checks on the ECO'd top with release
+# 1.4's tile and both spare lists, and the four-state check of the patched RTL.
+ECO_SIGNOFF := build/signoff/allier_top_eco
+ECO_CHECKS := CHECK_OUT=build/checks_eco CHECK_TOP_DEF=$(ECO_TOP)/6_final.def CHECK_TOP_GDS=$(ECO_TOP)/6_final.gds \
+	CHECK_TOP_NETLIST=$(ECO_TOP)/6_final.v CHECK_TOP_VIEWS=$(ECO_VIEWS) CHECK_TOP_SIGNOFF=$(ECO_SIGNOFF) \
+	CHECK_TOP_USED_SPARES=$(ECO_TOP)/6_final_used_spares.csv
+.PHONY: signoff-eco own-checks-eco
+signoff-eco: route-eco views-eco $(ECO)/synth.v eco-equiv
+	status=0; signoff run signoff/allier_top_eco.toml --out $(ECO_SIGNOFF) || status=$$?; echo $$status > $(ECO_TOP)/signoff.status
+	$(MAKE) --no-print-directory own-checks-eco
+	exit "$$(cat $(ECO_TOP)/signoff.status)"
+
+own-checks-eco:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
+	echo "== xcheck of the patched RTL"; \
+	$(MAKE) --no-print-directory eco-xcheck || status=1; \
+	exit $$status
+
+# PICTURES
+# The ECO'd top whole, and the used spares with the touched nets' new wires over the region.
+.PHONY: pictures-eco
+pictures-eco: $(ECO_TOP)/6_final.png $(ECO_TOP)/6_final_eco.png
+
+$(ECO_TOP)/6_final.png: $(ECO_TOP)/6_final.def flow/top/picture.tcl
+	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_DIR=$(ECO_TOP) PICTURE_RESOLUTION=2.0 \
+		$(OPENROAD) -no_splash -exit flow/top/picture.tcl > $(ECO_TOP)/logs/picture.log 2>&1 \
+		|| { tail -20 $(ECO_TOP)/logs/picture.log; exit 1; }
+
+$(ECO_TOP)/6_final_eco.png: $(ECO_TOP)/6_final.def $(ECO_TOP)/eco_1_connect.tcl eco/picture.tcl eco/det_overflow.tcl
+	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RECORD=$(ECO_TOP)/eco_1_connect.tcl \
+		PICTURE_RESOLUTION=0.25 $(OPENROAD) -no_splash -exit eco/picture.tcl > $(ECO_TOP)/logs/picture_eco.log 2>&1 \
+		|| { tail -20 $(ECO_TOP)/logs/picture_eco.log; exit 1; }
+	grep "^eco picture" $(ECO_TOP)/logs/picture_eco.log

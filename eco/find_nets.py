@@ -113,7 +113,9 @@ def main():
     for bus in args.bus:
         name, width, choices = bus.split("=")
         choices = [int(choice, 0) for choice in choices.split(",")]
-        picks = [rng.choice(choices) for _ in range(WORD_BITS)]
+        # Half the words take a listed value and half any value, so that a net which agrees
+        # only on the listed values is not taken for a match.
+        picks = [rng.choice(choices) if rng.random() < 0.5 else rng.getrandbits(int(width)) for _ in range(WORD_BITS)]
         for bit in range(int(width)):
             net = f"{name}[{bit}]"
             if net not in values:
@@ -183,7 +185,7 @@ def main():
         label, expression = target.split("=", 1)
         wanted = eval(expression, {"q": q}) & mask
         ones = bin(wanted).count("1")
-        print(f"target {label}: {expression} (ones in {ones} of {WORD_BITS} words)")
+        print(f"target {label} (ones in {ones} of {WORD_BITS} words)")
         if ones == 0 or ones == WORD_BITS:
             print(f"  constant on every word, too rare to match; weight the inputs")
             continue

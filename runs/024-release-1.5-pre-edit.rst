@@ -14,8 +14,8 @@ The logic
 The flag's next state is ``set | (flag & !clear)``, where ``set`` is a registered transfer at a
 full count with no write to ``DETECTIONS`` at the same edge and ``clear`` is a write to
 ``STATUS`` with bit 2 set. We simulated the routed netlist on 4,096 random words, with the
-count's bits weighted towards ones and the access address drawn from the decoded words, and
-looked for nets equal to each term or its complement:
+count's bits weighted towards ones and half the access addresses drawn from the decoded words
+(the other half at random), and looked for nets equal to each term or its complement:
 
 .. list-table::
    :header-rows: 1
@@ -36,15 +36,12 @@ looked for nets equal to each term or its complement:
    * - ``STATUS`` decoded
      - ``_23193_``
      - ``sg13g2_and3_1``, three loads
-   * - ``STATUS`` not decoded
-     - ``_23230_``
-     - ``sg13g2_a21oi_1``, one load
    * - no write in DECODE
      - ``net17934``
      - ``sg13g2_or2_1``, one load
-   * - read in DECODE
-     - ``_23286_``
-     - ``sg13g2_nor2_1``, four loads
+   * - no read in DECODE
+     - ``_23312_``
+     - ``sg13g2_inv_1``, six loads
    * - ``read_data[2]``'s old next state
      - ``_23432_``
      - ``sg13g2_a21o_1``, the register's D pin alone
@@ -69,12 +66,14 @@ The cells, all spares:
      - ``set``, the lost transfer: kept transfer at a full count
    * - ``spare_053_aoi21``, ``spare_053_inv``
      - next state ``set | (flag & !clear)``
-   * - ``spare_053_oai21``
-     - ``STATUS`` read in DECODE, inverted (A2 stays on its tie, so the cell is a NAND)
    * - ``spare_053_mux2``
      - read term at ``read_data[2]``'s D pin
+   * - ``spare_049_aoi21``
+     - ``STATUS`` decoded, inverted (A1 and A2 stay on their tie, so the cell is an inverter)
    * - ``spare_049_nor2``
-     - write of ``STATUS`` in DECODE
+     - ``STATUS`` read in DECODE
+   * - ``spare_049_mux2``
+     - ``STATUS`` write in DECODE (A1 stays on its tie, so the cell is A0 AND NOT S)
    * - ``spare_049_nand2``
      - ``clear``, inverted (with ``access_data[2]``)
 
@@ -99,8 +98,8 @@ logic. The clusters within 200 um of it:
      - cells left
    * - 53
      - 0 um
-     - flop0, nand2, nor2, inv, mux2, aoi21, oai21
-     - buf, xor2, flop1, clock gate
+     - flop0, nand2, nor2, inv, mux2, aoi21
+     - buf, xor2, oai21, flop1, clock gate
    * - 13
      - 138 um
      - none
@@ -111,8 +110,8 @@ logic. The clusters within 200 um of it:
      - all
    * - 49
      - 155 um
-     - nand2, nor2
-     - flop0, inv, buf, mux2, xor2, aoi21, oai21, flop1, clock gate
+     - nand2, nor2, mux2, aoi21
+     - flop0, inv, buf, xor2, oai21, flop1, clock gate
    * - 56
      - 155 um
      - none
@@ -137,32 +136,32 @@ pin already on its net:
    * - ``spare_053_aoi21/A2``
      - ``clear``, from cluster 49
      - 235 um
-   * - ``spare_053_oai21/B1``
-     - ``_23193_``
-     - 222 um
-   * - ``spare_049_nor2/A``
-     - ``_23230_``
-     - 106 um
+   * - ``spare_053_mux2/S``
+     - ``STATUS`` read, from cluster 49
+     - 226 um
    * - ``spare_053_nand2/A``, ``spare_053_nor2/A``
      - transfer, count
      - 102 um each
+   * - ``spare_049_nor2/A``
+     - ``_23312_``
+     - 95 um
    * - ``spare_049_nand2/B``
      - ``u_regs.access_data[2]``
      - 84 um
-   * - ``spare_049_nor2/B``
+   * - ``spare_053_nand2/B``
+     - ``net11116``
+     - 72 um
+   * - ``spare_049_mux2/S``
      - ``net17934``
-     - 77 um
-   * - ``spare_053_nand2/B``, ``spare_053_oai21/A1``
-     - ``net11116``, ``_23286_``
-     - 72 um each
-   * - ``spare_053_mux2/A1``, ``read_data[2]``'s D pin
+     - 70 um
+   * - ``spare_053_mux2/A0``, ``read_data[2]``'s D pin
      - old next state, new next state
      - 48 um each
    * - the rest
-     - within cluster 53
-     - 2 to 43 um
+     - within a cluster or to a neighbour
+     - 2 to 30 um
 
-Every wire is within the bound, the two longest with 7 um and 20 um to spare. The router's
+Every wire is within the bound, the two longest with 7 um and 16 um to spare. The router's
 antenna check and sign-off judge the routed wires. If one of the two breaks the rule, the
 cluster's unused diode goes on that input.
 
@@ -172,10 +171,10 @@ Read path (R52)
 On release 1.4's sign-off parasitics, ``read_data[2]``'s D pin has +1.253 ns of setup slack at
 the slow corner (worst path from ``u_regs.access_address[11]`` through the address decode)
 and +0.409 ns of hold slack at the fast corner. Placement parasitics put the same pin at
-+0.731 ns before the change and +0.443 ns after it, so the read term adds an estimated
-0.288 ns of wire and gate delay (``spare_053_mux2`` alone takes 0.235 ns). That leaves about
-+0.965 ns on sign-off parasitics against the top's setup goal of +0.150 ns. On placement
-parasitics the flag's own D pin has +0.620 ns of setup and +0.284 ns of hold.
++0.731 ns before the change and +0.442 ns after it, so the read term adds an estimated
+0.289 ns of wire and gate delay (``spare_053_mux2`` alone takes 0.235 ns). That leaves about
++0.964 ns on sign-off parasitics against the top's setup goal of +0.150 ns. On placement
+parasitics the flag's own D pin has +0.620 ns of setup and +0.265 ns of hold.
 
 Clock, reset and scan
 ---------------------
@@ -205,18 +204,19 @@ Liberty's fanout limit is 8. ``read_data[2]``'s reset leaf (``net9185``) already
 so the flag takes the nearest reset leaf with room, on the same tree of the core reset. The
 flag shares ``read_data[2]``'s clock leaf, so its arrival is that register's.
 
-In scan, ``read_data[2]`` drives ``u_feature_store.threshold[14]``'s SCD pin. The flag goes
-between them, so that chain grows by one. On placement parasitics the new shift paths have
-+0.278 ns (into the flag) and +0.184 ns (out of it) of hold at the fast corner.
+In scan, ``u_regs.g_stage[3].threshold[15]`` drives ``u_regs.g_stage[0].threshold[9]``'s SCD
+pin, 8 um and 14 um from the flag, with +0.142 ns of hold at the fast corner today. The flag
+goes between them, so that chain grows by one. On placement parasitics the new shift paths
+have +0.184 ns (into the flag) and +0.131 ns (out of it) of hold at the fast corner.
 
 Touched nets and goals
 ----------------------
 
-The change touches 27 nets: 9 new ones (the flag and the spares' outputs), 11 of the
-release that gain a load (the 8 terms above, the clock, reset and scan-enable leaves and
-``read_data[2]``, which loses the threshold register's SCD pin and gains the flag's), and 5
-spare tie nets that lose loads. With the refilled fill counted as one net, as in run 018, the
-rerouted-net goal is 28.
+The change touches 28 nets: 10 new ones (the flag and the spares' outputs), 12 of the
+release (the seven nets of the first table, ``u_regs.access_data[2]``, the clock, reset and
+scan-enable leaves, and the threshold register's output, which trades the next register's SCD
+pin for the flag's), and 6 spare tie nets that lose loads. With the refilled fill counted as one net, as in run 018, the
+rerouted-net goal is 29.
 
 The new wires may use Metal1 to Metal4 with Via1 to Via3. Via4, Metal5, TopVia1, TopMetal1,
 TopVia2 and TopMetal2 are held, with every base layer, so at most seven masks change (Metal1
@@ -235,7 +235,7 @@ The goals in ``signoff/allier_top_eco.toml``:
      - 0 each
      - a metal-only change
    * - ``nets_rerouted``
-     - at most 28
+     - at most 29
      - the touched nets and the fill
    * - ``setup_slack_ns``
      - at least +0.150
@@ -256,6 +256,28 @@ The goals in ``signoff/allier_top_eco.toml``:
 The ``[frozen]`` table keeps ports, pins, pin order, outline, placement, base layers and the
 clock tree against release 1.4's final DEF, with ``spare_053_flop0`` listed under except as
 the clock tree's one new sink.
+
+Revisions before the release's ECO run
+--------------------------------------
+
+The first table of this record (commit ``8a70534``) was changed three times before the ECO's
+layout was kept, each on a finding of the ECO's own stages:
+
+* The router's scratch session found no access to ``spare_053_oai21/Y``, and later to
+  ``spare_049_inv/Y``. Held wiring on Metal2 lies over both output pins, which the release
+  left open. The ``STATUS`` read is now decoded in cluster 49 and sent to the multiplexer's
+  select, and cluster 49's aoi21 inverts the ``STATUS`` decode.
+* ``read_data[2]``'s own scan link, into ``u_feature_store.threshold[14]``, has wire on Metal5
+  and Via4, which the change must hold. The flag now goes between the two stage thresholds
+  nearest to it, whose link stays on Metal1 to Metal3. The connect stage now stops if a
+  touched net has wire above Metal4.
+* The first equivalence run found ``read_data[2]``'s next state wrong. The net taken for
+  "``STATUS`` not decoded" (``_23230_``) agreed with it only on the listed addresses, which
+  the first search drew every word from. The search now draws half its addresses at random,
+  and ``_23230_`` no longer matches.
+
+The estimates above are those of the final table. The goal went from 28 to 29 with the one
+more touched net.
 
 Not done here: no layout, timing repair or sign-off run of the ECO. The estimate uses
 placement parasitics for the difference, and extraction of the routed change replaces it.

@@ -22,7 +22,7 @@ except = ["spare_053_flop0"]
 reason = "spare_053_flop0 becomes the det_overflow register on the clock leaf clknet_leaf_124_clk, beside read_data[2] whose leaf it shares, so the tree gains one sink and no cell"
 
 # ECO GOALS
-# Derived in run 024 before the first ECO stage: no cell changes, the 27 touched nets and the
+# Derived in run 024 before the ECO's layout: no cell changes, the 28 touched nets and the
 # refilled fill as the only rerouted nets, and release 1.4's goals for the rest.
 [[goal]]
 figure = "cells_added"
@@ -42,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 28
+max = 29
 
 [[goal]]
 figure = "cell_area_um2"
@@ -67,6 +67,28 @@ max = 0.250
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.120
+
+# PLANTED FAULTS
+# Only a saturated count sets the flag, so the patched saturation run must catch each. A flag
+# that never sets and a missing read term look alike at the ports, since the flag's only
+# output is the read.
+[[fault]]
+name = "flag_never_sets"
+build = "sh eco/faults/flag_never_sets.sh"
+command = "make --no-print-directory eco-saturation"
+says = "overflow set by a lost transfer: STATUS"
+
+[[fault]]
+name = "clear_wins"
+build = "sh eco/faults/clear_wins.sh"
+command = "make --no-print-directory eco-saturation"
+says = "a W1C at the edge that registers a lost transfer clears det_overflow"
+
+[[fault]]
+name = "no_read_term"
+build = "sh eco/faults/no_read_term.sh"
+command = "make --no-print-directory eco-saturation"
+says = "overflow set by a lost transfer: STATUS"
 
 # DECKS
 # The main rules alone, as at a release over 10,000 cells: the extra rules run on one core
