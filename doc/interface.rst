@@ -10,7 +10,7 @@ over AXI4-Lite.
 Everything on this page can be checked at the ports of ``allier_top``. The microarchitecture
 is in the specification (Allier-IIE specification). Release 1.2 (RTL frozen at ``065855c``)
 behaves at every port exactly as release 1.1 in functional mode, cycle for cycle. Only the
-scan chains change.
+scan chains change. Release 1.5 adds one register bit, ``STATUS.det_overflow``.
 
 Clocks and resets
 -----------------
@@ -276,7 +276,8 @@ Register map
 Addresses are byte addresses of 32-bit registers. ``awaddr[1:0]`` and ``araddr[1:0]`` are
 ignored, and ``wstrb`` is ignored (every write writes the whole word). ``awprot`` and
 ``arprot`` are ignored. Unused bits read 0. The last column gives the release that first has
-the register. In release 1.0, address 0x0014 is outside the map.
+the register, and the release of any field added later. In release 1.0, address 0x0014 is
+outside the map, and up to release 1.4 bit 2 of ``STATUS`` reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -297,8 +298,8 @@ the register. In release 1.0, address 0x0014 is outside the map.
      - ``STATUS``
      - RO / W1C
      - 0
-     - [0] busy (RO); [1] line_error (write 1 to clear)
-     - 1.0
+     - [0] busy (RO); [1] line_error (write 1 to clear); [2] det_overflow (write 1 to clear)
+     - 1.0, bit 2 in 1.5
    * - 0x0008
      - ``SCALE``
      - RW, idle only
@@ -362,9 +363,19 @@ same edge is counted after the clear. The count stops at 0xFFFF until the next w
 reset. Words that ``CTRL.enable`` = 0 drops from the output queue are never transfers, so they
 are not counted.
 
+A count held at 0xFFFF cannot be told from one that has lost transfers, so release 1.5 adds
+``STATUS.det_overflow``. It is set at the ``clk`` edge at which the registered handshake is 1,
+the count is 0xFFFF and no write to ``DETECTIONS`` is taken, which is the edge at which a
+transfer goes uncounted. A transfer registered at the edge of a clearing write is counted
+after the clear (the register then reads 1), so it is not lost and does not set the flag. A
+write to ``STATUS`` with bit 2 set clears the flag, and a loss at the same edge leaves it
+set. A write to ``STATUS`` with bit 2 clear and a write to ``DETECTIONS`` leave it. The core
+reset clears it, and a configuration reset alone leaves it, as it leaves the count.
+
 ``STATUS.busy`` is 1 while a stripe is open (from its ``tuser`` beat until its flush has
 drained), while any window is queued or running, and while a detection is waiting in the
-output. ``line_error`` is sticky.
+output. ``line_error`` and ``det_overflow`` are sticky. A line error at the edge of a write
+that clears ``line_error`` leaves it set, as a loss does for ``det_overflow``.
 
 Control
 -------
@@ -415,7 +426,14 @@ Where requests meet
        before it
    * - ``CTRL.enable`` = 0 with detections queued
      - the dropped words are not counted; the word already presented counts at its transfer
+   * - transfer lost at the edge of a write of 1 to ``STATUS`` bit 2
+     - the set wins: ``det_overflow`` stays 1, as ``line_error`` does for a new line error
+   * - transfer registered at the edge of a write to ``DETECTIONS``, count at 0xFFFF
+     - counted after the clear: ``DETECTIONS`` reads 1 and ``det_overflow`` is not set
+   * - write to ``STATUS`` with bit 2 clear, or any write to ``DETECTIONS``
+     - ``det_overflow`` keeps its value
    * - ``cfg_rst_n`` alone
-     - ``DETECTIONS`` keeps its count, and transfers go on being counted
+     - ``DETECTIONS`` keeps its count and transfers go on being counted, and
+       ``det_overflow`` keeps its value
    * - ``rst_n``
-     - ``DETECTIONS`` returns to 0 with the rest of the core
+     - ``DETECTIONS`` and ``det_overflow`` return to 0 with the rest of the core

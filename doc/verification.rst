@@ -106,9 +106,9 @@ Runs
 ~~~~
 
 Every run ends with ``BENCH PASS`` only if it made checks and none failed. Each has a cycle
-watchdog (400,000 for ``workload``, 600,000 for ``reset_sweep``, 150,000 otherwise), and every
-wait inside a run has its own limit, so a hang ends in ``BENCH FAIL`` with the reason. A run
-can be given another seed with ``+seed=N``.
+watchdog (400,000 for ``workload``, 600,000 for ``reset_sweep``, 700,000 for ``saturation``,
+150,000 otherwise), and every wait inside a run has its own limit, so a hang ends in
+``BENCH FAIL`` with the reason. A run can be given another seed with ``+seed=N``.
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +447,89 @@ Under the ECO's configuration the mutant draw of sign-off caught 29 of 30 (96.7%
 draw put ``detection_ready`` stuck at 0 into the new logic, which ``disable`` caught, and two
 further draws with other seeds put ``is_detections`` inverted there among others, all
 caught. What the bench cannot see is listed under "Known limits".
+
+Release 1.5: det_overflow in the saturation run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds ``STATUS.det_overflow`` (Allier-IIE interface, "Register map") by a
+metal-only ECO of the routed top. As in release 1.1, the changes to RTL, model, bench and
+specification are one patch (``eco/det_overflow.patch``), applied to a copy of the released
+sources in ``build/eco/src`` by ``make eco-src``. ``rtl/`` and ``tb/`` stay as released in 1.4.
+
+Only a saturated count can set the flag, so every flag case runs in the patched saturation
+run (``make eco-saturation``, a step of CI). The count must reach 0xFFFF twice. The case of a
+transfer at the edge of a clearing write needs the flag at 0 and the count at 0xFFFF, and it
+leaves the count at 1, so the cases after it need a second climb. Five stripes (four of 1,024
+rows and one of 970) give 131,334 transfers. The run takes 660,841 ``clk`` cycles (4.4 to
+4.8 s in the simulator) under a watchdog of 1,000,000, against 330,565 cycles (3.3 s) for
+the released run.
+
+The run begins with a sweep of single transfers against clears and reads of
+``DETECTIONS``, which finds from the ports alone the distance at which a clearing write keeps
+a transfer (3 edges after its handshake). The cases that place a transfer at an access's edge
+use that distance. The cases then run in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - case
+     - expected
+   * - ``DETECTIONS`` at 0xFFFF with a detection waiting, before any loss
+     - flag 0
+   * - one transfer lost
+     - set
+   * - writes of 0x2 and 0xFFFFFFFB to ``STATUS``
+     - kept
+   * - write of 0x4 to ``STATUS``
+     - cleared, reads 0
+   * - a loss after that W1C
+     - set again
+   * - a read and a W1C of ``STATUS`` swept against the edge of a loss
+     - a set wins over a W1C at the same edge
+   * - a loss at the edge of a read of ``DETECTIONS``
+     - set
+   * - a transfer at the edge of a clearing write
+     - counted, ``DETECTIONS`` 1 and flag 0
+   * - the first loss after a clearing write (second climb)
+     - set
+   * - write of 0xFFFFFFFF to ``DETECTIONS``
+     - kept
+   * - configuration reset in mid-traffic, a read of ``STATUS`` presented as the reset ends
+     - kept, ``STATUS`` 0x5
+   * - core reset in mid-traffic, a read of ``STATUS`` presented as the reset ends
+     - cleared, ``STATUS`` 0
+
+The core reset comes last. The run prints one line per case with the word "overflow" and
+ends with 3,177 checks and 0 errors. The other twelve runs pass on the patched copy with the
+same check and cycle counts as in release 1.4.
+
+The ECO's sign-off configuration (``signoff/allier_top_eco.toml``) plants three faults, and
+the patched saturation run catches each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+   * - ``eco/faults/flag_never_sets.sh``
+     - no lost transfer sets the flag
+   * - ``eco/faults/clear_wins.sh``
+     - a W1C wins over a loss at the same edge
+   * - ``eco/faults/no_read_term.sh``
+     - a read of ``STATUS`` no longer returns the flag in bit 2
+
+A flag that never sets and a missing read term look alike at the ports, since the flag's only
+output is the read.
+
+``make eco-mutants`` (a step of CI) draws 34 mutants of the lines that the patch adds to the
+register block and runs each through the patched saturation run. Each operand of the set and
+clear conditions is inverted and stuck at 0 and at 1, the two branches are swapped, the reset
+value is inverted, and the read bit is stuck at 0 and at 1. All 34 are caught, and the table
+is ``build/eco/mutants/mutants.csv``.
+
+The reference model holds the flag in ``DetectionCount`` and has four new tests for it, which
+run with ``python3 model/test_allier_model.py`` on the patched copy.
 
 Release 1.2 against release 1.1
 -------------------------------
@@ -853,7 +936,6 @@ clears them at the first edge. An earlier draw, on commit ``40cd09b``, also left
 at 1 in a queue entry gate's enable, which only opens the gate in more cycles.
 
 Checks seen to fail
-Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Every check added in this revision was run once on a wrong design, made by hand in a scratch
@@ -937,3 +1019,7 @@ Known limits
   is caught only by ``make bench-saturation``, so a mutant of that kind would survive the
   sign-off runs. The planted fault ``no_saturation`` of the top's configuration shows that
   the long run catches it.
+* ``STATUS.det_overflow`` can only be set by a saturated count, and the patched saturation
+  run, the only run that sets it, is not among the runs that sign-off repeats on the ECO's
+  netlists. The flag's logic is judged at the ports by ``make eco-saturation``, the three
+  planted faults and ``make eco-mutants``, all on the patched RTL.

@@ -207,3 +207,12 @@ $(ECO_TOP)/6_final_eco.png: $(ECO_TOP)/6_final.def $(ECO_TOP)/eco_1_connect.tcl 
 		PICTURE_RESOLUTION=0.25 $(OPENROAD) -no_splash -exit eco/picture.tcl > $(ECO_TOP)/logs/picture_eco.log 2>&1 \
 		|| { tail -20 $(ECO_TOP)/logs/picture_eco.log; exit 1; }
 	grep "^eco picture" $(ECO_TOP)/logs/picture_eco.log
+
+# HAND-OFF
+# The views of release 1.5: release 1.4's tile and the ECO'd top, whose abstract equals 1.4's,
+# with a manifest naming the ECO's sign-off run and a spare list that marks the used spares.
+.PHONY: handoff-eco
+handoff-eco: $(ECO_VIEWS)/allier_top.lef $(ECO_TOP)/6_final_used_spares.csv
+	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco HANDOFF_WORK=build/handoff_eco_work \
+		HANDOFF_TOP=$(ECO_TOP) HANDOFF_TOP_VIEWS=$(ECO_VIEWS) HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF_TOP_RUN=allier_top_eco \
+		HANDOFF_TOP_USED_SPARES=$(ECO_TOP)/6_final_used_spares.csv

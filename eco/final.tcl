@@ -13,12 +13,13 @@ source $results/eco_1_connect.tcl
 
 # REFILL
 # The fill command fills every layer of its rules and keeps out only from the layers that it
-# is given, so a run-time copy of the rules holds Metal1 to Metal4 alone.
+# is given, so a run-time copy of the rules holds Metal2 to Metal4 alone, the layers of the
+# new wires.
 set fill_rules [file join [file dirname [info script]] .. flow top fill_rules.json]
 set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 set fill_margin 1.0
 set fill_pin_space 0.42
-set refill_layers {Metal1 Metal2 Metal3 Metal4}
+set refill_layers {Metal2 Metal3 Metal4}
 set refill_rules $results/eco_fill_rules.json
 exec python3 -c {
 import json, sys

@@ -48,11 +48,13 @@ foreach net [$block getNets] {
 puts "eco: $held nets held as special wiring ($shapes shapes) in [expr {[clock seconds] - $start}] s"
 
 # FILL
-# Fill over the region makes way for the new wires. The fill stage redoes it around them.
+# Fill on Metal2 to Metal4 over the region makes way for the new wires, and the fill stage
+# redoes it around them. Metal1 and its fill stay as they are, so no Metal1 wire may be
+# drawn, and the router reaches the pins by Via1 alone.
 lassign [lmap value $eco_region { expr {round($value * $dbu)} }] left bottom right top
 set removed 0
 foreach fill [$block getFills] {
-  if {[[$fill getTechLayer] getName] ni {Metal1 Metal2 Metal3 Metal4}} continue
+  if {[[$fill getTechLayer] getName] ni {Metal2 Metal3 Metal4}} continue
   set rect [$fill getRect]
   if {[$rect xMax] >= $left && [$rect xMin] <= $right && [$rect yMax] >= $bottom && [$rect yMin] <= $top} {
     odb::dbFill_destroy $fill

@@ -12,6 +12,7 @@ HANDOFF_TOP_SIGNOFF ?= build/signoff/allier_top
 HANDOFF_TOP_RUN ?= allier_top
 HANDOFF_TOP ?= $(TOP)
 HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS)
+HANDOFF_TOP_USED_SPARES ?=
 
 # The re-laid top leaves the northeast quarter of its bounding box to the scaler partition.
 # HANDOFF_NOTCH=outline judges a layout by its own outline instead, such as one with an
@@ -59,6 +60,7 @@ handoff: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_MADE) $(HANDOFF_CH
 		--note "Abstract check of allier_top under the notch rule '$(HANDOFF_NOTCH)'; constraints checked by port slack against sign-off's." \
 		--level allier_tile $(HANDOFF_TILE_SIGNOFF) $(HANDOFF_TILE)/6_final.def \
 		--level allier_top $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_TOP)/6_final.def --run-name allier_top=$(HANDOFF_TOP_RUN) \
+		$(if $(HANDOFF_TOP_USED_SPARES),--used allier_top=$(HANDOFF_TOP_USED_SPARES)) \
 		$(foreach level,allier_tile allier_top,$(foreach mode,$(HANDOFF_MODES),--source $(level)/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc))
 
 # SUPPLY NETLISTS

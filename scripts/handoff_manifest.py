@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import csv
 import hashlib
 import json
 import re
@@ -59,8 +60,21 @@ def corner_problems(path, level, corner):
     return problems
 
 
-def write_spares(def_file, out):
-    """The spare cells of a DEF with their cell, origin, orientation and cluster."""
+def read_used(path):
+    """Instance and use of each spare that an ECO wired into logic."""
+    with open(path, newline="") as file:
+        reader = csv.DictReader(file)
+        if not reader.fieldnames or "instance" not in reader.fieldnames or "use" not in reader.fieldnames:
+            raise ManifestError(f"{path}: not a list of used spares")
+        used = {row["instance"]: row["use"] for row in reader}
+    if not used:
+        raise ManifestError(f"{path}: no used spare")
+    return used
+
+
+def write_spares(def_file, out, used=None):
+    """The spare cells of a DEF with their cell, origin, orientation and cluster, and the use of
+    each one that an ECO took."""
     with open(def_file) as file:
         text = file.read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.MULTILINE)
@@ -76,13 +90,22 @@ def write_spares(def_file, out):
             name, cluster, cell, status, x, y, orient = found.groups()
             if status != "FIXED":
                 raise ManifestError(f"{def_file}: spare {name} is {status}, not FIXED")
-            rows.append(f"{name},{cell},{int(x) / dbu:.3f},{int(y) / dbu:.3f},{orient},{int(cluster)}")
+            row = f"{name},{cell},{int(x) / dbu:.3f},{int(y) / dbu:.3f},{orient},{int(cluster)}"
+            if used is not None:
+                row += "," + used.get(name, "")
+            rows.append(row)
         elif re.match(r"\s*-\s+spare_", statement):
             raise ManifestError(f"{def_file}: spare component not understood: {statement.strip()[:80]}")
     if not rows:
         raise ManifestError(f"{def_file}: no spare cells")
+    if used is not None:
+        listed = {row.split(",", 1)[0] for row in rows}
+        missing = sorted(set(used) - listed)
+        if missing:
+            raise ManifestError(f"{def_file}: used spares not in the layout: {', '.join(missing[:5])}")
     with open(out, "w") as file:
-        file.write("instance,cell,x_um,y_um,orient,cluster\n" + "\n".join(rows) + "\n")
+        file.write("instance,cell,x_um,y_um,orient,cluster" + (",use" if used is not None else "") + "\n")
+        file.write("\n".join(rows) + "\n")
     return len(rows)
 
 
@@ -108,11 +131,14 @@ def main():
     parser.add_argument("--note", action="append", default=[], help="a line for the manifest's head, such as a check's setting")
     parser.add_argument("--run-name", action="append", default=[], metavar="LEVEL=NAME",
                         help="the configuration name of a level's sign-off run where it is not the level's, as for an ECO")
+    parser.add_argument("--used", action="append", default=[], metavar="LEVEL=FILE",
+                        help="the spares that an ECO of the level used, marked in its spare list")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     sources = dict(item.split("=", 1) for item in args.source)
     run_names = dict(item.split("=", 1) for item in args.run_name)
+    used_lists = dict(item.split("=", 1) for item in args.used)
     rows, problems = [], []
     try:
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
@@ -134,8 +160,10 @@ def main():
                 problems.append(f"{name}: sign-off did not read {def_file}, which the views were written from")
 
             folder = Path(args.handoff) / name
-            spares = write_spares(def_file, folder / f"{name}_spares.csv")
-            header.append(f"# {name}: {spares} spare cells listed in {name}/{name}_spares.csv from {def_file}")
+            used = read_used(used_lists[name]) if name in used_lists else None
+            spares = write_spares(def_file, folder / f"{name}_spares.csv", used)
+            header.append(f"# {name}: {spares} spare cells listed in {name}/{name}_spares.csv from {def_file}"
+                          + (f", {len(used)} of them used by the ECO ({used_lists[name]})" if used else ""))
             files = sorted(path for path in folder.iterdir() if path.is_file()) if folder.is_dir() else []
             if not files:
                 problems.append(f"{folder}: no files")
