@@ -17,7 +17,10 @@ its input by setting ``CHECK_TOP_DEF``, ``CHECK_TOP_NETLIST`` and the like, toge
 
 In release 1.1, ``make own-checks-eco`` ran the same checks on the ECO's top, with results in
 ``build/checks_eco``. That target left with the ECO's stages, and the head runs the checks on
-the layout of release 1.2. The results of every release are under "Results".
+the layout of release 1.2. Release 1.5 brings it back for its own ECO (``eco/eco.mk``): the
+same checks on the ECO'd top with release 1.4's tile, the spare and scan checks reading the
+list of used spares as well, the four-state check of the patched RTL and the mask check
+below. The results of every release are under "Results".
 
 Checks
 ------
@@ -74,6 +77,11 @@ Checks
        ``scripts/antenna_probe.py``, ``scripts/antenna_summary.py``)
      - ``build/top/6_final.gds``, ``build/tile/6_final.gds``, the kit's ``antenna.drc``
      - no marker of the kit's antenna rules in the stricter reading
+
+   * - masks of a metal-only change
+     - ``check-eco-masks`` (``scripts/gds_layer_diff.py``)
+     - release 1.4's ``build/top/6_final.gds`` and the ECO's ``build/eco/top/6_final.gds``
+     - only Metal2 to Metal4 and the via cells of Via1 to Via3 differ in the top cell
 
 No SDC of either level sets ``set_max_transition -clock_path``, so there is no clock-path
 slew target to check.
@@ -328,6 +336,23 @@ The scan-shift simulations and CI's placement check of the tile read the same li
 the spare flops out and print how many, and fail on a spare flop that the list does not name
 or a listed one that the netlist lacks. Each was seen to fail with one spare left off its
 list.
+
+After a metal-only ECO the release's list stays as issued, and ``CHECK_TOP_USED_SPARES``
+names a second list of the spares that the ECO wired in (``instance,cell,x_um,y_um,cluster,use``).
+The spare check then holds each used row to the release list's place and cell, and requires
+an input off the cluster's ties and a loaded output. Ties and open outputs are judged on the
+unused spares alone, each of which must stay on the tie that placement gave it. The cover and
+the share are judged on the release list as placed. ``scan_flops.py`` counts a used spare flop
+as a chain register. ``make fault-spares-used`` and ``fault-scan-used`` fail each check on the
+release's layout with a planted list (spares still tied, an unused spare flop one over the
+chains, a design register that is no spare), and ``make fault-eco-spares`` and
+``fault-eco-scan`` fail them on the ECO'd top with a used gate or the flag's flop left off
+the list.
+
+``make check-eco-masks`` compares the top cell of two GDS files layer by layer, and the cells
+that it places, which holds the vias. A metal-only change of release 1.5 may touch Metal2 to
+Metal4 and Via1 to Via3 alone. ``make fault-eco-masks`` plants a box on Metal5 in a copy of
+the ECO's GDS and the check fails on it.
 
 Density
 ~~~~~~~

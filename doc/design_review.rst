@@ -20,7 +20,11 @@ from reading release 1.3 as a block owner would, and R45 to R48 from a reader wh
 requirements and the plan with a first release 1.4 section, which also gated the tile's
 forward buffer and opened the tile's RTL. After R45 the forward buffer was taken out of
 release 1.4, and the RTL stays as in release 1.3. R45 to R47 stay open until the tile
-revision that gates the buffer.
+revision that gates the buffer. R49 to R53 concern release 1.5. R49 came from reading release
+1.4 as a block owner would, and R50 to R53 from a reader who had only the requirements and the
+plan with its release 1.5 section, read against the trial of run 018. R50 to R53 were fixed in
+the ECO's stages, its configuration and the own checks. R49 stays open until the next
+relayout of the top.
 The last column names the bench run, model or flow run that shows the failing case passing.
 Bench runs are those of the top-level testbench (``+test=NAME``), listed in the
 verification plan (Allier-IIE verification).
@@ -455,3 +459,58 @@ verification plan (Allier-IIE verification).
        Sign-off's skew goals stay as they are.
      - ``make check-tile-spread`` on release 1.4 (run 022), and ``make fault-tile-spread``,
        which fails it with the two delay cells on ``u_tile1``'s clock (1.514 ns)
+   * - R49
+     - low
+     - Release 1.4's top reaches global route with two gcell edges one track over at the lower
+       bank pin channel's mouth, and the flow's gate stays at release 1.3's ten edges and two
+       tracks. Release 1.2 routed globally with none on the same channels and pins, so the
+       channel's own traffic is not shown to be the cause.
+     - Not in release 1.5, which places and routes nothing new. The next relayout of the top
+       compares release 1.2's and 1.4's congestion maps, finds the cause and puts the gate
+       back at zero.
+     - Open until the next relayout of the top, by its global route in the run table
+   * - R50
+     - high
+     - In run 018 the router, working on the routed top, rewrote several hundred untouched
+       nets, clock nets with non-default rules among them, and only the splice of the touched
+       nets saved the trial. A connection of 150 to 200 um may also take Metal5, which breaks
+       the held layers, and sign-off's count of rerouted nets would read several hundred.
+     - The touched nets are routed in a scratch session read from the start DEF, where every
+       other net is special wiring and the touched nets may use Metal2 to Metal4 alone. Only
+       their wiring is spliced into the start DEF. The connect stage stops if a touched net
+       has wire above Metal4, which moved the flag's scan link off ``read_data[2]`` (Metal5).
+       The goal of rerouted nets counts the 28 touched nets and the fill (29).
+     - ``eco/route.tcl`` and ``eco/splice.py``; the ECO's frozen check (layers, rerouted nets),
+       its goals and ``make check-eco-masks`` (run 025)
+   * - R51
+     - medium
+     - Only 65,536 transfers can set the flag, and sign-off's bench runs and CI's short cases
+       never saturate the count. A flag that never sets, or whose clear wins over a set, would
+       pass, and a mutant there could never get a better test.
+     - Every flag case runs in one patched saturation run in CI, each case after the first
+       with one more transfer at 0xFFFF where the count allows, the core reset last. The ECO's
+       configuration plants a flag that never sets, a clear that wins and a missing read term,
+       and ``make eco-mutants`` draws the changed logic's mutants into the same run.
+     - ``make eco-saturation`` and ``make eco-mutants`` in CI; the faults check of
+       ``signoff/allier_top_eco.toml`` (run 025)
+   * - R52
+     - medium
+     - The ``read_data`` cones were among the top's worst setup paths (+0.050 ns flat in
+       release 1.2), and in ECO 1 120 um of extra wire took ``read_data[6]`` from at least
+       +0.22 ns to +0.092 ns. A read term built 200 um away could cost 0.3 to 0.5 ns, and no
+       cell may be moved or resized to win it back.
+     - ``read_data[2]``'s slack was read on release 1.4's sign-off parasitics before the edit
+       (+1.253 ns), the read term is a multiplexer in cluster 53, 30 um from the register, and
+       its delay was estimated at 0.289 ns before the edit.
+     - The pre-edit record (run 024) and the ECO's setup goal in its sign-off (run 025)
+   * - R53
+     - low
+     - ``check_spares.py`` requires every listed spare's inputs on its ties and its outputs
+       open, and fails on a spare left off the list, so the used cells fail either way.
+       ``scan_flops.py`` subtracts every listed spare flop from the shifted count, so the flop
+       stitched into a chain leaves it one short.
+     - Release 1.4's spare list stays as issued, and the ECO writes a second list of the
+       spares that it used. Both checks read it: ties and open outputs are judged on unused
+       spares only, and the used flop counts as a chain register.
+     - ``make check-spares-top`` and ``check-scan-top`` on the ECO'd top, and
+       ``make fault-spares-used`` and ``fault-scan-used``, which fail each on a planted list

@@ -90,6 +90,9 @@ foreach entry $eco_uses {
   set instance [$block findInst $name]
   lassign [$instance getLocation] x y
   regexp {^spare_(\d+)_} $name - cluster
+  if {[string first , $use] >= 0} {
+    error "eco: the use of $name holds a comma"
+  }
   puts $used [format "%s,%s,%.2f,%.2f,%d,%s" $name [[$instance getMaster] getName] [expr {double($x) / $dbu}] \
     [expr {double($y) / $dbu}] [scan $cluster %d] $use]
 }

@@ -47,15 +47,15 @@ set eco_connections {
 # For the second spare list, beside release 1.4's.
 set eco_uses {
   {spare_053_flop0  "det_overflow register"}
-  {spare_053_nand2  "transfer kept, inverted"}
+  {spare_053_nand2  "transfer kept inverted"}
   {spare_053_nor2   "lost transfer"}
-  {spare_053_aoi21  "next state, inverted"}
+  {spare_053_aoi21  "next state inverted"}
   {spare_053_inv    "next state"}
   {spare_053_mux2   "read term at read_data[2]"}
-  {spare_049_aoi21  "STATUS decoded, inverted"}
+  {spare_049_aoi21  "STATUS decoded inverted"}
   {spare_049_nor2   "STATUS read in DECODE"}
   {spare_049_mux2   "STATUS write in DECODE"}
-  {spare_049_nand2  "clear, inverted"}
+  {spare_049_nand2  "clear inverted"}
 }
 
 # A pin that stays on its tie is a constant. mux2's A1 low makes it an AND of A0 and not S, and

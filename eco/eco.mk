@@ -190,6 +190,8 @@ own-checks-eco:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
 	echo "== xcheck of the patched RTL"; \
 	$(MAKE) --no-print-directory eco-xcheck || status=1; \
+	echo "== masks against release 1.4"; \
+	$(MAKE) --no-print-directory check-eco-masks || status=1; \
 	exit $$status
 
 # PICTURES
@@ -216,3 +218,44 @@ handoff-eco: $(ECO_VIEWS)/allier_top.lef $(ECO_TOP)/6_final_used_spares.csv
 	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco HANDOFF_WORK=build/handoff_eco_work \
 		HANDOFF_TOP=$(ECO_TOP) HANDOFF_TOP_VIEWS=$(ECO_VIEWS) HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF_TOP_RUN=allier_top_eco \
 		HANDOFF_TOP_USED_SPARES=$(ECO_TOP)/6_final_used_spares.csv
+
+# MASKS
+# Release 1.4's top against the ECO'd top, layer by layer: only Metal2 to Metal4 and the
+# vias from Via1 to Via3 may change. The fault run plants a box on Metal5 in a copy.
+ECO_MASK_ARGS = --top allier_top --map $(PLATFORM_DIR)/sg13g2.map --allow-layer Metal2 --allow-layer Metal3 \
+	--allow-layer Metal4 --allow-cell 'VIA_Via1_*' --allow-cell 'VIA_Via2_*' --allow-cell 'VIA_Via3_*'
+.PHONY: check-eco-masks fault-eco-masks
+check-eco-masks: $(ECO_TOP)/masks.log
+$(ECO_TOP)/masks.log: $(TOP)/6_final.gds $(ECO_TOP)/6_final.gds scripts/gds_layer_diff.py
+	$(KLAYOUT_PYTHON) scripts/gds_layer_diff.py --before $(TOP)/6_final.gds --after $(ECO_TOP)/6_final.gds $(ECO_MASK_ARGS) \
+		> $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+fault-eco-masks: $(TOP)/6_final.gds $(ECO_TOP)/6_final.gds scripts/gds_layer_diff.py scripts/plant_gds_shape.py
+	mkdir -p build/faults/eco_masks
+	$(KLAYOUT_PYTHON) scripts/plant_gds_shape.py --gds $(ECO_TOP)/6_final.gds --top allier_top --layer 67/0 \
+		--out build/faults/eco_masks/planted.gds
+	if $(KLAYOUT_PYTHON) scripts/gds_layer_diff.py --before $(TOP)/6_final.gds --after build/faults/eco_masks/planted.gds \
+		$(ECO_MASK_ARGS) > build/faults/eco_masks/masks.log; then echo "$@: the planted Metal5 box passed" >&2; exit 1; fi
+	grep "^problem: layer 67/0 Metal5 changed" build/faults/eco_masks/masks.log
+
+# PLANTED USED LISTS
+# The ECO'd top with a used list that leaves out one used gate must fail the spare check, and
+# one that leaves out the flag's flop must fail the scan shift by one register.
+.PHONY: fault-eco-spares fault-eco-scan
+fault-eco-spares: $(ECO_TOP)/6_final_used_spares.csv
+	mkdir -p build/faults/eco_spares
+	grep -v '^spare_049_aoi21,' $< > build/faults/eco_spares/used_spares.csv
+	if $(MAKE) --no-print-directory check-spares-top $(ECO_CHECKS) CHECK_OUT=build/faults/eco_spares \
+		CHECK_TOP_USED_SPARES=build/faults/eco_spares/used_spares.csv; then \
+		echo "$@: the spare check passed without spare_049_aoi21 in the used list" >&2; exit 1; fi
+	grep "^problem: spare_049_aoi21" build/faults/eco_spares/spares_top.log.failed
+
+fault-eco-scan: $(ECO_TOP)/6_final_used_spares.csv
+	mkdir -p build/faults/eco_scan
+	grep -v '^spare_053_flop0,' $< > build/faults/eco_scan/used_spares.csv
+	if $(MAKE) --no-print-directory check-scan-top $(ECO_CHECKS) CHECK_OUT=build/faults/eco_scan \
+		CHECK_TOP_USED_SPARES=build/faults/eco_scan/used_spares.csv; then \
+		echo "$@: the scan shift passed without the flag's flop in the used list" >&2; exit 1; fi
+	grep -o "the chains hold [0-9]* registers, the netlists [0-9]* scan flops" build/faults/eco_scan/scan_shift_top/scan_shift.log.tmp

@@ -29,6 +29,22 @@ allier_top,setup_slack_ns,0.326684
 allier_top,synth_cells,35377
 allier_top,timed_endpoints,45056
 allier_top,wire_length_um,4.88498e+06
+allier_top_eco,bench_corner_latency,6
+allier_top_eco,bench_cycles,116223
+allier_top_eco,bench_feat2_cycles,16
+allier_top_eco,cell_area_um2,888172
+allier_top_eco,core_area_um2,7.24255e+06
+allier_top_eco,die_area_um2,7.36638e+06
+allier_top_eco,excepted_endpoints,8
+allier_top_eco,exceptions,7
+allier_top_eco,hold_slack_ns,0.090207
+allier_top_eco,max_delays_ns,3
+allier_top_eco,period_ns,7.3
+allier_top_eco,power_mw,65.46
+allier_top_eco,setup_slack_ns,0.326683
+allier_top_eco,synth_cells,35556
+allier_top_eco,timed_endpoints,45062
+allier_top_eco,wire_length_um,4.88633e+06
 allier_top_eco1,bench_corner_latency,6
 allier_top_eco1,bench_cycles,116223
 allier_top_eco1,bench_feat2_cycles,16

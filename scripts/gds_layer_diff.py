@@ -4,12 +4,13 @@
     gds_layer_diff.py --before A.gds --after B.gds --top TOP --map LAYERS.map
 
 Compares the top cell's own shapes layer by layer, and the cells that it places (name,
-transformation), so a change of metal alone shows only on its wiring layers. Subcells are
-compared by name and content hash.
+transformation), so a change of metal alone shows only on its wiring layers and its vias'
+cells. Subcells are not opened: a standard cell or macro that moved shows as a placement.
+With --allow-layer and --allow-cell, anything else that differs fails.
 """
 
 import argparse
-import hashlib
+import fnmatch
 import sys
 
 import klayout.db as db
@@ -38,6 +39,8 @@ def main():
     parser.add_argument("--after", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--map", required=True, help="the kit's layer map, for names")
+    parser.add_argument("--allow-layer", action="append", default=[], help="a layer name that may change")
+    parser.add_argument("--allow-cell", action="append", default=[], help="a pattern of placed cells (vias) that may change")
     args = parser.parse_args()
     names = layer_names(args.map)
 
@@ -57,6 +60,7 @@ def main():
             keys.add((info.layer, info.datatype))
 
     changed = 0
+    problems = []
     for key in sorted(keys):
         counts = []
         for layout, top in layouts:
@@ -70,6 +74,8 @@ def main():
             print(f"layer {key[0]}/{key[1]} {name}: {len(before)} shapes before, {len(after)} after, "
                   f"{removed} removed, {added} added")
             changed += 1
+            if name not in args.allow_layer:
+                problems.append(f"layer {key[0]}/{key[1]} {name or 'without a name'} changed")
 
     # Vias come as placed cells, so the cut layers show here, by the via cell's name.
     placements = []
@@ -82,9 +88,14 @@ def main():
             differ.setdefault(cell, {"removed": 0, "added": 0})[side] += 1
     for cell, count in sorted(differ.items()):
         print(f"cell {cell}: {count['removed']} placements removed, {count['added']} added")
+        if not any(fnmatch.fnmatchcase(cell, pattern) for pattern in args.allow_cell):
+            problems.append(f"placements of {cell} changed")
     print(f"placements: {len(placements[0])} before, {len(placements[1])} after")
     print(f"layers changed: {changed}, placed cells changed: {len(differ)}")
-    return 0
+    for problem in problems:
+        print(f"problem: {problem}")
+    print(f"MASKS {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":
