@@ -259,3 +259,25 @@ fault-eco-scan: $(ECO_TOP)/6_final_used_spares.csv
 		CHECK_TOP_USED_SPARES=build/faults/eco_scan/used_spares.csv; then \
 		echo "$@: the scan shift passed without the flag's flop in the used list" >&2; exit 1; fi
 	grep -o "the chains hold [0-9]* registers, the netlists [0-9]* scan flops" build/faults/eco_scan/scan_shift_top/scan_shift.log.tmp
+
+# NET SEARCH
+# The release nets that equal a term of the change, or its complement, on random words of the
+# routed netlist (run 024). The count's bits lean to ones and half the addresses are decoded
+# words, so that the rare terms occur.
+ECO_REGS := \u_regs.
+eco_q = q(r'$(ECO_REGS)$(1)')
+ECO_STATE_DECODE = ($(call eco_q,state[0])&~$(call eco_q,state[1]))
+ECO_ADDRESS_HIGH = $(foreach bit,3 4 5 6 7 8 9 10 11,&~$(call eco_q,access_address[$(bit)]))
+ECO_STATUS = ($(call eco_q,access_address[0])&~$(call eco_q,access_address[1])&~$(call eco_q,access_address[2])$(ECO_ADDRESS_HIGH))
+ECO_DETECTIONS = ($(call eco_q,access_address[0])&~$(call eco_q,access_address[1])&$(call eco_q,access_address[2])$(ECO_ADDRESS_HIGH))
+ECO_FULL = ($(subst $(eval) ,&,$(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,$(call eco_q,detections[$(bit)]))))
+.PHONY: eco-find-nets
+eco-find-nets: $(TOP)/6_final.v eco/find_nets.py
+	mkdir -p $(ECO_PRE)
+	$(PYTHON) eco/find_nets.py --netlist $< --liberty $(TYP_LIB_FILES) --bias '\\u_regs\.detections\[\d+\]=0.96' \
+		--bus '\u_regs.access_address=12=0,1,2,3,4,5,6,7,0x40,0x41,0x60,0x800,0x801' \
+		--target "full=$(ECO_FULL)" --target "transfer=$(call eco_q,detection_transfer)" \
+		--target "status=$(ECO_STATUS)" --target "detections_write=$(ECO_STATE_DECODE)&$(call eco_q,access_write)&$(ECO_DETECTIONS)" \
+		--target "decode_read=$(ECO_STATE_DECODE)&~$(call eco_q,access_write)" \
+		--target "decode_write=$(ECO_STATE_DECODE)&$(call eco_q,access_write)" > $(ECO_PRE)/find_nets.txt
+	cat $(ECO_PRE)/find_nets.txt

@@ -6,7 +6,8 @@ top (commit ``a3ad750``) by metal alone, on the spare cells that release 1.3 pla
 record is written before any ECO stage changes a database. Its figures come from
 ``make eco-pre-edit`` (``eco/pre_edit.tcl`` with the change table ``eco/det_overflow.tcl``),
 which reads release 1.4's final top with the parasitics of its sign-off run, and from
-``eco/find_nets.py``, which finds the release nets that the change can reuse.
+``eco/find_nets.py`` (``make eco-find-nets``), which finds the release nets that the change
+can reuse.
 
 The logic
 ---------
@@ -46,7 +47,8 @@ count's bits weighted towards ones and half the access addresses drawn from the 
      - ``_23432_``
      - ``sg13g2_a21o_1``, the register's D pin alone
 
-No net holds a whole write or read of ``STATUS``, so those are decoded in spares. A match on
+``read_data[2]``'s old next state is the net on its D pin. No net holds a whole write or
+read of ``STATUS``, so those are decoded in spares. A match on
 random words is a candidate only, and the ECO's equivalence against the patched RTL proves
 the choice.
 
