@@ -376,6 +376,49 @@ notch windows, and failed with one window left unfilled.
 Results
 -------
 
+Release 1.5
+~~~~~~~~~~~
+
+``make own-checks-eco`` ran on the ECO'd top of run 025 (GDS ``99306e9eb4c11237``) with
+release 1.4's tile and the used-spares list. The top's parasitics for flat timing were the
+flow's views, which were newer than sign-off's there. Every check passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - flat timing
+     - func setup +0.067 ns and hold +0.072 ns on the flow's extraction (slow and fast, both
+       paths of release 1.4); shift setup +22.28 ns
+   * - core skew across the tiles
+     - 0.144 ns slow, 0.088 ns fast
+   * - clock spread between the tiles
+     - clock pins 0.032 ns slow and 0.028 ns fast, chain register means 0.041 ns and
+       0.036 ns, against 0.15 ns
+   * - IR split, current density
+     - top VDD 0.0895%, VSS 0.0902%; worst 20.7% of the limit, 12.4% within 20 um of the SRAMs
+   * - TopMetal2 spacing, channels
+     - closest wide pair 27.8 um; 19.20 um and no cell
+   * - scan shift of the top
+     - 18,790 registers in 8 chains (release 1.4: 18,789), core chain 6 at 2,454
+   * - density windows over the L
+     - every window at least 29.18%; the deck's 39 window markers all over the notch
+   * - spares
+     - 10 used and 1,484 unused; cover and share of the release list as placed (2.72%,
+       193.8 um and 169.2 um)
+   * - stricter antenna reading
+     - 0 markers on both GDS files
+   * - four-state check of the patched RTL
+     - 733 checks, no unknown control output after reset
+   * - masks against release 1.4
+     - Metal2 to Metal4 and Via1 to Via3 alone
+
+The planted lists of ``make fault-eco-spares`` (``spare_049_aoi21`` left off) and
+``make fault-eco-scan`` (the flag's flop left off: 18,790 registers on the chains against
+18,789 counted) fail their checks, as does ``make fault-eco-masks``.
+
 Release 1.4
 ~~~~~~~~~~~
 
