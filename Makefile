@@ -284,16 +284,20 @@ bench-monitors: $(call design_files,designs/allier_top.json) $(TOP_MODELS) tb/al
 	done; [ -z "$$failed" ] || { echo "bench-monitors failed:$$failed"; exit 1; }
 
 # SATURATION RUN
-# More than 65,535 detections need about 330,000 clk cycles, which is too long for the runs
-# that sign-off repeats on netlists and mutants, so this run is kept out of the design's
-# plusargs.
+# Two climbs to 0xFFFF need about 660,000 clk cycles, which is too long for the runs that
+# sign-off repeats on netlists and mutants, so this run is kept out of the design's plusargs.
+# Only a saturated count can set STATUS.det_overflow, so every case of the flag runs here.
+# SATURATION_RTL and SATURATION_DIR let it run on a copy of rtl/.
+SATURATION_RTL ?= rtl
+SATURATION_DIR ?= build/bench_saturation
+SATURATION_FILES = $(patsubst rtl/%,$(SATURATION_RTL)/%,$(call design_files,designs/allier_top.json))
 .PHONY: bench-saturation
-bench-saturation: $(call design_files,designs/allier_top.json) $(TOP_MODELS) tb/allier_tb.sv
-	mkdir -p build/bench_saturation
-	$(call simulate_bench,allier_tb,$(call design_files,designs/allier_top.json) $(TOP_MODELS) tb/allier_tb.sv \
-		+test=saturation +period_ns=7.3,build/bench_saturation/saturation.log) || true
-	grep -h "saturation:\|^checks" build/bench_saturation/saturation.log || true
-	grep -q "^BENCH PASS" build/bench_saturation/saturation.log || { tail -20 build/bench_saturation/saturation.log; exit 1; }
+bench-saturation: $(SATURATION_FILES) $(TOP_MODELS) tb/allier_tb.sv
+	mkdir -p $(SATURATION_DIR)
+	$(call simulate_bench,allier_tb,$(SATURATION_FILES) $(TOP_MODELS) tb/allier_tb.sv \
+		+test=saturation +period_ns=7.3,$(SATURATION_DIR)/saturation.log) || true
+	grep -h "saturation:\|overflow\|^checks" $(SATURATION_DIR)/saturation.log || true
+	grep -q "^BENCH PASS" $(SATURATION_DIR)/saturation.log || { tail -20 $(SATURATION_DIR)/saturation.log; exit 1; }
 
 bench-tile:
 	signoff run signoff/allier_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/allier_tile.ci

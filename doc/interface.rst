@@ -10,7 +10,8 @@ over AXI4-Lite.
 Everything on this page can be checked at the ports of ``allier_top``. The microarchitecture
 is in the specification (Allier-IIE specification). Release 1.2 (RTL frozen at ``065855c``)
 behaves at every port exactly as release 1.1 in functional mode, cycle for cycle. Only the
-scan chains change. Release 1.5 adds one register bit, ``STATUS.det_overflow``.
+scan chains change. Release 1.5 adds one register bit, ``STATUS.det_overflow``, and every
+later release keeps it.
 
 Clocks and resets
 -----------------

@@ -256,6 +256,17 @@ register loads the count with the registered handshake, so a transfer at the cle
 kept. The count is read and cleared through the same handshake as every other register, and
 the core reset clears it.
 
+Release 1.5 adds ``STATUS.det_overflow`` in bit 2 (RO / W1C, reset 0), so that software can
+tell a count of 65,535 from one that lost transfers. A register beside the count is set at the
+edge at which the registered handshake is 1, the count is 0xFFFF and no write to
+``DETECTIONS`` is taken, which is the edge at which a transfer is not counted. A transfer
+registered at the edge of a clearing write is counted after the clear and does not set it. A
+write to ``STATUS`` with bit 2 set clears it, and a transfer lost at the same edge wins over
+the clear, as a new line error does for ``line_error``. A write with bit 2 clear and a write to
+``DETECTIONS`` leave it. The core reset clears it, and a configuration reset alone leaves it,
+as it leaves the count. It is read in bit 2 of ``STATUS`` through the same handshake, and
+releases up to 1.4 read 0 there.
+
 Clocks, resets and test
 -----------------------
 
@@ -284,3 +295,7 @@ gates (commits ``40cd09b``, ``b5d68cc`` and ``065855c``). Its RTL is frozen at c
 ``065855c``, once the top's bench, coverage and mutants passed and every changed unit was
 proved equal to release 1.1's RTL. In functional mode it behaves at the ports as release 1.1, cycle for cycle. The
 scan chains are shorter, so their lengths and order change.
+
+Release 1.5 changed the RTL once more, by the ECO that adds ``STATUS.det_overflow``, kept as a
+patch of release 1.4's files. Release 1.6 merges that patch into the RTL unchanged, and later
+changes of the top are proved against release 1.5's RTL.

@@ -37,6 +37,7 @@ STAGE_THRESHOLD = 0x0100
 STAGE_FIRST = 0x0180
 FEATURE = 0x2000
 DETECTIONS_MAX = 0xFFFF
+STATUS_DET_OVERFLOW = 1 << 2
 
 
 def to_signed(value, bits):
@@ -293,19 +294,40 @@ def detection_word(x0, y0, scale, value):
 # DETECTION COUNT
 
 class DetectionCount:
+    """DETECTIONS and, from release 1.5, STATUS.det_overflow, edge by edge."""
+
     def __init__(self):
-        self.value = 0
-        self.registered = False
+        self.reset()
+
+    # Every register is in the core domain: the core reset clears the count, the registered
+    # handshake and the flag, and a configuration reset alone leaves them.
+    def reset(self, core=True):
+        if core:
+            self.value = 0
+            self.registered = False
+            self.overflow = False
 
     # One clk edge. The handshake is registered first, so a transfer is counted at the next
-    # edge, after a clear by a write at that edge.
-    def edge(self, transfer, write=False):
+    # edge, after a clear by a write at that edge. A registered transfer that finds the count
+    # at 0xFFFF with no write to DETECTIONS at that edge is lost and sets the flag. A write
+    # to STATUS (status_write, its data) with bit 2 set clears the flag, and a set at the
+    # same edge wins over the clear.
+    def edge(self, transfer, write=False, status_write=None):
+        lost = self.registered and not write and self.value == DETECTIONS_MAX
         if write:
             self.value = int(self.registered)
         elif self.registered:
             self.value = min(self.value + 1, DETECTIONS_MAX)
+        if lost:
+            self.overflow = True
+        elif status_write is not None and status_write & STATUS_DET_OVERFLOW:
+            self.overflow = False
         self.registered = bool(transfer)
         return self.value
+
+    # Bit 2 of a STATUS read, the value before the edge that takes the read
+    def status(self):
+        return STATUS_DET_OVERFLOW if self.overflow else 0
 
 
 def window_origins(height):

@@ -6,9 +6,9 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from allier_model import (  # noqa: E402
-    COLUMNS, DETECTIONS_MAX, Cascade, DetectionCount, Feature, Rect, band_of, bank_conflicts,
-    classify_stripe, conflict_free, detection_word, feature_sum, group_tiles, integral,
-    issue_schedule, lane_result, row_group, realistic_cascade, rect_sum, run_stream,
+    COLUMNS, DETECTIONS_MAX, STATUS_DET_OVERFLOW, Cascade, DetectionCount, Feature, Rect, band_of,
+    bank_conflicts, classify_stripe, conflict_free, detection_word, feature_sum, group_tiles,
+    integral, issue_schedule, lane_result, row_group, realistic_cascade, rect_sum, run_stream,
     stage_trace, stream_beats, synthetic_image, to_signed, window_origins, window_result)
 
 
@@ -328,12 +328,134 @@ def test_detection_count():
     assert count.edge(0, write=True) == 0
 
 
+def saturated():
+    # The count at 0xFFFF with nothing registered and the flag clear
+    count = DetectionCount()
+    count.value = DETECTIONS_MAX
+    return count
+
+
+def test_detection_overflow():
+    assert STATUS_DET_OVERFLOW == 0x4
+    count = DetectionCount()
+    assert count.status() == 0
+
+    # Counting up to the limit sets nothing, even with the last transfer registered
+    count.value = DETECTIONS_MAX - 2
+    assert [count.edge(t) for t in (1, 1, 0)] == [DETECTIONS_MAX - 2, DETECTIONS_MAX - 1,
+                                                   DETECTIONS_MAX]
+    assert count.status() == 0
+    count.edge(0)
+    assert count.value == DETECTIONS_MAX and count.status() == 0
+
+    # A transfer at the limit sets the flag at the edge that registers it, not before
+    count.edge(1)
+    assert count.status() == 0
+    count.edge(0)
+    assert count.value == DETECTIONS_MAX and count.status() == STATUS_DET_OVERFLOW
+
+    # Kept by a write to STATUS with bit 2 clear and by idle edges, cleared by bit 2
+    for data in (0x0, 0x2, 0x1, 0xFFFFFFFB):
+        count.edge(0, status_write=data)
+        assert count.status() == STATUS_DET_OVERFLOW
+    count.edge(0, status_write=0x4)
+    assert count.status() == 0 and count.value == DETECTIONS_MAX
+
+    # A clear with no transfer at that edge clears, and a later loss sets it again
+    count.edge(1, status_write=0xFFFFFFFF)
+    assert count.status() == 0
+    count.edge(0)
+    assert count.status() == STATUS_DET_OVERFLOW
+
+
+def test_detection_overflow_edges():
+    # A set and a clear at the same edge leave it set
+    count = saturated()
+    count.edge(1)
+    count.edge(0, status_write=0x4)
+    assert count.status() == STATUS_DET_OVERFLOW
+
+    # A transfer registered one edge earlier is lost before the clear, which then clears it
+    count = saturated()
+    count.edge(1)
+    count.edge(0)
+    count.edge(0, status_write=0x4)
+    assert count.status() == 0
+
+    # A transfer registered one edge later is lost after the clear
+    count = saturated()
+    count.edge(0, status_write=0x4)
+    count.edge(1)
+    count.edge(0)
+    assert count.status() == STATUS_DET_OVERFLOW
+
+    # A transfer registered at the edge of a clearing write is counted after the clear
+    count = saturated()
+    count.edge(1)
+    assert count.edge(0, write=True) == 1
+    assert count.status() == 0
+
+    # One edge earlier it is lost before the clear: the flag is set and the count reads 0
+    count = saturated()
+    count.edge(1)
+    count.edge(0)
+    assert count.edge(0, write=True) == 0
+    assert count.status() == STATUS_DET_OVERFLOW
+
+    # A write to DETECTIONS leaves a set flag, the clearing edge's transfer included
+    count = saturated()
+    count.edge(1)
+    count.edge(1)
+    assert count.status() == STATUS_DET_OVERFLOW
+    assert count.edge(0, write=True) == 1
+    assert count.status() == STATUS_DET_OVERFLOW
+
+
+def test_detection_overflow_resets():
+    count = saturated()
+    count.edge(1)
+    count.edge(1)
+    assert count.status() == STATUS_DET_OVERFLOW
+
+    # A configuration reset alone leaves the flag, the count and the registered transfer
+    count.reset(core=False)
+    assert count.status() == STATUS_DET_OVERFLOW and count.value == DETECTIONS_MAX
+    assert count.registered
+
+    # The core reset clears all three, so the transfer registered before it is not counted
+    count.reset()
+    assert count.status() == 0 and count.value == 0
+    assert count.edge(0) == 0 and count.status() == 0
+
+
+def test_detection_overflow_saturation_run():
+    # The bench's first saturation: the count stops at 0xFFFF with the flag clear, and the
+    # first transfer past it sets the flag, which every later one keeps
+    count = DetectionCount()
+    for _ in range(DETECTIONS_MAX):
+        count.edge(1)
+    count.edge(0)
+    assert count.value == DETECTIONS_MAX and count.status() == 0
+    count.edge(1)
+    count.edge(0)
+    assert count.status() == STATUS_DET_OVERFLOW
+    for _ in range(237):
+        count.edge(1)
+    count.edge(0)
+    assert count.value == DETECTIONS_MAX and count.status() == STATUS_DET_OVERFLOW
+    assert count.edge(0, write=True) == 0 and count.status() == STATUS_DET_OVERFLOW
+
+
 def test_every_window_detected():
     # One feature without rectangles against the lowest stage threshold
     cascade = Cascade([Feature((), 0, 0, 0, True)], [0], [-32768], 1)
     assert len(classify_stripe(flat(24, 0), cascade)) == len(window_origins(24)) == 53
     transfers = sum(len(window_origins(height)) for height in (1024, 1024, 500))
     assert transfers == 65773 > DETECTIONS_MAX
+
+    # Release 1.5's saturation run reaches the limit twice, with a transfer past it each time
+    transfers = sum(len(window_origins(height)) for height in (1024, 1024, 1024, 1024, 970))
+    assert transfers == 131334 > 2 * (DETECTIONS_MAX + 1)
 
 
 # ISSUE SCHEDULE
