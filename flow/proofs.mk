@@ -1,8 +1,11 @@
-# RELEASE 1.2 AGAINST RELEASE 1.1
-# Each changed unit of the top is proved equal at its ports to the RTL of release 1.1, and every
-# port of the top is compared with release 1.1 over the runs of the locked bench. PROOF_RTL and
-# PROOFS point both at an altered copy of the RTL, which is how the planted faults run.
+# PROOFS AGAINST EARLIER RELEASES
+# Each unit that release 1.2 changed is proved equal at its ports to the RTL of release 1.1.
+# The whole top is proved equal to the RTL of release 1.5, the last release, with the tiles as
+# black boxes, and every port of the top is compared with release 1.5 over the runs of the
+# locked bench. PROOF_RTL and PROOFS point both at an altered copy of the RTL, which is how the
+# planted faults run.
 GOLDEN_RTL_DIR := golden/release_1.1
+TOP_GOLDEN_DIR := golden/release_1.5
 comma := ,
 PROOF_RTL ?= rtl
 PROOFS ?= build/proofs
@@ -10,6 +13,7 @@ PROOFS ?= build/proofs
 $(PROOFS)/%: THREADS = 4
 
 GOLDEN_RTL := $(GOLDEN_RTL_DIR)/allier_pkg.sv $(filter-out %/allier_pkg.sv,$(wildcard $(GOLDEN_RTL_DIR)/*.sv))
+TOP_GOLDEN_RTL := $(TOP_GOLDEN_DIR)/allier_pkg.sv $(filter-out %/allier_pkg.sv,$(wildcard $(TOP_GOLDEN_DIR)/*.sv))
 CANDIDATE_RTL := $(addprefix $(PROOF_RTL)/,$(notdir $(TOP_RTL)))
 
 # MACROS
@@ -46,11 +50,13 @@ PROOF_CONSTANTS_allier_feature_store := {scan_en: 0}
 # takes the scheduler as a box too: its group store is packed in release 1.2, so its registers'
 # names no longer match release 1.1's, and the search, which takes 70 s for the scheduler
 # alone, gave no answer in 600 s for the whole top. Release 1.1's boxes take their ports from
-# proofs/boxes/, where the scan enable that its instances leave open defaults to 0.
+# proofs/boxes/, where the scan enable that its instances leave open defaults to 0. Release
+# 1.5 connects it, so its boxes keep the ports of its own modules.
 PROOF_BOXES_allier_hub := allier_hub_port_queue allier_hub_bank_arbiter
 PROOF_BOXES_allier_top := allier_hub_port_queue allier_hub_bank_arbiter allier_scheduler
 
-PROOF_GOLDEN_allier_top := $(call sram_views,$(GOLDEN_RTL))
+PROOF_GOLDEN_allier_top := $(call sram_views,$(TOP_GOLDEN_RTL))
+PROOF_RELEASE_allier_top := 1.5
 PROOF_CANDIDATE_allier_top := $(call sram_views,$(CANDIDATE_RTL))
 PROOF_CLOCKS_allier_top := clk cfg_clk
 PROOF_RESETS_allier_top := rst_n cfg_rst_n
@@ -62,7 +68,9 @@ proof_top = $(1)$(if $(call proof_view,$(1)),_view)
 proof_boxes = allier_tile $(PROOF_BOXES_$(1))
 box_ports = $(filter-out $(addprefix %/,$(addsuffix .sv,$(PROOF_BOXES_$(2)))),$(1)) \
 	$(addprefix proofs/boxes/,$(addsuffix .sv,$(PROOF_BOXES_$(2))))
-proof_golden = $(call box_ports,$(or $(PROOF_GOLDEN_$(1)),$(GOLDEN_RTL) $(if $(call proof_view,$(1)),proofs/release_1.1/$(1)_view.sv)),$(1))
+proof_release = $(or $(PROOF_RELEASE_$(1)),1.1)
+proof_golden = $(if $(filter 1.5,$(call proof_release,$(1))),$(PROOF_GOLDEN_$(1)),\
+	$(call box_ports,$(or $(PROOF_GOLDEN_$(1)),$(GOLDEN_RTL) $(if $(call proof_view,$(1)),proofs/release_1.1/$(1)_view.sv)),$(1)))
 proof_candidate = $(or $(PROOF_CANDIDATE_$(1)),$(CANDIDATE_RTL) $(if $(call proof_view,$(1)),proofs/$(1)_view.sv))
 proof_clocks = $(or $(PROOF_CLOCKS_$(1)),clk)
 proof_constants = $(or $(PROOF_CONSTANTS_$(1)),{})
@@ -88,8 +96,8 @@ $(PROOFS)/properties/%/proved: $(CANDIDATE_RTL) proofs/%_check.sv proofs/allier_
 	touch $@
 
 # Each unit is synthesized from the candidate RTL with the flow's settings, the netlist is proved
-# equal to that RTL as every netlist is, and then proved equal to the release 1.1 RTL.
-PROOF_INPUTS = $(GOLDEN_RTL) $(CANDIDATE_RTL) $(wildcard proofs/*.sv proofs/release_1.1/*.sv proofs/boxes/*.sv) proofs/allier_unit.sdc \
+# equal to that RTL as every netlist is, and then proved equal to its release's RTL.
+PROOF_INPUTS = $(GOLDEN_RTL) $(TOP_GOLDEN_RTL) $(CANDIDATE_RTL) $(wildcard proofs/*.sv proofs/release_1.1/*.sv proofs/boxes/*.sv) proofs/allier_unit.sdc \
 	$(TOP_SDC) tools/synth.tcl tools/tools.mk flow/proofs.mk
 
 .PHONY: proofs
@@ -103,11 +111,9 @@ proofs:
 		echo "== property $$unit"; \
 		$(MAKE) --no-print-directory $(PROOFS)/properties/$$unit/proved || failed="$$failed $$unit:property"; \
 	done; \
-	printf '%-28s %-16s %-16s %s\n' unit "against 1.2 RTL" "against 1.1 RTL" "seconds (synthesis, 1.2, 1.1)"; \
-	for unit in $(PROOF_UNITS); do \
-		printf '%-28s %-16s %-16s %s\n' $$unit $(call proof_verdict,$$unit/rtl) $(call proof_verdict,$$unit/release) \
-			"$$(tr '\n' ' ' < $(PROOFS)/$$unit/seconds 2>/dev/null || true)"; \
-	done; \
+	printf '%-28s %-16s %-8s %-16s %s\n' unit "against RTL" release "against release" "seconds (synthesis, RTL, release)"; \
+	$(foreach unit,$(PROOF_UNITS),printf '%-28s %-16s %-8s %-16s %s\n' $(unit) $(call proof_verdict,$(unit)/rtl) \
+		$(call proof_release,$(unit)) $(call proof_verdict,$(unit)/release) "$$(tr '\n' ' ' < $(PROOFS)/$(unit)/seconds 2>/dev/null || true)";) \
 	for unit in $(PROOF_PROPERTIES); do \
 		printf '%-28s %s\n' $$unit \
 			"property $$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $(PROOFS)/properties/$$unit/sby.log 2>/dev/null | grep . || echo none)"; \
@@ -129,21 +135,21 @@ $(PROOFS)/%/proved: $(PROOF_INPUTS)
 	touch $@
 
 # PORT COMPARISON
-# The locked bench runs on both releases with a trace of every port of allier_top bound in,
-# and the traces are compared sample by sample, the saturation run included. The simulator
-# takes about two threads a run, so two runs go at a time. The golden traces are kept apart,
-# so a fault's run reuses them.
+# The locked bench runs on the RTL and on release 1.5's with a trace of every port of
+# allier_top bound in, and the traces are compared sample by sample, the saturation run
+# included. The tiles are simulated from each side's own files, so a change inside the tile
+# shows only where it reaches a port of the top. The simulator takes about two threads a
+# run, so two runs go at a time. The golden traces are kept apart, so a fault's run reuses
+# them.
 PORT_GOLDEN ?= build/port_traces/golden
 PORT_TRACES ?= build/port_traces
 PORT_JOBS := 2
 PORT_TESTS := $(patsubst +test=%,%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/allier_top.json"))["bench"]["plusargs"]))')) saturation
 PORT_BENCH = $(TOP_MODELS) tb/allier_tb.sv proofs/allier_port_trace.sv
 
-# A bit that release 1.1 shows as x, a register not loaded since power-up, matches any value of
-# release 1.2, which ties some such bits to 0. That is allowed only on the detection data and
-# only while its valid is not high (low, or unknown before the reset), and the comparison lists the ports where it happened.
-PORT_GOLDEN_X := dont_care
-PORT_X_ALLOWED := m_axis_det_tdata:m_axis_det_tvalid
+# Release 1.5 ties the same bits as the head, so every bit must match, x included.
+PORT_GOLDEN_X := exact
+PORT_X_ALLOWED :=
 
 .PRECIOUS: $(PORT_GOLDEN)/%.trace $(PORT_TRACES)/candidate/%.trace
 
@@ -157,10 +163,10 @@ port-compare:
 	done; \
 	[ -z "$$failed" ] || { echo "port comparison failed:$$failed (log: $(PORT_TRACES).log)"; exit 1; }
 
-$(PORT_GOLDEN)/%.trace: $(GOLDEN_RTL) $(PORT_BENCH)
+$(PORT_GOLDEN)/%.trace: $(TOP_GOLDEN_RTL) $(PORT_BENCH)
 	mkdir -p $(@D)
 	rm -f $@.tmp
-	$(call simulate_bench_capped,allier_tb,$(GOLDEN_RTL) $(PORT_BENCH) +test=$* +period_ns=7.3 +port_trace=$@.tmp,$(@D)/$*.log,1) \
+	$(call simulate_bench_capped,allier_tb,$(TOP_GOLDEN_RTL) $(PORT_BENCH) +test=$* +period_ns=7.3 +port_trace=$@.tmp,$(@D)/$*.log,1) \
 		|| { tail -5 $(@D)/$*.log; exit 1; }
 	grep -q "^BENCH PASS" $(@D)/$*.log || { tail -5 $(@D)/$*.log; exit 1; }
 	mv $@.tmp $@
@@ -205,7 +211,7 @@ proof-faults:
 	done; \
 	[ -z "$$failed" ] || { echo "faults not caught:$$failed"; exit 1; }
 
-$(FAULTS)/%/caught: tests/faults/%.sh $(CANDIDATE_RTL) $(PROOF_INPUTS) $(GOLDEN_RTL) proofs/allier_port_trace.sv scripts/compare_port_traces.py
+$(FAULTS)/%/caught: tests/faults/%.sh $(CANDIDATE_RTL) $(PROOF_INPUTS) proofs/allier_port_trace.sv scripts/compare_port_traces.py
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp -r $(PROOF_RTL) $(@D)/rtl
 	cd $(@D) && sh $(CURDIR)/tests/faults/$*.sh
