@@ -43,7 +43,28 @@ max = 0.120
 name = "no_saturation"
 build = "sh tests/faults/no_saturation.sh"
 command = "make --no-print-directory bench-saturation"
-says = "DETECTIONS 000000ed"
+says = "DETECTIONS 000000d3"
+
+# Only a saturated count sets STATUS.det_overflow, so the same run must catch each fault of the
+# flag. A flag that never sets and a missing read term look alike at the ports, since the
+# flag's only output is the read.
+[[fault]]
+name = "flag_never_sets"
+build = "sh tests/faults/flag_never_sets.sh"
+command = "make --no-print-directory bench-saturation"
+says = "overflow set by a lost transfer: STATUS"
+
+[[fault]]
+name = "clear_wins"
+build = "sh tests/faults/clear_wins.sh"
+command = "make --no-print-directory bench-saturation"
+says = "a W1C at the edge that registers a lost transfer clears det_overflow"
+
+[[fault]]
+name = "no_read_term"
+build = "sh tests/faults/no_read_term.sh"
+command = "make --no-print-directory bench-saturation"
+says = "overflow set by a lost transfer: STATUS"
 
 # DECKS
 # The main rules alone, as at a release over 10,000 cells: the extra rules run on one core

@@ -68,28 +68,6 @@ max = 0.250
 figure = "ir_drop_pct"
 max = 0.120
 
-# PLANTED FAULTS
-# Only a saturated count sets the flag, so the patched saturation run must catch each. A flag
-# that never sets and a missing read term look alike at the ports, since the flag's only
-# output is the read.
-[[fault]]
-name = "flag_never_sets"
-build = "sh eco/faults/flag_never_sets.sh"
-command = "make --no-print-directory eco-saturation"
-says = "overflow set by a lost transfer: STATUS"
-
-[[fault]]
-name = "clear_wins"
-build = "sh eco/faults/clear_wins.sh"
-command = "make --no-print-directory eco-saturation"
-says = "a W1C at the edge that registers a lost transfer clears det_overflow"
-
-[[fault]]
-name = "no_read_term"
-build = "sh eco/faults/no_read_term.sh"
-command = "make --no-print-directory eco-saturation"
-says = "overflow set by a lost transfer: STATUS"
-
 # DECKS
 # The main rules alone, as at a release over 10,000 cells: the extra rules run on one core
 # and took over an hour on dies of this size. The density rules are judged here, over the
