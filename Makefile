@@ -256,7 +256,7 @@ sim: bench-tile bench-top
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others, and ci fails if any did.
 CI_STEPS := bench-tile bench-top place-tile equiv-tile early-tile early-top check-floorplan check-final-tile check-scan-tile \
-	check-floorplan-top check-abstract-floorplan bench-monitors bench-saturation eco-saturation eco-mutants proofs port-compare proof-faults
+	check-floorplan-top check-abstract-floorplan bench-monitors bench-saturation flag-mutants proofs port-compare proof-faults
 .PHONY: ci bench-tile bench-top early-top
 ci:
 	@failed=""; passed=0; \
@@ -298,6 +298,30 @@ bench-saturation: $(SATURATION_FILES) $(TOP_MODELS) tb/allier_tb.sv
 		+test=saturation +period_ns=7.3,$(SATURATION_DIR)/saturation.log) || true
 	grep -h "saturation:\|overflow\|^checks" $(SATURATION_DIR)/saturation.log || true
 	grep -q "^BENCH PASS" $(SATURATION_DIR)/saturation.log || { tail -20 $(SATURATION_DIR)/saturation.log; exit 1; }
+
+# MUTANTS OF THE FLAG
+# scripts/flag_mutants.py draws every mutant of the lines of rtl/allier_regs.sv that name
+# det_overflow or sit in the block that assigns it, each a copy of rtl/ with one edit, beside an
+# unmutated copy in base. Each runs the saturation run. The simulator takes about two threads a
+# run, so two runs go at a time. The target fails if the unmutated run fails or any mutant
+# survives.
+FLAG_MUTANTS := build/flag_mutants
+FLAG_MUTANT_NAMES = $(shell cat $(FLAG_MUTANTS)/names.txt 2>/dev/null)
+TOP_RTL_FILES := $(call design_files,designs/allier_top.json)
+
+.PHONY: flag-mutants flag-mutant-runs
+flag-mutants: $(TOP_RTL_FILES) $(TOP_MODELS) tb/allier_tb.sv scripts/flag_mutants.py
+	rm -rf $(FLAG_MUTANTS)
+	$(PYTHON) scripts/flag_mutants.py draw --rtl rtl --out $(FLAG_MUTANTS)
+	$(MAKE) --no-print-directory -j2 flag-mutant-runs
+	$(PYTHON) scripts/flag_mutants.py judge --out $(FLAG_MUTANTS)
+
+flag-mutant-runs: $(patsubst %,$(FLAG_MUTANTS)/%/saturation.log,$(FLAG_MUTANT_NAMES))
+
+$(FLAG_MUTANTS)/%/saturation.log:
+	$(call simulate_bench_capped,allier_tb,$(patsubst rtl/%,$(@D)/rtl/%,$(TOP_RTL_FILES)) $(TOP_MODELS) tb/allier_tb.sv \
+		+test=saturation +period_ns=7.3,$@.tmp,1) || true
+	mv $@.tmp $@
 
 bench-tile:
 	signoff run signoff/allier_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/allier_tile.ci
