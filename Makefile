@@ -279,7 +279,8 @@ bench-monitors: $(call design_files,designs/allier_top.json) $(TOP_MODELS) tb/al
 		$(call simulate_bench,allier_tb,$(call design_files,designs/allier_top.json) $(TOP_MODELS) tb/allier_tb.sv \
 			tb/allier_monitors.sv $$run +period_ns=7.3 +monitors,build/bench_monitors/$$name.log) || true; \
 		if grep -q "^BENCH PASS" build/bench_monitors/$$name.log; then echo "$$name: pass"; \
-		else echo "$$name: FAIL"; tail -5 build/bench_monitors/$$name.log; failed="$$failed $$name"; fi; \
+		else echo "$$name: FAIL"; grep -m1 "^ERROR" build/bench_monitors/$$name.log || true; \
+			tail -5 build/bench_monitors/$$name.log; failed="$$failed $$name"; fi; \
 		grep -h "^bank monitors\|^scheduler monitor" build/bench_monitors/$$name.log || true; \
 	done; [ -z "$$failed" ] || { echo "bench-monitors failed:$$failed"; exit 1; }
 

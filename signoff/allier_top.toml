@@ -66,6 +66,15 @@ build = "sh tests/faults/no_read_term.sh"
 command = "make --no-print-directory bench-saturation"
 says = "overflow set by a lost transfer: STATUS"
 
+# The order of grants does not reach the ports, and sign-off's bench may not look inside the
+# design, so the bank monitors catch a mask that loads on the wrong cycles. Every grant is
+# judged against round robin there.
+[[fault]]
+name = "arbiter_mask_load"
+build = "sh tests/faults/arbiter_mask_load.sh"
+command = "make --no-print-directory bench-monitors"
+says = "round robin from port"
+
 # DECKS
 # The main rules alone, as at a release over 10,000 cells: the extra rules run on one core
 # and took over an hour on dies of this size. The density rules are judged here, over the
