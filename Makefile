@@ -41,7 +41,6 @@ include flow/handoff.mk
 include flow/breakdown.mk
 include flow/proofs.mk
 include flow/eco_trial.mk
-include eco/eco.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -336,16 +335,12 @@ early-top: synth-top
 	signoff run signoff/allier_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/allier_top.early
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS and views, then the command on each, and then the
-# ECO of release 1.5 on release 1.4's routed top, signed off on its own configuration. The tile
-# goes first, because the top's check of levels reads the tile's passed run. The own checks
-# read the sign-off runs, so each set comes after its run, and runs even when that run fails.
+# Both levels from a clean checkout to GDS and views, then the command on each. The tile goes
+# first, because the top's check of levels reads the tile's passed run. The own checks read the
+# sign-off run, so they come after it, and run even when it fails.
 .PHONY: signoff signoff-top
 signoff: signoff-tile
-	status=0; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-top
 
 signoff-top: route-top views-top
 	status=0; signoff run signoff/allier_top.toml --out build/signoff/allier_top || status=$$?; echo $$status > $(TOP)/signoff.status

@@ -15,12 +15,13 @@ results go to ``build/checks``. A check can be pointed at an altered copy of
 its input by setting ``CHECK_TOP_DEF``, ``CHECK_TOP_NETLIST`` and the like, together with
 ``CHECK_OUT``.
 
-In release 1.1, ``make own-checks-eco`` ran the same checks on the ECO's top, with results in
-``build/checks_eco``. That target left with the ECO's stages, and the head runs the checks on
-the layout of release 1.2. Release 1.5 brings it back for its own ECO (``eco/eco.mk``): the
-same checks on the ECO'd top with release 1.4's tile, the spare and scan checks reading the
-list of used spares as well, the four-state check of the patched RTL and the mask check
-below. The results of every release are under "Results".
+In releases 1.1 and 1.5, ``make own-checks-eco`` ran the same checks on the ECO's top. In
+release 1.5 it also ran the spare and scan checks with the list of used spares, the four-state
+check of the patched RTL and a check that only Metal2 to Metal4 and Via1 to Via3 changed
+against release 1.4. Each time the target left with the ECO's stages, and those of release 1.5
+live only in its commit, ``dd42eee``. Release 1.6 merges the flag into the RTL, so the head
+runs the checks on the layout that it builds from ``rtl/``. The results of every release are
+under "Results".
 
 Checks
 ------
@@ -77,11 +78,6 @@ Checks
        ``scripts/antenna_probe.py``, ``scripts/antenna_summary.py``)
      - ``build/top/6_final.gds``, ``build/tile/6_final.gds``, the kit's ``antenna.drc``
      - no marker of the kit's antenna rules in the stricter reading
-
-   * - masks of a metal-only change
-     - ``check-eco-masks`` (``scripts/gds_layer_diff.py``)
-     - release 1.4's ``build/top/6_final.gds`` and the ECO's ``build/eco/top/6_final.gds``
-     - only Metal2 to Metal4 and the via cells of Via1 to Via3 differ in the top cell
 
 No SDC of either level sets ``set_max_transition -clock_path``, so there is no clock-path
 slew target to check.
@@ -345,14 +341,9 @@ unused spares alone, each of which must stay on the tie that placement gave it. 
 the share are judged on the release list as placed. ``scan_flops.py`` counts a used spare flop
 as a chain register. ``make fault-spares-used`` and ``fault-scan-used`` fail each check on the
 release's layout with a planted list (spares still tied, an unused spare flop one over the
-chains, a design register that is no spare), and ``make fault-eco-spares`` and
-``fault-eco-scan`` fail them on the ECO'd top with a used gate or the flag's flop left off
-the list.
-
-``make check-eco-masks`` compares the top cell of two GDS files layer by layer, and the cells
-that it places, which holds the vias. A metal-only change of release 1.5 may touch Metal2 to
-Metal4 and Via1 to Via3 alone. ``make fault-eco-masks`` plants a box on Metal5 in a copy of
-the ECO's GDS and the check fails on it.
+chains, a design register that is no spare). In release 1.5 the same checks also failed on
+the ECO'd top with a used gate or the flag's flop left off the list. The head has no ECO, so
+it runs them with no used list.
 
 Density
 ~~~~~~~
@@ -379,8 +370,8 @@ Results
 Release 1.5
 ~~~~~~~~~~~
 
-``make own-checks-eco`` ran on the ECO'd top of run 025 (GDS ``99306e9eb4c11237``) with
-release 1.4's tile and the used-spares list. The top's parasitics for flat timing were the
+``make own-checks-eco`` of commit ``dd42eee`` ran on the ECO'd top of run 025 (GDS
+``99306e9eb4c11237``) with release 1.4's tile and the used-spares list. The top's parasitics for flat timing were the
 flow's views, which were newer than sign-off's there. Every check passed:
 
 .. list-table::
@@ -417,7 +408,8 @@ flow's views, which were newer than sign-off's there. Every check passed:
 
 The planted lists of ``make fault-eco-spares`` (``spare_049_aoi21`` left off) and
 ``make fault-eco-scan`` (the flag's flop left off: 18,790 registers on the chains against
-18,789 counted) fail their checks, as does ``make fault-eco-masks``.
+18,789 counted) failed their checks, as did ``make fault-eco-masks``. These targets live in
+that commit only.
 
 Release 1.4
 ~~~~~~~~~~~

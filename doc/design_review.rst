@@ -480,8 +480,8 @@ verification plan (Allier-IIE verification).
        their wiring is spliced into the start DEF. The connect stage stops if a touched net
        has wire above Metal4, which moved the flag's scan link off ``read_data[2]`` (Metal5).
        The goal of rerouted nets counts the 28 touched nets and the fill (29).
-     - ``eco/route.tcl`` and ``eco/splice.py``; the ECO's frozen check (layers, rerouted nets),
-       its goals and ``make check-eco-masks`` (run 025)
+     - ``eco/route.tcl`` and ``eco/splice.py`` of ``dd42eee``; the ECO's frozen check (layers,
+       rerouted nets), its goals and ``make check-eco-masks`` (run 025)
    * - R51
      - medium
      - Only 65,536 transfers can set the flag, and sign-off's bench runs and CI's short cases
@@ -491,8 +491,9 @@ verification plan (Allier-IIE verification).
        with one more transfer at 0xFFFF where the count allows, the core reset last. The ECO's
        configuration plants a flag that never sets, a clear that wins and a missing read term,
        and ``make eco-mutants`` draws the changed logic's mutants into the same run.
-     - ``make eco-saturation`` and ``make eco-mutants`` in CI; the faults check of
-       ``signoff/allier_top_eco.toml`` (run 025)
+     - ``make eco-saturation`` and ``make eco-mutants`` in CI and the faults check of the
+       ECO's configuration (run 025); from release 1.6, on ``rtl/``, ``make bench-saturation``
+       and ``make flag-mutants`` in CI and the same faults in ``signoff/allier_top.toml``
    * - R52
      - medium
      - The ``read_data`` cones were among the top's worst setup paths (+0.050 ns flat in

@@ -11,7 +11,17 @@ Figures below that come from a layout are from run 008, the layout of both level
 gave SIGNOFF PASS in release 1.0, unless a section names a later run, and each names the file
 or command that gave it. The section on release 1.2 gives what changed since, from run 014,
 and the hand-off views in ``build/handoff`` are now written from that layout. The hand-off of
-release 1.5 is ``build/handoff_eco``, from the ECO'd top of run 025.
+release 1.5 is written by ``make handoff-eco`` of its commit, ``dd42eee``, into
+``build/handoff_eco``, from the ECO'd top of run 025.
+
+Release 1.6
+-----------
+
+Release 1.6 is in progress. It has release 1.5's register map and ports, and takes
+``STATUS.det_overflow`` into the RTL, so the flag is synthesized with the rest of the top
+instead of being wired from spares. Neither level has been laid out on this RTL yet, so there
+are no new views. When the top is laid out again its netlist, scan chains and spare use will
+differ from release 1.5's, and test patterns must be generated again.
 
 Release 1.5
 -----------
@@ -23,14 +33,14 @@ metal-only ECO on release 1.4's routed top, wired from the top's spare cells (ru
 * **New register bit.** ``STATUS[2]`` (RO / W1C, reset 0) is set when a registered transfer
   finds ``DETECTIONS`` at 0xFFFF and is not counted. Up to release 1.4 the bit reads 0.
 * **Masks.** Against release 1.4 the change is on Metal2, Metal3 and Metal4 (wires and fill)
-  and on Via1, Via2 and Via3, six masks (``make check-eco-masks``). Every base layer, Metal1
-  and every layer from Via4 up are those of release 1.4, so the grid and the tiles' feeds are
-  untouched.
+  and on Via1, Via2 and Via3, six masks (``make check-eco-masks`` of ``dd42eee``). Every
+  base layer, Metal1 and every layer from Via4 up are those of release 1.4, so the grid and
+  the tiles' feeds are untouched.
 * **Views.** The outline, pins, pin order, supply straps and abstract are release 1.4's, and
   the ECO's LEF is compared equal to release 1.4's, byte for byte, before any view is handed
-  off. The top's netlist, Liberty, SPEF and GDS are new. ``make handoff-eco`` writes them into
-  ``build/handoff_eco`` with release 1.4's tile and a manifest that names the ECO's sign-off
-  run (``build/signoff/allier_top_eco``).
+  off. The top's netlist, Liberty, SPEF and GDS are new. ``make handoff-eco`` of ``dd42eee``
+  writes them into ``build/handoff_eco`` with release 1.4's tile and a manifest that names
+  the ECO's sign-off run (``build/signoff/allier_top_eco``).
 * **Scan.** The flag's register (``spare_053_flop0``) is stitched between
   ``u_regs.g_stage[3].threshold[15]`` and ``u_regs.g_stage[0].threshold[9]``, so core chain
   6 (``scan_in[6]`` to ``scan_out[6]``) grows by one register, from 2,453 to 2,454. The other
@@ -38,7 +48,7 @@ metal-only ECO on release 1.4's routed top, wired from the top's spare cells (ru
   the ECO's netlist.
 * **Spares.** Release 1.4's spare list stands as issued. The ECO used ten spares, six in
   cluster 53 (its flop0, nand2, nor2, inv, mux2 and aoi21) and four in cluster 49 (nand2,
-  nor2, mux2 and aoi21), listed with their use in ``build/eco/top/6_final_used_spares.csv``.
+  nor2, mux2 and aoi21), listed with their use in ``build/eco/top/6_final_used_spares.csv`` by the flow of ``dd42eee``.
   The hand-off's spare list marks them in a ``use`` column. Both clusters keep their other
   cells, ties and diodes for a later change, and the other 81 clusters are whole. Cluster
   53's oai21 and cluster 49's inverter have their outputs under held Metal2 wiring, so a later

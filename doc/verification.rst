@@ -453,11 +453,13 @@ Release 1.5: det_overflow in the saturation run
 
 Release 1.5 adds ``STATUS.det_overflow`` (Allier-IIE interface, "Register map") by a
 metal-only ECO of the routed top. As in release 1.1, the changes to RTL, model, bench and
-specification are one patch (``eco/det_overflow.patch``), applied to a copy of the released
-sources in ``build/eco/src`` by ``make eco-src``. ``rtl/`` and ``tb/`` stay as released in 1.4.
+specification were one patch, applied to a copy of the released sources, while ``rtl/`` and
+``tb/`` stayed as released in 1.4. Release 1.6 merges that patch as it stands, so the runs
+below now run on ``rtl/`` and ``tb/`` themselves.
 
-Only a saturated count can set the flag, so every flag case runs in the patched saturation
-run (``make eco-saturation``, a step of CI). The count must reach 0xFFFF twice. The case of a
+Only a saturated count can set the flag, so every flag case runs in the saturation run
+(``make bench-saturation``, a step of CI), which replaces the release 1.1 run described
+above. The count must reach 0xFFFF twice. The case of a
 transfer at the edge of a clearing write needs the flag at 0 and the count at 0xFFFF, and it
 leaves the count at 1, so the cases after it need a second climb. Five stripes (four of 1,024
 rows and one of 970) give 131,334 transfers. The run takes 660,841 ``clk`` cycles (4.4 to
@@ -500,36 +502,48 @@ use that distance. The cases then run in this order:
    * - core reset in mid-traffic, a read of ``STATUS`` presented as the reset ends
      - cleared, ``STATUS`` 0
 
-The core reset comes last. The run prints one line per case with the word "overflow" and
-ends with 3,177 checks and 0 errors. The other twelve runs pass on the patched copy with the
-same check and cycle counts as in release 1.4.
+The core reset comes last. The run prints one line per case with the word "overflow", and
+``make bench-saturation`` shows those lines. On the merged RTL of release 1.6 it ends with
+3,177 checks and 0 errors after 660,841 cycles, as the patched run did in release 1.5. The
+other twelve runs pass with the same check and cycle counts as in release 1.4.
 
-The ECO's sign-off configuration (``signoff/allier_top_eco.toml``) plants three faults, and
-the patched saturation run catches each:
+The top's configuration (``signoff/allier_top.toml``) plants three faults of the flag in
+``rtl/``, and the saturation run must fail on each with the text given:
 
 .. list-table::
    :header-rows: 1
 
    * - fault
      - change
-   * - ``eco/faults/flag_never_sets.sh``
+     - first error of the saturation run (release 1.6)
+   * - ``tests/faults/flag_never_sets.sh``
      - no lost transfer sets the flag
-   * - ``eco/faults/clear_wins.sh``
+     - "overflow set by a lost transfer: STATUS 00000001, det_overflow expected 1", 23 errors
+   * - ``tests/faults/clear_wins.sh``
      - a W1C wins over a loss at the same edge
-   * - ``eco/faults/no_read_term.sh``
+     - "overflow sweep: a transfer lost 3 edges after the handshake is seen by neither the read
+       nor the W1C", then "a W1C at the edge that registers a lost transfer clears
+       det_overflow", 3 errors
+   * - ``tests/faults/no_read_term.sh``
      - a read of ``STATUS`` no longer returns the flag in bit 2
+     - as ``flag_never_sets``, 23 errors
 
 A flag that never sets and a missing read term look alike at the ports, since the flag's only
-output is the read.
+output is the read. The same run still catches a count that wraps (``no_saturation``), whose
+frame now ends with ``DETECTIONS`` at 0x00D3 (65,747 transfers since the last clear) instead
+of 0x00ED. ``signoff run signoff/allier_top.toml --only faults`` passed all five faults of the
+top's configuration in 36 s without a layout.
 
-``make eco-mutants`` (a step of CI) draws 34 mutants of the lines that the patch adds to the
-register block and runs each through the patched saturation run. Each operand of the set and
-clear conditions is inverted and stuck at 0 and at 1, the two branches are swapped, the reset
-value is inverted, and the read bit is stuck at 0 and at 1. All 34 are caught, and the table
-is ``build/eco/mutants/mutants.csv``.
+``make flag-mutants`` (a step of CI) draws 34 mutants with ``scripts/flag_mutants.py`` from
+the lines of ``rtl/allier_regs.sv`` that name ``det_overflow`` or lie in the block that assigns
+it (the declaration, the read term and the register's nine lines) and runs each through the
+saturation run. Each operand of the set and clear conditions is inverted and stuck at 0 and at
+1, the two branches are swapped, the reset value is inverted, and the read bit is stuck at 0
+and at 1. These are the same 34 mutants, edit for edit, that release 1.5 drew from the lines
+that its patch added. All 34 are caught, and the table is ``build/flag_mutants/mutants.csv``.
 
 The reference model holds the flag in ``DetectionCount`` and has four new tests for it, which
-run with ``python3 model/test_allier_model.py`` on the patched copy.
+run with ``python3 model/test_allier_model.py`` (20 tests pass).
 
 Release 1.2 against release 1.1
 -------------------------------
@@ -540,7 +554,9 @@ cycle, and the bench, the model and the detection words do not see order or timi
 checks therefore compare the RTL in ``rtl/`` with release 1.1's RTL in ``golden/release_1.1``:
 a proof for each changed unit, two properties where a value at an SRAM's pins is a don't-care,
 and a comparison of every port over the bench's runs. ``flow/proofs.mk`` holds the targets and
-the views, checkers and black-box ports they use are in ``proofs/``.
+the views, checkers and black-box ports they use are in ``proofs/``. From release 1.6 the
+proof of the whole top and the port comparison take release 1.5 as their reference instead
+(see "Release 1.6 against release 1.5"), and the unit proofs and properties stay as below.
 
 Unit proofs
 ~~~~~~~~~~~
@@ -695,6 +711,45 @@ netlist, and the scan-shift simulations of ``make own-checks``. The new early bo
 chain and scan inputs rests on the bound between tiles, which ``make check-tile-spread``
 measures, and flat timing proves every hop between tiles in both modes at both corners.
 
+Release 1.6 against release 1.5
+-------------------------------
+
+Release 1.6 merges the flag into the RTL. Against release 1.1, which has no flag, the proof of
+the whole top and the port comparison would both fail, so they now take release 1.5's RTL,
+kept in ``golden/release_1.5``, as their reference. It is release 1.4's ``rtl/`` with release
+1.5's patch applied, exactly the RTL that release 1.6 started from, and it is never edited.
+
+* ``make proofs`` proves the whole top equal to release 1.5 as before, with free registers,
+  from the two resets, and with the tiles, port queues, bank arbiters and scheduler as black
+  boxes. Release 1.5 connects every ``scan_en``, so its boxes keep the ports of its own
+  modules instead of those in ``proofs/boxes/``. The units that release 1.2 changed and the
+  two properties are still proved against release 1.1.
+* ``make port-compare`` runs the bench on both with the port trace and compares every port
+  of ``allier_top`` in all thirteen runs, the saturation run included. Release 1.5 ties the
+  same detection-word bits as the head, so every bit must match, x included.
+* Each side simulates the tile from its own files, and the top's proof keeps the tile as a
+  black box. A later change inside the tile is therefore compared wherever it reaches a port
+  of the top, and the top's proof still holds as long as the tile's ports stay.
+
+On the merged RTL (run 027) every proof passed (``allier_top`` against release 1.5 in 3 s) and all
+thirteen runs matched at every port, for example "saturation: PASS 1321681 samples over
+660841 clk cycles, every port equal". The planted faults whose checks compare the top with
+release 1.5 are still caught by them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - ``arbiter_priority``
+     - arbiter proof against release 1.1, port comparison against release 1.5 (13 of 13 runs)
+   * - ``queue_head_gate``
+     - queue proof against release 1.1, port comparison against release 1.5 (13 of 13 runs)
+   * - ``return_stage``
+     - hub proof against release 1.1, top proof against release 1.5
+
+The other seven faults of ``make proof-faults`` are caught as in release 1.2.
+
 Tile testbench
 --------------
 
@@ -821,8 +876,8 @@ command and gives every run ``+monitors``::
     obj_dir/Vallier_tb +test=workload +period_ns=7.3 +monitors
 
 ``make bench-monitors`` does the same for all twelve runs in the simulator (about 11 s) and
-is a step of CI. It prints each run's verdict and the monitors' figures, and fails if any
-run fails.
+is a step of CI. It prints each run's verdict and the monitors' figures, and the first error
+of a failing run, and fails if any run fails.
 
 In the bench check of run r20 (see "Mutants") the twelve top runs took 15.8 s together (the walltimes that
 Verilator prints in each run's log), and built as above with the monitors and started one
@@ -929,8 +984,12 @@ logic (80 %). Coverage stood at 98.6 % of lines (1,157 of 1,174) and 97.5 % of b
 520). Besides the three survivors above (``!choose_full``, ``ret_out_ready`` and
 ``skid_empty``), two survive in logic that release 1.2 changed, and ``tb/pending`` lists them.
 The arbiter's mask with ``any_request`` inverted as its load condition changes only the order of
-grants, which the locked bench does not check. The arbiter's proof against release 1.1 and the
-port comparison catch the same change (planted fault ``arbiter_priority``). The pool's stage
+grants, which reaches no port of the top, and sign-off's bench may not look inside the design.
+The bank monitors judge every grant against round robin, so the top's configuration plants
+this mutant as the fault ``arbiter_mask_load`` with ``make bench-monitors`` as its test. In
+release 1.6 all twelve monitor runs fail on it, ``workload`` first with "grant to port 0, round
+robin from port 7 over heads 0a01 gives 9" at bank 0, and the row in ``tb/pending`` says that
+this fault covers it. The pool's stage
 totals without their reset change nothing, because ``clear`` is high whenever the reset is and
 clears them at the first edge. An earlier draw, on commit ``40cd09b``, also left ``push`` stuck
 at 1 in a queue entry gate's enable, which only opens the gate in more cycles.
@@ -1000,7 +1059,7 @@ Known limits
   groups, which start from known bank pointers. Any other difference in the order shows at
   the ports only if it changes a detection. The bank monitors see every grant, but only in
   the monitor run, which is not part of the sign-off command's runs and runs as
-  ``make bench-monitors`` in CI.
+  ``make bench-monitors`` in CI and as the test of the planted fault ``arbiter_mask_load``.
 * The crossbar timing covers one group of one feature with no builder write. It has no
   figure for a group that starts from the pointers of earlier groups.
 * The gate-level runs with the checks of this revision passed in the whole sign-off runs of
@@ -1019,7 +1078,7 @@ Known limits
   is caught only by ``make bench-saturation``, so a mutant of that kind would survive the
   sign-off runs. The planted fault ``no_saturation`` of the top's configuration shows that
   the long run catches it.
-* ``STATUS.det_overflow`` can only be set by a saturated count, and the patched saturation
-  run, the only run that sets it, is not among the runs that sign-off repeats on the ECO's
-  netlists. The flag's logic is judged at the ports by ``make eco-saturation``, the three
-  planted faults and ``make eco-mutants``, all on the patched RTL.
+* ``STATUS.det_overflow`` can only be set by a saturated count, and the saturation run, the
+  only run that sets it, is not among the runs that sign-off repeats on netlists and mutants.
+  The flag's logic is judged at the ports by ``make bench-saturation``, its three planted
+  faults and ``make flag-mutants``, all on the RTL. No netlist of release 1.6 has run it.

@@ -235,8 +235,8 @@ fault-scan-used: check-inputs scripts/plant_used_spares.py
 # cluster full, every register near a full cluster, and the spares' share of the cell area.
 # The top's control units take the shorter reach. After a metal-only ECO of the top, the
 # release's spare list stays as issued and CHECK_TOP_USED_SPARES names the spares that the ECO
-# wired into logic (build/eco/top/6_final_used_spares.csv). The used spares must then carry
-# signals, and only the others are held to their ties.
+# wired into logic. The used spares must then carry signals, and only the others are held to
+# their ties.
 SPARE_DENSE_UNITS := u_scheduler* u_regs* u_axil* u_hub.g_bank*u_arbiter*
 check-spares: check-spares-tile check-spares-top
 check-spares-tile: $(CHECK_OUT)/spares_tile.log
