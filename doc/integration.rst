@@ -48,8 +48,8 @@ metal-only ECO on release 1.4's routed top, wired from the top's spare cells (ru
   the ECO's netlist.
 * **Spares.** Release 1.4's spare list stands as issued. The ECO used ten spares, six in
   cluster 53 (its flop0, nand2, nor2, inv, mux2 and aoi21) and four in cluster 49 (nand2,
-  nor2, mux2 and aoi21), listed with their use in ``build/eco/top/6_final_used_spares.csv`` by the flow of ``dd42eee``.
-  The hand-off's spare list marks them in a ``use`` column. Both clusters keep their other
+  nor2, mux2 and aoi21), listed with their use in ``build/eco/top/6_final_used_spares.csv``
+  by the flow of ``dd42eee``. The hand-off's spare list marks them in a ``use`` column. Both clusters keep their other
   cells, ties and diodes for a later change, and the other 81 clusters are whole. Cluster
   53's oai21 and cluster 49's inverter have their outputs under held Metal2 wiring, so a later
   change that needs them must also move that wiring.

@@ -731,7 +731,7 @@ kept in ``golden/release_1.5``, as their reference. It is release 1.4's ``rtl/``
   black box. A later change inside the tile is therefore compared wherever it reaches a port
   of the top, and the top's proof still holds as long as the tile's ports stay.
 
-On the merged RTL (run 027) every proof passed (``allier_top`` against release 1.5 in 3 s) and all
+On the merged RTL (run 027) every proof passed (``allier_top`` against release 1.5 in 4 s) and all
 thirteen runs matched at every port, for example "saturation: PASS 1321681 samples over
 660841 clk cycles, every port equal". The planted faults whose checks compare the top with
 release 1.5 are still caught by them:
@@ -1081,4 +1081,5 @@ Known limits
 * ``STATUS.det_overflow`` can only be set by a saturated count, and the saturation run, the
   only run that sets it, is not among the runs that sign-off repeats on netlists and mutants.
   The flag's logic is judged at the ports by ``make bench-saturation``, its three planted
-  faults and ``make flag-mutants``, all on the RTL. No netlist of release 1.6 has run it.
+  faults and ``make flag-mutants``, all on the RTL. No netlist of release 1.6 has run it, and
+  sign-off's coverage leaves the flag's set and clear arms unreached (run 027).
