@@ -89,3 +89,70 @@ tile-port-slack: scripts/tile_port_slack.tcl
 			|| { tail -20 $(BREAKDOWN_TILE_OUT)/port_slack_$${mode}_$$corner.log; exit 1; }; \
 		sed "1d; s/^/$$mode $$corner\t/" $(BREAKDOWN_TILE_OUT)/port_slack_$${mode}_$$corner.tsv; \
 	done; done
+
+# RELEASE 1.6 FORWARD BUFFER
+# The tile's forward buffer on a routed layout of release 1.4 and its sign-off run: cells and
+# power by group, hold of each forward data branch once its multiplexer goes, the setup of the
+# fwd_out_ready cone against a gate enable, and the goals that follow. The run must have signed
+# off exactly the layout's DEF.
+BREAKDOWN_16_LAYOUT ?= build/tile
+BREAKDOWN_16_RUN ?= build/signoff/allier_tile
+BREAKDOWN_16_TOP_RUN ?= build/signoff/allier_top
+BREAKDOWN_16_OUT ?= build/breakdown_16
+BREAKDOWN_16_HOLD_CELLS := sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+.PHONY: breakdown-16
+breakdown-16: $(BREAKDOWN_16_OUT)/forward.rst
+
+$(BREAKDOWN_16_OUT)/layout.ok: $(BREAKDOWN_16_LAYOUT)/6_final.def $(BREAKDOWN_16_RUN)/report.json
+	mkdir -p $(@D)
+	signed=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"]["build/tile/6_final.def"])' \
+		$(BREAKDOWN_16_RUN)/report.json); \
+	[ "$$(sha256sum < $< | cut -d' ' -f1)" = "$$signed" ] || { echo "$< is not the DEF that $(BREAKDOWN_16_RUN) signed off"; exit 1; }
+	touch $@
+
+$(BREAKDOWN_16_OUT)/forward_cells.tsv: scripts/forward_buffer_cells.tcl $(BREAKDOWN_16_OUT)/layout.ok
+	env FORWARD_LIBS=$(TYP_LIB_FILES) FORWARD_DEF=$(BREAKDOWN_16_LAYOUT)/6_final.def FORWARD_OUT=$@ \
+		$(OPENROAD) -no_splash -exit $< > $(@D)/forward_cells.log 2>&1 || { tail -20 $(@D)/forward_cells.log; exit 1; }
+
+$(BREAKDOWN_16_OUT)/groups.tsv: scripts/tile_groups.tcl $(BREAKDOWN_16_OUT)/layout.ok
+	env GROUPS_LIBS=$(TYP_LIB_FILES) GROUPS_ODB=$(BREAKDOWN_16_RUN)/layout/final.odb GROUPS_OUT=$@ \
+		$(OPENROAD) -no_splash -exit $< > $(@D)/groups.log 2>&1 || { tail -20 $(@D)/groups.log; exit 1; }
+
+$(BREAKDOWN_16_OUT)/registers.tsv: scripts/power_clock_pins.tcl $(BREAKDOWN_16_OUT)/layout.ok
+	env POWER_LIBS=$(TYP_LIB_FILES) POWER_ODB=$(BREAKDOWN_16_RUN)/layout/final.odb \
+		POWER_SPEF=$(BREAKDOWN_16_RUN)/parasitics/typ_1p20V_25C.spef POWER_PORTS_SDC=$(BREAKDOWN_16_RUN)/power/ports.sdc \
+		POWER_ACTIVITY=$(BREAKDOWN_16_RUN)/activity/activity.tcl POWER_REGISTER_CELLS='^sg13g2_s?dfrbp' POWER_OUT=$@ \
+		$(OPENROAD) -no_splash -exit $< > $(@D)/registers.log 2>&1 || { tail -20 $(@D)/registers.log; exit 1; }
+
+# One corner a session, as sign-off times it.
+$(BREAKDOWN_16_OUT)/forward_hold.tsv: scripts/forward_hold.tcl $(BREAKDOWN_16_OUT)/forward_cells.tsv
+	env HOLD_LIBS=$(FAST_LIB_FILES) HOLD_DEF=$(BREAKDOWN_16_LAYOUT)/6_final.def \
+		HOLD_SPEF=$(BREAKDOWN_16_RUN)/parasitics/fast_1p32V_m40C.spef \
+		HOLD_SDC=$(BREAKDOWN_16_RUN)/timing/func/fast_1p32V_m40C/effective.sdc HOLD_CELLS=$(@D)/forward_cells.tsv \
+		HOLD_CELL=sg13g2_dlygate4sd3_1 "HOLD_REPAIR_CELLS=$(BREAKDOWN_16_HOLD_CELLS)" HOLD_DELAYS=$(@D)/hold_delays.tsv HOLD_OUT=$@ \
+		$(OPENROAD) -no_splash -exit $< > $(@D)/forward_hold.log 2>&1 || { tail -20 $(@D)/forward_hold.log; exit 1; }
+
+$(BREAKDOWN_16_OUT)/ready_setup.tsv: scripts/forward_ready_setup.tcl $(BREAKDOWN_16_OUT)/layout.ok
+	env READY_LIBS=$(SLOW_LIB_FILES) READY_DEF=$(BREAKDOWN_16_LAYOUT)/6_final.def \
+		READY_SPEF=$(BREAKDOWN_16_RUN)/parasitics/slow_1p08V_125C.spef \
+		READY_SDC=$(BREAKDOWN_16_RUN)/timing/func/slow_1p08V_125C/effective.sdc READY_GATE_CELL=sg13g2_slgcp_1 READY_OUT=$@ \
+		$(OPENROAD) -no_splash -exit $< > $(@D)/ready_setup.log 2>&1 || { tail -20 $(@D)/ready_setup.log; exit 1; }
+
+# The bench run whose activity sign-off's power reads, on the RTL, with a counter of the
+# forward buffer's loads bound into it.
+$(BREAKDOWN_16_OUT)/loads.log: scripts/forward_load_counts.sv $(TILE_RTL) tb/allier_tile_tb.sv
+	mkdir -p $(@D)
+	$(call simulate_bench,allier_tile_tb,$(TILE_RTL) $(TILE_MODELS) tb/allier_tile_tb.sv $< +test=features +period_ns=7.3,$@) \
+		|| { tail -20 $@; exit 1; }
+	grep -q "BENCH PASS" $@
+
+# Margins: tile area, the spread of the chain hold repair between release 1.3's three layouts,
+# to which the script adds the route stage's repair to its own target; tile power, what release
+# 1.4's relayout moved outside its planned change; top power, as release 1.4's goal.
+$(BREAKDOWN_16_OUT)/forward.rst: scripts/forward_breakdown.py scripts/tile_breakdown.py $(addprefix $(BREAKDOWN_16_OUT)/,\
+		forward_cells.tsv groups.tsv registers.tsv forward_hold.tsv ready_setup.tsv loads.log)
+	$(PYTHON) $< --groups $(@D)/groups.tsv --forward $(@D)/forward_cells.tsv --power $(BREAKDOWN_16_RUN)/power/instances.tsv \
+		--registers $(@D)/registers.tsv --report $(BREAKDOWN_16_RUN)/report.json --top-report $(BREAKDOWN_16_TOP_RUN)/report.json \
+		--hold $(@D)/forward_hold.tsv --hold-cells $(@D)/hold_delays.tsv --ready $(@D)/ready_setup.tsv --loads $(@D)/loads.log \
+		--gate-area 30.8448 --area-spread 3950 --power-margin 0.030 --top-power-margin 0.50 --top-area-goal 890700 --out $@
