@@ -37,3 +37,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 025,top,release 1.5 ECO on release 1.4's routed top (OPEN: density windows over the notch only; frozen 0 cells changed and 29 nets rerouted),0.327,0.000,0.090,n/a,12,888172
 026,both,release 1.5 (clean clone of dd42eee; tile PASS and --release; both tops OPEN: density windows over the notch),0.327,0.000,0.090,n/a,12,888172
 027,top,release 1.6 merge of the flag into the RTL (RTL checks and CI only; no layout run),n/a,n/a,n/a,n/a,n/a,n/a
+028,tile,release 1.6 breakdown on release 1.4's tile (no layout run; 310 forward branches predicted from -0.025 to +0.112 ns hold),n/a,n/a,n/a,n/a,n/a,n/a

@@ -22,15 +22,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
 
-# RELEASE 1.4 GOALS
-# Derived in run 021 from the breakdown of release 1.3 and the new chain input window.
+# RELEASE 1.6 GOALS
+# Derived in run 028 from the breakdown of release 1.4's tile with the forward buffer's
+# multiplexers, gates and hold cells counted. The rest are release 1.4's.
 [[goal]]
 figure = "cell_area_um2"
-max = 305000
+max = 294300
 
 [[goal]]
 figure = "power_mw"
-max = 9.484
+max = 9.007
 
 [[goal]]
 figure = "hold_slack_ns"
