@@ -4,6 +4,7 @@
     "rtl/allier_pkg.sv",
     "rtl/allier_clock_gate.sv",
     "rtl/allier_chain_buffer.sv",
+    "rtl/allier_tile_fwd_buffer.sv",
     "rtl/allier_tile.sv",
     "rtl/allier_tile_combiner.sv",
     "rtl/allier_tile_contexts.sv",

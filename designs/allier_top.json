@@ -20,6 +20,7 @@
     "rtl/allier_sram_1p_256x64.sv",
     "rtl/allier_sram_2p_256x32.sv",
     "rtl/allier_sync.sv",
+    "rtl/allier_tile_fwd_buffer.sv",
     "rtl/allier_tile.sv",
     "rtl/allier_tile_combiner.sv",
     "rtl/allier_tile_contexts.sv",
