@@ -30,49 +30,34 @@ foreach lib [$db getLibs] {
   }
 }
 
-# SPINE
-# The bank buses come down a spine between the banks and the notch. A wide spine takes a
-# wider west access to pay for it, which also gives the scheduler, the slave and the
-# detection FIFO a strip beside their pins. A narrow one keeps the tile row's width and
-# sends more of the buses over the banks on Metal5 and TopMetal1.
-set spine_layout [expr {[info exists ::env(TOP_SPINE)] ? $::env(TOP_SPINE) : $spine_layout}]
-switch $spine_layout {
-  wide {
-    set west_access 316.32
-    set east_access 30.24
-    set band_height 408.24
-  }
-  narrow {
-    set west_access 163.20
-    set east_access 10.56
-    set band_height 434.70
-  }
-  default {
-    error "floorplan: no spine layout $spine_layout"
-  }
-}
-
 # TILE ROW
-# West access holds the vertical wires into tile 0's west pins. The channels between the
-# tiles carry the chain wires straight across and hold no cells.
-set core_margin_x 10.08
-set core_margin_y 11.34
-set tile_channel 19.20
+# The outline is frozen, so the row of tiles fits into its width rather than setting it. The
+# west access holds the vertical wires into tile 0's west pins, and the channels between the
+# tiles carry the chain wires straight across and hold no cells. The east access takes the
+# width that is left.
 set core_left $core_margin_x
 set core_bottom $core_margin_y
+set core_right [expr {$frozen_die_width - $core_margin_x}]
 set tile_left [expr {$core_left + $west_access}]
 set tile_pitch [expr {$width(tile) + $tile_channel}]
-set core_right [expr {$tile_left + 4 * $width(tile) + 3 * $tile_channel + $east_access}]
+set east_access [expr {$core_right - $tile_left - 4 * $width(tile) - 3 * $tile_channel}]
 set tile_top [expr {$core_bottom + $height(tile)}]
+if {$east_access < $east_access_min - 1e-6} {
+  error [format "floorplan: the tile row leaves an east access of %.2f um, less than %.2f um" $east_access $east_access_min]
+}
 
 # OUTLINE
 # The die is its bounding box less the northeast quarter, which the scaler partition takes.
 # The inner corner sits exactly at half the width and half the height, so the width is a
-# whole number of site pairs and the half height a whole number of rows.
-set die_width [expr {$core_right + $core_margin_x}]
+# whole number of site pairs and the half height a whole number of rows. The band above the
+# tiles takes the height that the tile row leaves.
+set die_width $frozen_die_width
 set half_width [expr {$die_width / 2}]
-set half_height [expr {$core_bottom + $height(tile) + $band_height}]
-foreach {value step name} [list $die_width [expr {2 * $site_width}] width $half_height $row_height "half height"] {
+set half_height $frozen_half_height
+set band_height [expr {$half_height - $tile_top}]
+foreach {value step name} [list $die_width [expr {2 * $site_width}] "width" $half_height $row_height "half height" \
+    $tile_left $track_pitch_x "tile 0's x" $tile_pitch $track_pitch_x "tile pitch" \
+    $core_bottom $row_height "tile row's y" $height(tile) $row_height "tile height"] {
   if {abs($value / $step - round($value / $step)) > 1e-6} {
     error "floorplan: the $name $value um is not a multiple of $step um"
   }
@@ -111,8 +96,10 @@ set die [list 0 0 $die_width 0 $die_width $half_height $half_width $half_height 
 set core [list $core_left $core_bottom $core_right $core_bottom $core_right $notch_core_y \
   $notch_core_x $notch_core_y $notch_core_x $core_top $core_left $core_top]
 initialize_floorplan -site $site -die_area $die -core_area $core
-puts [format "floorplan: %s spine of %.2f um, box %.2f x %.2f um, inner corner at %.2f, %.2f um" \
-  $spine_layout $spine_width $die_width $die_height $half_width $half_height]
+puts [format "floorplan: box %.2f x %.2f um, inner corner at %.2f, %.2f um, spine %.2f um" \
+  $die_width $die_height $half_width $half_height $spine_width]
+puts [format "floorplan: tile %.2f x %.2f um, east access %.2f um, band %.2f um above the tiles" \
+  $width(tile) $height(tile) $east_access $band_height]
 
 # TRACKS
 # The kit's own tracks miss the cells' pin grid: the lower layers take the site width across
@@ -169,11 +156,22 @@ set line_store_x [expr {floor(($core_right - $line_store_gap - $width(line_store
 set line_store_y [expr {$notch_core_y - $line_store_gap - $height(line_store)}]
 place_macro -macro_name u_builder.u_line_store.u_macro -location [list $line_store_x $line_store_y] -orientation R0 -exact
 
+# The band's density regions (the ring round the line store and the spine's foot) are set
+# from the top of the band, so a taller tile row would reach into them.
+set line_store_margin 30.00
+set spine_foot 100.00
+set macro_halo 3.78
+foreach {bottom name} [list [expr {$line_store_y - $line_store_margin}] "line store's ring" \
+    [expr {$half_height - $spine_foot}] "spine's foot"] {
+  if {$bottom < $tile_top + $macro_halo} {
+    error [format "floorplan: the %s starts at %.2f um, within the tile row's top at %.2f um and its halo" $name $bottom $tile_top]
+  }
+}
+
 # ROWS
 # Rows go from under the macros and their halos, and from strips too narrow or too low to
 # take a grid strap (tile channels, macro gaps, the backs of the macro pairs), which the
 # grid could not reach.
-set macro_halo 3.78
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 25.0 -row_min_height 10.0
 
 # BLOCKAGES
@@ -209,7 +207,6 @@ block_region [expr {$feature_left + $width(feature) - $mouth}] $half_height [exp
 create_blockage -region [list $spine_left $half_height $notch_core_x $core_top] -max_density 20
 # The bank buses fan out into the hub at the spine's foot, where global routing still ran
 # a track or two over with the hub packed to the placer's density.
-set spine_foot 100.00
 create_blockage -region [list $spine_left [expr {$half_height - $spine_foot}] [expr {$notch_core_x + $spine_foot}] $half_height] -max_density 40
 # The strip west of the feature store carries the feature words and the sequencer's links
 # down to the band, and overflowed by 92 gcell edges at global route while it held cells.
@@ -217,7 +214,6 @@ block_region $core_left $half_height $feature_left $feature_top
 # The sequencer's channel drew band logic in as well, 807 nets' worth to the band below,
 # and then overflowed at its west mouth.
 create_blockage -region [list $feature_left [expr {$feature_lower_y + $height(feature)}] $spine_left $feature_upper_y] -max_density 35
-set line_store_margin 30.00
 create_blockage -region [list [expr {$line_store_x - $line_store_margin}] [expr {$line_store_y - $line_store_margin}] \
   $core_right $notch_core_y] -max_density 40
 set register_rows [expr {$macro_halo + 4 * $row_height}]
@@ -246,14 +242,14 @@ proc place_column {names x y step} {
 }
 
 # The west edge holds, from south to north, the scan ports beside tile 0, the detection
-# stream beside the scheduler, the clocks and resets level with the trunk above the tiles,
-# and AXI4-Lite beside the registers.
+# stream beside the scheduler, the clocks and resets just above the tile row, and AXI4-Lite
+# beside the registers. The columns keep their published heights when the tile changes.
 set west_x [expr {$pin_length / 2}]
 set pin_step 2.52
 place_column [port_names {scan_en test_mode scan_in* scan_out*}] $west_x 40.00 $pin_step
-place_column [port_names {m_axis_det_*}] $west_x [expr {$tile_top - 200.00}] $pin_step
-place_column [port_names {clk cfg_clk rst_n cfg_rst_n}] $west_x [expr {$tile_top + 20.00}] 10.08
-place_column [port_names {s_axil_*}] $west_x [expr {$tile_top + 80.00}] $pin_step
+place_column [port_names {m_axis_det_*}] $west_x $detection_pins_y $pin_step
+place_column [port_names {clk cfg_clk rst_n cfg_rst_n}] $west_x $clock_pins_y 10.08
+place_column [port_names {s_axil_*}] $west_x $config_pins_y $pin_step
 
 # The pixel stream enters on the notch's south edge just west of the line store, straight
 # above the builder. The pins take Metal4, since this edge runs east-west.
