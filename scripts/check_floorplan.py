@@ -244,14 +244,31 @@ def trace_chains(design, macros, findings, chains, spares):
 
 TOP_WEST = ("m_axis_det_", "s_axil_", "scan_", "test_mode", "clk", "cfg_clk", "rst_n", "cfg_rst_n")
 TOP_NOTCH = ("s_axis_pix_",)
+TOP_COLUMNS = {"detection_pins_y": ("m_axis_det_",), "clock_pins_y": ("clk", "cfg_clk", "rst_n", "cfg_rst_n"),
+               "config_pins_y": ("s_axil_",)}
 
 
-def check_outline(design, macros, findings, site_size, unit):
+def microns(settings, name, units):
+    return round(float(settings[name][0]) * units)
+
+
+def check_outline(design, macros, findings, site_size, unit, settings, limits):
     """The top's L: its bounding box less the northeast quarter, the inner corner exactly at
     half the width and half the height, on the site and row grid."""
     units = design["units"]
     x0, y0, width, height = design["die"]
     half_width, half_height = width // 2, height // 2
+
+    # FROZEN OUTLINE
+    frozen_width = microns(settings, "frozen_die_width", units)
+    frozen_half_height = microns(settings, "frozen_half_height", units)
+    findings.check(width == frozen_width and half_height == frozen_half_height and height == 2 * half_height,
+                   f"bounding box {width / units:.2f} x {height / units:.2f} um, frozen at "
+                   f"{frozen_width / units:.2f} x {2 * frozen_half_height / units:.2f} um")
+    area_goals = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    findings.check(len(area_goals) == 1 and width * height * unit * unit <= area_goals[0],
+                   f"bounding box {width * height * unit * unit:,.0f} um2, limit "
+                   f"{'the limits name no die_area_um2 goal' if len(area_goals) != 1 else f'{area_goals[0]:,} um2'}")
     expected = {(0, 0), (width, 0), (width, half_height), (half_width, half_height), (half_width, height), (0, height)}
     outline = design["outline"]
     findings.check(x0 == 0 and y0 == 0 and len(outline) == 6 and set(outline) == expected,
@@ -289,6 +306,13 @@ def check_outline(design, macros, findings, site_size, unit):
     west = [name for name in pins if name.startswith(TOP_WEST)]
     wrong = [name for name in west if not any(box[0] == 0 for box in shapes(pins[name]))]
     findings.check(west and not wrong, f"{len(west)} pins on the west edge, {len(wrong)} elsewhere {' '.join(wrong[:4])}")
+    for setting, prefixes in TOP_COLUMNS.items():
+        column = [name for name in pins if name.startswith(prefixes)]
+        centres = sorted((box[1] + box[3]) // 2 for name in column for box in shapes(pins[name])[:1])
+        expected = microns(settings, setting, units)
+        findings.check(centres and centres[0] == expected,
+                       f"{len(column)} pins of the column at {setting} from y = "
+                       f"{centres[0] / units if centres else float('nan'):.2f} um, published at {expected / units:.2f} um")
     notch = [name for name in pins if name.startswith(TOP_NOTCH)]
     wrong = [name for name in notch
              if not any((box[3] == half_height and box[0] >= half_width) or (box[2] == half_width and box[1] >= half_height)
@@ -301,7 +325,29 @@ def check_outline(design, macros, findings, site_size, unit):
     if not tiles:
         findings.check(False, "no placed tiles, so the band cannot be found")
         return
-    tile_top = max(tile["place"][2] + round(macros["allier_tile"]["size"][1] * units) for tile in tiles)
+    # TILE ROW
+    # One row on the core's bottom edge at the settings' west access and channels, on the
+    # tracks across and the rows up, with at least the narrowest east access left over.
+    tile_width, tile_height = (round(value * units) for value in macros["allier_tile"]["size"])
+    origins = sorted((tile["place"][1], tile["place"][2]) for tile in tiles)
+    track_x = design["tracks"].get(("Metal3", "X"), (0, 0, 0))[2]
+    row_height = site_size[design["rows"][0][0]][1]
+    core_left = microns(settings, "core_margin_x", units)
+    channel = microns(settings, "tile_channel", units)
+    channels = [b[0] - a[0] - tile_width for a, b in zip(origins, origins[1:])]
+    east_access = width - core_left - (origins[-1][0] + tile_width)
+    findings.check(len(origins) == 4 and origins[0][0] == core_left + microns(settings, "west_access", units)
+                   and all(y == microns(settings, "core_margin_y", units) for _, y in origins),
+                   f"{len(origins)} tiles from ({origins[0][0] / units:.2f}, {origins[0][1] / units:.2f}) um")
+    findings.check(track_x and all(x % track_x == 0 and y % row_height == 0 for x, y in origins) and tile_height % row_height == 0,
+                   f"tile origins on the {track_x / units:.2f} um tracks and {row_height / units:.2f} um rows, "
+                   f"tile height {tile_height / units:.2f} um")
+    findings.check(channels and all(gap == channel for gap in channels),
+                   f"channels {' '.join(f'{gap / units:.2f}' for gap in channels)} um, set at {channel / units:.2f} um")
+    findings.check(east_access >= microns(settings, "east_access_min", units),
+                   f"east access {east_access / units:.2f} um, at least {float(settings['east_access_min'][0]):.2f} um")
+    tile_top = max(y for _, y in origins) + tile_height
+    print(f"info: band {(half_height - tile_top) / units:.2f} um from the tile row's top to the inner corner")
     regions = {"band": (tile_top, half_height), "NW quadrant": (half_height, height)}
     placed = [component for component in design["components"].values()
               if component["place"] and macros.get(component["master"], {}).get("class") == "CORE"
@@ -430,7 +476,7 @@ def main():
         trace_chains(design, macros, findings, int(settings["scan_chains"][0]), spares)
 
     if arguments.level == "top":
-        check_outline(design, macros, findings, site_size, unit)
+        check_outline(design, macros, findings, site_size, unit, settings, limits)
 
     print(f"{findings.failed} failed")
     return 1 if findings.failed else 0
