@@ -101,6 +101,37 @@ $(TOP)/floorplan_abstract/allier_top.lef: $(TOP)/2_3_pdn.def flow/top/abstract.t
 	mkdir -p $(@D) $(TOP)/logs
 	$(call route,$(TOP_ENV) VIEWS_DIR=$(@D) ABSTRACT_DEF=$<,flow/top/abstract.tcl,$(TOP)/logs/floorplan_abstract.log)
 
+# PINS AGAINST THE RELEASE
+# Every pin of the top, supplies included, must keep the name, direction, layer and
+# rectangles of release 1.5's hand-off, on which the SoC's floorplan is built. CI checks the
+# floorplan's abstract, and PIN_CHECK_LEF points the check at a routed top's.
+TOP_PIN_TABLE := tests/cases/top_pins/release_1.5.tsv
+PIN_CHECK_LEF ?= $(TOP)/floorplan_abstract/allier_top.lef
+.PHONY: check-pins-top fault-pins-top top-pin-table
+check-pins-top: $(PIN_CHECK_LEF) $(TOP_PIN_TABLE) scripts/top_pins.py scripts/check_abstract.py
+	$(PYTHON) scripts/top_pins.py compare --lef $< --macro allier_top --table $(TOP_PIN_TABLE)
+
+# The table is written once from the release's abstract, which a clean checkout does not have.
+RELEASE_TOP_LEF ?= build/handoff_eco/allier_top/allier_top.lef
+top-pin-table: scripts/top_pins.py scripts/check_abstract.py
+	$(PYTHON) scripts/top_pins.py extract --lef $(RELEASE_TOP_LEF) --macro allier_top \
+		--source "allier_top.lef of release 1.5's hand-off (make handoff-eco at commit dd42eee)" --out $(TOP_PIN_TABLE)
+
+# One pin moved a track north in a copy of the abstract must fail the check, and be the only
+# pin that it names.
+FAULT_PINS_TOP ?= build/faults/pins_top
+FAULT_MOVED_PIN := m_axis_det_tvalid
+fault-pins-top: $(PIN_CHECK_LEF) $(TOP_PIN_TABLE) scripts/top_pins.py scripts/plant_moved_pin.py
+	mkdir -p $(FAULT_PINS_TOP)
+	$(PYTHON) scripts/plant_moved_pin.py --lef $< --pin $(FAULT_MOVED_PIN) --dy 0.42 --out $(FAULT_PINS_TOP)/allier_top.lef
+	@if $(PYTHON) scripts/top_pins.py compare --lef $(FAULT_PINS_TOP)/allier_top.lef --macro allier_top --table $(TOP_PIN_TABLE) \
+		> $(FAULT_PINS_TOP)/check.log; then cat $(FAULT_PINS_TOP)/check.log; echo "$@: the check passed on the planted pin" >&2; exit 1; fi
+	@cat $(FAULT_PINS_TOP)/check.log
+	@grep -q "^PIN CHECK FAIL" $(FAULT_PINS_TOP)/check.log && grep -q "^1 pins differ" $(FAULT_PINS_TOP)/check.log \
+		&& grep -q "^problem: $(FAULT_MOVED_PIN): " $(FAULT_PINS_TOP)/check.log \
+		|| { echo "$@: expected $(FAULT_MOVED_PIN) alone to differ" >&2; exit 1; }
+	@echo "$@: the check failed on $(FAULT_MOVED_PIN) moved 0.42 um, and on no other pin"
+
 # CONSTRAINTS
 # Sign-off's constraints count every port budget from the mean clock arrival at the registers
 # through a helper that another team's tools do not have. Each mode is timed twice on the

@@ -113,18 +113,21 @@ def read_macro(path, name):
 def read_pin(stream, pin, where):
     shapes = []
     use = "SIGNAL"
+    direction = None
     for number, word in stream:
         if word == "END":
             _, closing = next(stream)
             if closing != pin:
                 raise AbstractError(f"{where}, line {number}: END {closing}")
-            return {"use": use, "shapes": shapes}
+            return {"use": use, "direction": direction, "shapes": shapes}
         if word == "PORT":
             shapes += read_shapes(stream, where)
             continue
         words = [word] + statement(stream)
         if words[0] == "USE" and len(words) == 2:
             use = words[1]
+        elif words[0] == "DIRECTION" and len(words) >= 2:
+            direction = " ".join(words[1:])
     raise AbstractError(f"{where}: the file ends inside the pin")
 
 
