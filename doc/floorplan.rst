@@ -20,9 +20,9 @@ Inputs
      - pins
      - source
    * - ``allier_tile``
-     - 823.68 x 570.78
+     - 815.52 x 567.00
      - 287 west and 287 east on Metal3, 143 north on Metal2, supplies as Metal5 straps
-     - ``build/tile/views/allier_tile.lef`` (routed tile)
+     - the tile's floorplan at release 1.6's first synthesis (see Tile outline)
    * - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (bank)
      - 416.64 x 118.78
      - all signals on Metal2 along the south edge; ``VDD!``, ``VDDARRAY!``, ``VSS!`` on Metal4;
@@ -42,8 +42,10 @@ cells of which 25 are macros, 7,786 registers and 644,972 um2 of standard cells.
 twins add 14.5 um2 a flop, 113,013 um2 in all, so we place about 758,000 um2 before the clock
 tree and repair.
 
-Until the tile was routed we sized its slot from its synthesized area at 54%; the routed
-abstract above has replaced that estimate.
+The tile's floorplan sets its outline from its synthesized area (see Tile outline), and the
+routed abstract keeps that outline. The tile size above comes from the first synthesis of
+release 1.6's RTL and may still move by a site or two. Release 1.4's tile was 823.68 x
+570.78 um.
 
 The three sums
 --------------
@@ -53,6 +55,10 @@ the die, the notch's edges included, by 10.08 um across and 11.34 um up (21 site
 rows). The inner corner must land exactly on W/2 and H/2 with both on that grid, so W is a
 multiple of 0.96 um and H/2 a multiple of 3.78 um. Rounding the corner outward instead would
 put the die into the scaler's quarter.
+
+The sums below set the outline before RTL freeze. Since then W = 3,719.04 um and
+H/2 = 990.36 um are frozen, and the flow takes them from its settings. A new tile changes
+only the tile row's east access and the height of the band above it.
 
 NW quadrant width, W/2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -93,33 +99,47 @@ Tile row, W
 W = 2 x 1,859.52 = 3,719.04 um, and the tile row takes what the quadrant leaves. Tile 0's
 west edge takes 287 chain and scan wires (``fwd_in_*``, ``ret_out_*``, ``scan_in[3:0]``),
 which need 287 x 0.48 / 0.85 = 162 um of Metal4, and the rest of the west access holds the
-scheduler, the AXI4-Lite slave and the detection FIFO beside their pins. The east access
-takes a few rows, so that the tie cells of tile 3's unused east inputs stand beside their
-pins. At 10.08 um it held no rows, the ties stood in the band, and their wires overflowed
-the strip east of tile 3.
+scheduler, the AXI4-Lite slave and the detection FIFO beside their pins. The channels carry
+each east pin straight across to its partner on the next tile's west edge, on the same
+Metal3 track, and hold no cells. Both keep their widths when the tile changes, so the east
+access takes the rest:
+
+    east access = W - 2 x 10.08 - 316.32 - 4 x tile width - 3 x 19.20
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - width (um)
+     - release 1.4 (um)
+     - release 1.6, first synthesis (um)
    * - die margin
+     - 10.08
      - 10.08
    * - west access
      - 316.32
+     - 316.32
    * - four tiles
      - 4 x 823.68 = 3,294.72
+     - 4 x 815.52 = 3,262.08
    * - three channels
+     - 3 x 19.20 = 57.60
      - 3 x 19.20 = 57.60
    * - east access
      - 30.24
+     - 62.88
    * - die margin
+     - 10.08
      - 10.08
    * - total, W
      - 3,719.04
+     - 3,719.04
 
-The channels carry each east pin straight across to its partner on the next tile's west
-edge, on the same Metal3 track, and hold no cells.
+The east access needs a few rows, so that the tie cells of tile 3's unused east inputs stand
+beside their pins. At 10.08 um it held no rows, the ties stood in the band, and their wires
+overflowed the strip east of tile 3. Release 1.4's 30.24 um is the narrowest that has been
+routed, and the floorplan stops below it, so the tile can still widen by 8.16 um (17 sites)
+from its release 1.6 size. Every tile width is a whole number of sites and the channel is 40
+tracks, so each tile's origin stays on the 0.48 um tracks.
 
 H/2
 ~~~
@@ -149,10 +169,11 @@ store as two face-to-face rows around the sequencer's channel, then the four ban
    * - total
      - 954.60
 
-The south half holds the tile row (11.34 + 570.78 um) and the band above it. The band takes
-the top's own cells, 894,376 um2 after repair in the first full pass, and the line store
-(96,268 um2), and the west access beside tile 0 (316.32 x 570.78 um) takes some of the cells.
-At 60% density over the band's width of 3,698.88 um the band would need
+The south half holds the tile row and the band above it. The band takes the top's own
+cells, 894,376 um2 after repair in the first full pass, and the line store (96,268 um2), and
+the west access beside tile 0 (316.32 um wide, as tall as the tile) takes some of the cells.
+At 60% density over the band's width of 3,698.88 um, release 1.4's tile (570.78 um) asked
+for a band of
 
     (894,376 / 0.60 + 96,268 - 316.32 x 570.78) / 3,698.88 = 380.2 um
 
@@ -161,6 +182,21 @@ channel were the places that overflowed in the trials, and both lie at the band'
 So H/2 = 11.34 + 570.78 + 408.24 = 990.36 um (262 rows), which leaves the NW quadrant 35.76
 um above its stack. The narrow way took H/2 = 1,016.82 um for the same density over its
 shorter row.
+
+H/2 is now frozen, and the band takes what the tile row leaves:
+
+    band = 990.36 - 11.34 - tile height
+
+Release 1.6's first synthesis gives a tile of 567.00 um, so the band is 412.02 um, 3.78 um
+(one row) more than before. The same sum asks for 380.5 um, and the band holds the cells at
+55.7%. The east access (62.88 x 567.00 um) is not counted in the sum.
+
+The band's own regions hang from H/2 and do not move: the spine's foot reaches 100 um below
+H/2 (down to y = 890.36 um), and the ring round the line store down to y = 800.71 um, which
+is 222.37 um above the tile row's top (578.34 um). The floorplan stops if either comes within
+a macro halo (3.78 um) of the tile row, and so if a taller tile no longer fits under the
+band. The blockages in the channels between the tiles end at the tile row's top, so they
+follow the tile.
 
 Outline
 -------
@@ -177,14 +213,19 @@ Outline
    * - die area (the L)
      - 5.525 mm2
    * - macros
-     - tiles 4 x 0.470 mm2, SRAMs 1.261 mm2
+     - tiles 4 x 0.462 mm2 (release 1.6, first synthesis), SRAMs 1.261 mm2
 
 The floorplan check (``make check-floorplan-top``, in CI) holds the outline to the box less
 exactly its northeast quarter, W to 0.96 um, H/2 to 3.78 um, no cell or macro in the notch,
 every pin shape inside the die, the west-edge ports on the west edge and the pixel ports on
 a notch edge. It fails on the withdrawn outline of run 006 with six findings (the outline,
-both grids, the line store in the quarter, and the pixel pins twice). The placed density by
-region comes from the same script on the placed DEF:
+both grids, the line store in the quarter, and the pixel pins twice). It also holds the box
+to the frozen 3,719.04 x 1,980.72 um and to the limit on its area, the three west pin
+columns above the scan ports to their published heights (see Pins), and the tile row to its
+settings: tile 0 at the west access, channels of 19.20 um, origins on the tracks and rows,
+and an east access of at least 30.24 um. The old derivation, run on the 567.00 um tile,
+fails it four times (the box, and each of the three columns 3.78 um low). The placed density
+by region comes from the same script on the placed DEF:
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +256,7 @@ Positions are lower-left corners in um. MX puts an SRAM's pins on its north edge
      - y
      - orientation
    * - ``u_tile0`` to ``u_tile3``
-     - 326.40, 1,169.28, 2,012.16, 2,855.04
+     - 326.40, 1,161.12, 1,995.84, 2,830.56
      - 11.34
      - R0
    * - ``u_feature_store.g_macro[0]``, ``[1]``
@@ -247,6 +288,11 @@ Positions are lower-left corners in um. MX puts an SRAM's pins on its north edge
      - 830.71
      - R0
 
+The tiles' x follow from the tile width (release 1.6's first synthesis here). Release 1.4's
+wider tile stood at 326.40, 1,169.28, 2,012.16 and 2,855.04 um. Every SRAM stands exactly
+where release 1.4 placed it. Run with release 1.4's tile abstract, the floorplan script gives
+release 1.4's floorplan DEF again, macros, pins, rows and blockages alike.
+
 Bank b is in row b / 4 and column c = b % 4. Rows 0 and 1 face each other across one pin
 channel, rows 2 and 3 across the other, and both channels open east into the spine. The
 feature store ends one macro gap short of the banks' east edge, so the spine runs down to
@@ -272,16 +318,30 @@ The west-edge pins are on Metal3 and the pixel pins on Metal4, all 1 um long, on
      - from y = 40, every 2.52 um, beside tile 0's chain pins
    * - ``m_axis_det_*``
      - west
-     - from 200 um below the tile row's top, beside the scheduler
+     - from y = 382.20, every 2.52 um, beside the scheduler
    * - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
      - west
-     - from 20 um above the tile row, every 10.08 um, level with the trunk's path east
+     - from y = 602.28, every 10.08 um, just above the tile row
    * - ``s_axil_*``
      - west
-     - from 80 um above the tile row, beside the registers and the slave
+     - from y = 661.92, every 2.52 um, beside the registers and the slave
    * - ``s_axis_pix_*``
      - notch's south edge, y = H/2
      - from 70 um west of the line store, 2.52 um apart rounded to the Metal4 tracks (2.40 or 2.88 um), straight above the builder
+
+Up to release 1.5 the detection, clock and AXI4-Lite columns were placed 200 um below, 20 um
+above and 80 um above the tile row's top. A tile one row shorter would have moved all 154 of
+their pins 3.78 um south of the positions that the integration notes publish. Their lowest
+pins are now settings at those positions, independent of the tile.
+
+``make check-pins-top`` (in CI) compares every pin of the floorplan's abstract with a table
+written from release 1.5's hand-off abstract by ``scripts/top_pins.py``
+(``tests/cases/top_pins/release_1.5.tsv``): name, direction, layer and each rectangle, the
+supply straps included. On release 1.6's floorplan all 186 pins agree, and the old
+derivation on the same tile differs in 168 (every pin above the scan ports, the pixel pins
+and both supplies, since its die was narrower). ``make fault-pins-top`` moves
+``m_axis_det_tvalid`` one track north in a copy of the abstract, and the check must fail on
+that pin alone.
 
 TopMetal1 over the banks
 ------------------------
@@ -460,6 +520,48 @@ find nothing there. A minimal case in ``tools/notch_case`` shows the router's mo
 a notch edge gives a short, one 0.01 to 0.20 um inside gives a spacing violation, one 0.30 um
 inside none, and a pin on the die's outer edge none. The pins stay on the edge, where the
 scaler partition abuts them, and the markers stand as a listed fault of the router.
+
+Tile outline
+------------
+
+The tile's floorplan sizes its core from the synthesized cells, each flop counted as its scan
+twin, at a utilization of 0.54 and an aspect (width over height) of 1.45. The height is
+rounded up to whole rows first, and the width then to whole sites for the same area. The
+core sits 4.80 um (ten sites) inside the outline across and 3.78 um (one row) up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.6, first synthesis
+   * - cell area, as scan twins (um2)
+     - 247,461
+     - 243,416
+   * - core
+     - 149 rows of 1,696 sites, 814.08 x 563.22 um
+     - 148 rows of 1,679 sites, 805.92 x 559.44 um
+   * - utilization
+     - 0.5397
+     - 0.5399
+   * - outline (um)
+     - 823.68 x 570.78
+     - 815.52 x 567.00
+
+Release 1.4's column is from its tile floorplan in run 026's rebuild. The release 1.6 column
+comes from the floorplan of the first synthesis of its RTL, with the forward buffer behind
+clock gates, and will be updated from the final run. Gating the buffer took 4,044 um2 of
+cells out, so the core lost one row (3.78 um) and 17 sites (8.16 um).
+
+The tile's origin stays where it was, and its north and east edges give way. In the top, the
+tile row stands on the core's south edge and tile 0 on the west access, whose width is set
+by tile 0's chain wires. The band above the tiles and the east access beyond tile 3 are the
+only parts of the frozen outline that can take the change, so the north edge comes down into
+the band and each east edge moves west, with the next tile following at the fixed channel.
+Inside the tile, the chain pins are spread over 80% of the core's height about its middle,
+and each corner port's north pins about the middle of its quarter of the width, so both sets
+move with the outline. The top's channel wires stay straight, because every tile moves its
+pins alike.
 
 Tile scan enable tree
 ---------------------
