@@ -85,7 +85,7 @@ $(TILE)/2_3_pdn.odb $(TILE)/2_3_pdn.def &: $(TILE)/2_2_scan.odb flow/tile/pdn.tc
 	$(call route,$(TILE_ENV),flow/tile/pdn.tcl,$(TILE)/logs/2_3_pdn.log)
 
 $(TILE)/3_place.odb $(TILE)/3_place.def $(TILE)/3_place_spares.csv &: $(TILE)/2_3_pdn.odb flow/tile/place.tcl flow/tile/scan_stitch.tcl \
-		flow/spares.tcl $(TILE_FLOW)
+		flow/spares.tcl flow/spare_plan.txt $(TILE_FLOW)
 	$(call route,$(TILE_ENV),flow/tile/place.tcl,$(TILE)/logs/3_place.log)
 	grep -A4 "^spares\|^worst slack max" $(TILE)/logs/3_place.log
 

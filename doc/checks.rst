@@ -317,16 +317,18 @@ tiles' full layouts, so the tiles' geometry was checked there too. Release 1.3's
 Spare clusters
 ~~~~~~~~~~~~~~
 
-``make check-spares-tile`` and ``make check-spares-top`` read the final DEF, the cells'
-LEF and the level's spare list (``3_place_spares.csv``, and for the tile its copy beside the
+``make check-spares-tile`` and ``make check-spares-top`` read the final DEF, the cells' LEF
+and the level's spare list (``3_place_spares.csv``, and for the tile its copy beside the
 views). Every listed spare must be in the DEF at its listed place with its cell and fixed,
 every ``spare_*`` instance of the DEF must be listed, and every cluster must hold its 18
-roles, with each input on a tie net and each output open. The check then measures the spare
-area over the level's other cells, against 1.5% to 3.0%, and the Manhattan distance from each
-register's centre to the nearest cluster's centre, against 200 um, and at the top 180 um for
-the registers of ``u_scheduler``, ``u_regs``, ``u_axil`` and the bank arbiters. It failed on a
-copy of the tile with one cluster taken out (221 um, 17 registers beyond 200 um), and on a list
-with one row left out.
+roles, with each input on a tie net and each output open. The roles, their cells and the tie
+of each input come from ``flow/spare_plan.txt``, the file that placement builds the clusters
+from, so the two cannot drift apart. The check then measures the spare area over the level's
+other cells, against 1.5% to 3.0%, and the Manhattan distance from each register's centre to
+the nearest cluster's centre, against 200 um, and at the top 180 um for the registers of
+``u_scheduler``, ``u_regs``, ``u_axil`` and the bank arbiters. It failed on a copy of the
+tile with one cluster taken out (221 um, 17 registers beyond 200 um), and on a list with one
+row left out.
 
 The scan-shift simulations and CI's placement check of the tile read the same lists, leave
 the spare flops out and print how many, and fail on a spare flop that the list does not name

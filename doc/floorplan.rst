@@ -734,11 +734,13 @@ fixed cells. A cluster holds 18 cells in two abutting rows, 44.64 um by 7.56 um 
      - scan flop with reset, clock gate (``sg13g2_slgcp_1``), tie-low, tie-high, antenna
        diode
 
-Every input is tied, at most seven to a tie cell, against Liberty's fanout limit of 8. The
-flops' clock, data, scan data and scan enable are tied low and their resets high, so they
-stand on no clock tree and no chain and draw no clock power. The clock gate's clock is tied
-low too. Outputs stay open and the diodes unconnected. The cells are fixed, and all but the
-flops are dont_touch, because the tree builder stops on a dont_touch flop.
+The cells and ties of a cluster are listed once, in ``flow/spare_plan.txt``, which placement
+and the spare check both read. Every input is tied, at most seven to a tie cell, against
+Liberty's fanout limit of 8. The flops' clock, data, scan data and scan enable are tied low
+and their resets high, so they stand on no clock tree and no chain and draw no clock power.
+The clock gate's clock is tied low too. Outputs stay open and the diodes unconnected. The
+cells are fixed, and all but the flops are dont_touch, because the tree builder stops on a
+dont_touch flop.
 
 The distance from a register to a cluster is bounded by the antenna rule, not by timing. A
 metal-only change cannot place a diode, and a NAND2, NOR2, inverter or AOI input (0.2418 um2

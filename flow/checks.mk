@@ -242,17 +242,17 @@ check-spares: check-spares-tile check-spares-top
 check-spares-tile: $(CHECK_OUT)/spares_tile.log
 check-spares-top: $(CHECK_OUT)/spares_top.log
 
-$(CHECK_OUT)/spares_tile.log: check-inputs scripts/check_spares.py
+$(CHECK_OUT)/spares_tile.log: check-inputs scripts/check_spares.py flow/spare_plan.txt
 	@$(call need,$(CHECK_TILE_DEF) $(CHECK_TILE_SPARES))
 	mkdir -p $(@D)
 	@$(call check_log,$(PYTHON) scripts/check_spares.py --level tile --def $(CHECK_TILE_DEF) --spares $(CHECK_TILE_SPARES) \
-		--lef $(SC_LEF) --reach 200 --share-min 1.5 --share-max 3.0)
+		--plan flow/spare_plan.txt --lef $(SC_LEF) --reach 200 --share-min 1.5 --share-max 3.0)
 
-$(CHECK_OUT)/spares_top.log: check-inputs scripts/check_spares.py
+$(CHECK_OUT)/spares_top.log: check-inputs scripts/check_spares.py flow/spare_plan.txt
 	@$(call need,$(CHECK_TOP_DEF) $(CHECK_TOP_SPARES) $(CHECK_MACRO_LEFS) $(CHECK_TOP_USED_SPARES))
 	mkdir -p $(@D)
 	@$(call check_log,$(PYTHON) scripts/check_spares.py --level top --def $(CHECK_TOP_DEF) --spares $(CHECK_TOP_SPARES) \
-		--lef $(SC_LEF) $(foreach lef,$(CHECK_MACRO_LEFS),--lef $(lef)) --reach 200 --share-min 1.5 --share-max 3.0 \
+		--plan flow/spare_plan.txt --lef $(SC_LEF) $(foreach lef,$(CHECK_MACRO_LEFS),--lef $(lef)) --reach 200 --share-min 1.5 --share-max 3.0 \
 		--dense-reach 180 $(foreach unit,$(SPARE_DENSE_UNITS),--dense-unit '$(unit)') \
 		$(if $(CHECK_TOP_USED_SPARES),--used $(CHECK_TOP_USED_SPARES)))
 

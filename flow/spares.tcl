@@ -1,22 +1,28 @@
 # SPARE CLUSTERS
 # Each cluster takes two rows. The first holds a flop and the gates, the second the other
 # flop and the clock gate. Every input is tied to a tie cell of its own row, seven loads at
-# most, and every output stays open.
-set spare_rows {
-  {{flop0 sg13g2_sdfrbpq_1} {nand2 sg13g2_nand2_1} {nor2 sg13g2_nor2_1} {inv sg13g2_inv_1}
-   {buf sg13g2_buf_1} {mux2 sg13g2_mux2_1} {xor2 sg13g2_xor2_1} {aoi21 sg13g2_a21oi_1}
-   {oai21 sg13g2_o21ai_1} {tielo0 sg13g2_tielo} {tielo1 sg13g2_tielo} {tielo2 sg13g2_tielo}
-   {diode0 sg13g2_antennanp}}
-  {{flop1 sg13g2_sdfrbpq_1} {clock_gate sg13g2_slgcp_1} {tielo3 sg13g2_tielo} {tiehi0 sg13g2_tiehi}
-   {diode1 sg13g2_antennanp}}
+# most, and every output stays open. The cells and ties come from spare_plan.txt, which the
+# spare check reads too.
+set spare_rows {{} {}}
+set spare_ties {}
+set plan [open [file join [file dirname [info script]] spare_plan.txt]]
+foreach line [split [read $plan] \n] {
+  set words [regexp -inline -all {\S+} $line]
+  switch -- [lindex $words 0] {
+    cell {
+      lassign $words - row role master
+      lset spare_rows $row [concat [lindex $spare_rows $row] [list [list $role $master]]]
+    }
+    tie {
+      dict set spare_ties [lindex $words 1] [lrange $words 2 end]
+    }
+    "" - "#" {}
+    default {
+      error "spares: unparsed line in spare_plan.txt: $line"
+    }
+  }
 }
-set spare_ties {
-  tielo0 {nand2/A nand2/B nor2/A nor2/B inv/A buf/A mux2/A0}
-  tielo1 {mux2/A1 mux2/S xor2/A xor2/B aoi21/A1 aoi21/A2 aoi21/B1}
-  tielo2 {oai21/A1 oai21/A2 oai21/B1 flop0/D flop0/SCD flop0/SCE flop0/CLK}
-  tielo3 {flop1/D flop1/SCD flop1/SCE flop1/CLK clock_gate/GATE clock_gate/SCE clock_gate/CLK}
-  tiehi0 {flop0/RESET_B flop1/RESET_B}
-}
+close $plan
 set spare_register_masters {sg13g2_sdf* sg13g2_dfr* sg13g2_dll* sg13g2_dlh*}
 
 proc spare_row_width {row} {

@@ -4,34 +4,15 @@ import argparse
 import csv
 import re
 import sys
+from pathlib import Path
 from collections import defaultdict
 from fnmatch import fnmatchcase
 
-ROLES = {
-    "flop0": "sg13g2_sdfrbpq_1", "flop1": "sg13g2_sdfrbpq_1",
-    "nand2": "sg13g2_nand2_1", "nor2": "sg13g2_nor2_1", "inv": "sg13g2_inv_1", "buf": "sg13g2_buf_1",
-    "mux2": "sg13g2_mux2_1", "xor2": "sg13g2_xor2_1", "aoi21": "sg13g2_a21oi_1", "oai21": "sg13g2_o21ai_1",
-    "clock_gate": "sg13g2_slgcp_1", "diode0": "sg13g2_antennanp", "diode1": "sg13g2_antennanp",
-    "tielo0": "sg13g2_tielo", "tielo1": "sg13g2_tielo", "tielo2": "sg13g2_tielo", "tielo3": "sg13g2_tielo",
-    "tiehi0": "sg13g2_tiehi",
-}
 SPARE = re.compile(r"spare_(\d+)_(\w+)$")
 REGISTER = re.compile(r"sg13g2_s?df")
 NOT_COUNTED = re.compile(r"sg13g2_(fill|decap)|.*tap", re.IGNORECASE)
 TIE_OUTPUTS = {"L_LO": "low", "L_HI": "high"}
 
-# The flops' resets are tied high, every other spare input low.
-TIED_HIGH = {"RESET_B"}
-
-# Tie of each spare input as placed
-TIE_PLAN = {
-    "tielo0": "nand2/A nand2/B nor2/A nor2/B inv/A buf/A mux2/A0",
-    "tielo1": "mux2/A1 mux2/S xor2/A xor2/B aoi21/A1 aoi21/A2 aoi21/B1",
-    "tielo2": "oai21/A1 oai21/A2 oai21/B1 flop0/D flop0/SCD flop0/SCE flop0/CLK",
-    "tielo3": "flop1/D flop1/SCD flop1/SCE flop1/CLK clock_gate/GATE clock_gate/SCE clock_gate/CLK",
-    "tiehi0": "flop0/RESET_B flop1/RESET_B",
-}
-PLANNED_TIE = {tuple(load.split("/")): tie for tie, loads in TIE_PLAN.items() for load in loads.split()}
 USED_COLUMNS = ["instance", "cell", "x_um", "y_um", "cluster", "use"]
 
 # Positions in the list carry two decimals.
@@ -40,6 +21,31 @@ PLACE_TOLERANCE_UM = 0.006
 
 class InputError(Exception):
     pass
+
+
+def read_plan(path):
+    """Role to cell, and each input's tie role, as placement reads them."""
+    roles = {}
+    ties = {}
+    with open(path) as plan:
+        for number, line in enumerate(plan, start=1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "cell" and len(words) == 4:
+                roles[words[2]] = words[3]
+            elif words[0] == "tie" and len(words) > 2:
+                for load in words[2:]:
+                    role, _, pin = load.partition("/")
+                    ties[(role, pin)] = words[1]
+            else:
+                raise InputError(f"{path}: line {number} unparsed: {line.strip()}")
+    if not roles or not ties:
+        raise InputError(f"{path}: no cells or no ties")
+    strays = sorted({tie for tie in ties.values() if tie not in roles} | {role for role, _ in ties if role not in roles})
+    if strays:
+        raise InputError(f"{path}: roles with no cell: {' '.join(strays)}")
+    return roles, ties
 
 
 def read_lefs(paths):
@@ -179,12 +185,15 @@ def main():
     parser.add_argument("--share-min", type=float, default=1.5, help="%% of the cell area")
     parser.add_argument("--share-max", type=float, default=3.0, help="%% of the cell area")
     parser.add_argument("--used", help="spares that an ECO wired into logic, with the columns of the spare list and use")
+    parser.add_argument("--plan", default=Path(__file__).resolve().parent.parent / "flow" / "spare_plan.txt",
+                        help="cells and ties of a cluster, as placement reads them")
     args = parser.parse_args()
     if args.dense_unit and args.dense_reach is None:
         parser.error("--dense-unit needs --dense-reach")
 
     problems = []
     try:
+        plan_cells, plan_ties = read_plan(args.plan)
         macros = read_lefs(args.lef)
         components, nets, connections = read_def(args.def_file)
         listed = read_list(args.spares)
@@ -209,14 +218,14 @@ def main():
             problems.append(f"{name} is listed twice")
             continue
         seen.add(name)
-        if not match or match.group(2) not in ROLES:
+        if not match or match.group(2) not in plan_cells:
             problems.append(f"{name}: not a spare's name")
             continue
         number, role = int(match.group(1)), match.group(2)
         if row["cluster"] != str(number):
             problems.append(f"{name}: listed in cluster {row['cluster']}")
-        if row["cell"] != ROLES[role]:
-            problems.append(f"{name}: listed as {row['cell']}, the role takes {ROLES[role]}")
+        if row["cell"] != plan_cells[role]:
+            problems.append(f"{name}: listed as {row['cell']}, the role takes {plan_cells[role]}")
         component = components.get(name)
         if component is None:
             problems.append(f"{name}: listed but not in the layout")
@@ -265,7 +274,7 @@ def main():
 
     full = {}
     for number, roles in sorted(clusters.items()):
-        missing = sorted(set(ROLES) - set(roles))
+        missing = sorted(set(plan_cells) - set(roles))
         if missing:
             problems.append(f"cluster {number} lacks {' '.join(missing)}")
             continue
@@ -322,7 +331,7 @@ def main():
                 if pin_name in TIE_OUTPUTS:
                     loads = [(instance, other) for instance, other in nets.get(net, []) if (instance, other) != (name, pin_name)]
                     strays = [f"{instance}/{other}" for instance, other in loads if instance not in members]
-                    planned = [roles.get(load) for (load, _), tie in PLANNED_TIE.items() if tie == role]
+                    planned = [roles.get(load) for (load, _), tie in plan_ties.items() if tie == role]
                     if used_rows is not None and not loads and all(load in used for load in planned):
                         free_ties.append(name)
                     elif net is None or used_rows is not None and not loads:
@@ -338,8 +347,9 @@ def main():
                     continue
                 drivers = [(instance, other) for instance, other in nets[net]
                            if instance in members and other in TIE_OUTPUTS]
-                wanted = "high" if pin_name in TIED_HIGH else "low"
-                planned = roles.get(PLANNED_TIE.get((role, pin_name)))
+                # Placement ties an input high where its tie is a tie-high cell.
+                wanted = "high" if plan_ties.get((role, pin_name), "").startswith("tiehi") else "low"
+                planned = roles.get(plan_ties.get((role, pin_name)))
                 if len(drivers) != 1:
                     problems.append(f"{name}/{pin_name}: net {net} has no tie of cluster {number}{stray(name)}")
                 elif TIE_OUTPUTS[drivers[0][1]] != wanted:
@@ -391,8 +401,8 @@ def main():
     print(f"ties {args.level}: {inputs} inputs checked, {ties} tie cells")
     if used_rows is not None:
         for number, roles in sorted(clusters.items()):
-            taken = [role for role in ROLES if roles.get(role) in used]
-            left = [role for role in ROLES if role in roles and roles[role] not in used]
+            taken = [role for role in plan_cells if roles.get(role) in used]
+            left = [role for role in plan_cells if role in roles and roles[role] not in used]
             if taken:
                 print(f"used {args.level} cluster {number}: {' '.join(taken)} used, {len(left)} left ({' '.join(left)})")
         for name in free_ties:

@@ -43,7 +43,7 @@ $(TOP)/2_3_pdn.odb $(TOP)/2_3_pdn.def &: $(TOP)/2_2_scan.odb flow/top/pdn.tcl $(
 	$(call route,$(TOP_ENV),flow/top/pdn.tcl,$(TOP)/logs/2_3_pdn.log)
 
 $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.guide $(TOP)/3_place_spares.csv &: $(TOP)/2_3_pdn.odb flow/top/place.tcl \
-		flow/top/scan_stitch.tcl flow/spares.tcl $(TOP_FLOW)
+		flow/top/scan_stitch.tcl flow/spares.tcl flow/spare_plan.txt $(TOP_FLOW)
 	$(call route,$(TOP_ENV),flow/top/place.tcl,$(TOP)/logs/3_place.log)
 	grep -E "^chain|^write data|^spares|^worst slack|^tns|^judge|^scan_en" $(TOP)/logs/3_place.log
 
