@@ -347,6 +347,62 @@ chains, a design register that is no spare). In release 1.5 the same checks also
 the ECO'd top with a used gate or the flag's flop left off the list. The head has no ECO, so
 it runs them with no used list.
 
+Spare pin access
+~~~~~~~~~~~~~~~~
+
+A metal-only change reaches a spare through a Via1 on its Metal1 pin and new wire on Metal2
+to Metal4, with every net that it does not touch left where it is. ``make
+check-spare-access-tile`` and ``make check-spare-access-top`` test that for every signal pin of
+every unused spare, inputs, outputs and the diodes' pins alike, on the level's final database
+(``build/LEVEL/6_final.odb``) and its spare list. At the top ``CHECK_TOP_USED_SPARES`` leaves
+out the spares that an ECO has used. A router session (``scripts/spare_access_shapes.tcl``)
+writes every shape on Metal1 to Metal4 and Via1 to Via3 within 8.2 um of a cluster: routed and
+special wiring, the pins and obstructions of cells and macros, ports and routing
+obstructions. Fill is left out, because the change refills. ``scripts/check_spare_access.py``
+then judges each pin against the spacing rules of the technology LEF:
+
+* A Via1 must fit with its Metal1 enclosure inside the pin's shapes, its cut spaced from other
+  nets' cuts (0.22 um, and 0.29 um where three cuts lie within 0.311 um), and both
+  enclosures spaced from other nets' shapes.
+* From that landing, a minimum-width wire on Metal2, Metal3 or Metal4, with Via2 and Via3
+  where it changes layer, must get 7.2 um (one gcell of the global route) beyond the pin's
+  box. The first run on each layer is long enough for the layer's minimum area. Wires keep to
+  the tracks and the landing's own lines, in either direction on a layer.
+* An input's own tie net counts as free, because a change that uses the input takes it off
+  that net and routes the net again. Every other net is held, the cluster's other tie nets
+  included.
+
+The test errs on the safe side, so a pin that passes has a real path to 7.2 um. Metal1 is not
+drawn beyond the pin, because the cells' abstracts leave out most of their Metal1, as in
+release 1.5's change, and on Metal2 to Metal4 each shape takes the spacing of its width at
+the longest run. Two things are not checked: same-net rules of the new wire's own shapes
+(notches and steps), and shapes that merge into a wider one, which are read one rectangle at
+a time. The check takes about 20 s on the tile and 3 minutes on the top, and writes every pin
+with its result to ``build/checks/spare_access/LEVEL_pins.tsv``.
+
+It is not yet one of the own checks, because the layouts of releases 1.4 and 1.5 fail it.
+On release 1.4 (run 027) it finds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - level
+     - pins without access
+     - kind
+   * - tile
+     - 42 of 1,152
+     - 41 outputs and one diode, 40 of them with no Via1 landing
+   * - top
+     - 94 of 3,984
+     - 90 outputs and four diodes, 93 of them with no Via1 landing
+
+Every failing pin is open. Each tied input passes, since its tie wire lands on it. Of the
+pins that release 1.5's change used in clusters 49 and 53, every one passes, and the two
+that its router found shut in fail. ``make fault-spare-access-r14 RELEASE14_TOP=FOLDER`` runs
+the top's check on release 1.4's routed top in that folder, and passes only if the check
+fails with ``spare_053_oai21/Y`` and ``spare_049_inv/Y`` among the pins without access.
+
 Density
 ~~~~~~~
 

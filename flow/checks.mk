@@ -17,6 +17,8 @@ CHECK_TILE_VIEWS ?= build/tile/views
 CHECK_TILE_NETLIST ?= $(CHECK_TILE_VIEWS)/allier_tile.v
 CHECK_TILE_SPARES ?= $(CHECK_TILE_VIEWS)/allier_tile_spares.csv
 CHECK_TOP_SPARES ?= build/top/3_place_spares.csv
+CHECK_TILE_DB ?= build/tile/6_final.odb
+CHECK_TOP_DB ?= build/top/6_final.odb
 CHECK_TOP_USED_SPARES ?=
 CHECK_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 CHECK_MACRO_LEFS := $(foreach sram,$(CHECK_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(CHECK_TILE_VIEWS)/allier_tile.lef
@@ -278,6 +280,52 @@ fault-spares-used: check-inputs scripts/plant_used_spares.py
 	other=$$(grep "^problem:" $$log | grep -vc " is listed as used but " || true); \
 	[ $$other -eq 0 ] || { echo "$@: $$other other problems" >&2; exit 1; }; \
 	echo "$@: check-spares-top failed on the $(words $(FAULT_USED_PICKS)) planted spares alone"
+
+# SPARE PIN ACCESS
+# Every pin of every unused spare must take a Via1 inside its Metal1 and a wire on Metal2 to
+# Metal4 out to one gcell of the global route (7.2 um) from the pin, with every other net and
+# cell held and the kit's spacing kept. Fill is left out, because a metal-only change refills.
+# The shapes are read from the routed database, so the check needs the router's session.
+# The shapes are taken 1 um further than the reach, for the widest spacing and a via's
+# enclosure.
+SPARE_ACCESS_REACH := 7.2
+SPARE_ACCESS_MARGIN := 8.2
+.PHONY: check-spare-access check-spare-access-tile check-spare-access-top fault-spare-access-r14
+check-spare-access: check-spare-access-tile check-spare-access-top
+check-spare-access-tile: $(CHECK_OUT)/spare_access/tile.log
+check-spare-access-top: $(CHECK_OUT)/spare_access/top.log
+
+# $(call spare_access,LEVEL,DATABASE,SPARE_LIST,USED_LIST)
+define spare_access
+$(CHECK_OUT)/spare_access/$(1).log: check-inputs scripts/spare_access_shapes.tcl scripts/check_spare_access.py
+	@$$(call need,$(2) $(3) $(4))
+	mkdir -p $$(@D)
+	$$(call route,ACCESS_DB=$(2) ACCESS_SPARES=$(3) ACCESS_MARGIN=$(SPARE_ACCESS_MARGIN) \
+		ACCESS_SHAPES=$$(@D)/$(1)_shapes.tsv,scripts/spare_access_shapes.tcl,$$(@D)/$(1)_shapes.log)
+	@$$(call check_log,$(PYTHON) scripts/check_spare_access.py --level $(1) --shapes $$(@D)/$(1)_shapes.tsv --spares $(3) \
+		$(if $(4),--used $(4)) --tech-lef $(TECH_LEF) --reach $(SPARE_ACCESS_REACH) --table $$(@D)/$(1)_pins.tsv)
+endef
+$(eval $(call spare_access,tile,$(CHECK_TILE_DB),$(CHECK_TILE_SPARES),))
+$(eval $(call spare_access,top,$(CHECK_TOP_DB),$(CHECK_TOP_SPARES),$(CHECK_TOP_USED_SPARES)))
+
+# Release 1.4's routed top must fail the check at the two output pins that release 1.5's
+# change found shut in. RELEASE14_TOP names the folder that holds its 6_final.odb and
+# 3_place_spares.csv.
+RELEASE14_TOP ?=
+FAULT_SPARE_ACCESS ?= build/faults/spare_access_r14
+FAULT_ACCESS_PINS := spare_053_oai21/Y spare_049_inv/Y
+fault-spare-access-r14: check-inputs
+	@[ -n "$(RELEASE14_TOP)" ] || { echo "$@: RELEASE14_TOP must name the folder of release 1.4's routed top" >&2; exit 1; }
+	rm -f $(FAULT_SPARE_ACCESS)/spare_access/top.log $(FAULT_SPARE_ACCESS)/spare_access/top.log.failed
+	@if $(MAKE) --no-print-directory check-spare-access-top CHECK_OUT=$(FAULT_SPARE_ACCESS) \
+		CHECK_TOP_DB=$(RELEASE14_TOP)/6_final.odb CHECK_TOP_SPARES=$(RELEASE14_TOP)/3_place_spares.csv CHECK_TOP_USED_SPARES=; then \
+		echo "$@: check-spare-access-top passed on release 1.4's top" >&2; exit 1; fi
+	@log=$(FAULT_SPARE_ACCESS)/spare_access/top.log.failed; \
+	[ -f $$log ] || { echo "$@: check-spare-access-top stopped before its verdict" >&2; exit 1; }; \
+	for pin in $(FAULT_ACCESS_PINS); do \
+		grep "^no access: $$pin " $$log || { echo "$@: no failure at $$pin" >&2; exit 1; }; \
+	done; \
+	echo "$@: check-spare-access-top failed with $$(grep -c '^no access:' $$log) pins without access, $(FAULT_ACCESS_PINS) among them"
 
 # DENSITY
 # The tile has no TopMetal and is smaller than one of the kit's 800 um windows, so its own
