@@ -106,7 +106,8 @@ $(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/tile/global_route.tcl $(TILE_FLOW)
 	$(call route,$(TILE_ENV),flow/tile/global_route.tcl,$(TILE)/logs/5_1_grt.log)
 	grep -A4 "^worst slack max" $(TILE)/logs/5_1_grt.log
 
-$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/tile/detail_route.tcl flow/route_repair.tcl $(TILE_FLOW)
+$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/tile/detail_route.tcl flow/route_repair.tcl flow/spares.tcl flow/spare_plan.txt \
+		$(TILE_FLOW)
 	$(call route,$(TILE_ENV) RCX_RULES=$(RCX_RULES),flow/tile/detail_route.tcl,$(TILE)/logs/5_2_route.log)
 	grep -E -A2 "^routed|^repair|^antenna round" $(TILE)/logs/5_2_route.log
 

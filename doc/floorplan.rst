@@ -788,6 +788,34 @@ and channels, so covering its registers takes more than the checkerboard, and it
 higher. ``make check-spares-tile`` and ``make check-spares-top`` hold the final DEF to the
 spare list and measure the distance and the share.
 
+Pin access
+~~~~~~~~~~
+
+A metal-only change lands a Via1 on a spare's Metal1 pin and routes on Metal2 to Metal4 with
+every other net held. A tied input keeps room for that, because its tie wire lands on it
+and goes with it. An output or a diode has no net, so the detailed router is free to run
+another net's Metal2 over it. In release 1.4 this shut in 42 pins of the tile and 94 of the
+top (run 027), ``spare_053_oai21/Y`` and ``spare_049_inv/Y`` among them, which release
+1.5's change then had to do without.
+
+The rule is therefore:
+
+* Every detailed routing pass keeps one shape of each open spare pin free on Metal2 and
+  Metal3, by routing obstructions from ``spare_pin_keepouts`` in ``flow/spares.tcl``. The
+  shape is the one that can take a Via1 (0.21 by 0.29 um) and lies farthest from the cell's
+  tied pins.
+* The obstructions stand in the stages that run the detailed router (the tile's route
+  stage, and the top's route and setup stages) and are removed before each stage saves its
+  database, so fill and the final stage follow the rules of release 1.3.
+* ``make check-spare-access-tile`` and ``check-spare-access-top`` hold the final database
+  to it.
+
+That is one box on each layer for each of the 312 open pins of the tile and the 1,079 of the
+top. Metal2 alone was not enough: three outputs in the tile's most crowded cluster took a
+Via1, but every Metal3 track above them was taken and no wire could leave. Covering every
+shape of a pin did not work either, because a NOR2's output then boxed in the Metal2 of its
+tied B input, which broke the minimum area.
+
 Fill
 ----
 

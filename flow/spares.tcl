@@ -330,3 +330,93 @@ proc insert_spares {pitch_um reach_um dense_reach_um dense_units halo_um gate_cl
     $index $grid_clusters $cover_added [expr {$area / $dbu / $dbu}] $reach_um $dense_reach_um]
   return $index
 }
+
+# ROUTING KEEP-OUTS
+# An open pin of a spare has no net, so the detailed router may lay another net's Metal2
+# straight over it, and a metal-only change can then land no Via1 on the pin. While the
+# router runs, each open pin gets routing obstructions on the given layers over one of its
+# shapes: the one that can take a Via1 and lies farthest from the cell's tied pins. Covering
+# every shape of a NOR2's output boxed in the Metal2 of its tied B input, which then broke the
+# layer's minimum area. With Metal2 alone, three outputs in the tile's most crowded cluster
+# took a Via1 but no wire could leave them, so Metal3 is kept free above the landing too. The
+# stage takes the obstructions away before it saves its database, so fill and the later
+# stages never see them.
+proc spare_pin_keepouts {layer_names} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+
+  # The smallest enclosure that a via from the pin layer takes there.
+  set pin_layer [[[$tech findLayer [lindex $layer_names 0]] getLowerLayer] getLowerLayer]
+  set enclosure {}
+  foreach via [$tech getVias] {
+    if {[$via getBottomLayer] ne $pin_layer} continue
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] ne $pin_layer} continue
+      set size [lsort -integer [list [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}]]]
+      if {![llength $enclosure] || [lindex $size 0] * [lindex $size 1] < [lindex $enclosure 0] * [lindex $enclosure 1]} {
+        set enclosure $size
+      }
+    }
+  }
+
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_[0-9]+_} [$inst getName]]} continue
+    set transform [$inst getTransform]
+    set open {}
+    set tied {}
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set rects {}
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] ne $pin_layer} continue
+          set rect [$geometry getBox]
+          $transform apply $rect
+          lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        lappend open $rects
+      } else {
+        lappend tied {*}$rects
+      }
+    }
+    foreach rects $open {
+      set best {}
+      foreach rect $rects {
+        lassign $rect x1 y1 x2 y2
+        set size [lsort -integer [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]]
+        if {[lindex $size 0] < [lindex $enclosure 0] || [lindex $size 1] < [lindex $enclosure 1]} continue
+        set clearance 1e9
+        foreach other $tied {
+          lassign $other a1 b1 a2 b2
+          set dx [expr {max(0, $a1 - $x2, $x1 - $a2)}]
+          set dy [expr {max(0, $b1 - $y2, $y1 - $b2)}]
+          set clearance [expr {min($clearance, hypot($dx, $dy))}]
+        }
+        set score [list $clearance [expr {($x2 - $x1) * ($y2 - $y1)}]]
+        if {![llength $best] || [lindex $score 0] > [lindex $best 0 0]
+            || ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] > [lindex $best 0 1])} {
+          set best [list $score $rect]
+        }
+      }
+      if {![llength $best]} {
+        error "spare keep-outs: an open pin of [$inst getName] has no shape that takes a via"
+      }
+      foreach name $layer_names {
+        lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $name] {*}[lindex $best 1]]
+      }
+    }
+  }
+  puts "spare keep-outs: [llength $keepouts] obstructions on [join $layer_names {, }] over the open pins of the spares"
+  return $keepouts
+}
+
+proc remove_spare_pin_keepouts {keepouts} {
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+  puts "spare keep-outs: [llength $keepouts] obstructions removed"
+}

@@ -22,6 +22,12 @@ proc route_in_detail {} {
     -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer -verbose 1 \
     -first_nets $::first_nets
 }
+
+# SPARE PIN KEEP-OUTS
+# Held over every routing pass of this stage and removed before the save.
+source [file join [file dirname [info script]] .. spares.tcl]
+set spare_keepouts [spare_pin_keepouts {Metal2 Metal3}]
+
 route_in_detail
 
 # HOLD ON EXTRACTED WIRES
@@ -261,6 +267,7 @@ global_connect
 check_placement -verbose
 
 # SAVE
+remove_spare_pin_keepouts $spare_keepouts
 write_db $::env(RESULTS_DIR)/5_2_route.odb
 
 # TIMING AFTER REPAIR

@@ -15,6 +15,12 @@ proc route_in_detail {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
     -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer -verbose 1
 }
+
+# SPARE PIN KEEP-OUTS
+# Held over every routing pass of this stage and removed before the save.
+source [file join [file dirname [info script]] .. spares.tcl]
+set spare_keepouts [spare_pin_keepouts {Metal2 Metal3}]
+
 route_in_detail
 
 # REPAIR ON EXTRACTED WIRES
@@ -127,4 +133,5 @@ global_connect
 check_placement -verbose
 
 # SAVE
+remove_spare_pin_keepouts $spare_keepouts
 write_db $::env(RESULTS_DIR)/5_2_route.odb

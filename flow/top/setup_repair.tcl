@@ -15,6 +15,11 @@ proc route_in_detail {} {
     -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer -verbose 1
 }
 
+# SPARE PIN KEEP-OUTS
+# Held over every routing pass of this stage and removed before the save.
+source [file join [file dirname [info script]] .. spares.tcl]
+set spare_keepouts [spare_pin_keepouts {Metal2 Metal3}]
+
 # SETUP ON SIGN-OFF PARASITICS
 # The route stage repairs setup on its own extraction with a margin of 0.50 ns. Where a bank's
 # read data leave the crowded channel mouth for the hub, a small inverter drives about
@@ -66,4 +71,5 @@ global_connect
 check_placement -verbose
 
 # SAVE
+remove_spare_pin_keepouts $spare_keepouts
 write_db $::env(RESULTS_DIR)/5_2_setup.odb

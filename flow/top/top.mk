@@ -62,12 +62,14 @@ $(TOP)/5_1_grt.odb $(TOP)/5_1_grt.guide &: $(TOP)/4_cts.odb flow/top/global_rout
 .PHONY: route-top
 route-top: $(TOP)/6_final.gds $(TOP)/reports/6_final_scan_enable.rpt
 
-$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/top/detail_route.tcl flow/top/hold_macro_inputs.tcl flow/route_repair.tcl $(TOP_FLOW)
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/top/detail_route.tcl flow/top/hold_macro_inputs.tcl flow/route_repair.tcl \
+		flow/spares.tcl flow/spare_plan.txt $(TOP_FLOW)
 	$(call route,$(TOP_ENV) RCX_RULES=$(RCX_RULES),flow/top/detail_route.tcl,$(TOP)/logs/5_2_route.log)
 	grep -E -A2 "^routed|^repair|^antenna round" $(TOP)/logs/5_2_route.log
 
 # Setup on sign-off's parasitics, with the nets that repair changes routed again.
-$(TOP)/5_2_setup.odb: $(TOP)/5_2_route.odb flow/top/setup_repair.tcl flow/route_repair.tcl $(TOP_FLOW)
+$(TOP)/5_2_setup.odb: $(TOP)/5_2_route.odb flow/top/setup_repair.tcl flow/route_repair.tcl flow/spares.tcl flow/spare_plan.txt \
+		$(TOP_FLOW)
 	$(call route,$(TOP_ENV) RCX_RULES=$(RCX_RULES),flow/top/setup_repair.tcl,$(TOP)/logs/5_2_setup.log)
 	grep -E "^setup on|^repair|^antenna round|^worst slack" $(TOP)/logs/5_2_setup.log
 
