@@ -381,7 +381,7 @@ a time. The check takes about 20 s on the tile and 3 minutes on the top, and wri
 with its result to ``build/checks/spare_access/LEVEL_pins.tsv``.
 
 It is not yet one of the own checks, because the layouts of releases 1.4 and 1.5 fail it.
-On release 1.4 (run 027) it finds:
+On release 1.4 (run 029) it finds:
 
 .. list-table::
    :header-rows: 1

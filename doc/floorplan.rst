@@ -795,7 +795,7 @@ A metal-only change lands a Via1 on a spare's Metal1 pin and routes on Metal2 to
 every other net held. A tied input keeps room for that, because its tie wire lands on it
 and goes with it. An output or a diode has no net, so the detailed router is free to run
 another net's Metal2 over it. In release 1.4 this shut in 42 pins of the tile and 94 of the
-top (run 027), ``spare_053_oai21/Y`` and ``spare_049_inv/Y`` among them, which release
+top (run 029), ``spare_053_oai21/Y`` and ``spare_049_inv/Y`` among them, which release
 1.5's change then had to do without.
 
 The rule is therefore:

@@ -38,3 +38,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 026,both,release 1.5 (clean clone of dd42eee; tile PASS and --release; both tops OPEN: density windows over the notch),0.327,0.000,0.090,n/a,12,888172
 027,top,release 1.6 merge of the flag into the RTL (RTL checks and CI only; no layout run),n/a,n/a,n/a,n/a,n/a,n/a
 028,tile,release 1.6 breakdown on release 1.4's tile (no layout run; 310 forward branches predicted from -0.025 to +0.112 ns hold),n/a,n/a,n/a,n/a,n/a,n/a
+029,both,spare pin access on release 1.4 (42 tile and 94 top pins without access) and a route trial from its global routes with pin keep-outs (none without access; no sign-off run),n/a,n/a,n/a,n/a,12,n/a
