@@ -114,6 +114,13 @@ set hold_margin 0.10
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# Repeaters of the upper banks' read data that repair set in the lower bank pin channel drew
+# 93 of those wires through its mouth in release 1.4, against 22 in release 1.2, and global
+# routing ran over capacity there. They go to the same place in their own channel, and the
+# repair at global route times them there.
+source [file join [file dirname [info script]] channel_repeaters.tcl]
+move_foreign_repeaters
 detailed_placement
 check_placement -verbose
 check_channels
