@@ -122,33 +122,54 @@ check_channels
 # FRESH ROUTE
 # The guides for detailed routing come from a route made again from scratch after repair.
 # The router accepts overflow once -allow_congestion has been given in the session, so the
-# stage stops here on the route's congestion report. Up to ten gcell edges, two tracks over
-# at most, are left to detailed routing, which clears them, and anything more stops the flow.
-# The edges left over lie at the east mouth of the lower bank pin channel, where the banks'
-# read data leave for the hub and their write data and addresses come in. Keeping the spare
-# clusters out of the mouths took them from five to one, and out of the channels' last
-# 300 um to two, so the rest is the channel's own traffic. The router writes the report only
-# when some edge stays over capacity, so an old report is removed first and a missing one
-# means none.
+# stage stops here on the route's congestion report. The router writes the report only when
+# some edge stays over capacity, so an old report is removed first and a missing one means
+# none.
 puts "fresh route"
 set congestion_report $::env(REPORTS_DIR)/5_1_congestion.rpt
 file delete -force $congestion_report
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion_report
+
+# OVERFLOW GATE
+# No edge may be over capacity in a bank pin channel or at its mouth, where the banks' read
+# data leave for the hub. Elsewhere up to ten edges a single track over are left to detailed
+# routing, which clears them. With each channel's repeaters kept in their own channel, the
+# edges left in trials lay on the band's top edge under the feature store, at the mouth of the
+# gap in its lower row and at its east end.
+set mouth 50.0
+set channels {}
+foreach {lower upper} {0 1 2 3} {
+  set bottom [tcl::mathfunc::max {*}[lmap bank {0 1 2 3} { [[$block findInst "g_bank\[[expr {4 * $lower + $bank}]\].u_bank.u_macro"] getBBox] yMax }]]
+  set top [tcl::mathfunc::min {*}[lmap bank {0 1 2 3} { [[$block findInst "g_bank\[[expr {4 * $upper + $bank}]\].u_bank.u_macro"] getBBox] yMin }]]
+  lappend channels [list [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
+}
+set channel_east [expr {[tcl::mathfunc::max {*}[lmap bank {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  [[$block findInst "g_bank\[$bank\].u_bank.u_macro"] getBBox] xMax }]] / double($dbu) + $mouth}]
 set edges 0
 set worst 0
+set in_channels 0
 if {[file exists $congestion_report]} {
   set report [open $congestion_report]
+  set over 0
   foreach line [split [read $report] \n] {
     if {[regexp {congestion:([0-9]+)} $line -> over]} {
       incr edges
       set worst [expr {max($worst, $over)}]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      foreach channel $channels {
+        lassign $channel bottom top
+        if {$x0 < $channel_east && $y1 > $bottom && $y0 < $top} {
+          incr in_channels
+        }
+      }
+      puts [format "overflow at (%.1f, %.1f) - (%.1f, %.1f) um, %d over" $x0 $y0 $x1 $y1 $over]
     }
   }
   close $report
 }
-puts "overflow: $edges gcell edges, at most $worst tracks over"
-if {$edges > 10 || $worst > 2} {
-  error "global route: $edges gcell edges over capacity, up to $worst tracks"
+puts "overflow: $edges gcell edges, at most $worst tracks over, $in_channels in the bank pin channels"
+if {$in_channels > 0 || $edges > 10 || $worst > 1} {
+  error "global route: $edges gcell edges over capacity, up to $worst tracks, $in_channels in the bank pin channels"
 }
 
 # ANTENNAS
