@@ -465,10 +465,14 @@ verification plan (Allier-IIE verification).
        bank pin channel's mouth, and the flow's gate stays at release 1.3's ten edges and two
        tracks. Release 1.2 routed globally with none on the same channels and pins, so the
        channel's own traffic is not shown to be the cause.
-     - Not in release 1.5, which places and routes nothing new. The next relayout of the top
-       compares release 1.2's and 1.4's congestion maps, finds the cause and puts the gate
-       back at zero.
-     - Open until the next relayout of the top, by its global route in the run table
+     - The cause is the clock tree stage's repair, which set repeaters of the upper banks' read
+       data in the lower channel, so 93 of those wires left through its mouth against 22 in
+       release 1.2. It follows release 1.4's top netlist under either release's flow, and
+       neither the spares nor the power recovery. The stage moves each such repeater to its
+       own channel, and the gate allows no edge over capacity in the channels or at their
+       mouths, and one track elsewhere. Edges under the feature store stay open.
+     - Run 030 (release 1.4's netlist and the first release 1.6 top through global route, no
+       edge in the channels); the relayout's global route in the run table
    * - R50
      - high
      - In run 018 the router, working on the routed top, rewrote several hundred untouched

@@ -506,9 +506,20 @@ SRAMs side by side, and one gcell (7.2 um) round each, are closed on Metal2 and 
 because the router filled their few vertical tracks past capacity at the gaps' edges.
 
 The route that the detailed router follows is made afresh after repair. The stage stops on
-its congestion report when more than ten gcell edges are over capacity or any is over by
+its congestion report when any gcell edge is over capacity in a bank pin channel or within
+50 um beyond its mouth, when more than ten edges are over elsewhere, or when any is over by
 more than one track, since detailed routing clears a few single-track overflows and nothing
 more. Run 007's final floorplan leaves three edges, each one track over.
+
+The lower bank pin channel's mouth carries its own banks' read data out to the hub. The clock
+tree stage's repair also set repeaters of the upper banks' read data in that channel, where
+their Steiner trees cross it, and their wires then left through the same mouth: 93 of them
+in release 1.4 against 22 in release 1.2, which took two edges over capacity (run 030). The
+stage now moves every buffer and inverter that carries one channel's bank signals out of the
+other channel to the same place in its own channel, before legalisation, and the repair at
+global route times them there. With the move no edge of the channels runs over. One or two
+edges a track over remain on the band's top edge under the feature store, at the mouth of the
+gap in its lower row and at its east end.
 
 Pins on the notch
 -----------------

@@ -39,3 +39,5 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 027,top,release 1.6 merge of the flag into the RTL (RTL checks and CI only; no layout run),n/a,n/a,n/a,n/a,n/a,n/a
 028,tile,release 1.6 breakdown on release 1.4's tile (no layout run; 310 forward branches predicted from -0.025 to +0.112 ns hold),n/a,n/a,n/a,n/a,n/a,n/a
 029,both,spare pin access on release 1.4 (42 tile and 94 top pins without access) and a route trial from its global routes with pin keep-outs (none without access; no sign-off run),n/a,n/a,n/a,n/a,12,n/a
+030,top,global route of release 1.4's netlist and tile views with the channel repeaters moved (no edge in the bank pin channels),0.138,0.000,0.082,2,n/a,n/a
+030,top,global route of the first release 1.6 top with the channel repeaters moved,-0.554,-0.554,0.090,1,n/a,n/a
