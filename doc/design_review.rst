@@ -468,8 +468,8 @@ verification plan (Allier-IIE verification).
      - The cause is the clock tree stage's repair, which set repeaters of the upper banks' read
        data in the lower channel, so 93 of those wires left through its mouth against 22 in
        release 1.2. It follows release 1.4's top netlist under either release's flow, and
-       neither the spares nor the power recovery. The stage moves each such repeater to its
-       own channel, and the gate allows no edge over capacity in the channels or at their
+       neither the spares nor the power recovery causes it. The stage moves each such repeater
+       to its own channel, and the gate allows no edge over capacity in the channels or at their
        mouths, and one track elsewhere. Edges under the feature store stay open.
      - Run 030 (release 1.4's netlist and the first release 1.6 top through global route, no
        edge in the channels); the relayout's global route in the run table
