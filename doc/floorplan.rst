@@ -331,8 +331,9 @@ The west-edge pins are on Metal3 and the pixel pins on Metal4, all 1 um long, on
 
 Up to release 1.5 the detection, clock and AXI4-Lite columns were placed 200 um below, 20 um
 above and 80 um above the tile row's top. A tile one row shorter would have moved all 154 of
-their pins 3.78 um south of the positions that the integration notes publish. Their lowest
-pins are now settings at those positions, independent of the tile.
+their pins 3.78 um south of the positions published in Allier-IIE integration notes, "Pins
+and supply straps". Their lowest pins are now settings at those positions, independent of
+the tile.
 
 ``make check-pins-top`` (in CI) compares every pin of the floorplan's abstract with a table
 written from release 1.5's hand-off abstract by ``scripts/top_pins.py``

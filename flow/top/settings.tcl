@@ -32,7 +32,7 @@ set scan_masters [dict values $scan_twins]
 set synchroniser_first_stages {u_core_reset.u_sync.first_stage* u_config_reset.u_sync.first_stage*}
 
 # FLOORPLAN
-# The outline was frozen with the RTL: the tile row and the band fit inside it.
+# The outline was frozen with the RTL, and the tile row and the band fit inside it.
 set frozen_die_width 3719.04       ;# bounding box of the L
 set frozen_half_height 990.36      ;# height of the inner corner
 set core_margin_x 10.08
@@ -41,7 +41,8 @@ set west_access 316.32             ;# tile 0's chain wires, and the scheduler's 
 set tile_channel 19.20
 set east_access_min 30.24          ;# narrowest east access laid out, with rows for tile 3's tie cells
 
-# The west pin columns stay where the integration notes publish them, whatever the tile's height.
+# The west pin columns stay at their published heights (Allier-IIE integration notes, "Pins and
+# supply straps"), whatever the tile's height.
 set detection_pins_y 382.20        ;# lowest m_axis_det_* pin
 set clock_pins_y 602.28            ;# clk, cfg_clk, rst_n, cfg_rst_n
 set config_pins_y 661.92           ;# lowest s_axil_* pin
