@@ -72,6 +72,10 @@ define equivalence
 		tail -2 run.log; exit $$status; }
 endef
 
+# $(call equivalence_verdict,DIR): prints the verdict word of the run in DIR (EQUIVALENT,
+# NOT-EQUIVALENT, ...), or nothing when the run gave none.
+equivalence_verdict = sed -n 's/.*Verdict: \([A-Z-]*\).*/\1/p' $(1)/run.log 2>/dev/null | tail -1
+
 # $(call synthesize_trial,TOP,FILES,SDC,OUT_DIR,MORE_WORDS): as synthesize, from a copy of
 # synth.tcl that may drop registers which are constant and join those that are equal. Its
 # register record lists what the kept registers of the flow hold beyond the function, and
