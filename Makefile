@@ -40,6 +40,7 @@ include flow/antenna.mk
 include flow/handoff.mk
 include flow/breakdown.mk
 include flow/proofs.mk
+include flow/tile_proof.mk
 include flow/eco_trial.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -255,9 +256,9 @@ sim: bench-tile bench-top
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others, and ci fails if any did.
-CI_STEPS := bench-tile bench-top place-tile equiv-tile early-tile early-top check-floorplan check-final-tile check-scan-tile \
-	check-floorplan-top check-abstract-floorplan check-pins-top fault-pins-top bench-monitors bench-saturation flag-mutants proofs port-compare \
-	proof-faults
+CI_STEPS := bench-tile bench-top place-tile equiv-tile tile-proof tile-proof-faults fault-tile-scan-gate early-tile early-top \
+	check-floorplan check-final-tile check-scan-tile check-floorplan-top check-abstract-floorplan check-pins-top fault-pins-top \
+	bench-monitors bench-saturation flag-mutants proofs port-compare proof-faults
 .PHONY: ci bench-tile bench-top early-top
 ci:
 	@failed=""; passed=0; \

@@ -1,0 +1,162 @@
+# TILE AGAINST RELEASE 1.4
+# The tile's ports must match release 1.4's in every cycle with scan_en at 0. The gated forward
+# buffer loads its entries in cycles where release 1.4's held them, and a register-matching
+# search finds no relation for such entries, so the claim is proved in three parts:
+#   - the tile's netlist is equal to its RTL, and the RTL of both releases reads the buffer's
+#     out entry only while head_valid is high (each tile against a copy of itself with head
+#     masked by head_valid);
+#   - a property proves by induction that the gated buffer shows release 1.4's in_ready and
+#     out_valid in every cycle and release 1.4's out entry whenever out_valid is high.
+# The rest of the tile is the same in both releases, so the tiles agree at their ports.
+# TILE_PROOF_RTL and TILE_PROOF point both at an altered copy of the RTL, which is how the
+# planted faults run.
+TILE_GOLDEN_DIR ?= golden/release_1.5
+TILE_PROOF_RTL ?= rtl
+TILE_PROOF ?= build/tile_proof
+
+$(TILE_PROOF)/%: THREADS = 4
+
+TILE_GOLDEN_FILES := allier_pkg.sv allier_clock_gate.sv allier_chain_buffer.sv allier_tile.sv allier_tile_combiner.sv \
+	allier_tile_contexts.sv allier_tile_port.sv
+TILE_CANDIDATE_FILES := allier_pkg.sv allier_clock_gate.sv allier_chain_buffer.sv allier_tile_fwd_buffer.sv allier_tile.sv \
+	allier_tile_combiner.sv allier_tile_contexts.sv allier_tile_port.sv
+TILE_GOLDEN := $(addprefix $(TILE_GOLDEN_DIR)/,$(TILE_GOLDEN_FILES))
+TILE_CANDIDATE := $(addprefix $(TILE_PROOF_RTL)/,$(TILE_CANDIDATE_FILES))
+TILE_PROOF_SDC := constraints/allier_tile_func.sdc
+TILE_PROOF_WORDS := resets=rst_n clock_gate=sg13g2_slgcp_1
+TILE_PROOF_TOOLS := tools/synth.tcl tools/tools.mk flow/tile_proof.mk
+
+# The skid entry's faults need four clock cycles after the reset to show.
+TILE_PROPERTY_DEPTH := 12
+
+.PHONY: tile-proof
+tile-proof:
+	@failed=""; \
+	for part in rtl reads_1.6 reads_1.4 property; do \
+		echo "== tile proof $$part"; \
+		$(MAKE) --no-print-directory $(TILE_PROOF)/$$part/proved || failed="$$failed $$part"; \
+	done; \
+	printf '%-12s %-16s %s\n' part verdict seconds; \
+	for part in rtl reads_1.6 reads_1.4; do \
+		printf '%-12s %-16s %s\n' $$part "$$($(call equivalence_verdict,$(TILE_PROOF)/$$part) | grep . || echo none)" \
+			"$$(cat $(TILE_PROOF)/$$part/seconds 2>/dev/null || true)"; \
+	done; \
+	printf '%-12s %-16s %s\n' property \
+		"$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $(TILE_PROOF)/property/sby.log 2>/dev/null | grep . || echo none)" \
+		"$$(cat $(TILE_PROOF)/property/seconds 2>/dev/null || true)"; \
+	[ -z "$$failed" ] || { echo "tile proof failed:$$failed"; exit 1; }
+
+# SYNTHESIS
+$(TILE_PROOF)/synth_1.6/allier_tile.v: $(TILE_CANDIDATE) $(TILE_PROOF_SDC) $(TILE_PROOF_TOOLS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,allier_tile,$(TILE_CANDIDATE),$(TILE_PROOF_SDC),$(@D),$(TILE_PROOF_WORDS))
+
+$(TILE_PROOF)/synth_1.4/allier_tile.v: $(TILE_GOLDEN) $(TILE_PROOF_SDC) $(TILE_PROOF_TOOLS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,allier_tile,$(TILE_GOLDEN),$(TILE_PROOF_SDC),$(@D),$(TILE_PROOF_WORDS))
+
+# NETLIST AGAINST ITS RTL
+$(TILE_PROOF)/rtl/proved: $(TILE_PROOF)/synth_1.6/allier_tile.v
+	mkdir -p $(@D) && date +%s > $(@D).start
+	$(call equivalence,allier_tile,$(TILE_CANDIDATE),$<,$(<D)/stages,$(@D),,{scan_en: 0},clk)
+	echo $$(( $$(date +%s) - $$(cat $(@D).start) )) > $(@D)/seconds
+	touch $@
+
+# HEAD READ ONLY WHILE VALID
+# A copy of each release's allier_tile.sv takes head_kind and head_data as 0 while head_valid
+# is low. Each release's netlist must equal its masked copy.
+$(TILE_PROOF)/masked_1.6/allier_tile.sv: $(TILE_PROOF_RTL)/allier_tile.sv
+$(TILE_PROOF)/masked_1.4/allier_tile.sv: $(TILE_GOLDEN_DIR)/allier_tile.sv
+$(TILE_PROOF)/masked_1.6/allier_tile.sv $(TILE_PROOF)/masked_1.4/allier_tile.sv:
+	mkdir -p $(@D)
+	sed -e 's/assign head_kind = head\[FWD_W\];/assign head_kind = head_valid \& head[FWD_W];/' \
+		-e "s/assign head_data = head\[FWD_W-1:0\];/assign head_data = head_valid ? head[FWD_W-1:0] : '0;/" $< > $@.tmp
+	[ "$$(grep -c 'head_valid & head\[FWD_W\];\|head_valid ? head\[FWD_W-1:0\]' $@.tmp)" -eq 2 ] \
+		|| { echo "$@: the head assignments of $< were not found" >&2; exit 1; }
+	mv $@.tmp $@
+
+$(TILE_PROOF)/reads_1.6/proved: $(TILE_PROOF)/synth_1.6/allier_tile.v $(TILE_PROOF)/masked_1.6/allier_tile.sv
+	mkdir -p $(@D) && date +%s > $(@D).start
+	$(call release_equivalence,allier_tile,$(filter-out %/allier_tile.sv,$(TILE_CANDIDATE)) $(TILE_PROOF)/masked_1.6/allier_tile.sv,$<,$(<D)/stages,$(@D),{scan_en: 0},clk,{rst_n: 0})
+	echo $$(( $$(date +%s) - $$(cat $(@D).start) )) > $(@D)/seconds
+	touch $@
+
+$(TILE_PROOF)/reads_1.4/proved: $(TILE_PROOF)/synth_1.4/allier_tile.v $(TILE_PROOF)/masked_1.4/allier_tile.sv
+	mkdir -p $(@D) && date +%s > $(@D).start
+	$(call release_equivalence,allier_tile,$(filter-out %/allier_tile.sv,$(TILE_GOLDEN)) $(TILE_PROOF)/masked_1.4/allier_tile.sv,$<,$(<D)/stages,$(@D),{scan_en: 0},clk,{rst_n: 0})
+	echo $$(( $$(date +%s) - $$(cat $(@D).start) )) > $(@D)/seconds
+	touch $@
+
+# FORWARD BUFFER AGAINST RELEASE 1.4
+$(TILE_PROOF)/property/proved: $(TILE_CANDIDATE) proofs/allier_tile_fwd_buffer_check.sv proofs/allier_tile_fwd_buffer_wide.sv \
+		proofs/allier_clock_steps.v $(TILE_MODELS) $(TILE_PROOF_TOOLS)
+	rm -f $@
+	mkdir -p $(@D) && date +%s > $(@D).start
+	$(call prove_properties,allier_tile_fwd_buffer_wide,proofs/allier_clock_steps.v,$(addprefix $(TILE_PROOF_RTL)/,allier_pkg.sv \
+		allier_clock_gate.sv allier_tile_fwd_buffer.sv) $(TILE_MODELS) proofs/allier_tile_fwd_buffer_wide.sv \
+		proofs/allier_tile_fwd_buffer_check.sv,$(@D),$(TILE_PROPERTY_DEPTH),u_fwd_buffer.u_check)
+	echo $$(( $$(date +%s) - $$(cat $(@D).start) )) > $(@D)/seconds
+	touch $@
+
+# PLANTED FAULTS
+# Each script in tests/faults/ named below edits a copy of the RTL. The property must then end
+# with a counterexample, and the search of eqcheck's release proof, which gives no answer on the
+# released RTL within its budget, must find a difference (NOT-EQUIVALENT) in the tile's ports.
+TILE_FAULTS := fwd_skid_gate fwd_out_gate
+TILE_FAULT_DIR ?= build/faults/tile
+
+$(TILE_FAULT_DIR)/%: RELEASE_EQUIVALENCE_BUDGET = 120
+
+.PHONY: tile-proof-faults
+tile-proof-faults:
+	@failed=""; \
+	for fault in $(TILE_FAULTS); do \
+		echo "== fault $$fault"; \
+		$(MAKE) --no-print-directory $(TILE_FAULT_DIR)/$$fault/caught || failed="$$failed $$fault"; \
+	done; \
+	[ -z "$$failed" ] || { echo "faults not caught:$$failed"; exit 1; }
+
+$(TILE_PROOF)/release/compared: $(TILE_PROOF)/synth_1.6/allier_tile.v $(TILE_GOLDEN)
+	$(call release_equivalence,allier_tile,$(TILE_GOLDEN),$<,$(<D)/stages,$(@D),{scan_en: 0},clk,{rst_n: 0})
+	touch $@
+
+$(TILE_FAULT_DIR)/%/caught: tests/faults/%.sh $(TILE_CANDIDATE) $(TILE_GOLDEN) $(TILE_PROOF_SDC) $(TILE_PROOF_TOOLS) \
+		proofs/allier_tile_fwd_buffer_check.sv proofs/allier_tile_fwd_buffer_wide.sv
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(TILE_PROOF_RTL) $(@D)/rtl
+	cd $(@D) && sh $(CURDIR)/tests/faults/$*.sh
+	@missed=""; caught=""; \
+	if $(MAKE) --no-print-directory $(@D)/proof/property/proved TILE_PROOF_RTL=$(@D)/rtl TILE_PROOF=$(@D)/proof \
+		> $(@D)/property.log 2>&1; then missed="$$missed property"; \
+	elif grep -q "DONE (FAIL" $(@D)/proof/property/sby.log; then caught="$$caught, property (counterexample)"; \
+	else missed="$$missed property"; fi; \
+	if $(MAKE) --no-print-directory $(@D)/proof/release/compared TILE_PROOF_RTL=$(@D)/rtl TILE_PROOF=$(@D)/proof \
+		> $(@D)/release.log 2>&1; then missed="$$missed release"; \
+	elif [ "$$($(call equivalence_verdict,$(@D)/proof/release))" = NOT-EQUIVALENT ]; then \
+		caught="$$caught, release 1.4 proof (NOT-EQUIVALENT)"; \
+	else missed="$$missed release"; fi; \
+	echo "$*: caught by$${caught#,}"; \
+	[ -z "$$missed" ] || { echo "$*: not caught by$$missed"; exit 1; }
+	touch $@
+
+# SCAN GATE FAULT
+# A proof with scan_en at 0 cannot see the gates' scan input, so the skid gates' scan_en tied
+# to 0 must fail the scan shift instead. The faulty copy is built only to placement, whose
+# netlist has the stitched chains, and the shift must fail on a chain, not before the simulation.
+FAULT_TILE_SCAN ?= build/faults/tile_scan_gate
+
+.PHONY: fault-tile-scan-gate
+fault-tile-scan-gate: tests/faults/fwd_scan_gate.sh
+	rm -rf $(FAULT_TILE_SCAN) && mkdir -p $(FAULT_TILE_SCAN)
+	cp -r rtl $(FAULT_TILE_SCAN)/rtl
+	cd $(FAULT_TILE_SCAN) && sh $(CURDIR)/tests/faults/fwd_scan_gate.sh
+	$(MAKE) --no-print-directory TILE=$(FAULT_TILE_SCAN)/tile \
+		TILE_RTL="$(addprefix $(FAULT_TILE_SCAN)/rtl/,$(notdir $(TILE_RTL)))" \
+		$(FAULT_TILE_SCAN)/tile/3_place.v $(FAULT_TILE_SCAN)/tile/3_place_spares.csv
+	@if $(MAKE) --no-print-directory check-scan-tile SCAN_NETLIST=$(FAULT_TILE_SCAN)/tile/3_place.v \
+		SCAN_SPARES=$(FAULT_TILE_SCAN)/tile/3_place_spares.csv SCAN_DIR=$(FAULT_TILE_SCAN)/scan_shift; then \
+		echo "$@: check-scan-tile passed on the planted fault" >&2; exit 1; fi
+	@log=$(FAULT_TILE_SCAN)/scan_shift/scan_shift.log.tmp; \
+	[ -f $$log ] || { echo "$@: check-scan-tile stopped before the simulation" >&2; exit 1; }; \
+	grep "does not pass the pattern" $$log || { echo "$@: the shift did not fail on a chain" >&2; exit 1; }; \
+	echo "$@: check-scan-tile failed on $$(grep -c 'does not pass the pattern' $$log) chains"
