@@ -100,7 +100,7 @@ $(TILE_PROOF)/property/proved: $(TILE_CANDIDATE) proofs/allier_tile_fwd_buffer_c
 
 # PLANTED FAULTS
 # Each script in tests/faults/ named below edits a copy of the RTL. The property must then end
-# with a counterexample, and the search of eqcheck's release proof, which gives no answer on the
+# with a counterexample, and the search of the release proof, which gives no answer on the
 # released RTL within its budget, must find a difference (NOT-EQUIVALENT) in the tile's ports.
 TILE_FAULTS := fwd_skid_gate fwd_out_gate
 TILE_FAULT_DIR ?= build/faults/tile

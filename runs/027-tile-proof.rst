@@ -12,17 +12,11 @@ Proof
 -----
 
 The first attempt proved the tile's netlist against release 1.4's RTL directly, with free
-registers. The search gave no answer:
-
-.. code-block:: text
-
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share
-   at 477 s; no-proof no relation between the registers was found
-
-It found no trace that parts the designs, but no relation either. The out entry agrees with
+registers. The search gave no answer (INCONCLUSIVE) when its share of the budget ran out at
+477 s. It found no trace that parts the designs, but no relation either. The out entry agrees with
 release 1.4's only while ``out_valid`` is high, and the skid entry only while it is full, and
 the search pairs registers by equality alone. The proof was therefore split. A property now
-carries the two conditional agreements by k-induction, and eqcheck was asked to show that each
+carries the two conditional agreements by k-induction, and the equivalence checker was asked to show that each
 release reads the out entry only while it is valid.
 
 .. list-table::
@@ -31,16 +25,16 @@ release reads the out entry only while it is valid.
    * - part
      - verdict
      - time
-   * - new netlist against its RTL (eqcheck)
+   * - new netlist against its RTL (equivalence checker)
      - EQUIVALENT
      - under 20 s
-   * - gated buffer against release 1.4's registers (SBY, depth 12)
+   * - gated buffer against release 1.4's registers (k-induction, depth 12)
      - PASS, successful proof by k-induction
      - 2 s
-   * - new netlist against the tile with head masked by head_valid (eqcheck, reset named)
+   * - new netlist against the tile with head masked by head_valid (equivalence checker, reset named)
      - INCONCLUSIVE, no relation found within 300 s
      - 14 min at two threads on a loaded machine
-   * - release 1.4 against its masked copy (eqcheck, reset not named)
+   * - release 1.4 against its masked copy (equivalence checker, reset not named)
      - INCONCLUSIVE
      - 6 min
 
@@ -74,7 +68,7 @@ property runs at depth 12.
 
 ``make fault-tile-scan-gate`` ties the skid gates' ``scan_en`` to 0 in a copy of the RTL,
 builds that tile to placement and runs the scan shift on ``3_place.v``. Three of four chains
-fail, with ``scan shift: chain 0 does not pass the pattern from scan_in[0] to scan_out[0]``.
+fail, with the line ``scan shift: chain 0 does not pass the pattern from scan_in[0] to scan_out[0]``.
 The whole target took 9.5 s, so it runs in CI.
 
 Other checks on the new RTL
@@ -90,5 +84,5 @@ Other checks on the new RTL
 Open
 ----
 
-* The tile-level claim waits on the masked-read proofs, which eqcheck leaves undecided.
+* The tile-level claim waits on the masked-read proofs, which the equivalence checker leaves undecided.
 * The routed tile and sign-off were not run on the new RTL.
