@@ -47,7 +47,7 @@ was not repeated with the reset named.
 Planted faults
 --------------
 
-Both faults in the gates' enables are caught by the property and by eqcheck's search against
+Both faults in the gates' enables are caught by the property and by the equivalence checker's search against
 release 1.4, which finds a trace within about 20 s:
 
 .. list-table::
