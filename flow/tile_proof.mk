@@ -15,6 +15,7 @@ TILE_PROOF_RTL ?= rtl
 TILE_PROOF ?= build/tile_proof
 
 $(TILE_PROOF)/%: THREADS = 4
+$(TILE_PROOF)/%: RELEASE_EQUIVALENCE_BUDGET = 120
 
 TILE_GOLDEN_FILES := allier_pkg.sv allier_clock_gate.sv allier_chain_buffer.sv allier_tile.sv allier_tile_combiner.sv \
 	allier_tile_contexts.sv allier_tile_port.sv
