@@ -1,4 +1,4 @@
-Run 027: the gated forward buffer against release 1.4
+Run 031: the gated forward buffer against release 1.4
 =====================================================
 
 The tile revision of release 1.6 replaces the forward buffer's load multiplexers with clock
