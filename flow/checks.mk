@@ -37,7 +37,8 @@ need = for file in $(1); do [ -f "$$file" ] || { echo "$@: no $$file" >&2; exit 
 check_log = rm -f $@.failed; ( $(1) ) > $@.tmp 2>&1 || { cat $@.tmp; mv $@.tmp $@.failed; exit 1; }; cat $@.tmp; mv $@.tmp $@
 
 OWN_CHECKS := check-flat-timing check-core-skew check-tile-spread check-ir-split check-current-density check-tm2-spacing \
-	check-channels check-tile-utilization check-scan-top check-density-tile check-density-windows check-spares-tile check-spares-top
+	check-channels check-tile-utilization check-scan-top check-density-tile check-density-windows check-spares-tile check-spares-top \
+	check-spare-access-tile check-spare-access-top
 .PHONY: own-checks $(OWN_CHECKS) check-inputs check-spares
 
 # Every check runs, so that one failure does not hide the others.
