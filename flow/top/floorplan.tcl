@@ -216,10 +216,12 @@ block_region $core_left $half_height $feature_left $feature_top
 create_blockage -region [list $feature_left [expr {$feature_lower_y + $height(feature)}] $spine_left $feature_upper_y] -max_density 35
 create_blockage -region [list [expr {$line_store_x - $line_store_margin}] [expr {$line_store_y - $line_store_margin}] \
   $core_right $notch_core_y] -max_density 40
+# The middle of each bank pin channel held 40% of logic from the band and the scheduler as well,
+# whose wires then ran along the channel beside the banks' own and took it a track over.
 set register_rows [expr {$macro_halo + 4 * $row_height}]
 foreach row {0 2} {
   set y [expr {[lindex $bank_row_y $row] + $height(bank)}]
-  create_blockage -region [list $core_left [expr {$y + $register_rows}] $spine_left [expr {$y + $bank_channel - $register_rows}]] -max_density 40
+  create_blockage -region [list $core_left [expr {$y + $register_rows}] $spine_left [expr {$y + $bank_channel - $register_rows}]] -max_density 20
 }
 
 # PINS

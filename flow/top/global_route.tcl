@@ -78,7 +78,9 @@ set_global_routing_layer_adjustment TopMetal1 0.00
 
 # The 4.8 um gaps between SRAMs side by side hold a few vertical tracks, which the router
 # filled past their capacity at the gaps' edges. They are closed on Metal2 and Metal4, one
-# gcell round included, so that wires cross the macro rows on TopMetal1 instead.
+# gcell round included, so that wires cross the macro rows on TopMetal1 instead. TopMetal1 is
+# closed there too, because its one or two tracks in a gap drew the crossing wires to the
+# gap's mouth, while over the macros it is free along the whole row.
 set dbu [$block getDbUnitsPerMicron]
 set srams [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [string match u_tile* [$inst getName]]} continue
@@ -91,7 +93,7 @@ foreach left $srams {
     lassign $left x1 y1 x2 y2
     lassign $right x3 y3
     if {abs($y1 - $y3) > 0.01 || $x3 <= $x2 || $x3 - $x2 > 6.00} continue
-    foreach layer {Metal2 Metal4} {
+    foreach layer {Metal2 Metal4 TopMetal1} {
       set gap [list [expr {$x2 - $gap_margin}] [expr {$y1 - $gap_margin}] [expr {$x3 + $gap_margin}] [expr {$y2 + $gap_margin}]]
       set_global_routing_region_adjustment $gap -layer $layer -adjustment 1.00
     }
