@@ -1,0 +1,308 @@
+Allier-IIE releases
+===================
+
+Each release of ``allier_tile`` and ``allier_top`` is named by the commit that builds it, and
+``make signoff`` on a clean clone of that commit rebuilds the release from RTL to GDS and
+views and signs it off. Releases 1.1 and 1.5 are ECOs on a routed top. Their patch, stages
+and sign-off configuration leave the head with the next release, so each is rebuilt from its
+own commit, whose ``make signoff`` first rebuilds the release that it changes and then
+applies the ECO. The head builds release 1.6, which is in progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 40 20 20
+
+   * - release
+     - commit
+     - change
+     - tile
+     - top
+   * - 1.0
+     - ``9791627``
+     - first layout of both levels, on the L
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - 1.1
+     - ``a8ba081``
+     - ``DETECTIONS`` by ECO 1 on release 1.0's routed top
+     - release 1.0's, SIGNOFF PASS
+     - SIGNOFF PASS
+   * - 1.2
+     - ``65919b3``
+     - ``DETECTIONS`` in the RTL, clock gates, top laid out again
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - 1.3
+     - ``d7e9f02``
+     - spare clusters and fill at both levels
+     - OPEN (area goal)
+     - OPEN (density windows over the notch, levels)
+   * - 1.4
+     - ``a3ad750``
+     - the tile's chain window from the bound between tiles, both levels laid out again
+     - SIGNOFF PASS
+     - OPEN (density windows over the notch)
+   * - 1.5
+     - ``dd42eee``
+     - ``STATUS.det_overflow`` by a metal-only ECO on release 1.4's routed top
+     - release 1.4's, SIGNOFF PASS
+     - OPEN (density windows over the notch)
+
+Every rebuild below ran at 8 threads in a clean clone and gave every GDS the same byte for
+byte as the layout run that it repeats. GDS files are named by the first 16 digits of their
+sha256.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``9791627``. It lays out both levels from the RTL frozen at ``017dd56``
+(Allier-IIE specification, "RTL freeze"), with the top on an L whose notch is exactly the
+northeast quarter of its bounding box. The layouts are those of run 008.
+
+Run 009 rebuilt it with ``make signoff`` in 37 min 59 s. Both levels gave SIGNOFF PASS and the
+own checks passed, and ``signoff run --release`` then passed at the tile (29 checks) and at the
+top (31 checks). The tile's GDS is ``1a8881403d6bc5e4`` and the top's ``99fd21ea93cba232``.
+Sign-off gave setup +0.079 ns at the tile and +0.220 ns at the top, hold +0.030 ns and
++0.085 ns, and static IR drop 0.039% and 0.103% (run 009).
+
+After ``9791627``, ``5d17dc9`` joined the tile's ``scan_en`` buffers to the supplies at
+placement, for the placed tile's check in CI (the routed tile is the same byte for byte), and
+``d35f07d`` changed how the residual DRC rules are judged.
+
+Not checked (run 009):
+
+* Metal density at either level.
+* Static IR drop over real bumps, since the grid is fed over every TopMetal2 pin.
+* The top's ``scan_en`` skew in sign-off, which holds the enable constant.
+* Three mutants that survive at the top, two that no top input reaches and one whose
+  conditions cannot meet in a pool of 64.
+* The 12 pixel pins on the notch's edge, which the flow's own router reports as shorts
+  against the notch, a fault of its model of a non-rectangular die. Sign-off's routing
+  check, DRC and LVS are clean there.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``a8ba081``. It is release 1.0 with the ``DETECTIONS`` register
+(Allier-IIE interface, "Register map") added by ECO 1, a functional ECO on the routed top
+(run 010). The change to RTL, bench, model and specification is one patch,
+``eco/detections.patch``, which make applies to a copy under ``build/eco/src``. ``rtl/`` and
+``tb/`` stay as released in 1.0, and the tile, its layout and its views are release 1.0's. The
+ECO added 122 cells and rerouted 274 nets. The top gives setup +0.223 ns, hold +0.085 ns and
+86.76 mW on the workload (run 010). Core chains 4 and 5 grow by 1 and 16 registers
+(Allier-IIE integration notes, "Release 1.1").
+
+Run 011 rebuilt it with ``make signoff`` in 77 min 16 s, with CI running beside it for 15
+minutes. The tile, release 1.0's top and the ECO'd top all gave SIGNOFF PASS, both sets of own
+checks passed, and ``signoff run signoff/allier_top_eco1.toml --release`` passed. The ECO'd
+top's GDS is ``a6eb40c06ca64faa``. Commits after ``a8ba081`` change documents only.
+
+The patch, the ECO's stages, ``signoff/allier_top_eco1.toml``, ``make own-checks-eco`` and
+``make handoff-eco`` stand only in ``a8ba081``. Not checked:
+
+* Metal density at either level.
+* Static IR drop over real bumps.
+* The top's ``scan_en`` skew (2.17 ns slow) in sign-off, which holds the enable constant in
+  both modes.
+* The three mutants of release 1.0 that survive at the top (Allier-IIE verification,
+  "Mutants").
+* Which ``clk`` edge takes a ``DETECTIONS`` read or clear, which the bench cannot see. A count
+  that does not saturate is caught only by the ECO's saturation run (Allier-IIE verification,
+  "Known limits").
+* The 12 pixel pins on the notch's edge, as in release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``65919b3``. It merges ``DETECTIONS`` into the RTL, takes out the 354
+registers that the function does not need, and puts every register that holds its value, in
+groups of eight bits or more, behind a clock gate. The RTL is frozen at ``065855c``. In
+functional mode the top behaves at its ports as release 1.1, cycle for cycle, which a proof of
+each changed unit and a comparison of every port over the bench's runs show (Allier-IIE
+verification, "Release 1.2 against release 1.1"). The top is laid out again on the same
+outline, macros, pins, grid, tile row and channels. The tile and its layout are release 1.0's,
+and only its scan-shift constraints changed.
+
+Both levels gave SIGNOFF PASS in run 014. Power on the workload fell from 86.76 mW to
+64.86 mW and the top's standard-cell area from 894,907 um2 to 865,128 um2. The scan chains are
+shorter, so their lengths and order are a change that the integrator must take (Allier-IIE
+integration notes, "Release 1.2").
+
+Run 015 rebuilt it with ``make signoff`` in 42 min 01 s, with SIGNOFF PASS at both levels and
+the own checks passing. The top's GDS is ``2d1885ed7702253a``, and the tile's is still
+``1a8881403d6bc5e4``. ``signoff run --release`` passed at both levels, and the kit's residual
+DRC table found no marker on the top (run 015). Commits after ``65919b3`` change documents
+only.
+
+Not checked or not met:
+
+* The top's fast-corner hold margin, +0.018 ns against +0.085 ns in release 1.1, on a path from
+  the feature store's gated write data into a feature macro (run 014).
+* Metal density at either level.
+* Static IR drop over real bumps.
+* Mutants that survive at the top, two in logic that release 1.2 changed (``tb/pending``) and
+  three as in release 1.1.
+* Which ``clk`` edge takes a ``DETECTIONS`` read or clear, and the order of grants, which the
+  bench cannot see. A count that does not saturate is caught only by
+  ``make bench-saturation``.
+* The tile's forward buffer, 2.7 mW of ungated registers in four tiles, which waits for a
+  revision of the tile (run 012).
+* The 12 pixel pins on the notch's edge, as in release 1.0.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``d7e9f02``. On the RTL of release 1.2 it adds spare clusters and fill at
+both levels and restores the top's fast-corner hold margin (runs 016 and 017). Each tile
+carries 24 clusters and the top 85, each of eight gates, two scan flops with reset, a clock
+gate, two unconnected diodes and five ties, within 200 um of every register. Each level's GDS
+is filled and marks its outline with prBoundary, the L at the top. The top's hold at the fast
+corner is +0.103 ns (release 1.2: +0.018 ns). A trial of a metal-only change on these spares
+passed sign-off's frozen, routing, antenna and LVS checks (run 018).
+
+**Release 1.3 is not signed off.** The tile's cell area, 319,171 um2, misses the goal of
+315,900 um2 that run 016 set, so the tile's sign-off is OPEN and the top's levels check is
+OPEN with it. The top is also open on the kit's density windows that overlap the notch (38
+markers), which the deck reads as empty beyond the L. Every other check of both levels passes,
+and every goal of the top is met (run 019).
+
+Run 019 rebuilt it with ``make signoff`` in 52 minutes. The tile's GDS is
+``7773821626c573f0`` and the top's ``8219df241d892540``. The flat timing check stopped in the
+clone's first run on a spare's open output, and the own checks passed on ``70d52bb``, whose flow
+files are those of ``d7e9f02``. ``signoff run --release`` was not run, since both levels are
+open. The kit's residual DRC rules found no marker on the top (run 019).
+
+Not checked or not met:
+
+* The tile's cell area after three attempts (run 017).
+* The kit's density windows over the notch ('tool:' in ``tb/pending``), which
+  ``make check-density-windows`` judges over the L.
+* Static IR drop over real bumps.
+* The surviving mutants at the top and the bench's limits, as in release 1.2.
+* The tile's forward buffer, as in release 1.2.
+* The 12 pixel pins on the notch's edge, as in release 1.0.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``a3ad750``. It removes the tile's hold repair on its chain and scan
+inputs at its cause. Their early bound was -0.85 ns, from the core's whole 0.6 ns skew ceiling
+between adjacent tiles. It is now -0.40 ns, from a bound of 0.15 ns on the difference in clock
+arrival between tiles, which ``make check-tile-spread`` measures in every flat session
+(Classifier tile constraints, "Chain and scan input window"). The RTL and the bench are those of
+release 1.3. Run 020 split the tile's area and power by group before any change, run 021 set
+the goals, and run 022 laid out both levels again. The chain inputs' hold cells went from
+32,521 um2 to 10,288 um2, and the tile from 319,171 um2 and 9.547 mW to 294,648 um2 and
+9.439 mW (run 022).
+
+**The tile is signed off.** It gives SIGNOFF PASS with every goal met, and ``--release``
+passes. **The top is not signed off.** Every check passes, the levels check and all nine goals
+included, but for the kit's density windows over the notch (39 markers), as in release 1.3.
+
+Run 023 rebuilt it with ``make signoff`` in 53 minutes, with the own checks passing. The tile's
+GDS is ``d72d7b0868f8a809`` and the top's ``612cecb423157a3b``. ``--release`` passed at the
+tile, and it cannot pass at the top while the 'tool:' rows stand. The kit's residual DRC rules
+found 0 markers with both tables read, and CI passed 16 of 16 steps on ``eb1fce6``, whose flow
+is that of ``a3ad750`` (run 023). Commits after ``a3ad750`` change documents only. The
+``make signoff`` of release 1.5 also rebuilds release 1.4's tile and top before its ECO, and
+run 026 found both GDS files the same.
+
+Not checked or not met:
+
+* The kit's density windows over the notch, as in release 1.3.
+* Static IR drop over real bumps.
+* The surviving mutants at the top and the bench's limits, as in release 1.2.
+* The tile's forward buffer, which waits for a revision of the tile that derives its outline
+  and the top's tile row again, since gating it would take the tile's utilization out of
+  0.54 +- 0.01 and break setup on ``fwd_out_ready`` (design review R45 to R47).
+* Two gcell edges one track over at the mouth of the lower bank pin channel after the top's
+  global route, which detailed routing clears. The flow's gate allows up to ten (design review
+  R44, run 022).
+* The 12 pixel pins on the notch's edge, as in release 1.0.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``dd42eee``. It adds ``STATUS[2]`` ``det_overflow`` (RO / W1C), set by a
+registered transfer that finds ``DETECTIONS`` at 0xFFFF, by a metal-only ECO on release 1.4's
+routed top (runs 024 and 025). ``rtl/`` and ``tb/`` stay as released in 1.4, and the change to
+RTL, model, bench and specification is one patch, ``eco/det_overflow.patch``, which make
+applies to a copy under ``build/eco/src``. Ten spare cells of clusters 53 and 49 take the new
+logic. No cell is added, moved, resized or removed, 28 nets and the fill are routed again, and
+only Metal2 to Metal4 and Via1 to Via3 change. Core chain 6 grows by one register (Allier-IIE
+integration notes, "Release 1.5"). The tile is release 1.4's and stays signed off.
+
+**The ECO'd top is not signed off**, for the same reason as release 1.4's top. Its sign-off on
+``signoff/allier_top_eco.toml`` is OPEN on the kit's density windows over the notch alone, and
+every other check passes, the frozen check, both equivalence checks, the three planted faults
+of the flag and all 14 goals included. The own checks pass on it, with the used spares judged
+from their own list (run 025).
+
+Run 026 rebuilt it with ``make signoff`` in 103 minutes, with CI running beside it for 16 of
+them. The clone built the tile, release 1.4's top and the ECO'd top, signed off each and ran
+the own checks after each run. The ECO'd top's GDS is ``99306e9eb4c11237``, and the tile and
+release 1.4's top are those of release 1.4. ``--release`` passed at the tile. CI passed 18 of
+18 steps in 15 min 40 s (run 026). Later commits change documents only and add
+``make eco-find-nets``, which repeats run 024's net search and builds nothing.
+
+The ECO's stages and configuration (``eco/`` and ``signoff/allier_top_eco.toml``) are not in
+the head after release 1.5, because release 1.6 merges the flag into the RTL. Release 1.5, its
+sign-off and its hand-off views (``make handoff-eco``) are rebuilt from ``dd42eee``.
+
+The ECO'd top against release 1.4's top, from the sign-off runs of runs 022 and 025, which the
+clean clone of run 026 repeated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - worst setup and hold, func (ns)
+     - +0.327 slow, +0.090 fast
+     - +0.327 slow, +0.090 fast
+   * - ``read_data[2]``'s setup, slow (ns)
+     - +1.254
+     - +0.936, with the read term
+   * - the flag's D pin, setup slow and hold fast (ns)
+     - none
+     - +0.694 and +0.273
+   * - power on the workload
+     - 65.452 mW
+     - 65.460 mW
+   * - clock skew, IR drop
+     - 0.187 ns, 0.090%
+     - 0.187 ns, 0.090%
+   * - cells added, removed, moved, resized
+     - none
+     - 0, 0, 0, 0, and 10 spares wired in
+   * - nets rerouted
+     - none
+     - 29 (28 touched nets and the fill; goal 29)
+   * - masks changed
+     - none
+     - Metal2, Metal3, Metal4, Via1, Via2, Via3
+   * - core scan chain 6
+     - 2,453 registers
+     - 2,454
+
+``tb/pending`` lists what stays open, each with its figure and cause. Not checked or not met:
+
+* The kit's density windows over the notch, which its deck reads as empty beyond the L
+  ('tool:' in ``tb/pending``). ``make check-density-windows`` judges each over the L.
+* Static IR drop over real bumps, since the grid is fed over every TopMetal2 pin.
+* Mutants that survive at the top, two in logic that release 1.2 changed (``tb/pending``) and
+  three as in release 1.1 (Allier-IIE verification, "Mutants").
+* Which ``clk`` edge takes a ``DETECTIONS`` read or clear, and the order of grants, which the
+  bench cannot see. A count that does not saturate is caught only by ``make bench-saturation``
+  (Allier-IIE verification, "Known limits").
+* The tile's forward buffer, 2.7 mW of ungated registers in four tiles, as in release 1.4
+  (design review R45 to R47).
+* The two gcell edges over after the top's global route, as in release 1.4. The cause is not
+  yet shown, and design review R49 stays open until the top is laid out again.
+* The flag, which only a saturated count sets, so sign-off's bench runs on the ECO's netlists
+  never set it. The patched saturation run, its planted faults and its mutants cover it on
+  the patched RTL (Allier-IIE verification, "Known limits").
+* The 12 pixel pins on the notch's edge, which the flow's own router reports as shorts against
+  the notch, a fault of its model of a non-rectangular die. Sign-off's routing check, DRC and
+  LVS are clean there.
