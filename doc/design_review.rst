@@ -264,8 +264,8 @@ verification plan (Allier-IIE verification).
      - low
      - The README named a tag that is not in the repository, and cited commit ``9791627`` for
        release 1.0 although flow files changed after it.
-     - Releases are named by commit. The README and the run records say which commit each
-       figure comes from and what changed after it.
+     - Releases are named by commit. The README, the release history and the run records say
+       which commit each figure comes from and what changed after it.
      - The release record of release 1.1 (run 011)
    * - R29
      - medium
