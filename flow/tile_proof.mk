@@ -1,13 +1,14 @@
 # TILE AGAINST RELEASE 1.4
 # The tile's ports must match release 1.4's in every cycle with scan_en at 0. The gated forward
-# buffer loads its entries in cycles where release 1.4's held them, and a register-matching
-# search finds no relation for such entries, so the claim is proved in three parts:
-#   - the tile's netlist is equal to its RTL, and the RTL of both releases reads the buffer's
-#     out entry only while head_valid is high (each tile against a copy of itself with head
-#     masked by head_valid);
-#   - a property proves by induction that the gated buffer shows release 1.4's in_ready and
-#     out_valid in every cycle and release 1.4's out entry whenever out_valid is high.
-# The rest of the tile is the same in both releases, so the tiles agree at their ports.
+# buffer loads its entries in cycles where release 1.4's held them, so no register of the new
+# tile matches the old one there, and the claim is proved in three parts:
+#   - the tile's netlist is equal to its RTL (equivalence checker);
+#   - each release's RTL is equal to a copy of itself that reads the buffer's head only while
+#     head_valid is high, by induction on register correspondence in Yosys;
+#   - a property proves by k-induction that the gated buffer shows release 1.4's in_ready and
+#     out_valid in every cycle and release 1.4's head whenever out_valid is high.
+# With the head masked, both tiles are the same logic around two buffers whose masked outputs
+# agree, so the tiles agree at their ports from the first reset on.
 # TILE_PROOF_RTL and TILE_PROOF point both at an altered copy of the RTL, which is how the
 # planted faults run.
 TILE_GOLDEN_DIR ?= golden/release_1.5
@@ -15,7 +16,6 @@ TILE_PROOF_RTL ?= rtl
 TILE_PROOF ?= build/tile_proof
 
 $(TILE_PROOF)/%: THREADS = 4
-$(TILE_PROOF)/%: RELEASE_EQUIVALENCE_BUDGET = 120
 
 TILE_GOLDEN_FILES := allier_pkg.sv allier_clock_gate.sv allier_chain_buffer.sv allier_tile.sv allier_tile_combiner.sv \
 	allier_tile_contexts.sv allier_tile_port.sv
@@ -38,8 +38,10 @@ tile-proof:
 		$(MAKE) --no-print-directory $(TILE_PROOF)/$$part/proved || failed="$$failed $$part"; \
 	done; \
 	printf '%-12s %-16s %s\n' part verdict seconds; \
-	for part in rtl reads_1.6 reads_1.4; do \
-		printf '%-12s %-16s %s\n' $$part "$$($(call equivalence_verdict,$(TILE_PROOF)/$$part) | grep . || echo none)" \
+	printf '%-12s %-16s %s\n' rtl "$$($(call equivalence_verdict,$(TILE_PROOF)/rtl) | grep . || echo none)" \
+		"$$(cat $(TILE_PROOF)/rtl/seconds 2>/dev/null || true)"; \
+	for part in reads_1.6 reads_1.4; do \
+		printf '%-12s %-16s %s\n' $$part "$$(cat $(TILE_PROOF)/$$part/verdict 2>/dev/null || echo none)" \
 			"$$(cat $(TILE_PROOF)/$$part/seconds 2>/dev/null || true)"; \
 	done; \
 	printf '%-12s %-16s %s\n' property \
@@ -52,10 +54,6 @@ $(TILE_PROOF)/synth_1.6/allier_tile.v: $(TILE_CANDIDATE) $(TILE_PROOF_SDC) $(TIL
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call synthesize,allier_tile,$(TILE_CANDIDATE),$(TILE_PROOF_SDC),$(@D),$(TILE_PROOF_WORDS))
 
-$(TILE_PROOF)/synth_1.4/allier_tile.v: $(TILE_GOLDEN) $(TILE_PROOF_SDC) $(TILE_PROOF_TOOLS)
-	rm -rf $(@D) && mkdir -p $(@D)
-	$(call synthesize,allier_tile,$(TILE_GOLDEN),$(TILE_PROOF_SDC),$(@D),$(TILE_PROOF_WORDS))
-
 # NETLIST AGAINST ITS RTL
 $(TILE_PROOF)/rtl/proved: $(TILE_PROOF)/synth_1.6/allier_tile.v
 	mkdir -p $(@D) && date +%s > $(@D).start
@@ -65,7 +63,7 @@ $(TILE_PROOF)/rtl/proved: $(TILE_PROOF)/synth_1.6/allier_tile.v
 
 # HEAD READ ONLY WHILE VALID
 # A copy of each release's allier_tile.sv takes head_kind and head_data as 0 while head_valid
-# is low. Each release's netlist must equal its masked copy.
+# is low.
 $(TILE_PROOF)/masked_1.6/allier_tile.sv: $(TILE_PROOF_RTL)/allier_tile.sv
 $(TILE_PROOF)/masked_1.4/allier_tile.sv: $(TILE_GOLDEN_DIR)/allier_tile.sv
 $(TILE_PROOF)/masked_1.6/allier_tile.sv $(TILE_PROOF)/masked_1.4/allier_tile.sv:
@@ -76,16 +74,52 @@ $(TILE_PROOF)/masked_1.6/allier_tile.sv $(TILE_PROOF)/masked_1.4/allier_tile.sv:
 		|| { echo "$@: the head assignments of $< were not found" >&2; exit 1; }
 	mv $@.tmp $@
 
-$(TILE_PROOF)/reads_1.6/proved: $(TILE_PROOF)/synth_1.6/allier_tile.v $(TILE_PROOF)/masked_1.6/allier_tile.sv
-	mkdir -p $(@D) && date +%s > $(@D).start
-	$(call release_equivalence,allier_tile,$(filter-out %/allier_tile.sv,$(TILE_CANDIDATE)) $(TILE_PROOF)/masked_1.6/allier_tile.sv,$<,$(<D)/stages,$(@D),{scan_en: 0},clk,{rst_n: 0})
-	echo $$(( $$(date +%s) - $$(cat $(@D).start) )) > $(@D)/seconds
+# Both copies have the same registers, so every register, gate latch and port is paired by
+# name, and each pair is proved equal one clock edge on from any state in which all pairs are
+# equal. Every edge of clk or of a gated clock is a step, as in the property below. Where a
+# pair stays unproved, a search from the all-zero state looks for a port that differs within
+# TILE_READS_DEPTH steps, so a fault ends with a trace. Only PROVED passes.
+TILE_READS_DEPTH := 16
+
+# $(call prove_reads,FILES,MASKED_FILES,DIR)
+define prove_reads
+	rm -rf $(3) && mkdir -p $(3) && date +%s > $(3).start
+	if READS_DIR=$(3) READS_GOLD="$(1)" READS_MASKED="$(2)" yosys -q -l $(3)/proof.log -c proofs/allier_tile_reads.tcl \
+		> /dev/null 2>&1; then \
+		echo PROVED > $(3)/verdict; \
+	elif grep -q "unproven \$$equiv cells in 'equiv_status -assert'" $(3)/proof.log; then \
+		yosys -q -l $(3)/search.log -p "read_rtlil $(3)/copies.il; miter -equiv -flatten -make_assert gold gate miter; \
+			hierarchy -top miter; sat -tempinduct -tempinduct-baseonly -prove-asserts -set-init-zero \
+			-maxsteps $(TILE_READS_DEPTH) -dump_vcd $(3)/trace.vcd miter" > /dev/null 2>&1 || true; \
+		if grep -q "model found for base case: FAIL" $(3)/search.log; then echo COUNTEREXAMPLE > $(3)/verdict; \
+		elif grep -q "proved base case for $(TILE_READS_DEPTH) steps: SUCCESS" $(3)/search.log; then echo UNPROVED > $(3)/verdict; \
+		else echo ERROR > $(3)/verdict; fi; \
+	else \
+		echo ERROR > $(3)/verdict; \
+	fi
+	echo $$(( $$(date +%s) - $$(cat $(3).start) )) > $(3)/seconds
+	@verdict=$$(cat $(3)/verdict); \
+	case $$verdict in \
+	PROVED) grep "are proven and 0 are unproven" $(3)/proof.log;; \
+	ERROR) tail -5 $(3)/proof.log; [ ! -f $(3)/search.log ] || tail -5 $(3)/search.log;; \
+	*) echo "unproved pairs:" $$(awk '/Unproven \$$equiv/ { sub(/^\\/, "", $$4); sub(/_gold$$/, "", $$4); print $$4 }' \
+			$(3)/proof.log | sort | uniq -c | awk '{ printf "%s (%s bit%s) ", $$2, $$1, ($$1 > 1 ? "s" : "") }'); \
+		[ $$verdict != COUNTEREXAMPLE ] || echo "ports differ at step $$(grep -c 'Setting up time step' $(3)/search.log) from the all-zero state ($(3)/trace.vcd)";; \
+	esac; \
+	echo "$(3): $$verdict"; \
+	[ $$verdict = PROVED ]
+endef
+
+$(TILE_PROOF)/reads_1.6/proved: $(TILE_CANDIDATE) $(TILE_PROOF)/masked_1.6/allier_tile.sv $(TILE_MODELS) proofs/allier_tile_reads.tcl \
+		$(TILE_PROOF_TOOLS)
+	$(call prove_reads,$(TILE_CANDIDATE) $(TILE_MODELS),$(filter-out %/allier_tile.sv,$(TILE_CANDIDATE)) \
+		$(TILE_PROOF)/masked_1.6/allier_tile.sv $(TILE_MODELS),$(@D))
 	touch $@
 
-$(TILE_PROOF)/reads_1.4/proved: $(TILE_PROOF)/synth_1.4/allier_tile.v $(TILE_PROOF)/masked_1.4/allier_tile.sv
-	mkdir -p $(@D) && date +%s > $(@D).start
-	$(call release_equivalence,allier_tile,$(filter-out %/allier_tile.sv,$(TILE_GOLDEN)) $(TILE_PROOF)/masked_1.4/allier_tile.sv,$<,$(<D)/stages,$(@D),{scan_en: 0},clk,{rst_n: 0})
-	echo $$(( $$(date +%s) - $$(cat $(@D).start) )) > $(@D)/seconds
+$(TILE_PROOF)/reads_1.4/proved: $(TILE_GOLDEN) $(TILE_PROOF)/masked_1.4/allier_tile.sv $(TILE_MODELS) proofs/allier_tile_reads.tcl \
+		$(TILE_PROOF_TOOLS)
+	$(call prove_reads,$(TILE_GOLDEN) $(TILE_MODELS),$(filter-out %/allier_tile.sv,$(TILE_GOLDEN)) \
+		$(TILE_PROOF)/masked_1.4/allier_tile.sv $(TILE_MODELS),$(@D))
 	touch $@
 
 # FORWARD BUFFER AGAINST RELEASE 1.4
