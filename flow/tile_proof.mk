@@ -134,10 +134,14 @@ $(TILE_PROOF)/property/proved: $(TILE_CANDIDATE) proofs/allier_tile_fwd_buffer_c
 	touch $@
 
 # PLANTED FAULTS
-# Each script in tests/faults/ named below edits a copy of the RTL. The property must then end
-# with a counterexample, and the search of the release proof, which gives no answer on the
-# released RTL within its budget, must find a difference (NOT-EQUIVALENT) in the tile's ports.
-TILE_FAULTS := fwd_skid_gate fwd_out_gate
+# Each script in tests/faults/ named below edits a copy of the RTL, and every check listed for
+# it must then fail by its verdict: the property with a counterexample, the search of the
+# release proof (which gives no answer on the released RTL within its budget) with a difference
+# (NOT-EQUIVALENT) in the tile's ports, the masked-read proof with a trace from the search.
+TILE_FAULT_CHECKS_fwd_skid_gate := property release
+TILE_FAULT_CHECKS_fwd_out_gate := property release
+TILE_FAULT_CHECKS_fwd_head_read := reads
+TILE_FAULTS := $(sort $(patsubst TILE_FAULT_CHECKS_%,%,$(filter TILE_FAULT_CHECKS_%,$(.VARIABLES))))
 TILE_FAULT_DIR ?= build/faults/tile
 
 $(TILE_FAULT_DIR)/%: RELEASE_EQUIVALENCE_BUDGET = 120
@@ -156,20 +160,32 @@ $(TILE_PROOF)/release/compared: $(TILE_PROOF)/synth_1.6/allier_tile.v $(TILE_GOL
 	touch $@
 
 $(TILE_FAULT_DIR)/%/caught: tests/faults/%.sh $(TILE_CANDIDATE) $(TILE_GOLDEN) $(TILE_PROOF_SDC) $(TILE_PROOF_TOOLS) \
-		proofs/allier_tile_fwd_buffer_check.sv proofs/allier_tile_fwd_buffer_wide.sv
+		proofs/allier_tile_fwd_buffer_check.sv proofs/allier_tile_fwd_buffer_wide.sv proofs/allier_tile_reads.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp -r $(TILE_PROOF_RTL) $(@D)/rtl
 	cd $(@D) && sh $(CURDIR)/tests/faults/$*.sh
 	@missed=""; caught=""; \
-	if $(MAKE) --no-print-directory $(@D)/proof/property/proved TILE_PROOF_RTL=$(@D)/rtl TILE_PROOF=$(@D)/proof \
-		> $(@D)/property.log 2>&1; then missed="$$missed property"; \
-	elif grep -q "DONE (FAIL" $(@D)/proof/property/sby.log; then caught="$$caught, property (counterexample)"; \
-	else missed="$$missed property"; fi; \
-	if $(MAKE) --no-print-directory $(@D)/proof/release/compared TILE_PROOF_RTL=$(@D)/rtl TILE_PROOF=$(@D)/proof \
-		> $(@D)/release.log 2>&1; then missed="$$missed release"; \
-	elif [ "$$($(call equivalence_verdict,$(@D)/proof/release))" = NOT-EQUIVALENT ]; then \
-		caught="$$caught, release 1.4 proof (NOT-EQUIVALENT)"; \
-	else missed="$$missed release"; fi; \
+	for check in $(TILE_FAULT_CHECKS_$*); do \
+		case $$check in \
+		property) \
+			if $(MAKE) --no-print-directory $(@D)/proof/property/proved TILE_PROOF_RTL=$(@D)/rtl TILE_PROOF=$(@D)/proof \
+				> $(@D)/property.log 2>&1; then missed="$$missed property"; \
+			elif grep -q "DONE (FAIL" $(@D)/proof/property/sby.log; then caught="$$caught, property (counterexample)"; \
+			else missed="$$missed property"; fi;; \
+		release) \
+			if $(MAKE) --no-print-directory $(@D)/proof/release/compared TILE_PROOF_RTL=$(@D)/rtl TILE_PROOF=$(@D)/proof \
+				> $(@D)/release.log 2>&1; then missed="$$missed release"; \
+			elif [ "$$($(call equivalence_verdict,$(@D)/proof/release))" = NOT-EQUIVALENT ]; then \
+				caught="$$caught, release 1.4 proof (NOT-EQUIVALENT)"; \
+			else missed="$$missed release"; fi;; \
+		reads) \
+			if $(MAKE) --no-print-directory $(@D)/proof/reads_1.6/proved TILE_PROOF_RTL=$(@D)/rtl TILE_PROOF=$(@D)/proof \
+				> $(@D)/reads.log 2>&1; then missed="$$missed reads"; \
+			elif [ "$$(cat $(@D)/proof/reads_1.6/verdict 2>/dev/null)" = COUNTEREXAMPLE ]; then \
+				caught="$$caught, masked-read proof (COUNTEREXAMPLE: $$(grep '^unproved pairs' $(@D)/reads.log))"; \
+			else missed="$$missed reads"; fi;; \
+		esac; \
+	done; \
 	echo "$*: caught by$${caught#,}"; \
 	[ -z "$$missed" ] || { echo "$*: not caught by$$missed"; exit 1; }
 	touch $@
