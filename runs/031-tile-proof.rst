@@ -3,86 +3,112 @@ Run 031: the gated forward buffer against release 1.4
 
 The tile revision of release 1.6 replaces the forward buffer's load multiplexers with clock
 gates (``allier_tile_fwd_buffer``). Its entries load in cycles where release 1.4's held their
-values, so the tile can match release 1.4 only at its ports. We ran the new targets of
-``flow/tile_proof.mk`` at four threads or fewer, with ``TILE_GOLDEN_DIR`` pointed at a copy of
-release 1.4's tile files taken from commit ``6d74d14``, because ``golden/release_1.5`` was not
-yet in the tree.
+values, so the tile can match release 1.4 only at its ports. We ran ``make tile-proof`` and
+``make tile-proof-faults`` at four threads, against release 1.4's tile files in
+``golden/release_1.5``.
 
 Proof
 -----
 
-The first attempt proved the tile's netlist against release 1.4's RTL directly, with free
-registers. The search gave no answer (INCONCLUSIVE) when its share of the budget ran out at
-477 s. It found no trace that parts the designs, but no relation either. The out entry agrees with
-release 1.4's only while ``out_valid`` is high, and the skid entry only while it is full, and
-the search pairs registers by equality alone. The proof was therefore split. A property now
-carries the two conditional agreements by k-induction, and the equivalence checker was asked to show that each
-release reads the out entry only while it is valid.
+The claim is split in three parts. The new netlist is proved equal to its RTL. Each release's
+RTL is proved equal to a copy of itself in which the buffer's head is masked
+(``head_valid ? head : 0``), which shows that the tile reads the head only while it is valid.
+A property proves by k-induction that the gated buffer shows release 1.4's ``in_ready`` and
+``out_valid`` in every cycle and release 1.4's head whenever ``out_valid`` is high. With the
+head masked, both tiles are the same logic around two buffers whose masked outputs agree, so
+the tiles agree at their ports from the first reset on.
+
+The masked-read parts first went to the equivalence checker with free registers, and both
+ended INCONCLUSIVE. Its search takes the clock gates as enables and looks for a register
+relation, and it found none within 300 s, naming ``fwd_out_data`` as the suspect. The two
+copies have exactly the same registers, though, so the relation needs no search. Yosys now
+reads both copies with the model of ``sg13g2_slgcp_1`` in ``tb/models``, ties ``scan_en`` to 0
+and pairs every register, gate latch and port by name. Each pair is then proved equal one clock
+edge on, from any state in which all pairs are equal (``equiv_simple``, and ``equiv_induct
+-seq 1`` for any pair left over). ``clk2fflogic -nopeepopt`` keeps the gates as latches, so
+every edge of ``clk`` or of a gated clock is a solver step and the gates act as in the circuit.
+In a trial with the default rewrite of clock gates into flops, the 40 gate latches inside the
+forward buffer, which sit behind the tile's forward gate, stayed unproved. The masked copies
+are still made by the same ``sed`` on a copy in the build folder, and the proof stops if the
+two copies differ in any register, latch or port name.
+
+From ``build/tile_proof/reads_1.6/proof.log``::
+
+   Found 2993 unproven $equiv cells (300 groups) in equiv:
+   Proved 2993 previously unproven $equiv cells.
+     Of those cells 2993 are proven and 0 are unproven.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - verdict
-     - time
+     - before (run 027)
+     - now
+     - time now
    * - new netlist against its RTL (equivalence checker)
      - EQUIVALENT
-     - under 20 s
+     - EQUIVALENT
+     - 2 s after synthesis
+   * - release 1.6 against its masked copy
+     - INCONCLUSIVE (netlist against the masked RTL, 14 min)
+     - PROVED, 2,993 of 2,993 bits
+     - 11 s
+   * - release 1.4 against its masked copy
+     - INCONCLUSIVE (6 min)
+     - PROVED, 2,953 of 2,953 bits
+     - 13 s
    * - gated buffer against release 1.4's registers (k-induction, depth 12)
+     - PASS
      - PASS, successful proof by k-induction
      - 2 s
-   * - new netlist against the tile with head masked by head_valid (equivalence checker, reset named)
-     - INCONCLUSIVE, no relation found within 300 s
-     - 14 min at two threads on a loaded machine
-   * - release 1.4 against its masked copy (equivalence checker, reset not named)
-     - INCONCLUSIVE
-     - 6 min
 
-The masked copies differ only in the data inputs of registers behind gates whose enables imply
-``head_valid`` (the forward output, the lanes, the contexts). The search still finds no
-relation for them, and names ``fwd_out_data`` as the suspect. ``make tile-proof`` therefore
-fails, and the claim that the tiles agree at their ports is not proved. The release 1.4 half
-was not repeated with the reset named.
+``make tile-proof`` took 35 s from an empty build folder. Release 1.4 has 40 bits fewer
+because its buffer has no gates. In a trial without ``equiv_simple``, ``equiv_induct -seq 1``
+alone proved all 2,993 pairs of release 1.6 as one induction step ("Entire workset of 2993
+cells proven!") in 128 s, so the flow keeps ``equiv_simple`` first for time only.
 
 Planted faults
 --------------
 
-Both faults in the gates' enables are caught by the property and by the equivalence checker's search against
-release 1.4, which finds a trace within about 20 s:
+``make tile-proof-faults`` took 82 s. The new fault ``fwd_head_read`` clocks the tile's forward
+output register on ``head_pop | ~head_valid``, so it takes the head while the head is not valid.
+Where a pair stays unproved, the masked-read proof searches from the all-zero state for a trace
+in which a port differs, up to 16 solver steps.
 
 .. list-table::
    :header-rows: 1
 
    * - fault
-     - property
-     - release 1.4 search
+     - checks
+     - verdict
    * - ``fwd_skid_gate`` (skid gates on ``in_valid``)
-     - counterexample, ``skid_data_held``
-     - NOT-EQUIVALENT at ``fwd_out_data[104]``
+     - property, release 1.4 search
+     - counterexample at ``skid_data_held``, NOT-EQUIVALENT
    * - ``fwd_out_gate`` (out gates on ``out_ready``)
-     - counterexample, ``out_data_held``
-     - NOT-EQUIVALENT at ``fwd_out_data[101]``
+     - property, release 1.4 search
+     - counterexample at ``out_data_held`` (step 5), NOT-EQUIVALENT
+   * - ``fwd_head_read`` (forward output gate on ``head_pop | ~head_valid``)
+     - masked-read proof
+     - ``fwd_out_data`` (154 bits) and ``fwd_out_kind`` unproved, COUNTEREXAMPLE at step 4
 
-At depth 6 the skid fault ended UNKNOWN (the base case is too short to show it), so the
-property runs at depth 12.
+The masked-read proof passes on the two enable faults, because they sit inside the buffer,
+which the property covers. Its own checks were also seen to fail on bad inputs: a masked copy
+with ``want_load`` renamed stopped with "the two copies differ in their registers, latches or
+ports", a tile without the head assignment stopped at the ``sed`` check, a syntax error ended
+as ERROR, and the fault with the search cut to 2 steps ended as UNPROVED.
 
-``make fault-tile-scan-gate`` ties the skid gates' ``scan_en`` to 0 in a copy of the RTL,
-builds that tile to placement and runs the scan shift on ``3_place.v``. Three of four chains
-fail, with the line ``scan shift: chain 0 does not pass the pattern from scan_in[0] to scan_out[0]``.
-The whole target took 9.5 s, so it runs in CI.
-
-Other checks on the new RTL
----------------------------
-
-* ``make place-tile`` and the scan shift on the placed netlist: ``SCAN SHIFT PASS: 4 chains,
-  2835 registers``.
-* ``make xcheck``: XCHECK PASS.
-* ``make bench-tile``: design, bench, coverage and mutants pass (30 of 30 and 20 of 20 mutants
-  caught, one control mutant replaced as proved equivalent, no survivor). The lock check fails
-  on ``rtl/allier_regs.sv`` and ``tb/allier_tb.sv``, which differ from the locked copies.
+``make fault-tile-scan-gate`` was not run again. In the first attempt it failed three of four
+chains on the placed tile with the skid gates' ``scan_en`` tied to 0, in 9.5 s. The bench
+(``make bench-tile``), ``make xcheck`` and the scan shift on the placed tile also ran then on
+the same RTL, and passed.
 
 Open
 ----
 
-* The tile-level claim waits on the masked-read proofs, which the equivalence checker leaves undecided.
+* The composition of the three parts is argued, and no run compares the two tiles as a whole.
+* The property's release 1.4 buffer is a copy of ``allier_chain_buffer`` written into its
+  checker, and no run proves that copy equal to the file in ``golden/release_1.5``.
+* The masked-read proof holds from any state in which both copies agree, and the property from
+  the first reset on, so the claim covers tiles whose other registers power up equal.
+* ``scan_en`` is 0 in every part. The scan path is checked by the scan shift only.
 * The routed tile and sign-off were not run on the new RTL.

@@ -41,3 +41,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 029,both,spare pin access on release 1.4 (42 tile and 94 top pins without access) and a route trial from its global routes with pin keep-outs (none without access; no sign-off run),n/a,n/a,n/a,n/a,12,n/a
 030,top,global route of release 1.4's netlist and tile views with the channel repeaters moved (no edge in the bank pin channels),0.138,0.000,0.082,2,n/a,n/a
 030,top,global route of the first release 1.6 top with the channel repeaters moved,-0.554,-0.554,0.090,1,n/a,n/a
+031,tile,proof of release 1.6's tile against release 1.4 (RTL and netlist proofs only; no layout run),n/a,n/a,n/a,n/a,n/a,n/a
