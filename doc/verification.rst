@@ -750,6 +750,41 @@ release 1.5 are still caught by them:
 
 The other seven faults of ``make proof-faults`` are caught as in release 1.2.
 
+Release 1.6: the tile against release 1.4
+-----------------------------------------
+
+Release 1.6 puts the tile's forward buffer behind clock gates (``allier_tile_fwd_buffer``).
+Its out entry loads whenever it may advance and its skid entry on every push, so in cycles
+where nothing reads them they can hold other values than release 1.4's buffer. The tile must
+still show release 1.4's outputs and handshakes in every cycle with ``scan_en`` at 0.
+``make tile-proof`` proves this in three parts against the tile files in ``golden/release_1.5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - method
+     - verdict (run 031)
+   * - new netlist against its RTL
+     - equivalence checker
+     - EQUIVALENT
+   * - each release's RTL against a copy that reads the buffer's head only while
+       ``head_valid`` is high
+     - Yosys, every register, gate latch and port paired by name and proved equal one clock
+       edge on, with the gates kept as latches
+     - PROVED for both releases
+   * - gated buffer against release 1.4's buffer
+     - SBY, k-induction with a step for each clock edge
+     - PASS
+
+With the head masked, both tiles are the same logic around two buffers whose ``in_ready`` and
+``out_valid`` agree in every cycle and whose heads agree whenever they are valid, so the tiles
+agree at their ports from the first reset on. That composition is argued, not run, and the
+property's release 1.4 buffer is a copy written into its checker. ``make tile-proof-faults``
+plants two wrong gate enables in the buffer, which the property and the equivalence checker's
+search against release 1.4 catch, and a forward output register that takes the head while it
+is not valid, which the masked-read proof catches with a trace.
+
 Tile testbench
 --------------
 
