@@ -30,12 +30,17 @@ TILE_PROOF_TOOLS := tools/synth.tcl tools/tools.mk flow/tile_proof.mk
 # The skid entry's faults need four clock cycles after the reset to show.
 TILE_PROPERTY_DEPTH := 12
 
+# The two masked-read proofs take one core each and run side by side.
 .PHONY: tile-proof
 tile-proof:
 	@failed=""; \
-	for part in rtl reads_1.6 reads_1.4 property; do \
+	for part in rtl reads property; do \
 		echo "== tile proof $$part"; \
-		$(MAKE) --no-print-directory $(TILE_PROOF)/$$part/proved || failed="$$failed $$part"; \
+		case $$part in \
+		reads) targets="$(TILE_PROOF)/reads_1.6/proved $(TILE_PROOF)/reads_1.4/proved";; \
+		*) targets=$(TILE_PROOF)/$$part/proved;; \
+		esac; \
+		$(MAKE) --no-print-directory -j2 -Otarget $$targets || failed="$$failed $$part"; \
 	done; \
 	printf '%-12s %-16s %s\n' part verdict seconds; \
 	printf '%-12s %-16s %s\n' rtl "$$($(call equivalence_verdict,$(TILE_PROOF)/rtl) | grep . || echo none)" \
@@ -75,22 +80,24 @@ $(TILE_PROOF)/masked_1.6/allier_tile.sv $(TILE_PROOF)/masked_1.4/allier_tile.sv:
 	mv $@.tmp $@
 
 # Both copies have the same registers, so every register, gate latch and port is paired by
-# name, and each pair is proved equal one clock edge on from any state in which all pairs are
-# equal. Every edge of clk or of a gated clock is a step, as in the property below. Where a
-# pair stays unproved, a search from the all-zero state looks for a port that differs within
-# TILE_READS_DEPTH steps, so a fault ends with a trace. Only PROVED passes.
+# name, and a single induction step proves every pair equal one step on from any state in which
+# all pairs are equal. Every edge of clk or of a gated clock is a step, as in the property
+# below. When the step fails, the pairs are proved one by one to name those left, and a search
+# from the all-zero state looks for a port that differs within TILE_READS_DEPTH steps, so a
+# fault ends with a trace. Only PROVED passes.
 TILE_READS_DEPTH := 16
 
 # $(call prove_reads,FILES,MASKED_FILES,DIR)
 define prove_reads
 	rm -rf $(3) && mkdir -p $(3) && date +%s > $(3).start
 	if READS_DIR=$(3) READS_GOLD="$(1)" READS_MASKED="$(2)" yosys -q -l $(3)/proof.log -c proofs/allier_tile_reads.tcl \
-		> /dev/null 2>&1; then \
+		> /dev/null 2>&1 && grep -q "Induction step proven: SUCCESS" $(3)/proof.log; then \
 		echo PROVED > $(3)/verdict; \
-	elif grep -q "unproven \$$equiv cells in 'equiv_status -assert'" $(3)/proof.log; then \
-		yosys -q -l $(3)/search.log -p "read_rtlil $(3)/copies.il; miter -equiv -flatten -make_assert gold gate miter; \
-			hierarchy -top miter; sat -tempinduct -tempinduct-baseonly -prove-asserts -set-init-zero \
-			-maxsteps $(TILE_READS_DEPTH) -dump_vcd $(3)/trace.vcd miter" > /dev/null 2>&1 || true; \
+	elif grep -q "proof failed" $(3)/proof.log; then \
+		yosys -q -l $(3)/search.log -p "read_rtlil $(3)/copies.il; equiv_make gold gate cut; equiv_simple; equiv_status cut; \
+			miter -equiv -flatten -make_assert gold gate miter; hierarchy -top miter; \
+			sat -tempinduct -tempinduct-baseonly -prove-asserts -set-init-zero -maxsteps $(TILE_READS_DEPTH) \
+			-dump_vcd $(3)/trace.vcd miter" > /dev/null 2>&1 || true; \
 		if grep -q "model found for base case: FAIL" $(3)/search.log; then echo COUNTEREXAMPLE > $(3)/verdict; \
 		elif grep -q "proved base case for $(TILE_READS_DEPTH) steps: SUCCESS" $(3)/search.log; then echo UNPROVED > $(3)/verdict; \
 		else echo ERROR > $(3)/verdict; fi; \
@@ -100,10 +107,10 @@ define prove_reads
 	echo $$(( $$(date +%s) - $$(cat $(3).start) )) > $(3)/seconds
 	@verdict=$$(cat $(3)/verdict); \
 	case $$verdict in \
-	PROVED) grep "are proven and 0 are unproven" $(3)/proof.log;; \
+	PROVED) grep -h "^register correspondence:\|^Induction step proven" $(3)/proof.log;; \
 	ERROR) tail -5 $(3)/proof.log; [ ! -f $(3)/search.log ] || tail -5 $(3)/search.log;; \
 	*) echo "unproved pairs:" $$(awk '/Unproven \$$equiv/ { sub(/^\\/, "", $$4); sub(/_gold$$/, "", $$4); print $$4 }' \
-			$(3)/proof.log | sort | uniq -c | awk '{ printf "%s (%s bit%s) ", $$2, $$1, ($$1 > 1 ? "s" : "") }'); \
+			$(3)/search.log | sort | uniq -c | awk '{ printf "%s (%s bit%s) ", $$2, $$1, ($$1 > 1 ? "s" : "") }'); \
 		[ $$verdict != COUNTEREXAMPLE ] || echo "ports differ at step $$(grep -c 'Setting up time step' $(3)/search.log) from the all-zero state ($(3)/trace.vcd)";; \
 	esac; \
 	echo "$(3): $$verdict"; \

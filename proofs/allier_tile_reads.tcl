@@ -16,7 +16,7 @@ proc prepare {name files} {
     select -set state t:*ff t:*dlatch %u {%co1:+[Q]} w:* %i
     yosys rename -hide w:* x:* %d @state %d
     opt_clean
-    tee -q -o $::env(READS_DIR)/$name.state select -list w:* {w:$*} %d
+    tee -q -o $::env(READS_DIR)/$name.state select -list w:* {w:$*} %d i:* %d
 
     clk2fflogic -nopeepopt
     opt_clean
@@ -42,7 +42,11 @@ design -copy-from gate -as gate gate
 write_rtlil $::env(READS_DIR)/copies.il
 
 # REGISTER CORRESPONDENCE
-equiv_make gold gate equiv
-equiv_simple
-equiv_induct -seq 1
-equiv_status -assert
+# The pairs are compared by assertions on the two whole copies rather than by cut points,
+# because the gated clocks close structural loops (an enable through its own gated register)
+# that a proof by cut points would have to reason around.
+equiv_make -make_assert gold gate pairs
+hierarchy -top pairs
+select -assert-count [llength [state_names gold]] {pairs/t:$assert}
+log "register correspondence: [llength [state_names gold]] registers, latches and outputs paired"
+sat -tempinduct -tempinduct-inductonly -prove-asserts -maxsteps 1 -verify pairs
