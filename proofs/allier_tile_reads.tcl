@@ -3,7 +3,7 @@ yosys -import
 # COPIES
 # Every wire but the registers, the gate latches and the ports is made private, so the match
 # below pairs state and ports only. The latches stay latches: with the peephole rewrite of
-# clock gates into flops, the gates behind the forward gate were left unmatched.
+# clock gates into flops, the gates behind the forward gate were left unproved.
 proc prepare {name files} {
     read_slang {*}$files --top allier_tile
     prep -flatten -top allier_tile
