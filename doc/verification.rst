@@ -770,8 +770,8 @@ still show release 1.4's outputs and handshakes in every cycle with ``scan_en`` 
      - EQUIVALENT
    * - each release's RTL against a copy that reads the buffer's head only while
        ``head_valid`` is high
-     - Yosys, every register, gate latch and port paired by name and proved equal one clock
-       edge on, with the gates kept as latches
+     - Yosys, every register, gate latch and output paired by name and proved equal one step
+       on by a single induction step over both copies, with the gates kept as latches
      - PROVED for both releases
    * - gated buffer against release 1.4's buffer
      - SBY, k-induction with a step for each clock edge

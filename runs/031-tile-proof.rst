@@ -23,20 +23,18 @@ ended INCONCLUSIVE. Its search takes the clock gates as enables and looks for a 
 relation, and it found none within 300 s, naming ``fwd_out_data`` as the suspect. The two
 copies have exactly the same registers, though, so the relation needs no search. Yosys now
 reads both copies with the model of ``sg13g2_slgcp_1`` in ``tb/models``, ties ``scan_en`` to 0
-and pairs every register, gate latch and port by name. Each pair is then proved equal one clock
-edge on, from any state in which all pairs are equal (``equiv_simple``, and ``equiv_induct
--seq 1`` for any pair left over). ``clk2fflogic -nopeepopt`` keeps the gates as latches, so
-every edge of ``clk`` or of a gated clock is a solver step and the gates act as in the circuit.
-In a trial with the default rewrite of clock gates into flops, the 40 gate latches inside the
-forward buffer, which sit behind the tile's forward gate, stayed unproved. The masked copies
-are still made by the same ``sed`` on a copy in the build folder, and the proof stops if the
-two copies differ in any register, latch or port name.
+and pairs every register, gate latch and output by name (``equiv_make -make_assert``). One
+induction step (``sat -tempinduct-inductonly -maxsteps 1``) then proves every pair equal one
+step on, from any state in which all pairs are equal. ``clk2fflogic -nopeepopt`` keeps the gates
+as latches, so every edge of ``clk`` or of a gated clock is a solver step and the gates act as
+in the circuit. The masked copies are still made by the same ``sed`` on a copy in the build
+folder, and the proof stops if the two copies differ in any register, latch or output name.
 
 From ``build/tile_proof/reads_1.6/proof.log``::
 
-   Found 2993 unproven $equiv cells (300 groups) in equiv:
-   Proved 2993 previously unproven $equiv cells.
-     Of those cells 2993 are proven and 0 are unproven.
+   register correspondence: 300 registers, latches and outputs paired
+   [induction step 1] Solving problem with 396522 variables and 1044664 clauses..
+   Induction step proven: SUCCESS!
 
 .. list-table::
    :header-rows: 1
@@ -51,29 +49,36 @@ From ``build/tile_proof/reads_1.6/proof.log``::
      - 2 s after synthesis
    * - release 1.6 against its masked copy
      - INCONCLUSIVE (netlist against the masked RTL, 14 min)
-     - PROVED, 2,993 of 2,993 bits
-     - 11 s
+     - PROVED, 300 pairs (2,993 bits)
+     - 69 s
    * - release 1.4 against its masked copy
      - INCONCLUSIVE (6 min)
-     - PROVED, 2,953 of 2,953 bits
-     - 13 s
+     - PROVED, 260 pairs (2,953 bits)
+     - 69 s
    * - gated buffer against release 1.4's registers (k-induction, depth 12)
      - PASS
      - PASS, successful proof by k-induction
      - 2 s
 
-``make tile-proof`` took 35 s from an empty build folder. Release 1.4 has 40 bits fewer
-because its buffer has no gates. In a trial without ``equiv_simple``, ``equiv_induct -seq 1``
-alone proved all 2,993 pairs of release 1.6 as one induction step ("Entire workset of 2993
-cells proven!") in 128 s, so the flow keeps ``equiv_simple`` first for time only.
+``make tile-proof`` took 81 s from an empty build folder, with the two masked-read proofs side
+by side on one core each. Release 1.4 has 40 pairs fewer, the gate latches of the gated buffer.
+
+Two faster forms were tried and set aside. Yosys's cut-point proof (``equiv_make``, then
+``equiv_simple``) proved all 2,993 bits in about 10 s, but each pair is then proved with the
+other pairs of the same step taken as equal. After ``clk2fflogic`` the copies hold structural
+loops (four in release 1.6, five in its masked copy), each from a gate's enable through its latch
+and gated clock to a register behind the same gate that feeds the enable. The loops are broken
+by the clock's value, but the cut-point proof would lean on that argument, which no tool checks,
+so the flow uses the induction on the whole copies. With the default rewrite of clock gates
+into flops, the cut-point proof left the 40 gate latches inside the forward buffer unproved.
 
 Planted faults
 --------------
 
-``make tile-proof-faults`` took 82 s. The new fault ``fwd_head_read`` clocks the tile's forward
+``make tile-proof-faults`` took 122 s. The new fault ``fwd_head_read`` clocks the tile's forward
 output register on ``head_pop | ~head_valid``, so it takes the head while the head is not valid.
-Where a pair stays unproved, the masked-read proof searches from the all-zero state for a trace
-in which a port differs, up to 16 solver steps.
+When the induction step fails, the pairs are proved one by one to name those left, and a search
+from the all-zero state looks for a trace in which a port differs, up to 16 solver steps.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +94,8 @@ in which a port differs, up to 16 solver steps.
      - counterexample at ``out_data_held`` (step 5), NOT-EQUIVALENT
    * - ``fwd_head_read`` (forward output gate on ``head_pop | ~head_valid``)
      - masked-read proof
-     - ``fwd_out_data`` (154 bits) and ``fwd_out_kind`` unproved, COUNTEREXAMPLE at step 4
+     - induction step failed, ``fwd_out_data`` (154 bits) and ``fwd_out_kind`` unproved,
+       COUNTEREXAMPLE at step 4 (69 s)
 
 The masked-read proof passes on the two enable faults, because they sit inside the buffer,
 which the property covers. Its own checks were also seen to fail on bad inputs: a masked copy
