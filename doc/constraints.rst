@@ -77,6 +77,21 @@ derived in "Chain and scan input window" below. It gives an input delay ``-min``
 The output ``-min`` is 0, so the tile only has to change an output after its own mean clock
 edge, which any flop does.
 
+One east input is not registered on entry. ``fwd_out_ready`` decides whether the head of the
+forward buffer moves on (``forward_room``, ``head_pop``, ``advance``), and since release 1.6
+its cone ends at the enable pins of the 20 clock gates of the buffer's out entry, not at
+registers. A gate's clock pin is reached before the eight registers that it drives, by the
+gate's own clock-to-output delay and its wire. On the first layout of release 1.6 that lead
+was 0.25 ns at the slow corner (the gate's clock pin at 0.70 ns of clock network delay, its
+registers at about 0.95 ns), and the enable's setup is 0.10 ns shorter than a scan flop's
+(0.22 against 0.32 ns). The allowance of 3.70 ns at a register therefore becomes
+3.70 - 0.25 + 0.10 = 3.55 ns at a gate enable. The SDC keeps one input delay for every chain
+input, and the timer measures the gate's check against its real clock arrival, so the lead is
+covered by the margin of the path, not by a second budget. On sign-off's parasitics and
+constraints the worst of the 20 enables keeps +0.664 ns at the slow corner, and the worst end
+of the whole cone is no longer a register with +0.364 ns, as in release 1.5, but that enable
+(run 032). The other east inputs (``ret_in_valid``, ``ret_in_data``) still end at registers.
+
 Corner ports
 ------------
 

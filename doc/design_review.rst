@@ -19,12 +19,16 @@ and the plan with its release 1.3 section. R43 to R48 concern release 1.4. R43 a
 from reading release 1.3 as a block owner would, and R45 to R48 from a reader who had only the
 requirements and the plan with a first release 1.4 section, which also gated the tile's
 forward buffer and opened the tile's RTL. After R45 the forward buffer was taken out of
-release 1.4, and the RTL stays as in release 1.3. R45 to R47 stay open until the tile
+release 1.4, and the RTL stays as in release 1.3. R45 to R47 stayed open until the tile
 revision that gates the buffer. R49 to R53 concern release 1.5. R49 came from reading release
 1.4 as a block owner would, and R50 to R53 from a reader who had only the requirements and the
 plan with its release 1.5 section, read against the trial of run 018. R50 to R53 were fixed in
-the ECO's stages, its configuration and the own checks. R49 stays open until the next
-relayout of the top.
+the ECO's stages, its configuration and the own checks. R54 to R61 concern release 1.6. R54
+to R56 came from reading release 1.5 as a block owner would, and R57 to R61 from a reader who
+had only the requirements and the plan with its release 1.6 section. Release 1.6 closes R45
+to R47 with the gated forward buffer and R54 to R61 in its flow, checks and configurations.
+R49's cause is found and fixed in the bank pin channels, but one gcell edge under the feature
+store stays a track over at global route (run 032).
 The last column names the bench run, model or flow run that shows the failing case passing.
 Bench runs are those of the top-level testbench (``+test=NAME``), listed in the
 verification plan (Allier-IIE verification).
@@ -426,8 +430,9 @@ verification plan (Allier-IIE verification).
      - Release 1.4 leaves the RTL as it is. The forward buffer waits for a revision that
        derives the tile's outline and the top's tile row again, under its own review. No logic
        is added to reach a size.
-     - Open until that revision. Release 1.4's floorplan checks, with the utilization
-       unchanged
+     - Closed in release 1.6: the forward buffer is gated in a module of the tile's own, and the
+       tile's floorplan sizes the core again from its cells (148 rows of 1,679 sites,
+       utilization 0.5399). CI's floorplan checks and the tile's sign-off (run 032)
    * - R46
      - high
      - Gating the forward buffer's entries would end the ``fwd_out_ready`` cone at the new
@@ -436,8 +441,11 @@ verification plan (Allier-IIE verification).
      - When the buffer is gated, load the skid entry on every push, split the out entry's gate
        into groups of at most eight registers, and carry the gate insertion delay in the input
        window's derivation.
-     - Open until the revision that gates the buffer, by its setup report on
-       ``fwd_out_ready``
+     - Closed in release 1.6: the out entry's gates drive eight registers each, the skid entry
+       loads on every push, and the lead is carried into the input window (Classifier tile
+       constraints, "Forward and return chain"). On sign-off's parasitics the worst enable
+       from ``fwd_out_ready`` keeps +0.664 ns at the slow corner, against +0.364 ns at release
+       1.5's worst register of the cone (run 032)
    * - R47
      - medium
      - The clock-gate wrapper needs ``scan_en``, which ``allier_chain_buffer`` lacks, and the
@@ -447,7 +455,11 @@ verification plan (Allier-IIE verification).
      - Leave the shared buffer as it is and put a gated buffer in a module used only by the
        tile, or keep the present structure as the shared module's default, and run the top's
        scan-shift simulation as well as the proof.
-     - Open until the revision that gates the buffer, by its scan-shift and proof runs
+     - Closed in release 1.6: ``allier_chain_buffer`` is unchanged and the gated buffer is
+       ``allier_tile_fwd_buffer``, whose gates take the tile's ``scan_en``. The tile proof
+       against release 1.4 (run 031), scan shift through every chain of the tile and the top
+       (run 032), and ``make fault-tile-scan-gate``, which fails the shift with the skid gates'
+       scan enable tied low
    * - R48
      - medium
      - No planned check measured the difference in clock arrival between tiles that the new
@@ -469,10 +481,16 @@ verification plan (Allier-IIE verification).
        data in the lower channel, so 93 of those wires left through its mouth against 22 in
        release 1.2. It follows release 1.4's top netlist under either release's flow, and
        neither the spares nor the power recovery causes it. The stage moves each such repeater
-       to its own channel, and the gate allows no edge over capacity in the channels or at their
-       mouths, and one track elsewhere. Edges under the feature store stay open.
+       to its own channel. On release 1.6's views the channel's middle still held logic from
+       the band and the scheduler, so it is now held to 20% instead of 40%, and the gaps
+       between SRAMs are closed on TopMetal1 as on the layers below. The gate allows no edge
+       over capacity in the channels or at their mouths, and one track elsewhere. One edge
+       under the feature store's lower gap stays a track over, so a gate of zero everywhere is
+       not met. Sign-off has no check of global route, so this stands in the README's list of
+       goals not met, with the three attempts in run 032.
      - Run 030 (release 1.4's netlist and the first release 1.6 top through global route, no
-       edge in the channels); the relayout's global route in the run table
+       edge in the channels) and run 032 (release 1.6's top: no edge in the channels, one edge
+       one track over at the feature store's lower gap)
    * - R50
      - high
      - In run 018 the router, working on the routed top, rewrote several hundred untouched
@@ -519,3 +537,79 @@ verification plan (Allier-IIE verification).
        spares only, and the used flop counts as a chain register.
      - ``make check-spares-top`` and ``check-scan-top`` on the ECO'd top, and
        ``make fault-spares-used`` and ``fault-scan-used``, which fail each on a planted list
+   * - R54
+     - medium
+     - In release 1.4's routed top the output pins of ``spare_053_oai21`` and ``spare_049_inv``
+       lie under Metal2 wiring of other nets, so release 1.5's ECO could not reach them with
+       every other net held and moved its decode to another cluster. No check finds such a
+       spare before a change needs it.
+     - The route stages put routing obstructions on Metal2 and Metal3 over one shape of each
+       open spare pin while the router runs, and take them away before the fill. An own check
+       on the final database finds a Via1 inside each pin of each unused spare and a way out
+       on Metal2 to Metal4 with every other net held.
+     - ``make check-spare-access-tile`` and ``check-spare-access-top`` on release 1.6 (1,152 and
+       4,032 pins, all reachable, run 032), and ``make fault-spare-access-r14``, which fails on
+       release 1.4's top at both shut-in outputs (94 pins in all, run 029)
+   * - R55
+     - low
+     - ``check_spares.py`` held its own copy of the tie plan of ``flow/spares.tcl``, so a change
+       of the plan in the flow alone would leave the check judging the old plan.
+     - The cells and ties of a cluster are listed once in ``flow/spare_plan.txt``, which
+       placement and the check both read.
+     - ``make check-spares-tile`` and ``check-spares-top`` on release 1.6 (run 032), and the
+       same placement and results as before on release 1.4 (run 029)
+   * - R56
+     - low
+     - The README's status section had grown to a paragraph for each release since 1.0, about
+       half of the file.
+     - The README keeps the newest release's state, commit and open items, and the history of
+       releases is in its own document (Allier-IIE releases).
+     - Release 1.6's README
+   * - R57
+     - high
+     - CI proved the top and compared every port over the bench's runs against release 1.1's
+       RTL, which has no ``det_overflow``. After the merge the saturation run would end in
+       BENCH FAIL on release 1.1, so the port comparison would stop, and the top's proof would
+       find a flag register with no partner.
+     - Release 1.5's RTL is kept in ``golden/release_1.5`` and never edited. The top's proof and
+       the port comparison are taken against it, and the unit proofs of release 1.2 stay
+       against release 1.1.
+     - The top's proof and ``make port-compare`` in CI (13 of 13 runs equal) and
+       ``make proof-faults`` (run 027)
+   * - R58
+     - high
+     - The top's floorplan placed the west pin columns of ``m_axis_det_*``, the clocks and
+       resets, and ``s_axil_*`` relative to the tile row's top edge. A tile one row shorter
+       would move all 154 pins 3.78 um south of their published positions, and no check
+       compared the pins with the last release.
+     - The columns stand at their published heights, the outline is taken from the frozen
+       figures, and ``make check-pins-top`` compares every pin of the top's abstract with a
+       table written from release 1.5's hand-off LEF.
+     - ``make check-pins-top`` and ``fault-pins-top`` in CI, and the top's floorplan check
+       (runs 030 and 032)
+   * - R59
+     - medium
+     - The arbiters' grant order is not visible at the top's ports and sign-off's bench may not
+       reach inside the design, so the arbiter mask's load mutant (survivor 95) survives
+       sign-off's draw. The bank monitors of ``make bench-monitors`` judge every grant, but
+       nothing showed that they catch it.
+     - The mutant is planted as fault ``arbiter_mask_load`` of the top's configuration with
+       ``make bench-monitors`` as its command, and the survivor's row gives that reason.
+     - The faults check of the top's sign-off (run 032)
+   * - R60
+     - medium
+     - The 310 removed multiplexers sat on the fast-corner hold paths from the forward chain
+       inputs. An area goal taken from the multiplexers less the gates would miss the hold
+       cells that the layout adds, as release 1.3's did.
+     - The breakdown read release 1.4's fast-corner hold on every forward branch, took off the
+       delay of the multiplexer that goes, and counted the hold cells into the tile's goals
+       (149 cells, 1,139 um2, worst branch -0.025 ns).
+     - Run 028, and the tile's area and power goals in its sign-off (run 032)
+   * - R61
+     - low
+     - Release 1.5 covered the flag with three planted faults in the ECO's configuration and a
+       mutant draw over the patched lines. Both would leave the head with the ECO, and
+       sign-off's bench cannot set the flag.
+     - The three faults are in the top's configuration with ``make bench-saturation`` as their
+       command, and ``make flag-mutants`` draws the flag's mutants from ``rtl/`` in CI.
+     - The faults check of the top's sign-off (run 032) and ``make flag-mutants`` (34 of 34)

@@ -395,8 +395,8 @@ Channels
      - none
    * - bank pin channels
      - 64.26
-     - banks' registers on the three rows at each side, the middle at 40% during global
-       placement
+     - banks' registers on the three rows at each side, the middle at 20% during global
+       placement (40% up to release 1.5)
    * - sequencer channel
      - 75.60
      - 35% during global placement
@@ -503,8 +503,9 @@ Global route
 Metal2 keeps 60% of its tracks for the router, Metal3 80% and Metal4 95%. Metal5 and
 TopMetal1 carry no pins, so they keep all of theirs: cut like the layers below, TopMetal1
 overflowed by 207 tracks over the feature store and the bank rows. The 4.8 um gaps between
-SRAMs side by side, and one gcell (7.2 um) round each, are closed on Metal2 and Metal4,
-because the router filled their few vertical tracks past capacity at the gaps' edges.
+SRAMs side by side, and one gcell (7.2 um) round each, are closed on Metal2, Metal4 and
+TopMetal1, because the router filled their few vertical tracks past capacity at the gaps'
+edges.
 
 The route that the detailed router follows is made afresh after repair. The stage stops on
 its congestion report when any gcell edge is over capacity in a bank pin channel or within
@@ -518,9 +519,16 @@ their Steiner trees cross it, and their wires then left through the same mouth: 
 in release 1.4 against 22 in release 1.2, which took two edges over capacity (run 030). The
 stage now moves every buffer and inverter that carries one channel's bank signals out of the
 other channel to the same place in its own channel, before legalisation, and the repair at
-global route times them there. With the move no edge of the channels runs over. One or two
-edges a track over remain on the band's top edge under the feature store, at the mouth of the
-gap in its lower row and at its east end.
+global route times them there. With the move no edge of the channels ran over on release
+1.4's netlist. On release 1.6's tile views the lower channel still ran three edges over, now
+inside it, with wires of band and scheduler logic that the placer had put in the channel's
+middle beside the banks' own. The middle of each channel is therefore held to 20% of logic
+instead of 40%. The gaps between SRAMs are also closed on TopMetal1, because their one or two
+tracks there drew the wires that cross a macro row to the gap's mouth, while over the macros
+TopMetal1 is free along the whole row. Release 1.6's top then reaches global route with no
+edge over in the channels and one edge one track over at the mouth of the feature store's
+lower gap (run 032). A gate of zero everywhere is not met, and the stage still allows one
+track outside the channels.
 
 Pins on the notch
 -----------------
@@ -546,7 +554,7 @@ core sits 4.80 um (ten sites) inside the outline across and 3.78 um (one row) up
 
    * - figure
      - release 1.4
-     - release 1.6, first synthesis
+     - release 1.6
    * - cell area, as scan twins (um2)
      - 247,461
      - 243,416
@@ -560,10 +568,9 @@ core sits 4.80 um (ten sites) inside the outline across and 3.78 um (one row) up
      - 823.68 x 570.78
      - 815.52 x 567.00
 
-Release 1.4's column is from its tile floorplan in run 026's rebuild. The release 1.6 column
-comes from the floorplan of the first synthesis of its RTL, with the forward buffer behind
-clock gates, and will be updated from the final run. Gating the buffer took 4,044 um2 of
-cells out, so the core lost one row (3.78 um) and 17 sites (8.16 um).
+Release 1.4's column is from its tile floorplan in run 026's rebuild, and release 1.6's from
+run 032, whose synthesis gave the same cells as the first one of its RTL. Gating the buffer
+took 4,044 um2 of cells out, so the core lost one row (3.78 um) and 17 sites (8.16 um).
 
 The tile's origin stays where it was, and its north and east edges give way. In the top, the
 tile row stands on the core's south edge and tile 0 on the west access, whose width is set

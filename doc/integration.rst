@@ -17,11 +17,54 @@ release 1.5 is written by ``make handoff-eco`` of its commit, ``dd42eee``, into
 Release 1.6
 -----------
 
-Release 1.6 is in progress. It has release 1.5's register map and ports, and takes
-``STATUS.det_overflow`` into the RTL, so the flag is synthesized with the rest of the top
-instead of being wired from spares. Neither level has been laid out on this RTL yet, so there
-are no new views. When the top is laid out again its netlist, scan chains and spare use will
-differ from release 1.5's, and test patterns must be generated again.
+Release 1.6 is a revision of the tile, laid out again at both levels inside release 1.5's
+top outline (runs 028 to 032). The top's ports, pins, register map and function are release
+1.5's, with ``STATUS[2]`` ``det_overflow`` now synthesized from the RTL. For the integrator:
+
+* **New tile views.** The tile's forward buffer loads through clock gates instead of load
+  multiplexers, and the tile's outline is derived again from its cells at 0.54. The tile is
+  815.52 x 567.00 um (release 1.5: 823.68 x 570.78 um). Its pins keep their names, layers and
+  order along each edge, and every east pin stays on its west partner's track, but their
+  positions move with the outline:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - edge
+       - pins
+       - layer
+       - release 1.5 (um)
+       - release 1.6 (um)
+     * - west and east
+       - 287 each, at 1.26 um
+       - Metal3
+       - y = 105.00 to 465.36
+       - y = 102.90 to 463.26
+     * - north
+       - 143
+       - Metal2
+       - x = 70.08 to 753.12
+       - x = 69.12 to 744.96
+
+  The LEF, GDS, netlist, Liberty and SPEF of the tile are all new, and the top is timed and
+  verified on them. An integrator who placed release 1.5's tile must place this one again.
+* **Top.** The outline (3,719.04 x 1,980.72 um), every top pin, the supply straps, the 21
+  SRAMs and ``u_tile0`` keep release 1.5's positions. The top's floorplan check and
+  ``make check-pins-top`` compare the pins with release 1.5's. Tiles 1 to 3 move west by
+  8.16, 16.32 and 24.48 um, so that the channels stay at 19.20 um, and the east access
+  widens to 62.88 um.
+* **Power.** On the workload the tile draws 8.724 mW (release 1.5: 9.439 mW) and the top
+  62.44 mW (65.46 mW). The four tiles give 2.86 mW of the top's saving and its own relayout
+  the rest (run 032).
+* **Scan.** The tile's chains keep their lengths (708, 709, 709 and 709). The core's chains
+  are stitched again on the new placement and hold 2,452, 2,453, 2,453 and 92 registers, the
+  flag's register included. Test patterns must be generated again from the hand-off netlist.
+* **Spares.** The spare lists are issued again. The tile keeps its 24 clusters, and the top
+  has 84. Every pin of every spare is reachable on Metal2 to Metal4 with every other net held
+  (``make check-spare-access-tile`` and ``check-spare-access-top``), so a metal-only change can
+  use any of them.
+* **Register map.** ``STATUS[2]`` (RO / W1C, reset 0) behaves as in release 1.5 (Allier-IIE
+  interface, "Register map"), and it is now in the RTL, the netlist and the test patterns.
 
 Release 1.5
 -----------

@@ -42,3 +42,5 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 030,top,global route of release 1.4's netlist and tile views with the channel repeaters moved (no edge in the bank pin channels),0.138,0.000,0.082,2,n/a,n/a
 030,top,global route of the first release 1.6 top with the channel repeaters moved,-0.554,-0.554,0.090,1,n/a,n/a
 031,tile,proof of release 1.6's tile against release 1.4 (RTL and netlist proofs only; no layout run),n/a,n/a,n/a,n/a,n/a,n/a
+032,tile,release 1.6 tile with the forward buffer gated and the outline derived again (SIGNOFF PASS),0.192,0.000,0.074,0,0,289246
+032,top,release 1.6 top inside the frozen outline on the new tile views (OPEN: density windows over the notch and the cell area goal by 199 um2),0.332,0.000,0.088,1,12,890899
