@@ -425,6 +425,51 @@ notch windows, and failed with one window left unfilled.
 Results
 -------
 
+Release 1.6
+~~~~~~~~~~~
+
+``make own-checks`` ran on the layouts of run 032, with the top's parasitics from its sign-off
+run. Every check passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - flat timing
+     - func setup +0.333 ns (a port queue's valid flag into bank 4's address register) and
+       hold +0.085 ns (``m_axis_det_tready`` into the transfer register); shift setup
+       +22.17 ns; the hops between tiles at least +0.654 ns of hold at the fast corner, and
+       ``fwd_out_ready``'s cone across a hop +1.472 ns of setup at a gate enable
+   * - core skew across the tiles
+     - 0.147 ns slow, 0.092 ns fast
+   * - clock spread between the tiles
+     - clock pins 0.044 ns slow and 0.039 ns fast, chain register means 0.046 ns and
+       0.041 ns, against 0.15 ns
+   * - IR split, current density
+     - tile VSS 0.0516%, top VSS 0.0836%, sum 0.1352%; worst 16.2% of the limit, 15.0% within
+       20 um of the SRAMs
+   * - TopMetal2 spacing, channels, tile utilization
+     - closest wide pair 27.8 um; 19.20 um and no cell; 0.540 at the floorplan and 0.642
+       routed
+   * - scan shift of the top
+     - 18,790 registers in 8 chains (tile chains 708, 709, 709, 709; core 2,452, 2,453, 2,453
+       and 92)
+   * - density
+     - tile 30.05% to 53.12% on its own layers; top windows over the L at least 26.09%
+       (Metal5), the deck's 39 window markers all over the notch
+   * - spares
+     - tile 24 clusters (2.41%), farthest register 139 um; top 84 clusters (2.74%), 193.8 um
+       and 175.4 um in the dense units
+   * - spare pin access
+     - 1,152 of 1,152 tile pins and 4,032 of 4,032 top pins reachable
+   * - stricter antenna reading
+     - 0 markers on both GDS files
+
+``make check-pins-top`` with the final LEF (``PIN_CHECK_LEF=build/top/views/allier_top.lef``)
+found 0 of 186 pins different from release 1.5's.
+
 Release 1.5
 ~~~~~~~~~~~
 

@@ -585,8 +585,8 @@ verification plan (Allier-IIE verification).
      - The columns stand at their published heights, the outline is taken from the frozen
        figures, and ``make check-pins-top`` compares every pin of the top's abstract with a
        table written from release 1.5's hand-off LEF.
-     - ``make check-pins-top`` and ``fault-pins-top`` in CI, and the top's floorplan check
-       (runs 030 and 032)
+     - ``make check-pins-top`` and ``fault-pins-top`` in CI, the top's floorplan check, and
+       ``make check-pins-top`` on the final LEF of run 032 (0 of 186 pins different)
    * - R59
      - medium
      - The arbiters' grant order is not visible at the top's ports and sign-off's bench may not
