@@ -6,7 +6,7 @@ Each release of ``allier_tile`` and ``allier_top`` is named by the commit that b
 views and signs it off. Releases 1.1 and 1.5 are ECOs on a routed top. Their patch, stages
 and sign-off configuration leave the head with the next release, so each is rebuilt from its
 own commit, whose ``make signoff`` first rebuilds the release that it changes and then
-applies the ECO. The head builds release 1.6, which is in progress.
+applies the ECO. The head builds release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +47,12 @@ applies the ECO. The head builds release 1.6, which is in progress.
      - ``STATUS.det_overflow`` by a metal-only ECO on release 1.4's routed top
      - release 1.4's, SIGNOFF PASS
      - OPEN (density windows over the notch)
+   * - 1.6
+     - ``eb5201b``
+     - the tile's forward buffer gated and its outline derived again, the flag in the RTL,
+       both levels laid out again
+     - SIGNOFF PASS
+     - OPEN (density windows over the notch, cell area goal)
 
 Every rebuild below ran at 8 threads in a clean clone and gave every GDS the same byte for
 byte as the layout run that it repeats. GDS files are named by the first 16 digits of their
@@ -306,3 +312,15 @@ clean clone of run 026 repeated:
 * The 12 pixel pins on the notch's edge, which the flow's own router reports as shorts against
   the notch, a fault of its model of a non-rectangular die. Sign-off's routing check, DRC and
   LVS are clean there.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit ``eb5201b``. The tile's forward buffer loads through clock gates of
+eight registers instead of load multiplexers, the tile's outline is derived again from its
+cells at 0.54, release 1.5's flag is in ``rtl/``, and both levels are laid out again, the top
+inside its frozen outline (runs 027 to 032). The tile gives SIGNOFF PASS and ``--release``
+passes. The top is open on the density windows over the notch ('tool:') and on its cell area
+goal, missed by 199 um2. ``make signoff`` on a clean clone rebuilt both levels with every GDS
+the same (tile ``b78b0b76be566c8b``, top ``7d0cc4cb4b1f8215``, run 033). Its open items are in
+the README.
