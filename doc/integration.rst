@@ -65,6 +65,9 @@ top outline (runs 028 to 032). The top's ports, pins, register map and function 
   use any of them.
 * **Register map.** ``STATUS[2]`` (RO / W1C, reset 0) behaves as in release 1.5 (Allier-IIE
   interface, "Register map"), and it is now in the RTL, the netlist and the test patterns.
+* **Hand-off.** ``make handoff`` writes no views of release 1.6, because its manifest requires
+  SIGNOFF PASS at both levels and the top is open on its cell area goal (run 033). The views
+  are in ``build/tile/views`` and ``build/top/views`` after ``make signoff``.
 
 Release 1.5
 -----------
