@@ -156,3 +156,64 @@ $(BREAKDOWN_16_OUT)/forward.rst: scripts/forward_breakdown.py scripts/tile_break
 		--registers $(@D)/registers.tsv --report $(BREAKDOWN_16_RUN)/report.json --top-report $(BREAKDOWN_16_TOP_RUN)/report.json \
 		--hold $(@D)/forward_hold.tsv --hold-cells $(@D)/hold_delays.tsv --ready $(@D)/ready_setup.tsv --loads $(@D)/loads.log \
 		--gate-area 30.8448 --area-spread 3950 --power-margin 0.030 --top-power-margin 0.50 --top-area-goal 890700 --out $@
+
+# FORWARD HOLD BY PART
+# Each forward data branch's hold split into its parts on a release's routed tile and at its
+# tree stage, beside an older release, with the stage at which each hold cell came. The tree
+# stage is timed as the flow timed it, with the constraints of the release's own commit.
+BREAKDOWN_17_OUT ?= build/breakdown_17
+BREAKDOWN_17_LAYOUT ?= build/tile
+BREAKDOWN_17_RUN ?= build/signoff/allier_tile
+BREAKDOWN_17_COMMIT ?= eb5201b
+BREAKDOWN_17_BASE_LAYOUT ?= build/r14/tile
+BREAKDOWN_17_BASE_RUN ?= build/signoff/tile14_release
+BREAKDOWN_17_BASE_COMMIT ?= dd42eee
+BREAKDOWN_17_MARGIN ?= 0.06
+BREAKDOWN_17_RELIEF ?= 0.11
+BREAKDOWN_17_STAGES := 4_cts 5_1_grt 5_2_route 6_final
+BREAKDOWN_17_VIEWS := $(foreach release,new base,$(foreach view,signoff tree,$(BREAKDOWN_17_OUT)/$(release)_$(view).tsv))
+
+.PHONY: breakdown-17
+breakdown-17: $(BREAKDOWN_17_OUT)/forward_hold.rst $(BREAKDOWN_17_OUT)/view_setup.tsv
+
+breakdown_17_layout_new := $(BREAKDOWN_17_LAYOUT)
+breakdown_17_layout_base := $(BREAKDOWN_17_BASE_LAYOUT)
+breakdown_17_run_new := $(BREAKDOWN_17_RUN)
+breakdown_17_run_base := $(BREAKDOWN_17_BASE_RUN)
+breakdown_17_commit_new := $(BREAKDOWN_17_COMMIT)
+breakdown_17_commit_base := $(BREAKDOWN_17_BASE_COMMIT)
+
+$(BREAKDOWN_17_OUT)/%.ok:
+	mkdir -p $(@D)
+	signed=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"]["build/tile/6_final.def"])' \
+		$(breakdown_17_run_$*)/report.json); \
+	[ "$$(sha256sum < $(breakdown_17_layout_$*)/6_final.def | cut -d' ' -f1)" = "$$signed" ] \
+		|| { echo "$(breakdown_17_layout_$*)/6_final.def is not the DEF that $(breakdown_17_run_$*) signed off"; exit 1; }
+	git show $(breakdown_17_commit_$*):constraints/allier_tile_func.sdc > $(@D)/$*_flow.sdc
+	touch $@
+
+$(BREAKDOWN_17_OUT)/%_signoff.tsv: scripts/forward_hold_parts.tcl $(BREAKDOWN_17_OUT)/%.ok
+	env PARTS_CORNERS=one PARTS_LAYOUT=$(breakdown_17_layout_$*)/6_final.def \
+		PARTS_SPEF=$(breakdown_17_run_$*)/parasitics/fast_1p32V_m40C.spef \
+		PARTS_SDC=$(breakdown_17_run_$*)/timing/func/fast_1p32V_m40C/effective.sdc PARTS_OUT=$@ \
+		$(OPENROAD) -no_splash -exit $< > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+
+$(BREAKDOWN_17_OUT)/%_tree.tsv: scripts/forward_hold_parts.tcl $(BREAKDOWN_17_OUT)/%.ok
+	$(call route,PARTS_CORNERS=flow PARTS_ESTIMATE=-placement PARTS_LAYOUT=$(breakdown_17_layout_$*)/4_cts.odb \
+		PARTS_SDC=$(@D)/$*_flow.sdc PARTS_OUT=$@,$<,$(@:.tsv=.log))
+
+$(BREAKDOWN_17_OUT)/names_%.tsv: scripts/hold_cell_names.tcl $(BREAKDOWN_17_OUT)/new.ok
+	$(call route,NAMES_LAYOUT=$(BREAKDOWN_17_LAYOUT)/$*.odb NAMES_OUT=$@,$<,$(@:.tsv=.log))
+
+$(BREAKDOWN_17_OUT)/forward_hold.rst: scripts/forward_hold_report.py $(BREAKDOWN_17_VIEWS) \
+		$(foreach stage,$(BREAKDOWN_17_STAGES),$(BREAKDOWN_17_OUT)/names_$(stage).tsv)
+	$(PYTHON) $< --view "new, sign-off" $(@D)/new_signoff.tsv --view "new, tree stage" $(@D)/new_tree.tsv \
+		--view "base, sign-off" $(@D)/base_signoff.tsv --view "base, tree stage" $(@D)/base_tree.tsv \
+		--stages tree $(@D)/names_4_cts.tsv --stages "global route" $(@D)/names_5_1_grt.tsv \
+		--stages "detailed route" $(@D)/names_5_2_route.tsv --stages final $(@D)/names_6_final.tsv \
+		--margin $(BREAKDOWN_17_MARGIN) --relief $(BREAKDOWN_17_RELIEF) --out $@
+
+$(BREAKDOWN_17_OUT)/view_setup.tsv: scripts/view_input_setup.py $(BREAKDOWN_17_OUT)/new.ok $(BREAKDOWN_17_OUT)/base.ok
+	$(PYTHON) $< --view base $(BREAKDOWN_17_BASE_LAYOUT)/views/allier_tile_slow_1p08V_125C.lib \
+		--view new $(BREAKDOWN_17_LAYOUT)/views/allier_tile_slow_1p08V_125C.lib > $@
+	cat $@

@@ -45,3 +45,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 032,tile,release 1.6 tile with the forward buffer gated and the outline derived again (SIGNOFF PASS),0.192,0.000,0.074,0,0,289246
 032,top,release 1.6 top inside the frozen outline on the new tile views (OPEN: density windows over the notch and the cell area goal by 199 um2),0.332,0.000,0.088,1,12,890899
 033,both,release 1.6 (clean clone of eb5201b; tile PASS and --release; top OPEN: density windows over the notch and the cell area goal),0.332,0.000,0.088,1,12,890899
+034,tile,breakdown of the forward data branches' hold on release 1.6's routed tile (no layout),n/a,n/a,0.075,n/a,n/a,289246
