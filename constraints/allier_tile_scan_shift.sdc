@@ -18,9 +18,18 @@ set_load 0.020 [get_ports {cp_req_valid[*] cp_req_bank[*] cp_req_addr[*]}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# HOLD BOUND OF THE CHAIN AND SCAN INPUTS
+# Hold binds at the fast corner, where the top's clock paths are shorter, so its early bound
+# is smaller. Sign-off names the corner of each session. The layout flow loads both corners
+# in one session and takes the fast bound, which sign-off checks the slow corner against.
+set chain_hold_bound -0.29
+if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE ne "fast"} {
+  set chain_hold_bound -0.40
+}
+
 # SCAN CHAIN
 set_input_delay {*}$outside -max 36.08 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -0.40 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $chain_hold_bound [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 37.48 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.00 [get_ports {scan_out[*]}]
 
@@ -29,7 +38,7 @@ set_output_delay {*}$outside -min 0.00 [get_ports {scan_out[*]}]
 set chain_inputs [get_ports {fwd_in_valid fwd_in_kind fwd_in_data[*] fwd_out_ready ret_in_valid ret_in_data[*] ret_out_ready}]
 set chain_outputs [get_ports {fwd_in_ready fwd_out_valid fwd_out_kind fwd_out_data[*] ret_in_ready ret_out_valid ret_out_data[*]}]
 set_input_delay {*}$outside -max 36.08 $chain_inputs
-set_input_delay {*}$outside -min -0.40 $chain_inputs
+set_input_delay {*}$outside -min $chain_hold_bound $chain_inputs
 set_output_delay {*}$outside -max 37.48 $chain_outputs
 set_output_delay {*}$outside -min 0.00 $chain_outputs
 

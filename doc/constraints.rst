@@ -72,7 +72,8 @@ be repaired inside the tile. The early input bound assumes that the data can lea
 neighbour at its own mean clock edge (no credit for its clock-to-output time or the channel)
 and that the capturing tile is clocked late by the whole margin between tiles. That margin is
 derived in "Chain and scan input window" below. It gives an input delay ``-min`` of
--0.40 ns, and the tile's own check adds its 0.05 ns of hold uncertainty on top.
+-0.29 ns at the fast corner and -0.40 ns at the slow one, and the tile's own check adds its
+0.05 ns of hold uncertainty on top.
 
 The output ``-min`` is 0, so the tile only has to change an output after its own mean clock
 edge, which any flop does.
@@ -175,8 +176,10 @@ the window is the part between the tiles:
   the top's clock port to a tile's clock pin as unshared, as a tree rebuilt by an integrator
   could make it, that path is at most 1.29 ns at the slow corner and 0.57 ns at the fast one in
   release 1.3, so ``V`` is 0.13 ns and 0.06 ns. In release 1.3's tree the tiles share all but
-  the last one or two buffers (0.21 to 0.45 ns). We keep the earlier allowance of 0.20 ns,
-  which covers an unshared path of 2.0 ns at the slow corner.
+  the last one or two buffers (0.21 to 0.45 ns). We allow an unshared path of 2.0 ns at the
+  slow corner, which is 0.88 ns at the fast one by release 1.3's ratio (0.57 / 1.29), so
+  ``V`` is taken as 0.20 ns slow and 0.09 ns fast. Release 1.6's top has 0.56 ns from its
+  clock port to tile 0's clock pin at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +187,10 @@ the window is the part between the tiles:
    * - part of the early bound
      - needed, slow
      - needed, fast
-     - taken
+     - taken, slow
+     - taken, fast
    * - bound between tiles ``B``
+     - 0.15 ns
      - 0.15 ns
      - 0.15 ns
      - 0.15 ns
@@ -193,20 +198,35 @@ the window is the part between the tiles:
      - 0.05 ns
      - 0.05 ns
      - 0.05 ns
+     - 0.05 ns
    * - variation ``V``
      - 0.13 ns
      - 0.06 ns
      - 0.20 ns
+     - 0.09 ns
    * - input ``-min``
      - -0.33 ns
      - -0.26 ns
      - -0.40 ns
+     - -0.29 ns
 
-The window leaves 0.07 ns at the slow corner and 0.14 ns at the fast one, where hold binds.
-Of each side's share at hold, the launching tile gives its output no earlier than its mean
-edge (``-min`` 0, plus its own 0.05 ns of uncertainty), and the capturing tile takes the
-0.40 ns. At setup the launching tile gives 2.30 ns and the capturing one 3.70 ns, at both
-corners, and the hop closes with 0.68 ns to spare against 7.30 ns at the slow corner.
+The SDC takes each corner's bound. Sign-off names the corner of its session, and the layout
+flow, which loads both corners in one session, takes the fast one. Hold binds at the fast
+corner, where each input path needs its delay cells, while at the slow corner those cells
+take about 2.7 times as long. Until release 1.6 the slow corner's -0.40 ns was used at both,
+and run 034 found that 0.11 ns of every forward branch's hold delay came from it. At setup
+the launching tile gives 2.30 ns and the capturing one 3.70 ns, at both corners, and the hop
+closes with 0.68 ns to spare against 7.30 ns at the slow corner.
+
+The launching side's share at hold is the same for every input. A tile gives its outputs no
+earlier than its mean edge (``-min`` 0, plus its own 0.05 ns of uncertainty). Tile 0's
+forward inputs come from the scheduler's forward registers at the top (``fwd_data``,
+``fwd_kind``, ``fwd_valid``), which sit behind the scheduler's forward clock gate and drive
+the pins through no logic. Their clock-to-output time is not counted, and their clock must
+not arrive more than ``B`` before tile 0's mean. ``check-tile-spread`` measures every
+register at the top that launches a tile's chain or scan input against that tile's mean, at
+both corners and in both modes. In release 1.6 the scheduler's forward registers were 0.03 ns
+ahead of tile 0's mean at the fast corner.
 
 Release 1.3 used 0.60 ns for ``B``, the specification's skew ceiling for the whole core, so
 its bound was -0.85 ns. Hold at the fast corner then asked each input path for about 0.83 ns
@@ -240,13 +260,13 @@ Delays count from the mean clock arrival, and each port has the driver and load 
      - load
    * - ``fwd_*``, ``ret_*``
      - func
-     - -0.40 / 3.38 ns
+     - -0.29 (slow: -0.40) / 3.38 ns
      - 0 / 4.78 ns
      - ``sg13g2_buf_4``
      - 10 fF
    * - ``scan_in``, ``scan_out``
      - func
-     - -0.40 / 3.38 ns
+     - -0.29 (slow: -0.40) / 3.38 ns
      - 0 / 4.78 ns
      - ``sg13g2_buf_4``
      - 10 fF
@@ -270,7 +290,7 @@ Delays count from the mean clock arrival, and each port has the driver and load 
      - 
    * - ``fwd_*``, ``ret_*``, ``scan_in``, ``scan_out``
      - scan_shift
-     - -0.40 / 36.08 ns
+     - -0.29 (slow: -0.40) / 36.08 ns
      - 0 / 37.48 ns
      - ``sg13g2_buf_4``
      - 10 fF

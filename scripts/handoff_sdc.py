@@ -67,6 +67,8 @@ def translate(path, arrivals):
     used = set()
     out = []
     inside_if = False
+    skipping = False
+    numbers = {}
     for number, text in statements(path):
         where = f"{path}, line {number}"
         line = text.strip()
@@ -85,6 +87,16 @@ def translate(path, arrivals):
         if re.fullmatch(r"if \{!\[info exists ::scan_enable_free\]\} \{", line):
             inside_if = True
             continue
+        # The hand-off's -min delays are the hold corner's, so a bound kept for the other
+        # corners is left out.
+        if re.fullmatch(r'if \{\[info exists ::SIGNOFF_ROLE\] && \$::SIGNOFF_ROLE ne "fast"\} \{', line):
+            skipping = True
+            continue
+        if line == "}" and skipping:
+            skipping = False
+            continue
+        if skipping:
+            continue
         if line == "}" and inside_if:
             inside_if = False
             continue
@@ -93,6 +105,10 @@ def translate(path, arrivals):
         match = re.fullmatch(r"set (\w+) \[at_mean_arrival (\w+)\]", line)
         if match:
             reference = match.group(2)
+            continue
+        match = re.fullmatch(r"set (\w+) (-?\d+(?:\.\d+)?)", line)
+        if match:
+            numbers[match.group(1)] = float(match.group(2))
             continue
         match = re.fullmatch(r"set (\w+) (\[get_ports \{[^{}]*\}\])", line)
         if match:
@@ -107,9 +123,15 @@ def translate(path, arrivals):
             return re.sub(r"\$(\w+)", value, words)
 
         # PORT DELAYS
-        match = re.fullmatch(r"(set_input_delay|set_output_delay) \{\*\}\$outside((?: -(?:max|min))?) (-?\d+(?:\.\d+)?) (.+)", line)
+        match = re.fullmatch(r"(set_input_delay|set_output_delay) \{\*\}\$outside((?: -(?:max|min))?) (-?\d+(?:\.\d+)?|\$\w+) (.+)", line)
         if match:
-            command, bound, delay, targets = match.group(1), match.group(2).strip(), float(match.group(3)), expand(match.group(4))
+            command, bound, targets = match.group(1), match.group(2).strip(), expand(match.group(4))
+            if match.group(3).startswith("$"):
+                if match.group(3)[1:] not in numbers:
+                    raise SdcError(f"{where}: unknown variable {match.group(3)}")
+                delay = numbers[match.group(3)[1:]]
+            else:
+                delay = float(match.group(3))
             if reference is None:
                 raise SdcError(f"{where}: a port delay before any at_mean_arrival")
             if set(derates) != {"early", "late"}:
@@ -135,7 +157,7 @@ def translate(path, arrivals):
             out.append(expand(line))
             continue
         raise SdcError(f"{where}: cannot translate: {line}")
-    if inside_if:
+    if inside_if or skipping:
         raise SdcError(f"{path}: an if block is not closed")
     while out and not out[-1]:
         out.pop()

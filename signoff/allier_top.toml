@@ -8,17 +8,17 @@ synth = "build/top/synth.v"
 def = "build/top/6_final.def"
 gds = "build/top/6_final.gds"
 
-# RELEASE 1.6 GOALS
-# Derived in run 028 before the first layout run: release 1.4's power less four tiles' saving
-# plus release 1.4's margin for the relayout. The area goal stays, because the tiles are macros
-# here. The fast-corner hold goal is release 1.1's margin.
+# RELEASE 1.7 GOALS
+# Derived in run 034: area and power no higher than release 1.6's goal and figure, with the
+# hold cells that tile 0's inputs may need at the top counted in the area. The fast-corner
+# hold goal is release 1.1's margin.
 [[goal]]
 figure = "cell_area_um2"
 max = 890700
 
 [[goal]]
 figure = "power_mw"
-max = 64.10
+max = 62.44
 
 [[goal]]
 figure = "hold_slack_ns"
