@@ -12,6 +12,12 @@ from pathlib import Path
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 MODES = ("func", "scan_shift")
 
+# The top may be handed off from an open sign-off when every open item is a fault of the
+# sign-off command ('tool:') or a goal missed after three attempts, given in the form
+# "Three attempts: (1) ... (2) ... (3) ...". The tile must pass.
+OPEN_LEVELS = ("allier_top",)
+ATTEMPTS_MARK = "Three attempts:"
+
 
 class ManifestError(Exception):
     pass
@@ -120,12 +126,106 @@ def read_run(folder):
     return data, digest(report)
 
 
+def attempts_named(reason):
+    """Number of attempts enumerated as (1), (2), ... after the mark, counted up to the first
+    gap in the numbering, and each with some text of its own."""
+    if ATTEMPTS_MARK not in reason:
+        return None
+    tail = reason.split(ATTEMPTS_MARK, 1)[1]
+    parts = re.split(r"\((\d+)\)", tail)
+    count = 0
+    for number, body in zip(parts[1::2], parts[2::2]):
+        if int(number) != count + 1 or not re.sub(r"\band\b|[\s,;.]", "", body):
+            break
+        count += 1
+    return count
+
+
+def open_items(run):
+    """Check, item and pending reason of every item that did not pass, and the open checks
+    that name no such item."""
+    checks = run.get("checks")
+    if not isinstance(checks, dict) or not checks:
+        raise ManifestError(f"sign-off run of {run['name']}: no checks in its report")
+    items, unnamed = [], []
+    for check, result in checks.items():
+        failed = [item for item in result.get("items", []) if item.get("status") != "pass"]
+        for item in failed:
+            reason = " ".join(str(item.get("pending", "")).split())
+            items.append((check, item.get("name", "?"), item.get("status", "?"), reason))
+        if result.get("status") not in ("pass", "n/a") and not failed:
+            unnamed.append((check, result.get("status", "?")))
+    return items, unnamed
+
+
+def judge_verdict(name, run, run_folder, run_name):
+    """Head lines and problems of one level's sign-off verdict."""
+    problems = []
+    if run["name"] != run_name:
+        problems.append(f"{run_folder} is the sign-off run of {run['name']}, not of {run_name}")
+    verdict = run["verdict"]
+    if verdict == "PASS":
+        return [], problems
+    if verdict != "OPEN" or name not in OPEN_LEVELS:
+        must = "not PASS" if name not in OPEN_LEVELS else "neither PASS nor OPEN on accepted items"
+        problems.append(f"{name}: the sign-off run {run_folder} gave SIGNOFF {verdict}, {must}")
+        return [], problems
+
+    items, unnamed = open_items(run)
+    for check, status in unnamed:
+        problems.append(f"{name}: check {check} is {status} and names no open item")
+    if run.get("not_run"):
+        problems.append(f"{name}: checks not run: {', '.join(map(str, run['not_run']))}")
+    if not items:
+        problems.append(f"{name}: SIGNOFF OPEN with no open item")
+    head = [f"# {name}: {len(items)} open items, which hand-off accepts only as faults of sign-off ('tool:') "
+            f"or as goals missed after three attempts"]
+    for check, item, status, reason in items:
+        where = f"{name}: {check}/{item} ({status})"
+        attempts = attempts_named(reason)
+        if not reason:
+            problems.append(f"{where}: no pending reason")
+        elif reason.startswith("tool:"):
+            pass
+        elif attempts is None:
+            problems.append(f"{where}: pending reason neither starts with 'tool:' nor names three attempts "
+                            f"as '{ATTEMPTS_MARK} (1) ... (2) ... (3) ...': {reason[:100]}")
+        elif attempts < 3:
+            problems.append(f"{where}: pending reason names {attempts} of its three attempts in the form "
+                            f"'(1) ... (2) ... (3) ...': {reason[reason.index(ATTEMPTS_MARK):][:100]}")
+        elif check != "goals":
+            problems.append(f"{where}: three attempts stand only for a goal, not for an item of {check}")
+        head.append(f"# {name}: open {check}/{item}: {reason or 'no pending reason'}")
+    return head, problems
+
+
+def check_verdicts(levels, run_names):
+    """The verdict rule alone, on sign-off reports without layouts or views."""
+    problems = []
+    for name, run_folder in levels:
+        try:
+            run, report_digest = read_run(run_folder)
+            print(f"# {name}: sign-off run {run_folder} (report.json sha256 {report_digest[:16]}), SIGNOFF {run['verdict']}")
+            head, found = judge_verdict(name, run, run_folder, run_names.get(name, name))
+        except (ManifestError, OSError, ValueError) as error:
+            head, found = [], [str(error)]
+        for line in head:
+            print(line)
+        problems += found
+    for problem in problems:
+        print(f"problem: {problem}")
+    print(f"HANDOFF VERDICT {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="List every hand-off file with its level, corner or mode, and the sign-off run "
                                                  "that passed its layout.")
-    parser.add_argument("--handoff", required=True, help="folder with one subfolder per level")
-    parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "RUN", "DEF"),
+    parser.add_argument("--handoff", help="folder with one subfolder per level")
+    parser.add_argument("--level", nargs=3, action="append", default=[], metavar=("NAME", "RUN", "DEF"),
                         help="a level, its sign-off run folder, and the DEF that its views were written from")
+    parser.add_argument("--verdict", nargs=2, action="append", default=[], metavar=("NAME", "RUN"),
+                        help="judge only the verdict of a level's sign-off run, and write no manifest")
     parser.add_argument("--source", action="append", default=[], metavar="FILE=SOURCE",
                         help="a hand-off file written from a file that sign-off read, such as an SDC from the constraints")
     parser.add_argument("--note", action="append", default=[], help="a line for the manifest's head, such as a check's setting")
@@ -133,11 +233,18 @@ def main():
                         help="the configuration name of a level's sign-off run where it is not the level's, as for an ECO")
     parser.add_argument("--used", action="append", default=[], metavar="LEVEL=FILE",
                         help="the spares that an ECO of the level used, marked in its spare list")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
     args = parser.parse_args()
 
-    sources = dict(item.split("=", 1) for item in args.source)
     run_names = dict(item.split("=", 1) for item in args.run_name)
+    if args.verdict:
+        if args.level:
+            parser.error("--verdict and --level exclude each other")
+        return check_verdicts(args.verdict, run_names)
+    if not (args.handoff and args.out and args.level):
+        parser.error("a manifest needs --handoff, --out and at least one --level")
+
+    sources = dict(item.split("=", 1) for item in args.source)
     used_lists = dict(item.split("=", 1) for item in args.used)
     rows, problems = [], []
     try:
@@ -148,13 +255,12 @@ def main():
         header += [f"# {note}" for note in args.note]
         for name, run_folder, def_file in args.level:
             run, report_digest = read_run(run_folder)
-            if run["name"] != run_names.get(name, name):
-                problems.append(f"{run_folder} is the sign-off run of {run['name']}, not of {run_names.get(name, name)}")
             read = {value: path for path, value in run["inputs"].items()}
             header.append(f"# {name}: sign-off run {run_folder} (report.json sha256 {report_digest[:16]}), "
                           f"SIGNOFF {run['verdict']}, signoff {run.get('version', 'version not given')}")
-            if run["verdict"] != "PASS":
-                problems.append(f"{name}: the sign-off run {run_folder} gave SIGNOFF {run['verdict']}, not PASS")
+            verdict_head, verdict_problems = judge_verdict(name, run, run_folder, run_names.get(name, name))
+            header += verdict_head
+            problems += verdict_problems
             def_digest = digest(def_file)
             if def_digest not in read:
                 problems.append(f"{name}: sign-off did not read {def_file}, which the views were written from")
