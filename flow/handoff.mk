@@ -101,6 +101,43 @@ $(TOP)/floorplan_abstract/allier_top.lef: $(TOP)/2_3_pdn.def flow/top/abstract.t
 	mkdir -p $(@D) $(TOP)/logs
 	$(call route,$(TOP_ENV) VIEWS_DIR=$(@D) ABSTRACT_DEF=$<,flow/top/abstract.tcl,$(TOP)/logs/floorplan_abstract.log)
 
+# PLANTED VERDICTS
+# The manifest's verdict rule on small planted reports, without layouts. An open tile, a top
+# whose goal row names one attempt, a top with an open item and no reason, and a failed top
+# must each be refused for the planted item alone, and a passing tile with a top open on
+# 'tool:' rows and a goal with three attempts must be accepted.
+FAULT_HANDOFF_VERDICT ?= build/faults/handoff_verdict
+FAULT_VERDICT_CASES := pass-tile open-tile open-top one-attempt-top no-reason-top fail-top
+FAULT_VERDICT_OPEN_TILE := allier_tile: the sign-off run .* gave SIGNOFF OPEN, not PASS$$
+FAULT_VERDICT_ONE_ATTEMPT := allier_top: goals/cell_area_um2 (fail): pending reason names 1 of its three attempts
+FAULT_VERDICT_NO_REASON := allier_top: goals/cell_area_um2 (fail): no pending reason$$
+FAULT_VERDICT_FAIL_TOP := allier_top: the sign-off run .* gave SIGNOFF FAIL
+
+# $(call verdict_refused,CASE,LEVEL,PROBLEM)
+verdict_refused = log=$(FAULT_HANDOFF_VERDICT)/$(1).log; \
+	if $(PYTHON) scripts/handoff_manifest.py --verdict $(2) $(FAULT_HANDOFF_VERDICT)/$(1) > $$log; then \
+		cat $$log; echo "$@: the planted $(1) report was accepted" >&2; exit 1; fi; \
+	cat $$log; \
+	[ "$$(grep -c '^problem: ' $$log)" = 1 ] && grep -q '^problem: $(3)' $$log \
+		|| { echo "$@: the planted $(1) report was not refused for its planted item alone" >&2; exit 1; }
+
+.PHONY: fault-handoff-verdict
+fault-handoff-verdict: scripts/handoff_manifest.py scripts/plant_signoff_report.py
+	rm -rf $(FAULT_HANDOFF_VERDICT)
+	for case in $(FAULT_VERDICT_CASES); do \
+		$(PYTHON) scripts/plant_signoff_report.py --case $$case --out $(FAULT_HANDOFF_VERDICT)/$$case; done
+	@$(call verdict_refused,open-tile,allier_tile,$(FAULT_VERDICT_OPEN_TILE))
+	@$(call verdict_refused,one-attempt-top,allier_top,$(FAULT_VERDICT_ONE_ATTEMPT))
+	@$(call verdict_refused,no-reason-top,allier_top,$(FAULT_VERDICT_NO_REASON))
+	@$(call verdict_refused,fail-top,allier_top,$(FAULT_VERDICT_FAIL_TOP))
+	@log=$(FAULT_HANDOFF_VERDICT)/open-top.log; \
+	$(PYTHON) scripts/handoff_manifest.py --verdict allier_tile $(FAULT_HANDOFF_VERDICT)/pass-tile \
+		--verdict allier_top $(FAULT_HANDOFF_VERDICT)/open-top > $$log || { cat $$log; echo "$@: the well-formed open top was refused" >&2; exit 1; }; \
+	cat $$log; \
+	grep -q '^# allier_top: open goals/cell_area_um2: .*Three attempts: (1) ' $$log && grep -q '^# allier_top: open drc/rule/AFil.g2: tool: ' $$log \
+		|| { echo "$@: the accepted top's open items are not named" >&2; exit 1; }
+	@echo "$@: the open tile, the goal with one attempt, the item without a reason and the failed top were refused, and the open top with three attempts accepted"
+
 # PINS AGAINST THE RELEASE
 # Every pin of the top, supplies included, must keep the name, direction, layer and
 # rectangles of release 1.5's hand-off, on which the SoC's floorplan is built. CI checks the
