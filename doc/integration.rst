@@ -65,9 +65,11 @@ top outline (runs 028 to 032). The top's ports, pins, register map and function 
   use any of them.
 * **Register map.** ``STATUS[2]`` (RO / W1C, reset 0) behaves as in release 1.5 (Allier-IIE
   interface, "Register map"), and it is now in the RTL, the netlist and the test patterns.
-* **Hand-off.** ``make handoff`` writes no views of release 1.6, because its manifest requires
-  SIGNOFF PASS at both levels and the top is open on its cell area goal (run 033). The views
-  are in ``build/tile/views`` and ``build/top/views`` after ``make signoff``.
+* **Hand-off.** ``make handoff`` writes no views of release 1.6. Run 033's sign-off report of
+  the top gives the cell area goal's three attempts in prose, and the manifest accepts an open
+  goal only with its attempts numbered (Hand-off views, below). The row in ``tb/pending`` now
+  numbers them, so the top's next sign-off run carries the form. The views are in
+  ``build/tile/views`` and ``build/top/views`` after ``make signoff``.
 
 Release 1.5
 -----------
@@ -714,9 +716,31 @@ count the clock pin's driver into every arc.
 
 The manifest lists every file with its level, view, corner or mode, size and sha256, and the
 sign-off run of its level with that run's verdict from its ``report.json``. It fails when a
-report is missing, when a verdict is not PASS, when sign-off did not read the GDS, the DEF
-that the views came from or the constraints behind an SDC, when a Liberty view's voltage and
-temperature are not its corner's, or when a view is missing.
+report is missing, when a verdict is not PASS or an OPEN that the rule below accepts, when
+sign-off did not read the GDS, the DEF that the views came from or the constraints behind an
+SDC, when a Liberty view's voltage and temperature are not its corner's, or when a view is
+missing.
+
+The tile must give SIGNOFF PASS. The top may also be handed off from SIGNOFF OPEN, because the
+specification lets hand-off go on from the best routed database when an item is a fault of
+the sign-off command or a goal that three attempts have missed. Every item of the report that
+did not pass must then carry a pending reason, copied by sign-off from ``tb/pending``, in one
+of two forms:
+
+* A fault of the sign-off command starts with ``tool:``.
+* A goal missed after three attempts is an item of the goals check whose reason contains
+  ``Three attempts:`` followed by the attempts numbered ``(1)``, ``(2)`` and ``(3)``, each with
+  text of its own, such as ``Three attempts: (1) power recovery at global route, (2) ..., and
+  (3) ...``.
+
+An item with no reason, a reason of any other form, a goal row that numbers fewer than three
+attempts, an open check that names no item and a report that lists checks not run are
+refused. The manifest's head gives each level's verdict and every open item with its check, item name and reason.
+``scripts/handoff_manifest.py --verdict NAME RUN`` applies this rule to a sign-off run alone,
+without layouts or views. ``make fault-handoff-verdict``, which CI runs, plants small reports
+and must see an open tile, a goal row with one attempt, an item without a reason and a failed
+top each refused for that item alone, and a top open on ``tool:`` rows and a goal with three
+numbered attempts accepted.
 
 Checks
 ~~~~~~
