@@ -8,11 +8,14 @@
 #   - a property proves by k-induction that the gated buffer shows release 1.4's in_ready and
 #     out_valid in every cycle and release 1.4's head whenever out_valid is high.
 # With the head masked, both tiles are the same logic around two buffers whose masked outputs
-# agree, so the tiles agree at their ports from the first reset on.
-# TILE_PROOF_RTL and TILE_PROOF point both at an altered copy of the RTL, which is how the
-# planted faults run.
+# agree, so the tiles agree at their ports from the first reset on. The property's model of
+# release 1.4's buffer is proved equal to allier_chain_buffer at the tile's width in a step of
+# its own.
+# TILE_PROOF_RTL, TILE_PROOF_CHECKER and TILE_PROOF point at altered copies of the RTL and of
+# the property's checker, which is how the planted faults run.
 TILE_GOLDEN_DIR ?= golden/release_1.5
 TILE_PROOF_RTL ?= rtl
+TILE_PROOF_CHECKER ?= proofs/allier_tile_fwd_buffer_check.sv
 TILE_PROOF ?= build/tile_proof
 
 $(TILE_PROOF)/%: THREADS = 4
@@ -34,7 +37,7 @@ TILE_PROPERTY_DEPTH := 12
 .PHONY: tile-proof
 tile-proof:
 	@failed=""; \
-	for part in rtl reads property; do \
+	for part in rtl reads property model; do \
 		echo "== tile proof $$part"; \
 		case $$part in \
 		reads) targets="$(TILE_PROOF)/reads_1.6/proved $(TILE_PROOF)/reads_1.4/proved";; \
@@ -52,6 +55,8 @@ tile-proof:
 	printf '%-12s %-16s %s\n' property \
 		"$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $(TILE_PROOF)/property/sby.log 2>/dev/null | grep . || echo none)" \
 		"$$(cat $(TILE_PROOF)/property/seconds 2>/dev/null || true)"; \
+	printf '%-12s %-16s %s\n' model "$$(cat $(TILE_PROOF)/model/verdict 2>/dev/null || echo none)" \
+		"$$(cat $(TILE_PROOF)/model/seconds 2>/dev/null || true)"; \
 	[ -z "$$failed" ] || { echo "tile proof failed:$$failed"; exit 1; }
 
 # SYNTHESIS
@@ -130,14 +135,50 @@ $(TILE_PROOF)/reads_1.4/proved: $(TILE_GOLDEN) $(TILE_PROOF)/masked_1.4/allier_t
 	touch $@
 
 # FORWARD BUFFER AGAINST RELEASE 1.4
-$(TILE_PROOF)/property/proved: $(TILE_CANDIDATE) proofs/allier_tile_fwd_buffer_check.sv proofs/allier_tile_fwd_buffer_wide.sv \
+$(TILE_PROOF)/property/proved: $(TILE_CANDIDATE) $(TILE_PROOF_CHECKER) proofs/allier_tile_fwd_buffer_wide.sv \
 		proofs/allier_clock_steps.v $(TILE_MODELS) $(TILE_PROOF_TOOLS)
 	rm -f $@
 	mkdir -p $(@D) && date +%s > $(@D).start
 	$(call prove_properties,allier_tile_fwd_buffer_wide,proofs/allier_clock_steps.v,$(addprefix $(TILE_PROOF_RTL)/,allier_pkg.sv \
 		allier_clock_gate.sv allier_tile_fwd_buffer.sv) $(TILE_MODELS) proofs/allier_tile_fwd_buffer_wide.sv \
-		proofs/allier_tile_fwd_buffer_check.sv,$(@D),$(TILE_PROPERTY_DEPTH),u_fwd_buffer.u_check)
+		$(TILE_PROOF_CHECKER),$(@D),$(TILE_PROPERTY_DEPTH),u_fwd_buffer.u_check)
 	echo $$(( $$(date +%s) - $$(cat $(@D).start) )) > $(@D)/seconds
+	touch $@
+
+# MODEL OF RELEASE 1.4'S BUFFER
+# The checker's registers are proved equal to allier_chain_buffer of release 1.4 by register
+# correspondence, both at the tile's width with the same ports. When the induction step fails,
+# a search from a reset in the first step looks for an output that differs within
+# TILE_MODEL_DEPTH steps (two a clock cycle). Only PROVED passes.
+TILE_MODEL_DEPTH := 12
+TILE_MODEL_FILES := $(filter %/allier_pkg.sv %/allier_chain_buffer.sv,$(TILE_GOLDEN)) \
+	$(TILE_PROOF_RTL)/allier_tile_fwd_buffer.sv $(TILE_PROOF_CHECKER) proofs/allier_tile_fwd_model_wide.sv
+
+$(TILE_PROOF)/model/proved: $(TILE_MODEL_FILES) proofs/allier_clock_steps.v proofs/allier_tile_fwd_model.tcl $(TILE_PROOF_TOOLS)
+	rm -rf $(@D) && mkdir -p $(@D) && date +%s > $(@D).start
+	if MODEL_DIR=$(@D) MODEL_FILES="$(TILE_MODEL_FILES)" yosys -q -l $(@D)/proof.log -c proofs/allier_tile_fwd_model.tcl \
+		> /dev/null 2>&1 && grep -q "Equivalence successfully proven" $(@D)/proof.log; then \
+		echo PROVED > $(@D)/verdict; \
+	elif grep -q "unproven \$$equiv cells in 'equiv_status -assert'" $(@D)/proof.log; then \
+		yosys -q -l $(@D)/search.log -p "read_rtlil $(@D)/copies.il; hierarchy -top miter; \
+			sat -tempinduct -tempinduct-baseonly -prove-asserts -set-init-zero -set-at 1 in_rst_n 0 \
+			-maxsteps $(TILE_MODEL_DEPTH) -dump_vcd $(@D)/trace.vcd miter" > /dev/null 2>&1 || true; \
+		if grep -q "model found for base case: FAIL" $(@D)/search.log; then echo COUNTEREXAMPLE > $(@D)/verdict; \
+		elif grep -q "proved base case for $(TILE_MODEL_DEPTH) steps: SUCCESS" $(@D)/search.log; then echo UNPROVED > $(@D)/verdict; \
+		else echo ERROR > $(@D)/verdict; fi; \
+	else \
+		echo ERROR > $(@D)/verdict; \
+	fi
+	echo $$(( $$(date +%s) - $$(cat $(@D).start) )) > $(@D)/seconds
+	@verdict=$$(cat $(@D)/verdict); \
+	case $$verdict in \
+	PROVED) grep -h -A1 "^Found [0-9]* \$$equiv cells in pairs" $(@D)/proof.log;; \
+	ERROR) grep -h "ERROR" $(@D)/proof.log | tail -3; [ ! -f $(@D)/search.log ] || tail -5 $(@D)/search.log;; \
+	*) grep -h "^Found a total of" $(@D)/proof.log; \
+		[ $$verdict != COUNTEREXAMPLE ] || echo "outputs differ at step $$(grep -c 'Setting up time step' $(@D)/search.log) of the search, rst_n low at step 1 ($(@D)/trace.vcd)";; \
+	esac; \
+	echo "$(@D): $$verdict"; \
+	[ $$verdict = PROVED ]
 	touch $@
 
 # PLANTED FAULTS
