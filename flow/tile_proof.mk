@@ -182,13 +182,15 @@ $(TILE_PROOF)/model/proved: $(TILE_MODEL_FILES) proofs/allier_clock_steps.v proo
 	touch $@
 
 # PLANTED FAULTS
-# Each script in tests/faults/ named below edits a copy of the RTL, and every check listed for
-# it must then fail by its verdict: the property with a counterexample, the search of the
-# release proof (which gives no answer on the released RTL within its budget) with a difference
-# (NOT-EQUIVALENT) in the tile's ports, the masked-read proof with a trace from the search.
+# Each script in tests/faults/ named below edits a copy of the RTL or of the property's
+# checker, and every check listed for it must then fail by its verdict: the property with a
+# counterexample, the search of the release proof (which gives no answer on the released RTL
+# within its budget) with a difference (NOT-EQUIVALENT) in the tile's ports, the masked-read
+# proof and the model proof each with a trace from its search.
 TILE_FAULT_CHECKS_fwd_skid_gate := property release
 TILE_FAULT_CHECKS_fwd_out_gate := property release
 TILE_FAULT_CHECKS_fwd_head_read := reads
+TILE_FAULT_CHECKS_fwd_model_out_load := model
 TILE_FAULTS := $(sort $(patsubst TILE_FAULT_CHECKS_%,%,$(filter TILE_FAULT_CHECKS_%,$(.VARIABLES))))
 TILE_FAULT_DIR ?= build/faults/tile
 
@@ -208,30 +210,40 @@ $(TILE_PROOF)/release/compared: $(TILE_PROOF)/synth_1.6/allier_tile.v $(TILE_GOL
 	touch $@
 
 $(TILE_FAULT_DIR)/%/caught: tests/faults/%.sh $(TILE_CANDIDATE) $(TILE_GOLDEN) $(TILE_PROOF_SDC) $(TILE_PROOF_TOOLS) \
-		proofs/allier_tile_fwd_buffer_check.sv proofs/allier_tile_fwd_buffer_wide.sv proofs/allier_tile_reads.tcl
-	rm -rf $(@D) && mkdir -p $(@D)
+		$(TILE_PROOF_CHECKER) proofs/allier_tile_fwd_buffer_wide.sv proofs/allier_tile_reads.tcl \
+		proofs/allier_tile_fwd_model_wide.sv proofs/allier_tile_fwd_model.tcl
+	rm -rf $(@D) && mkdir -p $(@D)/proofs
 	cp -r $(TILE_PROOF_RTL) $(@D)/rtl
+	cp $(TILE_PROOF_CHECKER) $(@D)/proofs/
 	cd $(@D) && sh $(CURDIR)/tests/faults/$*.sh
 	@missed=""; caught=""; \
+	copies="TILE_PROOF_RTL=$(@D)/rtl TILE_PROOF_CHECKER=$(@D)/proofs/$(notdir $(TILE_PROOF_CHECKER)) TILE_PROOF=$(@D)/proof"; \
 	for check in $(TILE_FAULT_CHECKS_$*); do \
 		case $$check in \
 		property) \
-			if $(MAKE) --no-print-directory $(@D)/proof/property/proved TILE_PROOF_RTL=$(@D)/rtl TILE_PROOF=$(@D)/proof \
+			if $(MAKE) --no-print-directory $(@D)/proof/property/proved $$copies \
 				> $(@D)/property.log 2>&1; then missed="$$missed property"; \
 			elif grep -q "DONE (FAIL" $(@D)/proof/property/sby.log; then caught="$$caught, property (counterexample)"; \
 			else missed="$$missed property"; fi;; \
 		release) \
-			if $(MAKE) --no-print-directory $(@D)/proof/release/compared TILE_PROOF_RTL=$(@D)/rtl TILE_PROOF=$(@D)/proof \
+			if $(MAKE) --no-print-directory $(@D)/proof/release/compared $$copies \
 				> $(@D)/release.log 2>&1; then missed="$$missed release"; \
 			elif [ "$$($(call equivalence_verdict,$(@D)/proof/release))" = NOT-EQUIVALENT ]; then \
 				caught="$$caught, release 1.4 proof (NOT-EQUIVALENT)"; \
 			else missed="$$missed release"; fi;; \
 		reads) \
-			if $(MAKE) --no-print-directory $(@D)/proof/reads_1.6/proved TILE_PROOF_RTL=$(@D)/rtl TILE_PROOF=$(@D)/proof \
+			if $(MAKE) --no-print-directory $(@D)/proof/reads_1.6/proved $$copies \
 				> $(@D)/reads.log 2>&1; then missed="$$missed reads"; \
 			elif [ "$$(cat $(@D)/proof/reads_1.6/verdict 2>/dev/null)" = COUNTEREXAMPLE ]; then \
 				caught="$$caught, masked-read proof (COUNTEREXAMPLE: $$(grep '^unproved pairs' $(@D)/reads.log))"; \
 			else missed="$$missed reads"; fi;; \
+		model) \
+			if $(MAKE) --no-print-directory $(@D)/proof/model/proved $$copies \
+				> $(@D)/model.log 2>&1; then missed="$$missed model"; \
+			elif [ "$$(cat $(@D)/proof/model/verdict 2>/dev/null)" = COUNTEREXAMPLE ]; then \
+				caught="$$caught, model proof (COUNTEREXAMPLE: $$(grep '^outputs differ' $(@D)/model.log))"; \
+			else missed="$$missed model"; fi;; \
+		*) missed="$$missed $$check (no such check)";; \
 		esac; \
 	done; \
 	echo "$*: caught by$${caught#,}"; \
