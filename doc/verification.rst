@@ -779,11 +779,34 @@ still show release 1.4's outputs and handshakes in every cycle with ``scan_en`` 
 
 With the head masked, both tiles are the same logic around two buffers whose ``in_ready`` and
 ``out_valid`` agree in every cycle and whose heads agree whenever they are valid, so the tiles
-agree at their ports from the first reset on. That composition is argued, not run, and the
-property's release 1.4 buffer is a copy written into its checker. ``make tile-proof-faults``
-plants two wrong gate enables in the buffer, which the property and the equivalence checker's
-search against release 1.4 catch, and a forward output register that takes the head while it
-is not valid, which the masked-read proof catches with a trace.
+agree at their ports from the first reset on. That composition is argued, not checked by a
+tool.
+
+The property does not read ``allier_chain_buffer`` itself. Its checker holds a model of release
+1.4's buffer, four registers written beside the property, so ``make tile-proof`` has a fourth
+step that proves this model equal to release 1.4's ``allier_chain_buffer`` (from
+``golden/release_1.5``) at the tile's width:
+
+* Both are wrapped with the ports of ``allier_chain_buffer`` at a width of ``FWD_W + 1`` (155
+  bits), as the tile instantiates its forward buffer. The model's ``in_ready`` is the register
+  that the checker compares with the gated buffer's ``in_ready``.
+* The checker's inputs that carry the gated buffer's outputs are tied off in the model's
+  wrapper, and the proof stops if any of them reaches a register of the model.
+* Yosys pairs every output and register by name and proves all pairs equal by a single
+  induction step, with every edge of ``clk`` or ``rst_n`` a solver step. Only PROVED passes.
+  When the step fails, a search starting with ``rst_n`` low looks for an output that differs
+  within 12 solver steps, so that a real fault ends with a trace.
+
+The induction holds from any state in which the paired registers agree, and from such a state
+the two show the same outputs for every input sequence. The data entries have no reset, so the
+claim covers a model and buffer that power up with their registers equal.
+
+``make tile-proof-faults`` plants two wrong gate enables in the buffer, which the property and
+the equivalence checker's search against release 1.4 catch, and a forward output register that
+takes the head while it is not valid, which the masked-read proof catches with a trace. The
+fourth fault is in the model, which then loads its out entry whenever it may advance, as the
+gated buffer does. The property compares the head only while ``out_valid`` is high, so it
+cannot see this fault, and the model proof must catch it with a trace.
 
 Tile testbench
 --------------
