@@ -255,6 +255,16 @@ The ECO's stages and configuration (``eco/`` and ``signoff/allier_top_eco.toml``
 the head after release 1.5, because release 1.6 merges the flag into the RTL. Release 1.5, its
 sign-off and its hand-off views (``make handoff-eco``) are rebuilt from ``dd42eee``.
 
+The pending list kept two rows of the ECO'd top until release 1.7, which takes them out
+because the head builds no such level. Both were 'tool:' rows, as for release 1.4's top:
+
+* ``allier_top_eco:drc:rule/AFil.g2``: all 7 markers lie on 800 um windows that overlap the
+  notch, where the kit's deck divides each window's Activ by the whole window (run 025).
+  ``make check-density-windows`` judged every window over its part inside the boundary and
+  stood in.
+* ``allier_top_eco:drc:rule/M*Fil.h``: the same on Metal1 to Metal5, 6 or 7 markers a layer and
+  32 in all, every one on a window that overlaps the notch.
+
 The ECO'd top against release 1.4's top, from the sign-off runs of runs 022 and 025, which the
 clean clone of run 026 repeated:
 
