@@ -38,7 +38,7 @@ check_log = rm -f $@.failed; ( $(1) ) > $@.tmp 2>&1 || { cat $@.tmp; mv $@.tmp $
 
 OWN_CHECKS := check-flat-timing check-core-skew check-tile-spread check-ir-split check-current-density check-tm2-spacing \
 	check-channels check-tile-utilization check-scan-top check-density-tile check-density-windows check-spares-tile check-spares-top \
-	check-spare-access-tile check-spare-access-top
+	check-spare-access-tile check-spare-access-top check-forward-delay-cells
 .PHONY: own-checks $(OWN_CHECKS) check-inputs check-spares
 
 # Every check runs, so that one failure does not hide the others.
@@ -379,3 +379,30 @@ $(CHECK_OUT)/drc_extra.log: check-inputs scripts/drc_markers.py
 	$(call check_log,echo "run folder: $$run" && grep -H "tables 'main' completed" $$run/*_main.log \
 		&& grep -H "maximum ruleSet completed" $$run/*_sg13g2_maximal.log \
 		&& $(PYTHON) scripts/drc_markers.py --require _full $$run/*.lyrdb)
+
+# FORWARD DELAY CELLS
+# Delay cells on the tile's forward data branches, found on each branch's shortest path at
+# the fast corner with sign-off's parasitics and constraints, against release 1.7's goal.
+FORWARD_DELAY_CELL_GOAL := 289
+check-forward-delay-cells: $(CHECK_OUT)/forward_delay_cells.log
+$(CHECK_OUT)/forward_delay_cells.log: check-inputs scripts/forward_hold_parts.tcl scripts/check_forward_delay_cells.py
+	@$(call need,$(CHECK_TILE_DEF) $(CHECK_TILE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+		$(CHECK_TILE_SIGNOFF)/timing/func/fast_1p32V_m40C/effective.sdc)
+	mkdir -p $(@D)
+	env PARTS_CORNERS=one PARTS_LAYOUT=$(CHECK_TILE_DEF) PARTS_SPEF=$(CHECK_TILE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+		PARTS_SDC=$(CHECK_TILE_SIGNOFF)/timing/func/fast_1p32V_m40C/effective.sdc PARTS_OUT=$(@D)/forward_parts.tsv \
+		$(OPENROAD) -no_splash -exit scripts/forward_hold_parts.tcl > $(@D)/forward_parts.log 2>&1 \
+		|| { tail -20 $(@D)/forward_parts.log; exit 1; }
+	@$(call check_log,$(PYTHON) scripts/check_forward_delay_cells.py $(@D)/forward_parts.tsv --goal $(FORWARD_DELAY_CELL_GOAL))
+
+# Release 1.6's tile, with two delay cells on most forward inputs, must fail the goal.
+FAULT_FORWARD_DELAY_LAYOUT ?= build/r16/tile
+FAULT_FORWARD_DELAY_RUN ?= build/r16/signoff/allier_tile
+.PHONY: fault-forward-delay-cells
+fault-forward-delay-cells:
+	@if $(MAKE) --no-print-directory check-forward-delay-cells CHECK_OUT=build/faults/forward_delay_cells \
+		CHECK_TILE_DEF=$(FAULT_FORWARD_DELAY_LAYOUT)/6_final.def CHECK_TILE_SIGNOFF=$(FAULT_FORWARD_DELAY_RUN); then \
+		echo "$@: check-forward-delay-cells passed on release 1.6's tile" >&2; exit 1; fi
+	@grep -q "^FAIL  [0-9]* delay cells on the forward data branches" build/faults/forward_delay_cells/forward_delay_cells.log.failed \
+		|| { echo "$@: the check stopped before its count" >&2; exit 1; }
+	@echo "$@: check-forward-delay-cells failed on release 1.6's tile: $$(cut -c7- build/faults/forward_delay_cells/forward_delay_cells.log.failed)"
