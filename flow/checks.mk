@@ -68,7 +68,7 @@ flat_top_spef = $(or $(FLAT_TOP_SPEF_$(1)),$(if $(call flat_spefs,$(1)),$(firstw
 	$(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef)
 
 define flat_timing
-$(CHECK_OUT)/flat/$(1)_$(2).rpt $(CHECK_OUT)/flat/$(1)_$(2)_tile_clocks.tsv \
+$(CHECK_OUT)/flat/$(1)_$(2).rpt $(CHECK_OUT)/flat/$(1)_$(2)_tile_clocks.tsv $(CHECK_OUT)/flat/$(1)_$(2)_tile_launch.tsv \
 		$(if $(filter func,$(1)),$(CHECK_OUT)/flat/$(2)_arrivals.tsv) &: check-inputs \
 		constraints/allier_top_$(1).sdc scripts/flat_timing.tcl
 	@$$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(call flat_top_spef,$(2)) $(CHECK_TILE_VIEWS)/allier_tile_$(2).spef \
@@ -80,7 +80,7 @@ $(CHECK_OUT)/flat/$(1)_$(2).rpt $(CHECK_OUT)/flat/$(1)_$(2)_tile_clocks.tsv \
 		FLAT_TILE_SPEF=$(CHECK_TILE_VIEWS)/allier_tile_$(2).spef FLAT_TILE_LIB=$(CHECK_TILE_VIEWS)/allier_tile_$(2).lib \
 		FLAT_SDC=constraints/allier_top_$(1).sdc \
 		FLAT_REPORT=$(CHECK_OUT)/flat/$(1)_$(2).rpt FLAT_PATHS=$(CHECK_OUT)/flat/$(1)_$(2)_paths.rpt \
-		FLAT_TILE_CLOCKS=$(CHECK_OUT)/flat/$(1)_$(2)_tile_clocks.tsv \
+		FLAT_TILE_CLOCKS=$(CHECK_OUT)/flat/$(1)_$(2)_tile_clocks.tsv FLAT_TILE_LAUNCH=$(CHECK_OUT)/flat/$(1)_$(2)_tile_launch.tsv \
 		$(if $(filter func,$(1)),FLAT_ARRIVALS=$(CHECK_OUT)/flat/$(2)_arrivals.tsv),scripts/flat_timing.tcl,$(CHECK_OUT)/flat/$(1)_$(2).log)
 	grep -v "^top \|^tile " $(CHECK_OUT)/flat/$(1)_$(2).rpt
 endef

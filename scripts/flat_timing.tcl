@@ -308,6 +308,26 @@ foreach tile $tiles {
 }
 close $table
 
+# LAUNCH REGISTERS AT THE TOP
+# The top's own registers in the fanin of each tile's chain and scan inputs, traced on every
+# arc as above. Ports and ties are left out, so a tile that no register of the top reaches
+# writes no rows.
+set launch [open $::env(FLAT_TILE_LAUNCH) w]
+puts $launch "tile\tregister\tarrival"
+foreach tile $tiles {
+  set registers {}
+  foreach pin [get_fanin -to [port_pins $tile $chain_inputs input] -startpoints_only -flat -trace_arcs all] {
+    set name [get_full_name $pin]
+    if {[dict exists $register_clock_pins $name] && ![regexp {^u_tile[0-3]/} $name]} {
+      dict set registers [chain_register $pin] 1
+    }
+  }
+  foreach cell [lsort [dict keys $registers]] {
+    puts $launch [join [list $tile $cell [format %.6f [clock_arrival [dict get $clock_pins $cell]]]] "\t"]
+  }
+}
+close $launch
+
 set faults {}
 if {$missing} {
   lappend faults "loaded nets without parasitics"
