@@ -101,11 +101,14 @@ $(CHECK_OUT)/core_skew.log: $(foreach corner,$(FLAT_CORNERS),$(CHECK_OUT)/flat/$
 # TILE CLOCK SPREAD
 # Each tile's clock pin and the mean over its chain registers, from every flat session, held
 # to the top tree's skew target, which the tiles' hold budgets on their chain and scan inputs
-# assume.
+# assume. The top's registers that launch into a tile's chain and scan inputs may lead that
+# tile's mean by no more than the same bound.
 TILE_CLOCK_TABLES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_OUT)/flat/$(mode)_$(corner)_tile_clocks.tsv))
+TILE_LAUNCH_TABLES = $(TILE_CLOCK_TABLES:_tile_clocks.tsv=_tile_launch.tsv)
 check-tile-spread: $(CHECK_OUT)/tile_spread.log
-$(CHECK_OUT)/tile_spread.log: $(TILE_CLOCK_TABLES) scripts/check_tile_spread.py
-	@$(call check_log,$(PYTHON) scripts/check_tile_spread.py --bound 0.15 $(filter %.tsv,$^))
+$(CHECK_OUT)/tile_spread.log: $(TILE_CLOCK_TABLES) $(TILE_LAUNCH_TABLES) scripts/check_tile_spread.py
+	@$(call check_log,$(PYTHON) scripts/check_tile_spread.py --bound 0.15 $(foreach table,$(TILE_LAUNCH_TABLES),--launch $(table)) \
+		$(TILE_CLOCK_TABLES))
 
 # Two delay cells in series on u_tile1's clock, in a copy of the top's netlist, must fail the
 # check with u_tile1 the late tile. The copy keeps the time stamp of its source, so that the
