@@ -133,6 +133,30 @@ fault-tile-spread: check-inputs scripts/plant_tile_clock_delay.py
 	[ $$late -gt 0 ] && [ $$other -eq 0 ] || { echo "$@: expected failures with $(FAULT_LATE_TILE) latest alone" >&2; exit 1; }; \
 	echo "$@: check-tile-spread failed $$late times, with $(FAULT_LATE_TILE) latest each time"
 
+# The same two delay cells on u_tile0's clock put the scheduler's forward registers more than
+# the bound ahead of tile 0's mean, and the check must fail on tile 0's launch registers in
+# every session and on no other tile's.
+FAULT_TILE_LAUNCH ?= build/faults/tile_launch
+FAULT_LAUNCH_TILE := u_tile0
+.PHONY: fault-tile-launch
+fault-tile-launch: check-inputs scripts/plant_tile_clock_delay.py
+	@$(call need,$(CHECK_TOP_NETLIST))
+	mkdir -p $(FAULT_TILE_LAUNCH)
+	$(PYTHON) scripts/plant_tile_clock_delay.py $(CHECK_TOP_NETLIST) $(FAULT_LAUNCH_TILE) $(FAULT_TILE_LAUNCH)/6_final.v
+	touch -r $(CHECK_TOP_NETLIST) $(FAULT_TILE_LAUNCH)/6_final.v
+	rm -f $(FAULT_TILE_LAUNCH)/tile_spread.log $(FAULT_TILE_LAUNCH)/tile_spread.log.failed
+	@if $(MAKE) --no-print-directory check-tile-spread CHECK_OUT=$(FAULT_TILE_LAUNCH) \
+		CHECK_TOP_NETLIST=$(FAULT_TILE_LAUNCH)/6_final.v; then \
+		echo "$@: check-tile-spread passed on the planted fault" >&2; exit 1; fi
+	@log=$(FAULT_TILE_LAUNCH)/tile_spread.log.failed; \
+	[ -f $$log ] || { echo "$@: check-tile-spread stopped before its verdict" >&2; exit 1; }; \
+	caught=$$(grep -c "^FAIL  [^ ]* $(FAULT_LAUNCH_TILE) launch registers at the top: [0-9]*, .* over the bound$$" $$log || true); \
+	other=$$(grep "^FAIL .* launch registers at the top" $$log | grep -vc "^FAIL  [^ ]* $(FAULT_LAUNCH_TILE) " || true); \
+	[ $$caught -eq $(words $(TILE_LAUNCH_TABLES)) ] && [ $$other -eq 0 ] || \
+		{ echo "$@: expected the launch registers of $(FAULT_LAUNCH_TILE) alone to fail, in all $(words $(TILE_LAUNCH_TABLES)) sessions" >&2; exit 1; }; \
+	grep "^FAIL .* $(FAULT_LAUNCH_TILE) launch registers at the top" $$log; \
+	echo "$@: check-tile-spread failed on the launch registers of $(FAULT_LAUNCH_TILE) in $$caught sessions"
+
 # IR DROP SPLIT
 check-ir-split: $(CHECK_OUT)/ir_split.log
 $(CHECK_OUT)/ir_split.log: check-inputs scripts/check_ir_split.py signoff/allier_tile.limits.toml signoff/allier_top.limits.toml
