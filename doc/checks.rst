@@ -45,8 +45,10 @@ Checks
      - 0.6 ns, aim 0.3 ns
    * - clock spread between the tiles
      - ``check-tile-spread`` (``scripts/check_tile_spread.py``)
-     - each tile's clock pin and chain registers, from all four flat sessions
-     - 0.15 ns between the earliest and the latest tile, at the pins and in the register means
+     - each tile's clock pin and chain registers, and the top's registers that launch into
+       them, from all four flat sessions
+     - 0.15 ns between the earliest and the latest tile, at the pins and in the register means,
+       and 0.15 ns by which a launching register of the top may lead the tile's mean
    * - static drop split between the levels
      - ``check-ir-split`` (``scripts/check_ir_split.py``)
      - both levels' sign-off ``report.json``
@@ -179,10 +181,17 @@ release 1.3 each tile has 862 chain registers, 581 after the inputs and 287 befo
 outputs (``build/checks_spread``). Note that the timer gives a hierarchical pin the arrival of
 its driver in the top, so the top's wire into the tile shows in the register means only.
 
+Each session also lists, for each tile, the top's own registers in the fanin of the tile's
+chain and scan inputs, traced the same way, with their clock arrivals
+(``build/checks/flat/MODE_CORNER_tile_launch.tsv``). Each of them may arrive no more than
+0.15 ns before the tile's chain register mean, and the earliest is printed with its margin.
+
 The check fails when the spread of the pins or of the means, the latest tile less the
-earliest, exceeds 0.15 ns in any session. It also fails when a table is missing, lacks a
-tile or holds a line that it cannot parse, and when the counts differ between tiles or
-sessions.
+earliest, exceeds 0.15 ns in any session, or when a launching register of the top leads its
+tile's mean by more than 0.15 ns. It also fails when a table is missing, lacks a tile or
+holds a line that it cannot parse, when the counts differ between tiles or sessions, and when
+no register of the top launches into ``u_tile0``, whose forward inputs come from the
+scheduler.
 
 ``make fault-tile-spread`` writes a copy of the top's netlist with two
 ``sg13g2_dlygate4sd3_1`` in series on the clock of ``u_tile1``
@@ -194,6 +203,10 @@ parasitics, and the leaf net that fed the tile as annotated in part. The target 
 slow corner the clock pin of ``u_tile1`` was at 2.630 ns against 1.211 to 1.294 ns for the
 other tiles, a spread of 1.419 ns at the pins and 1.514 ns in the register means. At the fast
 corner the spreads were 0.591 and 0.605 ns.
+
+``make fault-tile-launch`` plants the same two cells on the clock of ``u_tile0`` (into
+``build/faults/tile_launch``). It passes only when the launching registers of ``u_tile0``
+fail the check in all four sessions and those of no other tile fail.
 
 IR drop split
 ~~~~~~~~~~~~~
