@@ -225,8 +225,8 @@ forward inputs come from the scheduler's forward registers at the top (``fwd_dat
 the pins through no logic. Their clock-to-output time is not counted, and their clock must
 not arrive more than ``B`` before tile 0's mean. ``check-tile-spread`` measures every
 register at the top that launches a tile's chain or scan input against that tile's mean, at
-both corners and in both modes. In release 1.6 the scheduler's forward registers were 0.03 ns
-ahead of tile 0's mean at the fast corner.
+both corners and in both modes. In release 1.6 the scheduler's 152 launch registers arrived
+between 0.003 and 0.033 ns after tile 0's mean at the fast corner.
 
 Release 1.3 used 0.60 ns for ``B``, the specification's skew ceiling for the whole core, so
 its bound was -0.85 ns. Hold at the fast corner then asked each input path for about 0.83 ns
