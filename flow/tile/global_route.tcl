@@ -28,6 +28,21 @@ repair_design
 repair_timing -setup -setup_margin 0.02 -max_passes 20 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_dont_touch [get_cells -quiet hold*]
+
+# POWER RECOVERY
+# Setup kept beyond the margin goes back as smaller cells. The cones of the data ports keep
+# their sizes, because the tile's timing views carry those delays into the top's synthesis.
+set data_inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] in {rst_n scan_en} ? [continue] : $port} }]
+set port_cones {}
+foreach cell [concat [get_fanout -from $data_inputs -only_cells -flat] [get_fanin -to [all_outputs] -only_cells -flat]] {
+  if {[get_full_name $cell] ne ""} {
+    lappend port_cones $cell
+  }
+}
+set_dont_touch $port_cones
+repair_timing -recover_power 100 -setup_margin 0.10
+unset_dont_touch $port_cones
+set_dont_touch [get_cells -quiet hold*]
 detailed_placement
 foreach inst $port_cells {
   $inst setPlacementStatus PLACED
