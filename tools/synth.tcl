@@ -1,6 +1,6 @@
 # ARGUMENTS
 # Words are key=value; lists are blank-separated inside one word.
-array set option {macro_libs {} macro_lefs {} blackboxes {} dont_use {} resets {} clock_gate {} threads 8 effort medium}
+array set option {macro_libs {} macro_lefs {} blackboxes {} dont_use {} resets {} clock_gate {} threads 8 effort medium seed 0}
 set option(hierarchy) flat
 foreach word $argv {
   if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
@@ -77,7 +77,8 @@ if {$option(clock_gate) ne ""} {
 }
 
 # BUILD
-synthesize -effort $option(effort) -stages $out/stages
+# Seed 0 is the tool's own default, so the flow's netlist does not change with the word.
+synthesize -effort $option(effort) -seed $option(seed) -stages $out/stages
 
 # RESULTS
 report_results > $out/results.txt
