@@ -14,6 +14,12 @@ synthesize = gatesyn tools/synth.tcl threads=$(THREADS) top=$(1) "files=$(2)" sd
 	lib=$(SLOW_LIB_FILES) tech_lef=$(TECH_LEF) cell_lef=$(SC_LEF) "dont_use=$(SYNTH_DONT_USE)" $(5) \
 	> $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
 
+# $(call report_paths,NETLIST,SDC,MACRO_LIBS,OUT_DIR,MORE_WORDS): paths of a synthesized top netlist
+# as synthesis times them, into OUT_DIR/to.txt and OUT_DIR/through_*.txt.
+report_paths = gatesyn tools/path_report.tcl top=allier_top netlist=$(1) sdc=$(2) "macro_libs=$(3)" out=$(4) \
+	lib=$(SLOW_LIB_FILES) tech_lef=$(TECH_LEF) cell_lef=$(SC_LEF) $(5) > $(4)/path_report.log 2>&1 \
+	|| { tail -20 $(4)/path_report.log; exit 1; }
+
 # LAYOUT
 # $(call route,ENVIRONMENT,SCRIPT,LOG); the script gets the environment and OpenROAD's Tcl.
 route = env $(1) laypnr -exit -no_splash -threads $(THREADS) $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
