@@ -217,3 +217,112 @@ $(BREAKDOWN_17_OUT)/view_setup.tsv: scripts/view_input_setup.py $(BREAKDOWN_17_O
 	$(PYTHON) $< --view base $(BREAKDOWN_17_BASE_LAYOUT)/views/allier_tile_slow_1p08V_125C.lib \
 		--view new $(BREAKDOWN_17_LAYOUT)/views/allier_tile_slow_1p08V_125C.lib > $@
 	cat $@
+
+# RELEASE 1.7 TOP AREA SPLIT
+# The top is synthesized on two views of the tile, release 1.6's (NEW) and release 1.5's (OLD),
+# and on hybrids of release 1.6's slow view that take some of tile 0's forward pins from
+# release 1.5's. The top's area moves by some 9,000 um2 with any small change of synthesis's
+# input, so the two views and two hybrids run over several seeds, and three outputs of the tile
+# are moved by fixed steps at seed 0.
+BREAKDOWN_17_NEW_VIEWS ?= build/tile/views
+BREAKDOWN_17_OLD_VIEWS ?=
+BREAKDOWN_17_TOP_OUT ?= build/breakdown_17_top
+BREAKDOWN_17_SEEDS ?= 0 1 2 3 4 5 6 7
+BREAKDOWN_17_NEW_LIB = $(BREAKDOWN_17_NEW_VIEWS)/allier_tile_slow_1p08V_125C.lib
+BREAKDOWN_17_OLD_LIB = $(BREAKDOWN_17_OLD_VIEWS)/allier_tile_slow_1p08V_125C.lib
+BREAKDOWN_17_SRAM_LIBS := $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+BREAKDOWN_17_SRAM_LEFS := $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+BREAKDOWN_17_TOP_VIEWS := $(BREAKDOWN_17_TOP_OUT)/views
+BREAKDOWN_17_SEEDED := new old setup ready
+BREAKDOWN_17_SHIFTS := fwd_in_ready-300ps fwd_in_ready-100ps fwd_in_ready-20ps fwd_in_ready-10ps fwd_in_ready+100ps \
+	cp_req_valid-300ps ret_out_valid-300ps
+BREAKDOWN_17_RUNS := $(foreach variant,$(BREAKDOWN_17_SEEDED),$(foreach seed,$(BREAKDOWN_17_SEEDS),$(variant).$(seed))) \
+	pins.0 $(addsuffix .0,$(BREAKDOWN_17_SHIFTS))
+
+.PHONY: breakdown-17-top
+breakdown-17-top: $(BREAKDOWN_17_TOP_OUT)/top_split.rst
+
+ifneq ($(filter breakdown-17-top,$(MAKECMDGOALS)),)
+ifeq ($(BREAKDOWN_17_OLD_VIEWS),)
+$(error breakdown-17-top: give BREAKDOWN_17_OLD_VIEWS, the folder of release 1.5's tile views)
+endif
+endif
+
+# The views are read, not made: their rules would run the tile's flow. The record of their sums
+# changes only with them, so the runs below follow it.
+$(BREAKDOWN_17_TOP_OUT)/inputs.ok: FORCE
+	for views in $(BREAKDOWN_17_NEW_VIEWS) $(BREAKDOWN_17_OLD_VIEWS); do \
+		for file in allier_tile.lef allier_tile_slow_1p08V_125C.lib; do \
+			[ -s $$views/$$file ] || { echo "breakdown-17-top: $$views/$$file is missing"; exit 1; }; done; done
+	mkdir -p $(@D)
+	sha256sum $(BREAKDOWN_17_NEW_LIB) $(BREAKDOWN_17_OLD_LIB) $(BREAKDOWN_17_NEW_VIEWS)/allier_tile.lef \
+		$(BREAKDOWN_17_OLD_VIEWS)/allier_tile.lef > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
+
+# HYBRID VIEWS
+# $(call breakdown_17_hybrid,NAME,WORDS): release 1.6's slow view with the generator's WORDS.
+define breakdown_17_hybrid
+$(BREAKDOWN_17_TOP_VIEWS)/$(1).lib: scripts/hybrid_liberty.py $(BREAKDOWN_17_TOP_OUT)/inputs.ok
+	mkdir -p $$(@D)
+	$(PYTHON) $$< --base $(BREAKDOWN_17_NEW_LIB) $(2) --out $$@ > $$@.log || { cat $$@.log; exit 1; }
+	cat $$@.log
+endef
+
+$(eval $(call breakdown_17_hybrid,setup,--donor $(BREAKDOWN_17_OLD_LIB) --pins 'fwd_in_data[*]' fwd_in_kind fwd_in_valid \
+	--part setup --expect-pins 156))
+$(eval $(call breakdown_17_hybrid,ready,--donor $(BREAKDOWN_17_OLD_LIB) --pins fwd_in_ready --part arcs --expect-pins 1))
+$(eval $(call breakdown_17_hybrid,pins,--donor $(BREAKDOWN_17_OLD_LIB) --pins 'fwd_in_*' --part pin --expect-pins 157))
+$(eval $(call breakdown_17_hybrid,fwd_in_ready-300ps,--pins fwd_in_ready --part arcs --shift -0.300))
+$(eval $(call breakdown_17_hybrid,fwd_in_ready-100ps,--pins fwd_in_ready --part arcs --shift -0.100))
+$(eval $(call breakdown_17_hybrid,fwd_in_ready-20ps,--pins fwd_in_ready --part arcs --shift -0.020))
+$(eval $(call breakdown_17_hybrid,fwd_in_ready-10ps,--pins fwd_in_ready --part arcs --shift -0.010))
+$(eval $(call breakdown_17_hybrid,fwd_in_ready+100ps,--pins fwd_in_ready --part arcs --shift +0.100))
+$(eval $(call breakdown_17_hybrid,cp_req_valid-300ps,--pins 'cp_req_valid[*]' --part arcs --shift -0.300))
+$(eval $(call breakdown_17_hybrid,ret_out_valid-300ps,--pins ret_out_valid --part arcs --shift -0.300))
+
+# SYNTHESIS
+# $(call breakdown_17_synthesis,VARIANT,TILE_LIB,TILE_LEF,HYBRID): one rule for VARIANT.SEED.
+define breakdown_17_synthesis
+$(BREAKDOWN_17_TOP_OUT)/synth/$(1).%/cells.txt: $(BREAKDOWN_INPUTS) $(BREAKDOWN_17_TOP_OUT)/inputs.ok $(4)
+	mkdir -p $$(@D)
+	$$(call synthesize,allier_top,$(TOP_RTL),$(TOP_SDC),$$(@D),"macro_libs=$(BREAKDOWN_17_SRAM_LIBS) $(2)" \
+		"macro_lefs=$(BREAKDOWN_17_SRAM_LEFS) $(3)" blackboxes=allier_tile "resets=rst_n cfg_rst_n" \
+		clock_gate=sg13g2_slgcp_1 seed=$$*)
+	grep -E "^(cells|area)" $$(@D)/results.txt
+	rm -rf $$(@D)/stages
+endef
+
+$(eval $(call breakdown_17_synthesis,new,$(BREAKDOWN_17_NEW_LIB),$(BREAKDOWN_17_NEW_VIEWS)/allier_tile.lef))
+$(eval $(call breakdown_17_synthesis,old,$(BREAKDOWN_17_OLD_LIB),$(BREAKDOWN_17_OLD_VIEWS)/allier_tile.lef))
+$(foreach hybrid,setup ready pins $(BREAKDOWN_17_SHIFTS),$(eval $(call breakdown_17_synthesis,$(hybrid),\
+	$(BREAKDOWN_17_TOP_VIEWS)/$(hybrid).lib,$(BREAKDOWN_17_NEW_VIEWS)/allier_tile.lef,$(BREAKDOWN_17_TOP_VIEWS)/$(hybrid).lib)))
+
+# PATHS
+# $(call breakdown_17_paths,CASE,RUN,TILE_LIB): the forward inputs and fwd_in_ready of tile 0 on
+# the netlist of RUN, timed with TILE_LIB.
+define breakdown_17_paths
+$(BREAKDOWN_17_TOP_OUT)/timing/$(1)/to.txt: $(BREAKDOWN_17_TOP_OUT)/synth/$(2)/cells.txt $(BREAKDOWN_17_TOP_OUT)/inputs.ok \
+		$(filter $(BREAKDOWN_17_TOP_VIEWS)/%,$(3)) tools/path_report.tcl
+	mkdir -p $$(@D)
+	$$(call report_paths,$(BREAKDOWN_17_TOP_OUT)/synth/$(2)/allier_top.v,$(TOP_SDC),$(BREAKDOWN_17_SRAM_LIBS) $(3),$$(@D),\
+		"to=u_tile0/fwd_in_data[*] u_tile0/fwd_in_kind u_tile0/fwd_in_valid" through=u_tile0/fwd_in_ready)
+	grep "^path_report" $$(@D)/path_report.log
+endef
+
+$(eval $(call breakdown_17_paths,new,new.0,$(BREAKDOWN_17_NEW_LIB)))
+$(eval $(call breakdown_17_paths,new_on_old,new.0,$(BREAKDOWN_17_OLD_LIB)))
+$(eval $(call breakdown_17_paths,old,old.0,$(BREAKDOWN_17_OLD_LIB)))
+$(eval $(call breakdown_17_paths,ready,ready.0,$(BREAKDOWN_17_TOP_VIEWS)/ready.lib))
+
+# TABLES
+$(BREAKDOWN_17_TOP_OUT)/top_split.rst: scripts/top_split.py scripts/netlist_cones.py scripts/hybrid_liberty.py \
+		$(addprefix $(BREAKDOWN_17_TOP_OUT)/synth/,$(addsuffix /cells.txt,$(BREAKDOWN_17_RUNS))) \
+		$(addprefix $(BREAKDOWN_17_TOP_OUT)/timing/,$(addsuffix /to.txt,new new_on_old old ready))
+	$(PYTHON) $< --synth $(BREAKDOWN_17_TOP_OUT)/synth --timing $(BREAKDOWN_17_TOP_OUT)/timing --variants new old setup ready pins \
+		--seeded $(BREAKDOWN_17_SEEDED) --seeds $(BREAKDOWN_17_SEEDS) --shifts $(BREAKDOWN_17_SHIFTS) \
+		--new-lib $(BREAKDOWN_17_NEW_LIB) --old-lib $(BREAKDOWN_17_OLD_LIB) --cell-lib $(SLOW_LIB_FILES) \
+		--macro-libs $(BREAKDOWN_17_SRAM_LIBS) --out $@ --pins-out $(@D)/top_split_pins.rst
+
