@@ -242,7 +242,7 @@ BREAKDOWN_17_RUNS := $(foreach variant,$(BREAKDOWN_17_SEEDED),$(foreach seed,$(B
 .PHONY: breakdown-17-top
 breakdown-17-top: $(BREAKDOWN_17_TOP_OUT)/top_split.rst
 
-ifneq ($(filter breakdown-17-top,$(MAKECMDGOALS)),)
+ifneq ($(filter breakdown-17-top%,$(MAKECMDGOALS)),)
 ifeq ($(BREAKDOWN_17_OLD_VIEWS),)
 $(error breakdown-17-top: give BREAKDOWN_17_OLD_VIEWS, the folder of release 1.5's tile views)
 endif
@@ -326,3 +326,9 @@ $(BREAKDOWN_17_TOP_OUT)/top_split.rst: scripts/top_split.py scripts/netlist_cone
 		--new-lib $(BREAKDOWN_17_NEW_LIB) --old-lib $(BREAKDOWN_17_OLD_LIB) --cell-lib $(SLOW_LIB_FILES) \
 		--macro-libs $(BREAKDOWN_17_SRAM_LIBS) --out $@ --pins-out $(@D)/top_split_pins.rst
 
+# The table script and the hybrid generator on planted faults, each of which must stop them.
+.PHONY: breakdown-17-top-faults
+breakdown-17-top-faults: scripts/top_split_faults.py $(BREAKDOWN_17_OUT)/top_split.rst
+	$(PYTHON) $< --synth $(BREAKDOWN_17_OUT)/synth --timing $(BREAKDOWN_17_OUT)/timing --new-lib $(BREAKDOWN_17_NEW_LIB) \
+		--old-lib $(BREAKDOWN_17_OLD_LIB) --cell-lib $(SLOW_LIB_FILES) --macro-libs $(BREAKDOWN_17_SRAM_LIBS) \
+		--out $(BREAKDOWN_17_OUT)/faults
