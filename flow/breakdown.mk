@@ -328,7 +328,7 @@ $(BREAKDOWN_17_TOP_OUT)/top_split.rst: scripts/top_split.py scripts/netlist_cone
 
 # The table script and the hybrid generator on planted faults, each of which must stop them.
 .PHONY: breakdown-17-top-faults
-breakdown-17-top-faults: scripts/top_split_faults.py $(BREAKDOWN_17_OUT)/top_split.rst
-	$(PYTHON) $< --synth $(BREAKDOWN_17_OUT)/synth --timing $(BREAKDOWN_17_OUT)/timing --new-lib $(BREAKDOWN_17_NEW_LIB) \
+breakdown-17-top-faults: scripts/top_split_faults.py $(BREAKDOWN_17_TOP_OUT)/top_split.rst
+	$(PYTHON) $< --synth $(BREAKDOWN_17_TOP_OUT)/synth --timing $(BREAKDOWN_17_TOP_OUT)/timing --new-lib $(BREAKDOWN_17_NEW_LIB) \
 		--old-lib $(BREAKDOWN_17_OLD_LIB) --cell-lib $(SLOW_LIB_FILES) --macro-libs $(BREAKDOWN_17_SRAM_LIBS) \
-		--out $(BREAKDOWN_17_OUT)/faults
+		--out $(BREAKDOWN_17_TOP_OUT)/faults
