@@ -1,12 +1,12 @@
 Run 034: the forward inputs' hold on release 1.6's tile, by part
 ================================================================
 
-Release 1.6's tile carries two delay cells on almost every forward data input, and the top
-pays for their setup in the tile's slow view. Before any change to the tile's constraints,
+Release 1.6's tile carries two delay cells on almost every forward data input, which raised
+their setup in the tile's slow view. Before any change to the tile's constraints,
 tree or repair, we split the hold of each of the 310 forward data branches (``fwd_in_data``
 and ``fwd_in_kind`` to the skid and out register of the same bit) into its parts, found the
-stage, corner, mode and margin at which repair placed its cells, and derived the goals of
-release 1.7 from the result.
+stage, corner, mode and margin at which repair placed its cells, split the top's extra
+synthesis area, and derived the goals of release 1.7 from the result.
 
 The figures come from release 1.6's routed tile (``6_final.def``, SHA-256 ``42ceda8d...``) and
 its sign-off run of run 033, which signed off that DEF, beside release 1.5's tile (release
@@ -212,7 +212,7 @@ Cause
   or two buffers. What the extra delay costs is setup: a ``dlygate4sd3_1`` takes about 2.7
   times as long at the slow corner, and the forward inputs' setup in the slow view rose from
   0.843 to 1.071 ns (mean) and from 1.114 to 1.410 ns (worst, ``make breakdown-17``'s
-  ``view_setup.tsv``).
+  ``view_setup.tsv``). The top does not pay for that setup, as the next section shows.
 * **0.11 ns of every branch's need is the slow corner's allowance.** The early bound of
   -0.40 ns was derived for both corners at once (Allier-IIE constraints, "Chain and scan input
   window"). It takes 0.20 ns for the variation of the top's unshared clock path, which covers
@@ -223,6 +223,63 @@ Cause
 Moving the forward registers' clock earlier was not used. The capture's 0.034 ns after the
 mean is what an earlier clock could win, less than a ``buf_1``, and in the tile's slow view
 it would cost the same setup again (design review R66).
+
+Top synthesis on the tile's views
+---------------------------------
+
+Run 032 found the top's synthesis 9,082 um2 smaller on release 1.6's tile view with tile 0's
+157 forward pins taken whole from release 1.5's view. We split that figure with
+``make breakdown-17-top`` (release 1.6's views against release 1.5's, 44 syntheses and four
+timing runs in 2 minutes at 4 threads), which synthesizes the top on both views and on
+hybrids of release 1.6's slow view, over eight seeds of synthesis where it matters. Area is
+less the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile view
+     - seed 0 (um2)
+     - eight seeds, mean (um2)
+     - lowest / highest (um2)
+   * - release 1.6
+     - 636,798
+     - 631,554
+     - 627,372 / 637,642
+   * - release 1.5
+     - 629,022
+     - 630,336
+     - 626,873 / 636,909
+   * - release 1.6, setup of the forward inputs from release 1.5
+     - 636,798
+     - 631,554
+     - 627,372 / 637,642
+   * - release 1.6, ``fwd_in_ready`` from release 1.5
+     - 627,716
+     - 632,871
+     - 627,716 / 637,013
+
+* **The forward inputs' setup changes nothing.** With release 1.5's setup on the 156 forward
+  inputs the netlist is byte for byte release 1.6's at every seed. Their drivers are the
+  scheduler's gated ``fwd_data`` registers and ``fwd_kind`` and ``fwd_valid``, with no logic
+  between them and the pins (five data bits are tied low), and every such path keeps more
+  than 4 ns of slack on either view.
+* **Run 032's hybrid moved one output.** Its 157 pins included the output ``fwd_in_ready``,
+  whose clock-to-output time rose by 0.343 ns in release 1.6 (2.489 to 2.833 ns). Taking that
+  pin alone from release 1.5 gives the whole 9,083 um2. Shifting its arcs by 0.1 ns, or
+  shifting ``cp_req_valid`` or ``ret_out_valid`` by 0.3 ns, gives 9,400 to 10,000 um2 as well.
+* **The 9,000 um2 is the spread of synthesis.** Every view lands near 627,000 or near
+  637,000 um2 depending on the seed, and the mean over eight seeds moves by 1,218 um2 between
+  the two releases. The cells that release 1.6 adds at seed 0 over the hybrid (1,002 cells,
+  mostly gates and buffers of drive 2 and up) are the same kind and size as release 1.6 adds
+  over itself at seed 1 (1,057 cells, 9,426 um2), and they spread over every unit, from u_hub
+  (1,722 um2) and u_scheduler (1,511 um2) down. The cone from ``fwd_in_ready`` grows by
+  155 um2 only.
+
+The top's miss in release 1.6 is therefore not an answer of synthesis to the forward inputs.
+A small change in the tile's view puts the top's synthesis on one of two outcomes about
+9,000 um2 apart. The statement of run 032 and release 1.6's pending row, that the top spent
+9,000 um2 on the cone that drives tile 0's forward pins, does not hold. ``make
+breakdown-17-top-faults`` plants eight faults in the split's inputs and sees each stopped.
 
 Prediction
 ----------
@@ -289,8 +346,8 @@ figures.
      - 
      - at most release 1.5's 0.843 ns mean and 1.114 ns worst
    * - top cell area
-     - release 1.6 less the synthesis split below
-     - 
+     - release 1.6's 890,899 um2, or 881,800 um2 on the lower synthesis outcome
+     - the synthesis spread, about 10,000 um2
      - at most 890,700 um2, and not raised
    * - top power
      - 
@@ -313,3 +370,8 @@ Not done or not checked
 * The model of repair is fitted to release 1.6's layout. It does not know which cell repair
   picks for the last part of a need, which sets the number of delay cells.
 * Hold was read in the functional mode only.
+* The top split uses the slow view alone, synthesis's own timing of its latest paths, and
+  eight seeds. The layout's groups of run 032 (logic +8,936 um2, clock buffers +4,019 um2,
+  repair buffers -11,879 um2) were not split again here.
+* The top split was added to this record after the constraints of release 1.7 were
+  committed. It reads release 1.5's and release 1.6's views only.
