@@ -6,8 +6,10 @@ read_spef $::env(PORT_SPEF)
 read_sdc $::env(PORT_SDC)
 
 # PORT GROUPS
-# Worst setup and hold of the paths from the chain and scan inputs, and between registers.
+# Worst setup and hold of the paths from the forward data inputs, the chain and scan inputs,
+# and between registers.
 set groups [dict create \
+  "forward data inputs" [list -from [get_ports {fwd_in_kind fwd_in_data[*]}]] \
   "chain inputs" [list -from [get_ports {fwd_in_valid fwd_in_kind fwd_in_data[*] fwd_out_ready ret_in_valid ret_in_data[*] ret_out_ready}]] \
   "scan inputs" [list -from [get_ports {scan_in[*]}]] \
   "registers" [list -from [all_registers] -to [all_registers -data_pins]]]
