@@ -5,14 +5,15 @@ import csv
 import re
 import sys
 
-# Instance names as the flow's stages give them; synthesis's own cells fall to logic.
+# Instance names as the flow's stages give them. Synthesis's own cells and the cells that repair
+# rebuilds (remap<n>) fall to logic.
 GROUPS = [
     ("fill", r"FILLER_.*|.*fill.*"),
     ("clock buffers", r"clkbuf_.*|clkload.*|reset_trunk_.*"),
     ("hold cells", r"hold\d+|hold_class\d+"),
-    ("repair buffers", r"rebuffer\d+|fanout\d+|remap\d+|load_slew\d+|input\d+|output\d+|max_cap\d+|wire\d+|split\d+|"
+    ("repair buffers", r"rebuffer\d+|fanout\d+|load_slew\d+|input\d+|output\d+|max_cap\d+|wire\d+|split\d+|"
                        r"max_length\d+|scan_enable_.*"),
-    ("antenna diodes", r"tile_antenna_.*|ANTENNA_.*|antenna_.*"),
+    ("antenna diodes", r"tile_antenna_.*|ANTENNA_.*|antenna_.*|port_diode_?\d*"),
     ("spares", r"spare_.*"),
 ]
 
