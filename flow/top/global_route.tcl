@@ -124,9 +124,7 @@ check_channels
 # FRESH ROUTE
 # The guides for detailed routing come from a route made again from scratch after repair.
 # The router accepts overflow once -allow_congestion has been given in the session, so the
-# stage stops here on the route's congestion report. The router writes the report only when
-# some edge stays over capacity, so an old report is removed first and a missing one means
-# none.
+# stage stops here on the overflow that the route leaves in the gcell grid.
 puts "fresh route"
 set congestion_report $::env(REPORTS_DIR)/5_1_congestion.rpt
 file delete -force $congestion_report
@@ -147,27 +145,53 @@ foreach {lower upper} {0 1 2 3} {
 }
 set channel_east [expr {[tcl::mathfunc::max {*}[lmap bank {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
   [[$block findInst "g_bank\[$bank\].u_bank.u_macro"] getBBox] xMax }]] / double($dbu) + $mouth}]
-set edges 0
-set worst 0
-set in_channels 0
-if {[file exists $congestion_report]} {
-  set report [open $congestion_report]
-  set over 0
-  foreach line [split [read $report] \n] {
-    if {[regexp {congestion:([0-9]+)} $line -> over]} {
-      incr edges
-      set worst [expr {max($worst, $over)}]
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      foreach channel $channels {
-        lassign $channel bottom top
-        if {$x0 < $channel_east && $y1 > $bottom && $y0 < $top} {
-          incr in_channels
-        }
+# The grid holds each gcell's capacity and use on each layer, blockages included, and an
+# edge's overflow is the sum over the routing layers of one direction. The router's report
+# is no measure: a route that ends clean still writes the edges of the last earlier route in
+# the session that had any, so the report is removed when the grid shows none.
+set tech [$db getTech]
+set routing_layers [lmap layer [$tech getLayers] {
+  set level [$layer getRoutingLevel]
+  if {$level < [[$tech findLayer $min_signal_layer] getRoutingLevel] || $level > [[$tech findLayer $max_signal_layer] getRoutingLevel]} continue
+  set layer
+}]
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+lappend grid_x [[$block getDieArea] xMax]
+lappend grid_y [[$block getDieArea] yMax]
+set overflow {}
+foreach layer $routing_layers {
+  for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
+    for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+      set extra [expr {int([$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j])}]
+      if {$extra > 0} {
+        dict lappend overflow [list $i $j [$layer getDirection]] [list [$layer getName] $extra]
       }
-      puts [format "overflow at (%.1f, %.1f) - (%.1f, %.1f) um, %d over" $x0 $y0 $x1 $y1 $over]
     }
   }
-  close $report
+}
+set edges [dict size $overflow]
+set worst 0
+set in_channels 0
+dict for {edge layers} $overflow {
+  lassign $edge i j
+  set x0 [expr {[lindex $grid_x $i] / double($dbu)}]
+  set y0 [expr {[lindex $grid_y $j] / double($dbu)}]
+  set x1 [expr {[lindex $grid_x [expr {$i + 1}]] / double($dbu)}]
+  set y1 [expr {[lindex $grid_y [expr {$j + 1}]] / double($dbu)}]
+  set over [tcl::mathop::+ {*}[lmap entry $layers { lindex $entry 1 }]]
+  set worst [expr {max($worst, $over)}]
+  foreach channel $channels {
+    lassign $channel bottom top
+    if {$x0 < $channel_east && $y1 > $bottom && $y0 < $top} {
+      incr in_channels
+    }
+  }
+  puts [format "overflow at (%.1f, %.1f) - (%.1f, %.1f) um, %d over on %s" $x0 $y0 $x1 $y1 $over [join [lmap entry $layers { lindex $entry 0 }] ", "]]
+}
+if {$edges == 0} {
+  file delete -force $congestion_report
 }
 puts "overflow: $edges gcell edges, at most $worst tracks over, $in_channels in the bank pin channels"
 if {$in_channels > 0 || $edges > 10 || $worst > 1} {
