@@ -28,6 +28,13 @@ route = env $(1) laypnr -exit -no_splash -threads $(THREADS) $(2) > $(3) 2>&1 ||
 # that the tree builder keeps its skew within MAX_SKEW (ns) instead of spending it on timing.
 route_tree = $(call route,$(1) CTS_ARGS="-max_skew $(4)",$(2),$(3))
 
+# $(call route_fresh,ENVIRONMENT,SCRIPT,LOG); as route, with the script's FRESH_ROUTE_ARGS set so
+# that the global route which makes the detailed router's guides keeps to the floorplan's
+# tracks. Without -keep_to_tracks laypnr routes Metal4 at its least pitch once a few gcells stay
+# over after some rounds, and that restarted route left one edge over in 8 of 9 placements of
+# the top (run 034).
+route_fresh = $(call route,$(1) FRESH_ROUTE_ARGS=-keep_to_tracks,$(2),$(3))
+
 # SIMULATION
 # $(call simulate,TOP,FILES,PLUSARGS,LOG)
 simulate = poppy sim --top $(1) $(2) $(3) > $(4) 2>&1
