@@ -77,10 +77,13 @@ set_global_routing_layer_adjustment Metal5 0.00
 set_global_routing_layer_adjustment TopMetal1 0.00
 
 # The 4.8 um gaps between SRAMs side by side hold a few vertical tracks, which the router
-# filled past their capacity at the gaps' edges. They are closed on Metal2 and Metal4, one
-# gcell round included, so that wires cross the macro rows on TopMetal1 instead. TopMetal1 is
-# closed there too, because its one or two tracks in a gap drew the crossing wires to the
-# gap's mouth, while over the macros it is free along the whole row.
+# filled past their capacity at the gaps' edges. They are closed on Metal2 and Metal4, so that
+# wires cross the macro rows on TopMetal1 instead. TopMetal1 is closed there too, because its
+# one or two tracks in a gap drew the crossing wires to the gap's mouth, while over the macros
+# it is free along the whole row. The router cuts no edge of the gcells that a region's border
+# crosses, so each gap keeps its tracks across the gcell edge at its ends. Reaching a gcell
+# further to close them moved the overflow beside the feature store's east end and cost 2,593 um2
+# of cells at this stage (run 034).
 set dbu [$block getDbUnitsPerMicron]
 set srams [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [string match u_tile* [$inst getName]]} continue
@@ -125,10 +128,14 @@ check_channels
 # The guides for detailed routing come from a route made again from scratch after repair.
 # The router accepts overflow once -allow_congestion has been given in the session, so the
 # stage stops here on the overflow that the route leaves in the gcell grid.
+# FRESH_ROUTE_ARGS, from the make rule, keeps this route to the floorplan's tracks. With
+# Metal4 routed off them at its least pitch, the route left the mouth of the feature store's
+# lower gap a Metal4 track over, where the wires that find TopMetal1 full over the macros
+# drop to the band.
 puts "fresh route"
 set congestion_report $::env(REPORTS_DIR)/5_1_congestion.rpt
 file delete -force $congestion_report
-global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion_report
+global_route {*}$::env(FRESH_ROUTE_ARGS) -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion_report
 
 # OVERFLOW GATE
 # No edge may be over capacity in a bank pin channel or at its mouth, where the banks' read

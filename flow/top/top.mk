@@ -56,7 +56,7 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/top/cts.tcl flow/top/channels.tcl flow
 	grep "^scan_en hold" $(TOP)/logs/4_scan_enable.log
 
 $(TOP)/5_1_grt.odb $(TOP)/5_1_grt.guide &: $(TOP)/4_cts.odb flow/top/global_route.tcl flow/top/channels.tcl flow/top/clock_report.tcl $(TOP_FLOW)
-	$(call route,$(TOP_ENV),flow/top/global_route.tcl,$(TOP)/logs/5_1_grt.log)
+	$(call route_fresh,$(TOP_ENV),flow/top/global_route.tcl,$(TOP)/logs/5_1_grt.log)
 	grep -E "^tile antennas|^clock |^channels|^overflow|^worst slack|^tns" $(TOP)/logs/5_1_grt.log
 
 .PHONY: route-top
