@@ -28,7 +28,8 @@ to R56 came from reading release 1.5 as a block owner would, and R57 to R61 from
 had only the requirements and the plan with its release 1.6 section. Release 1.6 closes R45
 to R47 with the gated forward buffer and R54 to R61 in its flow, checks and configurations.
 R49's cause is found and fixed in the bank pin channels, but one gcell edge under the feature
-store stays a track over at global route (run 032).
+store stays a track over at global route in release 1.6 (run 032). Run 035 removes it after the
+release.
 The last column names the bench run, model or flow run that shows the failing case passing.
 Bench runs are those of the top-level testbench (``+test=NAME``), listed in the
 verification plan (Allier-IIE verification).
@@ -487,10 +488,15 @@ verification plan (Allier-IIE verification).
        over capacity in the channels or at their mouths, and one track elsewhere. One edge
        under the feature store's lower gap stays a track over, so a gate of zero everywhere is
        not met. Sign-off has no check of global route, so this stands in the README's list of
-       goals not met, with the three attempts in run 032.
+       goals not met, with the three attempts in run 032. After release 1.6 the wires at that
+       edge were traced to the gap's lower end, which the gap's closure leaves open, and to
+       TopMetal1 full over the feature store. The route that makes the guides now keeps to the
+       floorplan's tracks, and the gate reads the gcell grid instead of the router's report.
+       The gate still allows one track outside the channels.
      - Run 030 (release 1.4's netlist and the first release 1.6 top through global route, no
-       edge in the channels) and run 032 (release 1.6's top: no edge in the channels, one edge
-       one track over at the feature store's lower gap)
+       edge in the channels), run 032 (release 1.6's top: no edge in the channels, one edge
+       one track over at the feature store's lower gap) and run 035 (release 1.6's layout and
+       eight others through global route with no edge over)
    * - R50
      - high
      - In run 018 the router, working on the routed top, rewrote several hundred untouched

@@ -46,3 +46,5 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 032,top,release 1.6 top inside the frozen outline on the new tile views (OPEN: density windows over the notch and the cell area goal by 199 um2),0.332,0.000,0.088,1,12,890899
 033,both,release 1.6 (clean clone of eb5201b; tile PASS and --release; top OPEN: density windows over the notch and the cell area goal),0.332,0.000,0.088,1,12,890899
 034,tile,breakdown of the forward data branches' hold on release 1.6's routed tile (no layout),n/a,n/a,0.075,n/a,n/a,289246
+035,top,global route of release 1.6's layout with the fresh route kept to the tracks (no edge over; none in 8 other layouts either),-2.317,-24.860,0.075,0,n/a,889243
+035,top,release 1.6's layout through the final stage with the change (flow's own timing; sign-off not run),0.421,0.000,0.111,0,12,891224
