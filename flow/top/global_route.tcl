@@ -83,7 +83,7 @@ set_global_routing_layer_adjustment TopMetal1 0.00
 # it is free along the whole row. The router cuts no edge of the gcells that a region's border
 # crosses, so each gap keeps its tracks across the gcell edge at its ends. Reaching a gcell
 # further to close them moved the overflow beside the feature store's east end and cost 2,593 um2
-# of cells at this stage (run 034).
+# of cells at this stage (run 035).
 set dbu [$block getDbUnitsPerMicron]
 set srams [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [string match u_tile* [$inst getName]]} continue
