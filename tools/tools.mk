@@ -32,7 +32,7 @@ route_tree = $(call route,$(1) CTS_ARGS="-max_skew $(4)",$(2),$(3))
 # that the global route which makes the detailed router's guides keeps to the floorplan's
 # tracks. Without -keep_to_tracks laypnr routes Metal4 at its least pitch once a few gcells stay
 # over after some rounds, and that restarted route left one edge over in 8 of 9 placements of
-# the top (run 034).
+# the top (run 035).
 route_fresh = $(call route,$(1) FRESH_ROUTE_ARGS=-keep_to_tracks,$(2),$(3))
 
 # SIMULATION
