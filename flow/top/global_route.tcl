@@ -138,11 +138,9 @@ file delete -force $congestion_report
 global_route {*}$::env(FRESH_ROUTE_ARGS) -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion_report
 
 # OVERFLOW GATE
-# No edge may be over capacity in a bank pin channel or at its mouth, where the banks' read
-# data leave for the hub. Elsewhere up to ten edges a single track over are left to detailed
-# routing, which clears them. With each channel's repeaters kept in their own channel, the
-# edges left in trials lay on the band's top edge under the feature store, at the mouth of the
-# gap in its lower row and at its east end.
+# No edge may be over capacity. Edges in a bank pin channel or at its mouth, where the banks'
+# read data leave for the hub, are counted apart. With each channel's repeaters kept in their
+# own channel and the fresh route kept to the tracks, nine placements routed with none.
 set mouth 50.0
 set channels {}
 foreach {lower upper} {0 1 2 3} {
@@ -201,7 +199,7 @@ if {$edges == 0} {
   file delete -force $congestion_report
 }
 puts "overflow: $edges gcell edges, at most $worst tracks over, $in_channels in the bank pin channels"
-if {$in_channels > 0 || $edges > 10 || $worst > 1} {
+if {$edges > 0} {
   error "global route: $edges gcell edges over capacity, up to $worst tracks, $in_channels in the bank pin channels"
 }
 
