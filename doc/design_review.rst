@@ -28,8 +28,10 @@ to R56 came from reading release 1.5 as a block owner would, and R57 to R61 from
 had only the requirements and the plan with its release 1.6 section. Release 1.6 closes R45
 to R47 with the gated forward buffer and R54 to R61 in its flow, checks and configurations.
 R49's cause is found and fixed in the bank pin channels, but one gcell edge under the feature
-store stays a track over at global route in release 1.6 (run 032). Run 035 removes it after the
-release.
+store stays a track over at global route in release 1.6 (run 032). Run 035 removes it, and
+release 1.7 closes R49 with no edge over anywhere. R62 to R70 concern release 1.7. R62 to R65
+came from reading release 1.6 as a block owner would, and R66 to R70 from a reader who had only
+the requirements and the plan with its release 1.7 section.
 The last column names the bench run, model or flow run that shows the failing case passing.
 Bench runs are those of the top-level testbench (``+test=NAME``), listed in the
 verification plan (Allier-IIE verification).
@@ -492,11 +494,12 @@ verification plan (Allier-IIE verification).
        edge were traced to the gap's lower end, which the gap's closure leaves open, and to
        TopMetal1 full over the feature store. The route that makes the guides now keeps to the
        floorplan's tracks, and the gate reads the gcell grid instead of the router's report.
-       The gate still allows one track outside the channels.
+       Since release 1.7 the gate allows no edge over anywhere.
      - Run 030 (release 1.4's netlist and the first release 1.6 top through global route, no
        edge in the channels), run 032 (release 1.6's top: no edge in the channels, one edge
-       one track over at the feature store's lower gap) and run 035 (release 1.6's layout and
-       eight others through global route with no edge over)
+       one track over at the feature store's lower gap), run 035 (release 1.6's layout and
+       eight others through global route with no edge over) and run 036 (release 1.7's top, no
+       edge over, and the gate stopping a route without the floorplan's tracks)
    * - R50
      - high
      - In run 018 the router, working on the routed top, rewrote several hundred untouched
@@ -619,3 +622,85 @@ verification plan (Allier-IIE verification).
      - The three faults are in the top's configuration with ``make bench-saturation`` as their
        command, and ``make flag-mutants`` draws the flag's mutants from ``rtl/`` in CI.
      - The faults check of the top's sign-off (run 032) and ``make flag-mutants`` (34 of 34)
+   * - R62
+     - medium
+     - The tile's forward data inputs carry two delay cells on most bits, about 0.50 ns at the
+       fast corner, where run 028 put the worst branch's need at about 0.1 ns. Their setup in
+       the tile's slow view rose by up to 0.84 ns, and the top missed its cell area goal by
+       199 um2. No run found why repair placed that much delay.
+     - Each branch's hold is split into its parts, with the stage, corner, mode and margin at
+       which repair worked. The need was 0.32 ns, not 0.1 ns (run 028 kept release 1.5's hold
+       cells), and 0.11 ns of it was the slow corner's allowance for clock variation taken at
+       the fast corner. The early bound is now taken per corner. The top's 9,000 um2 turned out
+       to be the spread of its synthesis, not an answer to the forward inputs.
+     - Run 034, ``check-forward-delay-cells`` (241 delay cells against the goal of 289, run 036,
+       and release 1.6's tile failing it with 329), and the top's cell area goal in its sign-off
+       (878,667 um2, run 036)
+   * - R63
+     - medium
+     - ``make handoff`` writes no views of release 1.6, because its manifest accepts only SIGNOFF
+       PASS, while the specification lets hand-off go on from the best routed database for a
+       fault of the command or a goal missed after three attempts.
+     - The manifest accepts an open top only where every open item's pending reason starts
+       with 'tool:' or, for a goal, numbers its three attempts, and names each open item in its
+       head.
+     - ``make handoff`` of release 1.7 (run 037) and the planted reports of R70
+   * - R64
+     - low
+     - The pending list keeps rows of ``allier_top_eco``, a level that the head no longer builds.
+     - The rows leave the list, and the release history keeps them with release 1.5.
+     - Release 1.7's pending list
+   * - R65
+     - low
+     - The tile proof's model of release 1.4's buffer is written beside the property and proved
+       equal to nothing, and ``make check-drc-extra`` was not run on release 1.6's top.
+     - ``make tile-proof`` proves the model equal to ``allier_chain_buffer`` at the tile's width
+       (312 pairs, one induction step), with a planted fault in the model. The residual rules run
+       on release 1.7's top.
+     - ``make tile-proof`` and ``make tile-proof-faults`` in CI, and the residual rule run in run
+       036
+   * - R66
+     - high
+     - An earlier clock at the forward registers raises the input's setup in the tile's slow
+       view one for one, since the views are written with propagated clocks, so it wins about
+       0.01 ns against 0.33 ns. The gap is in repair's sizing.
+     - No clock was moved. The breakdown found the capture 0.034 ns after the mean, as in
+       release 1.5. Of the delay placed beyond need, 0.11 ns was the corner's allowance and the
+       rest the tree stage's margin and whole delay cells, which are the cheapest cells for that
+       need. The trunk string sized for the skid entry serves the out entry as well, and
+       splitting it would add a cell a bit for setup that the top does not read.
+     - Run 034, and the forward inputs' setup in the slow view (0.698 ns mean and 0.884 ns
+       worst, against release 1.5's 0.843 and 1.114 ns, run 036)
+   * - R67
+     - medium
+     - The paths that an earlier forward clock would shorten are the out entry into the output
+       registers and ``head_kind`` into the forward decision, the out gates' enables,
+       ``want_load`` and ``fwd_out_valid``, and no goal carried hold cells there.
+     - The clock was not moved. Their fast-corner hold was read on the kept layout all the same.
+     - ``scripts/forward_paths_hold.tcl`` on release 1.7's tile (run 036): worst +0.081 ns at
+       ``fwd_out_valid``, +0.175 ns into the output registers
+   * - R68
+     - medium
+     - The goals had no margin for layout spread, which at 3,500 to 3,950 um2 is larger than
+       the most that the forward repair could give back.
+     - Each goal is the prediction plus a stated margin, and none is above release 1.6's figure,
+       so the tile's area and power goals stay at release 1.6's.
+     - The goals in run 034, met in run 036
+   * - R69
+     - medium
+     - The top's recovery rested on synthesis alone, and repair could win back what the logic
+       gives. Hold cells that tile 0's inputs may need at the top were counted nowhere, and the
+       scheduler's forward registers were bounded against tile 0's mean by no check.
+     - The top went through placement and the tree's repair on the new views before the tile's
+       layout was kept, and its area by group is compared with release 1.6's. The scheduler's
+       launch registers are measured against tile 0's mean by ``check-tile-spread``, which
+       ``make fault-tile-launch`` fails.
+     - Run 036 (top trial, tile 0's inputs at +0.554 ns of hold at the top with no hold cell)
+       and ``check-tile-spread`` in the own checks
+   * - R70
+     - medium
+     - A manifest that accepts any SIGNOFF OPEN would hand off a tile that misses a goal, and a
+       planted FAIL is refused already, so it cannot show the new rule.
+     - PASS is required at the tile. At the top an open row must start with 'tool:' or number
+       three attempts. An open tile and a goal row with one attempt are planted.
+     - ``make fault-handoff-verdict`` in CI
