@@ -9,10 +9,42 @@ figures in the floorplan notes (Allier-IIE floorplan).
 
 Figures below that come from a layout are from run 008, the layout of both levels that
 gave SIGNOFF PASS in release 1.0, unless a section names a later run, and each names the file
-or command that gave it. The section on release 1.2 gives what changed since, from run 014,
-and the hand-off views in ``build/handoff`` are now written from that layout. The hand-off of
+or command that gave it. The sections on later releases give what changed since, and the
+hand-off views in ``build/handoff`` are written from the head's layouts. The hand-off of
 release 1.5 is written by ``make handoff-eco`` of its commit, ``dd42eee``, into
 ``build/handoff_eco``, from the ECO'd top of run 025.
+
+Release 1.7
+-----------
+
+Release 1.7 lays both levels out again on release 1.6's RTL with the tile's hold bound on its
+chain and scan inputs taken per corner (runs 034 to 036). The tile's outline, pins and
+floorplan and the top's outline, pins, floorplan, tile row and channels are release 1.6's.
+For the integrator:
+
+* **New tile views.** The tile's timing models and netlist are new: its forward data inputs
+  carry one delay cell a bit instead of two, and their setup in the slow view falls from
+  1.071 to 0.698 ns on average (worst 1.410 to 0.884 ns). The LEF keeps release 1.6's outline,
+  pins, layers and obstructions, and only its pins' antenna areas change with the routing.
+  The GDS and SPEF are new. A placed release 1.6 tile need not move, but the SoC's timing and
+  netlist must take the new views.
+* **Chain window.** The tile's early bound on its chain and scan inputs is -0.29 ns at the
+  fast corner and -0.40 ns at the slow one (Allier-IIE constraints, "Chain and scan input
+  window"). It assumes that every register launching into a tile, tile 0's feeders at the top
+  included, is clocked no more than 0.15 ns before the tile's mean clock arrival. An
+  integrator who builds the top's tree again must keep that bound, which
+  ``make check-tile-spread`` measures.
+* **Power.** On the workload the tile draws 8.699 mW (release 1.6: 8.724 mW) and the top
+  61.86 mW (62.44 mW) (run 036).
+* **Spares.** The tile's spare list is release 1.6's. The top's is issued again, with 81
+  clusters (release 1.6: 84), because the top is placed again.
+* **Scan.** The tile's chains keep their lengths. The core's chains are stitched again on
+  the new placement, so test patterns must be generated again from the hand-off netlist.
+* **Hand-off.** The tile gives SIGNOFF PASS. The top is not signed off: its sign-off is open on
+  the kit's density windows over the notch alone, whose rows in ``tb/pending`` start with
+  'tool:', and the manifest accepts that (Hand-off views, below). ``make handoff`` of the
+  release commit writes both levels with the manifest, whose head names the top's verdict and
+  each open item with its reason.
 
 Release 1.6
 -----------
@@ -65,11 +97,10 @@ top outline (runs 028 to 032). The top's ports, pins, register map and function 
   use any of them.
 * **Register map.** ``STATUS[2]`` (RO / W1C, reset 0) behaves as in release 1.5 (Allier-IIE
   interface, "Register map"), and it is now in the RTL, the netlist and the test patterns.
-* **Hand-off.** ``make handoff`` writes no views of release 1.6. Run 033's sign-off report of
+* **Hand-off.** ``make handoff`` of release 1.6 writes no views. Run 033's sign-off report of
   the top gives the cell area goal's three attempts in prose, and the manifest accepts an open
-  goal only with its attempts numbered (Hand-off views, below). The row in ``tb/pending`` now
-  numbers them, so the top's next sign-off run carries the form. The views are in
-  ``build/tile/views`` and ``build/top/views`` after ``make signoff``.
+  goal only with its attempts numbered (Hand-off views, below). The views are in
+  ``build/tile/views`` and ``build/top/views`` after ``make signoff`` of ``eb5201b``.
 
 Release 1.5
 -----------
