@@ -73,7 +73,18 @@ $(TOP)/5_2_setup.odb: $(TOP)/5_2_route.odb flow/top/setup_repair.tcl flow/route_
 	$(call route,$(TOP_ENV) RCX_RULES=$(RCX_RULES),flow/top/setup_repair.tcl,$(TOP)/logs/5_2_setup.log)
 	grep -E "^setup on|^repair|^antenna round|^worst slack" $(TOP)/logs/5_2_setup.log
 
-$(TOP)/5_3_fill.odb: $(TOP)/5_2_setup.odb flow/top/fill.tcl flow/top/fill_rules.json flow/fill_region.tcl $(TOP_FLOW)
+# Spare inputs that the routed wires have shut in get a corridor each, and the nets across it
+# are routed again.
+$(TOP)/5_2_escape.odb: $(TOP)/5_2_setup.odb $(TOP)/3_place_spares.csv flow/top/spare_escape.tcl scripts/spare_access_shapes.tcl \
+		scripts/spare_escape_plan.py scripts/check_spare_access.py flow/spares.tcl $(TOP_FLOW)
+	$(call route,ACCESS_DB=$(TOP)/5_2_setup.odb ACCESS_SPARES=$(TOP)/3_place_spares.csv ACCESS_MARGIN=$(SPARE_ACCESS_MARGIN) \
+		ACCESS_SHAPES=$(TOP)/5_2_spare_shapes.tsv,scripts/spare_access_shapes.tcl,$(TOP)/logs/5_2_spare_shapes.log)
+	$(PYTHON) scripts/spare_escape_plan.py --shapes $(TOP)/5_2_spare_shapes.tsv --spares $(TOP)/3_place_spares.csv \
+		--tech-lef $(TECH_LEF) --reach $(SPARE_ACCESS_REACH) --out $(TOP)/5_2_escape_plan.tsv
+	$(call route,$(TOP_ENV) ESCAPE_PLAN=$(TOP)/5_2_escape_plan.tsv,flow/top/spare_escape.tcl,$(TOP)/logs/5_2_escape.log)
+	grep -E "^spare escape|^antenna round|^worst slack" $(TOP)/logs/5_2_escape.log
+
+$(TOP)/5_3_fill.odb: $(TOP)/5_2_escape.odb flow/top/fill.tcl flow/top/fill_rules.json flow/fill_region.tcl $(TOP_FLOW)
 	$(call route,$(TOP_ENV),flow/top/fill.tcl,$(TOP)/logs/5_3_fill.log)
 	grep -E "^fill check|^density" $(TOP)/logs/5_3_fill.log
 
