@@ -6,7 +6,7 @@ Each release of ``allier_tile`` and ``allier_top`` is named by the commit that b
 views and signs it off. Releases 1.1 and 1.5 are ECOs on a routed top. Their patch, stages
 and sign-off configuration leave the head with the next release, so each is rebuilt from its
 own commit, whose ``make signoff`` first rebuilds the release that it changes and then
-applies the ECO. The head builds release 1.6.
+applies the ECO. The head builds release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,12 @@ applies the ECO. The head builds release 1.6.
        both levels laid out again
      - SIGNOFF PASS
      - OPEN (density windows over the notch, cell area goal)
+   * - 1.7
+     - see below
+     - the tile's chain and scan hold bound per corner, one delay cell a forward input, both
+       levels laid out again, the top's global route with no edge over
+     - SIGNOFF PASS
+     - OPEN (density windows over the notch)
 
 Every rebuild below ran at 8 threads in a clean clone and gave every GDS the same byte for
 byte as the layout run that it repeats. GDS files are named by the first 16 digits of their
@@ -332,5 +338,17 @@ cells at 0.54, release 1.5's flag is in ``rtl/``, and both levels are laid out a
 inside its frozen outline (runs 027 to 032). The tile gives SIGNOFF PASS and ``--release``
 passes. The top is open on the density windows over the notch ('tool:') and on its cell area
 goal, missed by 199 um2. ``make signoff`` on a clean clone rebuilt both levels with every GDS
-the same (tile ``b78b0b76be566c8b``, top ``7d0cc4cb4b1f8215``, run 033). Its open items are in
-the README.
+the same (tile ``b78b0b76be566c8b``, top ``7d0cc4cb4b1f8215``, run 033).
+
+Not met or not checked in release 1.6:
+
+* the top's cell area, 890,899 um2 against its goal of 890,700 um2. Run 032 laid it to the
+  forward data inputs' delay cells in the tile's view, and run 034 found it to be the spread
+  of the top's synthesis between two outcomes about 9,000 um2 apart;
+* the top's global route left one gcell edge one track over at the feature store's lower gap,
+  so the gate was zero in the bank pin channels only (design review R49);
+* ``make handoff`` stopped at its manifest, so no hand-off of release 1.6 was written;
+* the tile proof's composition is argued, and its model of release 1.4's buffer was proved
+  equal to ``allier_chain_buffer`` only after the release;
+* ``make check-drc-extra`` was not run on release 1.6's top.
+

@@ -48,3 +48,5 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 034,tile,breakdown of the forward data branches' hold on release 1.6's routed tile (no layout),n/a,n/a,0.075,n/a,n/a,289246
 035,top,global route of release 1.6's layout with the fresh route kept to the tracks (no edge over; none in 8 other layouts either),-2.317,-24.860,0.075,0,n/a,889243
 035,top,release 1.6's layout through the final stage with the change (flow's own timing; sign-off not run),0.421,0.000,0.111,0,12,891224
+036,tile,release 1.7 tile with the early bound per corner and power recovery at global route (SIGNOFF PASS),0.251,0.000,0.069,0,0,286487
+036,top,release 1.7 top on the new tile views with the fresh route on the tracks and the spare escape stage (OPEN: density windows over the notch),0.312,0.000,0.094,0,12,878667
