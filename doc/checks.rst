@@ -438,6 +438,56 @@ notch windows, and failed with one window left unfilled.
 Results
 -------
 
+Release 1.7
+~~~~~~~~~~~
+
+``make own-checks`` ran on the layouts of run 036 (top e), with the top's parasitics from its
+sign-off run. Every check passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - flat timing
+     - func setup +0.312 ns (a port queue's head select into bank 13's address register) and
+       hold +0.087 ns (``m_axis_det_tready`` into the detections' occupied flag); shift setup
+       +22.33 ns; the hops between tiles at least +0.523 ns of hold at the fast corner
+   * - core skew across the tiles
+     - 0.176 ns slow, 0.099 ns fast
+   * - clock spread between the tiles
+     - clock pins and chain register means 0.074 ns slow and 0.047 ns fast, against 0.15 ns;
+       tile 0's 152 launching registers at the top 0.113 ns (slow) and 0.024 ns (fast) after
+       its mean, against 0.15 ns before it
+   * - IR split, current density
+     - tile VSS 0.0516%, top VSS 0.0833%, sum 0.1349%; worst 16.9% of the limit, 16.5% within
+       20 um of the SRAMs
+   * - TopMetal2 spacing, channels, tile utilization
+     - closest wide pair 27.8 um; 19.20 um and no cell; 0.540 at the floorplan and 0.635
+       routed
+   * - scan shift of the top
+     - 18,790 registers in 8 chains
+   * - density
+     - tile 30.05% to 53.12% on its own layers; top windows over the L at least 26.10%
+       (Metal5), the deck's 39 window markers all over the notch
+   * - spares
+     - tile 24 clusters, farthest register 139 um; top 81 clusters, 195.7 um and 174.5 um in
+       the dense units
+   * - spare pin access
+     - 1,152 of 1,152 tile pins and 3,888 of 3,888 top pins reachable (top d: 3,887, with
+       ``spare_020_xor2/B`` shut in, which the spare escape stage then opened)
+   * - forward delay cells
+     - 241 delay cells on the tile's forward data branches, against 289
+   * - stricter antenna reading
+     - 0 markers on both GDS files
+
+``make fault-forward-delay-cells`` fails the forward delay cell check on release 1.6's tile
+(329 cells), and ``make fault-tile-launch`` fails the launch bound with two delay cells on
+``u_tile0``'s clock (release 1.6's layout, all 152 registers over the bound). The top's global
+route gate, now at no edge, stopped a route of one of run 035's placements of release 1.6's
+netlist without the floorplan's tracks (one Metal4 edge at the feature store's gap).
+
 Release 1.6
 ~~~~~~~~~~~
 

@@ -54,7 +54,7 @@ applies the ECO. The head builds release 1.7.
      - SIGNOFF PASS
      - OPEN (density windows over the notch, cell area goal)
    * - 1.7
-     - see below
+     - ``d0bcc42``
      - the tile's chain and scan hold bound per corner, one delay cell a forward input, both
        levels laid out again, the top's global route with no edge over
      - SIGNOFF PASS
@@ -352,3 +352,16 @@ Not met or not checked in release 1.6:
   equal to ``allier_chain_buffer`` only after the release;
 * ``make check-drc-extra`` was not run on release 1.6's top.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit ``d0bcc42``. The tile's early bound on its chain and scan inputs is taken
+per corner, so that each forward data input carries one delay cell instead of two, the tile's
+global route gives spare setup back as smaller cells outside its data ports' cones, and both
+levels are laid out again on release 1.6's RTL. The top's global route keeps to the
+floorplan's tracks and leaves no edge over, and a stage after setup repair opens any spare pin
+that the wires shut in (runs 034 to 036). The tile gives SIGNOFF PASS and ``--release``
+passes. The top is open on the density windows over the notch alone ('tool:'), with every goal
+met, and ``make handoff`` writes both levels. ``make signoff`` on a clean clone rebuilt both
+levels with every GDS the same (tile ``47f24bcb6d2da916``, top ``6191e3d23871d72a``) in 65
+minutes, and every own check passed there (run 037). Its open items are in the README.

@@ -50,3 +50,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 035,top,release 1.6's layout through the final stage with the change (flow's own timing; sign-off not run),0.421,0.000,0.111,0,12,891224
 036,tile,release 1.7 tile with the early bound per corner and power recovery at global route (SIGNOFF PASS),0.251,0.000,0.069,0,0,286487
 036,top,release 1.7 top on the new tile views with the fresh route on the tracks and the spare escape stage (OPEN: density windows over the notch),0.312,0.000,0.094,0,12,878667
+037,both,release 1.7 (clean clone of d0bcc42; tile PASS and --release; top OPEN on the density windows over the notch alone; make handoff written),0.312,0.000,0.094,0,12,878667
