@@ -658,7 +658,7 @@ verification plan (Allier-IIE verification).
        (312 pairs, one induction step), with a planted fault in the model. The residual rules run
        on release 1.7's top.
      - ``make tile-proof`` and ``make tile-proof-faults`` in CI, and the residual rule run in run
-       036
+       037 (0 markers)
    * - R66
      - high
      - An earlier clock at the forward registers raises the input's setup in the tile's slow
