@@ -59,7 +59,8 @@ in the merged report.
 
 CI, ``.ci/run`` on clean clones with an empty home, passed 23 of 23 steps in 17 min 7 s on
 ``3dcdef2`` and in 22 min 41 s on ``d0bcc42``, the latter beside this run's sign-off, the
-residual DRC rules and the own checks.
+residual DRC rules and the own checks. On ``49af332``, which adds this record's first version,
+it passed 23 of 23 in 18 min 48 s with nothing beside it.
 
 Against release 1.6
 -------------------
