@@ -332,3 +332,102 @@ breakdown-17-top-faults: scripts/top_split_faults.py $(BREAKDOWN_17_TOP_OUT)/top
 	$(PYTHON) $< --synth $(BREAKDOWN_17_TOP_OUT)/synth --timing $(BREAKDOWN_17_TOP_OUT)/timing --new-lib $(BREAKDOWN_17_NEW_LIB) \
 		--old-lib $(BREAKDOWN_17_OLD_LIB) --cell-lib $(SLOW_LIB_FILES) --macro-libs $(BREAKDOWN_17_SRAM_LIBS) \
 		--out $(BREAKDOWN_17_TOP_OUT)/faults
+
+# RELEASE 2.0 BREAKDOWN
+# Release 1.7's routed tile, top and flat netlist timed at the 150 MHz grade, with sign-off's
+# parasitics, in both modes and at both corners. The run and view folders may point into a
+# clean clone of release 1.7.
+BREAKDOWN_20_OUT ?= build/breakdown_20
+BREAKDOWN_20_COMMIT ?= d0bcc42
+BREAKDOWN_20_PERIOD ?= 6.666
+BREAKDOWN_20_TILE_RUN ?= build/r17/signoff/allier_tile
+BREAKDOWN_20_TOP_RUN ?= build/r17/signoff/allier_top
+BREAKDOWN_20_TILE_VIEWS ?= build/r17/tile/views
+BREAKDOWN_20_MODES := func scan_shift
+BREAKDOWN_20_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+BREAKDOWN_20_SESSIONS := $(foreach level,tile top flat,$(foreach mode,$(BREAKDOWN_20_MODES),\
+	$(foreach corner,$(BREAKDOWN_20_CORNERS),$(BREAKDOWN_20_OUT)/$(level)/$(mode)/$(corner)/paths.tsv))) \
+	$(BREAKDOWN_20_OUT)/period/r17/paths.tsv $(BREAKDOWN_20_OUT)/period/grade/paths.tsv
+BREAKDOWN_20_SDC = $(BREAKDOWN_20_OUT)/constraints
+
+.PHONY: breakdown-20
+breakdown-20: $(BREAKDOWN_20_OUT)/breakdown.rst
+
+# CONSTRAINTS
+# The release's functional SDCs with the period and every budget that derives from it
+# substituted. The substitution reproduces the 150 MHz constraints exactly (clk 6.666 ns,
+# cfg_clk 13.332 ns, tile budgets 2.746, 4.146, 4.946 and 2.946 ns, top scan ports 1.6665 and
+# 3.333 ns). Scan shift keeps its 40 ns and is copied as it stands.
+$(BREAKDOWN_20_SDC)/allier_%_func.sdc: scripts/grade_constraints.py
+	mkdir -p $(@D)
+	git show $(BREAKDOWN_20_COMMIT):constraints/allier_$*_func.sdc \
+		| $(PYTHON) $< --level $* --period $(BREAKDOWN_20_PERIOD) - --out $@
+
+$(BREAKDOWN_20_SDC)/allier_%_scan_shift.sdc:
+	mkdir -p $(@D)
+	git show $(BREAKDOWN_20_COMMIT):constraints/allier_$*_scan_shift.sdc > $@
+
+# The tile's views are written without the ports' drivers.
+$(BREAKDOWN_20_SDC)/views_r17.sdc:
+	mkdir -p $(@D)
+	git show $(BREAKDOWN_20_COMMIT):constraints/allier_tile_func.sdc | grep -v '^set_driving_cell' > $@
+
+$(BREAKDOWN_20_SDC)/views_grade.sdc: $(BREAKDOWN_20_SDC)/allier_tile_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+# SESSIONS
+# Each level is linked from its routed netlist, the top alone with the tile's views at
+# release 1.7's period, as sign-off timed it.
+breakdown_20_corner = $(word 3,$(subst /, ,$(patsubst $(BREAKDOWN_20_OUT)/%,%,$(1))))
+breakdown_20_mode = $(word 2,$(subst /, ,$(patsubst $(BREAKDOWN_20_OUT)/%,%,$(1))))
+breakdown_20_sdc = $(BREAKDOWN_20_SDC)/allier_$(1)_$(call breakdown_20_mode,$(2)).sdc
+
+$(BREAKDOWN_20_OUT)/tile/%/paths.tsv: scripts/grade_timing.tcl $(BREAKDOWN_20_SDC)/allier_tile_func.sdc \
+		$(BREAKDOWN_20_SDC)/allier_tile_scan_shift.sdc
+	mkdir -p $(@D)
+	$(call route,GRADE_LEVEL=tile GRADE_MODE=$(call breakdown_20_mode,$@) GRADE_CORNER=$(call breakdown_20_corner,$@) \
+		GRADE_LIBS=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(call breakdown_20_corner,$@).lib \
+		GRADE_NETLIST=$(BREAKDOWN_20_TILE_RUN)/layout/final.v \
+		GRADE_SPEF=$(BREAKDOWN_20_TILE_RUN)/parasitics/$(call breakdown_20_corner,$@).spef \
+		GRADE_SDC=$(call breakdown_20_sdc,tile,$@) GRADE_OUT=$(@D),$<,$(@D)/session.log)
+
+$(BREAKDOWN_20_OUT)/top/%/paths.tsv: scripts/grade_timing.tcl $(BREAKDOWN_20_SDC)/allier_top_func.sdc \
+		$(BREAKDOWN_20_SDC)/allier_top_scan_shift.sdc
+	mkdir -p $(@D)
+	$(call route,GRADE_LEVEL=top GRADE_MODE=$(call breakdown_20_mode,$@) GRADE_CORNER=$(call breakdown_20_corner,$@) \
+		"GRADE_LIBS=$(FLAT_LIBS_$(call breakdown_20_corner,$@)) \
+		$(BREAKDOWN_20_TILE_VIEWS)/allier_tile_$(call breakdown_20_corner,$@).lib" \
+		GRADE_NETLIST=$(BREAKDOWN_20_TOP_RUN)/layout/final.v \
+		GRADE_SPEF=$(BREAKDOWN_20_TOP_RUN)/parasitics/$(call breakdown_20_corner,$@).spef \
+		GRADE_SDC=$(call breakdown_20_sdc,top,$@) GRADE_OUT=$(@D),$<,$(@D)/session.log)
+
+$(BREAKDOWN_20_OUT)/flat/%/paths.tsv: scripts/grade_timing.tcl $(BREAKDOWN_20_SDC)/allier_top_func.sdc \
+		$(BREAKDOWN_20_SDC)/allier_top_scan_shift.sdc
+	mkdir -p $(@D)
+	$(call route,GRADE_LEVEL=flat GRADE_MODE=$(call breakdown_20_mode,$@) GRADE_CORNER=$(call breakdown_20_corner,$@) \
+		"GRADE_LIBS=$(FLAT_LIBS_$(call breakdown_20_corner,$@))" \
+		GRADE_NETLIST=$(BREAKDOWN_20_TOP_RUN)/layout/final.v GRADE_TILE_NETLIST=$(BREAKDOWN_20_TILE_RUN)/layout/final.v \
+		GRADE_SPEF=$(BREAKDOWN_20_TOP_RUN)/parasitics/$(call breakdown_20_corner,$@).spef \
+		GRADE_TILE_SPEF=$(BREAKDOWN_20_TILE_RUN)/parasitics/$(call breakdown_20_corner,$@).spef \
+		GRADE_SDC=$(call breakdown_20_sdc,top,$@) GRADE_OUT=$(@D),$<,$(@D)/session.log)
+
+# The tile's slow view as the flow writes it, on the view's own netlist and parasitics with
+# scan_en free, at release 1.7's period and at the grade's, so that its least period can be
+# traced to its paths.
+$(BREAKDOWN_20_OUT)/period/%/paths.tsv: scripts/grade_timing.tcl $(BREAKDOWN_20_SDC)/views_%.sdc
+	mkdir -p $(@D)
+	$(call route,GRADE_LEVEL=tile GRADE_MODE=func GRADE_CORNER=slow_1p08V_125C GRADE_AS_FLOW=1 \
+		GRADE_LIBS=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib GRADE_NETLIST=$(BREAKDOWN_20_TILE_VIEWS)/allier_tile.v \
+		GRADE_SPEF=$(BREAKDOWN_20_TILE_VIEWS)/allier_tile_slow_1p08V_125C.spef \
+		GRADE_SDC=$(BREAKDOWN_20_SDC)/views_$*.sdc GRADE_OUT=$(@D),$<,$(@D)/session.log)
+
+# TABLES
+$(BREAKDOWN_20_OUT)/breakdown.rst: scripts/grade_breakdown.py $(BREAKDOWN_20_SESSIONS)
+	$(PYTHON) $< --sessions $(BREAKDOWN_20_OUT) --tile-view $(BREAKDOWN_20_TILE_VIEWS)/allier_tile_slow_1p08V_125C.lib --out $@
+
+# The table and constraint scripts on planted faults, each of which must stop them.
+.PHONY: breakdown-20-faults
+breakdown-20-faults: scripts/grade_faults.py $(BREAKDOWN_20_OUT)/breakdown.rst
+	git show $(BREAKDOWN_20_COMMIT):constraints/allier_tile_func.sdc > $(BREAKDOWN_20_OUT)/release_tile_func.sdc
+	$(PYTHON) $< --sessions $(BREAKDOWN_20_OUT) --tile-view $(BREAKDOWN_20_TILE_VIEWS)/allier_tile_slow_1p08V_125C.lib \
+		--sdc $(BREAKDOWN_20_OUT)/release_tile_func.sdc --out $(BREAKDOWN_20_OUT)/faults
