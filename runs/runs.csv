@@ -51,3 +51,5 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 036,tile,release 1.7 tile with the early bound per corner and power recovery at global route (SIGNOFF PASS),0.251,0.000,0.069,0,0,286487
 036,top,release 1.7 top on the new tile views with the fresh route on the tracks and the spare escape stage (OPEN: density windows over the notch),0.312,0.000,0.094,0,12,878667
 037,both,release 1.7 (clean clone of d0bcc42; tile PASS and --release; top OPEN on the density windows over the notch alone; make handoff written),0.312,0.000,0.094,0,12,878667
+038,tile,release 1.7's routed tile timed at the 150 MHz grade (breakdown; no end short; view minimum_period 6.787 ns),0.075,0.000,0.069,n/a,n/a,286487
+038,top,release 1.7's top and flat netlist timed at the 150 MHz grade (breakdown; 146 setup and 16 recovery ends short; TNS with recovery),-0.322,-19.337,0.094,n/a,n/a,878667

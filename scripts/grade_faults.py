@@ -52,7 +52,7 @@ def main():
         else:
             sessions = folder / "sessions"
             shutil.copytree(args.sessions, sessions, ignore=shutil.ignore_patterns("*.log", "*.lib", "faults",
-                                                                                   "constraints", "try"))
+                                                                                   "constraints"))
             groups = sessions / flat / "groups.tsv"
             if name == "sram":
                 drop_line(groups, "g_bank[7].u_bank.u_macro read\t")

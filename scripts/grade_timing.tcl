@@ -52,7 +52,8 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # ANNOTATION
-# A loaded net without parasitics gives wrong delays, so the session stops on one.
+# Drivers without parasitics are counted for the log only. The flat check sorts them into
+# unloaded nets and faults, and this session does not.
 with_output_to_variable text { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $text -> bare] || ![regexp {Found (\d+) partially unannotated} $text -> partial]} {
   error "grade timing: no annotation summary"
