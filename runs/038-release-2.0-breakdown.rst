@@ -6,8 +6,8 @@ constraint as in release 1.7. Before any change to the RTL, the constraints or t
 timed release 1.7's routed tile, its top alone and the flat netlist at the grade's clocks,
 classed every endpoint short of zero, and derived the fixes and the goals of release 2.0.
 
-The layouts are release 1.7's (d0bcc42) from a clean clone, with their sign-off runs of run
-037 and sign-off's parasitics. The grade's SDCs are release 1.7's, read from d0bcc42, with the
+The layouts are release 1.7's (d0bcc42) from a clean clone, with the sign-off runs and
+parasitics held in that clone. The grade's SDCs are release 1.7's, read from d0bcc42, with the
 period and the budgets that derive from it substituted (tile budgets 2.746, 4.146, 4.946 and
 2.946 ns, top scan ports 1.6665 and 3.333 ns). Scan shift keeps 40 ns. Command, with the
 clone's ``build`` folder linked at ``build/r17``:
@@ -28,7 +28,7 @@ Method
 * ``scripts/grade_constraints.py`` reads each budget's old value from the old period and stops
   unless the SDC holds exactly that value. Its output is the same, byte for byte, as the
   150 MHz SDCs of the probe (sign-off's timing group alone, run on release 1.7's layouts before
-  this record, with the period and its budgets substituted by hand).
+  this record, with the period and its budgets substituted).
 * ``scripts/grade_timing.tcl`` links each level from its routed netlist with sign-off's SPEF,
   the top alone with the tile's views, flat with each tile's own parasitics under its
   instance. It keeps every endpoint below zero with its worst path, splits the path into the
