@@ -29,6 +29,11 @@ TOP_MODELS := $(TILE_MODELS) $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_1P_core
 	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
 
+# SPEED GRADE
+# One layout serves both grades: it is built and closed at 150 MHz and signed off at 137 MHz
+# and 150 MHz. The constraints take their periods from constraints/grades.tcl by this name.
+export GRADE ?= 150
+
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 OPENROAD ?= openroad
@@ -176,7 +181,10 @@ $(TILE)/6_final_hold.png: $(TILE)/6_final.def flow/tile/hold_picture.tcl
 
 # TILE CHECKS
 early-tile: $(TILE)/3_place.def
-	signoff run signoff/allier_tile.toml --early $< --out build/signoff/allier_tile.early
+	status=0; \
+	signoff run signoff/allier_tile.toml --early $< --out build/signoff/allier_tile.early || status=1; \
+	signoff run signoff/allier_tile_150.toml --early $< --out build/signoff/allier_tile_150.early || status=1; \
+	exit $$status
 
 equiv-tile: $(TILE)/3_place_equiv.v $(TILE_NETLIST)
 	$(call equivalence,allier_tile,$(TILE_RTL),$(TILE)/3_place_equiv.v,$(TILE)/synth/stages,$(TILE)/equivalence,scan_out,{scan_en: 0},clk)
@@ -196,7 +204,10 @@ check-floorplan-top: $(TOP)/2_1_floorplan.def
 # The own checks run first, then the whole sign-off in both modes.
 .PHONY: signoff-tile check-final-tile
 signoff-tile: route-tile views-tile check-final-tile check-scan-tile
-	signoff run signoff/allier_tile.toml --out build/signoff/allier_tile
+	status=0; \
+	signoff run signoff/allier_tile.toml --out build/signoff/allier_tile || status=1; \
+	signoff run signoff/allier_tile_150.toml --out build/signoff/allier_tile_150 || status=1; \
+	exit $$status
 
 check-final-tile: $(TILE)/6_final.def $(TILE)/2_3_pdn.def $(TILE)/6_final.gds $(TILE)/3_place_spares.csv
 	$(PYTHON) scripts/check_floorplan.py --level tile --final --def $(TILE)/6_final.def --floorplan-def $(TILE)/2_3_pdn.def \
@@ -334,8 +345,10 @@ bench-top:
 	signoff run signoff/allier_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/allier_top.ci
 
 early-top: synth-top
-	test -f signoff/allier_top.toml
-	signoff run signoff/allier_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/allier_top.early
+	status=0; \
+	signoff run signoff/allier_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/allier_top.early || status=1; \
+	signoff run signoff/allier_top_150.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/allier_top_150.early || status=1; \
+	exit $$status
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS and views, then the command on each. The tile goes
@@ -346,6 +359,9 @@ signoff: signoff-tile
 	$(MAKE) --no-print-directory signoff-top
 
 signoff-top: route-top views-top
-	status=0; signoff run signoff/allier_top.toml --out build/signoff/allier_top || status=$$?; echo $$status > $(TOP)/signoff.status
+	status=0; \
+	signoff run signoff/allier_top.toml --out build/signoff/allier_top || status=$$?; \
+	signoff run signoff/allier_top_150.toml --out build/signoff/allier_top_150 || status=$$?; \
+	echo $$status > $(TOP)/signoff.status
 	$(MAKE) --no-print-directory own-checks
 	exit "$$(cat $(TOP)/signoff.status)"

@@ -1,5 +1,6 @@
 # CLOCK
-create_clock -name clk -period 7.30 [get_ports clk]
+source constraints/grades.tcl
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -39,23 +40,26 @@ if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE ne "fast"} {
 # assumes that the top keeps the tiles' clock arrivals within 0.15 ns of each other.
 set chain_inputs [get_ports {fwd_in_valid fwd_in_kind fwd_in_data[*] fwd_out_ready ret_in_valid ret_in_data[*] ret_out_ready}]
 set chain_outputs [get_ports {fwd_in_ready fwd_out_valid fwd_out_kind fwd_out_data[*] ret_in_ready ret_out_valid ret_out_data[*]}]
-set_input_delay {*}$outside -max 3.38 $chain_inputs
+set chain_input_max [format %.3f [expr {$clk_period - 0.22 - 3.70}]]
+set chain_output_max [format %.3f [expr {$clk_period - 0.22 - 2.30}]]
+set_input_delay {*}$outside -max $chain_input_max $chain_inputs
 set_input_delay {*}$outside -min $chain_hold_bound $chain_inputs
-set_output_delay {*}$outside -max 4.78 $chain_outputs
+set_output_delay {*}$outside -max $chain_output_max $chain_outputs
 set_output_delay {*}$outside -min 0.00 $chain_outputs
 
 # SCAN CHAIN
-set_input_delay {*}$outside -max 3.38 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $chain_input_max [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min $chain_hold_bound [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 4.78 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $chain_output_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.00 [get_ports {scan_out[*]}]
 
 # CORNER PORTS
-set_input_delay {*}$outside -max 5.58 [get_ports {cp_rsp_valid[*] cp_rsp_data[*] cp_credit[*]}]
+set corner_max [format %.3f [expr {$clk_period - 0.22 - 1.50}]]
+set_input_delay {*}$outside -max $corner_max [get_ports {cp_rsp_valid[*] cp_rsp_data[*] cp_credit[*]}]
 set_input_delay {*}$outside -min 0.00 [get_ports {cp_rsp_valid[*] cp_rsp_data[*] cp_credit[*]}]
-set_output_delay {*}$outside -max 5.58 [get_ports {cp_req_valid[*] cp_req_bank[*] cp_req_addr[*]}]
+set_output_delay {*}$outside -max $corner_max [get_ports {cp_req_valid[*] cp_req_bank[*] cp_req_addr[*]}]
 set_output_delay {*}$outside -min 0.00 [get_ports {cp_req_valid[*] cp_req_bank[*] cp_req_addr[*]}]
 
 # RESET AND SCAN ENABLE
-set_input_delay {*}$outside -max 3.58 [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -max [format %.3f [expr {$clk_period - 0.22 - 3.50}]] [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -min 0.00 [get_ports {rst_n scan_en}]

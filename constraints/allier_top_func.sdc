@@ -2,8 +2,9 @@ source /opt/signoff/sdc.tcl
 
 # CLOCKS
 # cfg_clk is clk divided by two upstream, rising edges aligned, so the two are timed together.
-create_clock -name clk -period 7.30 [get_ports clk]
-create_clock -name cfg_clk -period 14.60 -waveform {0.00 7.30} [get_ports cfg_clk]
+source constraints/grades.tcl
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name cfg_clk -period $cfg_clk_period -waveform [list 0.00 $clk_period] [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -65,12 +66,12 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 1.825 $core_scan_in
+set_input_delay {*}$outside -max [format %.4f [expr {$clk_period / 4}]] $core_scan_in
 set_input_delay {*}$outside -min 0.000 $core_scan_in
-set_output_delay {*}$outside -max 1.825 $core_scan_out
+set_output_delay {*}$outside -max [format %.4f [expr {$clk_period / 4}]] $core_scan_out
 set_output_delay {*}$outside -min 0.000 $core_scan_out
 set outside [at_mean_arrival cfg_clk]
-set_input_delay {*}$outside -max 3.65 [get_ports {scan_in[7]}]
+set_input_delay {*}$outside -max [format %.3f [expr {$cfg_clk_period / 4}]] [get_ports {scan_in[7]}]
 set_input_delay {*}$outside -min 0.00 [get_ports {scan_in[7]}]
-set_output_delay {*}$outside -max 3.65 [get_ports {scan_out[7]}]
+set_output_delay {*}$outside -max [format %.3f [expr {$cfg_clk_period / 4}]] [get_ports {scan_out[7]}]
 set_output_delay {*}$outside -min 0.00 [get_ports {scan_out[7]}]

@@ -1,26 +1,4 @@
-include = "signoff/allier_tile.limits.toml"
-design = "designs/allier_tile.json"
-
-[files]
-synth = "build/tile/synth/allier_tile.v"
-def = "build/tile/6_final.def"
-gds = "build/tile/6_final.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/allier_tile_func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/allier_tile_scan_shift.sdc"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
+include = ["signoff/allier_tile.limits.toml", "signoff/allier_tile.common.toml"]
 
 # RELEASE 1.7 GOALS
 # Derived in run 034: the predicted saving on the forward inputs is smaller than the layout
@@ -49,91 +27,44 @@ max = 0.170
 figure = "ir_drop_pct"
 max = 0.060
 
-# FORWARD AND RETURN CHAIN
-# Registered on entry and driven from flops. The early input bound carries 0.15 ns between
-# the tiles' clock arrivals, 0.05 ns of hold uncertainty and the variation on the unshared
-# clock path, 0.09 ns at the fast corner, where this bound is checked, and 0.20 ns at the slow
-# one, whose -0.40 ns the constraints keep there.
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/allier_tile_func.sdc"]
+vars = { GRADE = "137" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/allier_tile_scan_shift.sdc"]
+vars = { GRADE = "137" }
+
+# PORTS IN FUNC
+# The period less the setup uncertainty and the tile's own allowance: 3.70 ns on a chain or
+# scan input, 2.30 ns on an output, 1.50 ns on a corner port and 3.50 ns for the reset. The
+# early input bound carries 0.15 ns between the tiles' clock arrivals, 0.05 ns of hold
+# uncertainty and the variation on the unshared clock path, 0.09 ns at the fast corner, where
+# this bound is checked, and 0.20 ns at the slow one, whose -0.40 ns the constraints keep there.
 [[timing.port]]
-name = ["fwd_in_*", "fwd_out_*", "ret_in_*", "ret_out_*"]
+name = ["fwd_in_*", "fwd_out_*", "ret_in_*", "ret_out_*", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [-0.29, 3.38]
-output_ns = [0.0, 4.78]
+input_ns = [-0.29, 3.380]
+output_ns = [0.0, 4.780]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
-against = "mean"
-
-[[timing.port]]
-name = ["fwd_in_*", "fwd_out_*", "ret_in_*", "ret_out_*"]
-modes = ["scan_shift"]
-input_ns = [-0.29, 36.08]
-output_ns = [0.0, 37.48]
-driver = "sg13g2_buf_4"
-load_ff = 10.0
-against = "mean"
-
-# SCAN CHAIN
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [-0.29, 3.38]
-output_ns = [0.0, 4.78]
-driver = "sg13g2_buf_4"
-load_ff = 10.0
-against = "mean"
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["scan_shift"]
-input_ns = [-0.29, 36.08]
-output_ns = [0.0, 37.48]
-driver = "sg13g2_buf_4"
-load_ff = 10.0
-against = "mean"
-
-# CORNER PORTS
-# About 2 mm to the hub, in one cycle without a register of their own.
-[[timing.port]]
-name = ["cp_*"]
-modes = ["func"]
-input_ns = [0.0, 5.58]
-output_ns = [0.0, 5.58]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
 against = "mean"
 
 [[timing.port]]
 name = ["cp_*"]
-modes = ["scan_shift"]
-input_ns = [0.0, 38.28]
-output_ns = [0.0, 38.28]
+modes = ["func"]
+input_ns = [0.0, 5.580]
+output_ns = [0.0, 5.580]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 against = "mean"
 
-# RESET AND SCAN ENABLE
 [[timing.port]]
 name = ["rst_n", "scan_en"]
 modes = ["func"]
-input_ns = [0.0, 3.58]
+input_ns = [0.0, 3.580]
 driver = "sg13g2_buf_4"
 against = "mean"
-
-[[timing.port]]
-name = ["rst_n"]
-modes = ["scan_shift"]
-input_ns = [0.0, 36.28]
-driver = "sg13g2_buf_4"
-against = "mean"
-
-[[timing.port]]
-name = ["scan_en"]
-modes = ["scan_shift"]
-input_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-against = "mean"
-
-# CLOCK
-[[timing.port]]
-name = ["clk"]
-driver = "sg13g2_buf_8"

@@ -31,10 +31,12 @@ density = true
 [[mode]]
 name = "func"
 sdc = ["constraints/allier_top_func.sdc"]
+vars = { GRADE = "137" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/allier_top_scan_shift.sdc"]
+vars = { GRADE = "137" }
 
 # MACROS
 [[macro]]
