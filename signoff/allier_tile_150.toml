@@ -1,15 +1,16 @@
 include = ["signoff/allier_tile_150.limits.toml", "signoff/allier_tile.common.toml"]
 
-# RELEASE 1.7 GOALS
-# Derived in run 034: the predicted saving on the forward inputs is smaller than the layout
-# spread, so area and power stay at release 1.6's figures. The rest are release 1.6's.
+# RELEASE 2.0 GOALS
+# Derived in run 038: predictions plus margins for layout spread, within 3% of release 1.7 at
+# each level. Power at this grade is release 1.7's power times 7.30 / 6.666 with the sizing
+# that the grade needs. Setup, fast-corner hold, skew and IR drop keep release 1.7's goals.
 [[goal]]
 figure = "cell_area_um2"
-max = 289246
+max = 290700
 
 [[goal]]
 figure = "power_mw"
-max = 8.724
+max = 9.566
 
 [[goal]]
 figure = "hold_slack_ns"
@@ -26,6 +27,11 @@ max = 0.170
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.060
+
+# POWER
+# The bench runs clk at the grade's period, and cfg_clk at half its rate as ever.
+[power]
+workload = "test=features +period_ns=6.666"
 
 # MODES
 [[mode]]

@@ -1,16 +1,16 @@
 include = ["signoff/allier_top.limits.toml", "signoff/allier_top.common.toml"]
 
-# RELEASE 1.7 GOALS
-# Derived in run 034: area and power no higher than release 1.6's goal and figure, with the
-# hold cells that tile 0's inputs may need at the top counted in the area. The fast-corner
-# hold goal is release 1.1's margin.
+# RELEASE 2.0 GOALS
+# Derived in run 038: predictions plus margins for layout spread, within 3% of release 1.7 at
+# each level. Power at this grade is release 1.7's power with the sizing that the grade needs.
+# Setup, fast-corner hold, skew and IR drop keep release 1.7's goals.
 [[goal]]
 figure = "cell_area_um2"
-max = 890700
+max = 892600
 
 [[goal]]
 figure = "power_mw"
-max = 62.44
+max = 62.66
 
 [[goal]]
 figure = "hold_slack_ns"

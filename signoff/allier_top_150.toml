@@ -1,16 +1,16 @@
 include = ["signoff/allier_top_150.limits.toml", "signoff/allier_top.common.toml"]
 
-# RELEASE 1.7 GOALS
-# Derived in run 034: area and power no higher than release 1.6's goal and figure, with the
-# hold cells that tile 0's inputs may need at the top counted in the area. The fast-corner
-# hold goal is release 1.1's margin.
+# RELEASE 2.0 GOALS
+# Derived in run 038: predictions plus margins for layout spread, within 3% of release 1.7 at
+# each level. Power at this grade is release 1.7's power times 7.30 / 6.666 with the sizing
+# that the grade needs. Setup, fast-corner hold, skew and IR drop keep release 1.7's goals.
 [[goal]]
 figure = "cell_area_um2"
-max = 890700
+max = 892600
 
 [[goal]]
 figure = "power_mw"
-max = 62.44
+max = 68.55
 
 [[goal]]
 figure = "hold_slack_ns"
@@ -27,6 +27,11 @@ max = 0.250
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.120
+
+# POWER
+# The bench runs clk at the grade's period, and cfg_clk at half its rate as ever.
+[power]
+workload = "test=workload +period_ns=6.666"
 
 # MODES
 [[mode]]
