@@ -3,6 +3,7 @@
 import argparse
 import re
 import sys
+import tkinter
 
 SETUP_CORNER = "slow_1p08V_125C"
 HOLD_CORNER = "fast_1p32V_m40C"
@@ -60,7 +61,57 @@ def arrival(arrivals, clock, corner):
     return arrivals[corner][clock]
 
 
-def translate(path, arrivals):
+def bracket_groups(text):
+    """Start and end of every bracketed command at the top level of a line."""
+    depth, start = 0, None
+    for index, char in enumerate(text):
+        if char == "[":
+            if depth == 0:
+                start = index
+            depth += 1
+        elif char == "]":
+            depth -= 1
+            if depth == 0:
+                yield start, index + 1
+
+
+def resolve(text, tcl, numbers, where):
+    """The line with its arithmetic ([expr], [format], [list]) and numeric variables worked out,
+    so that the written file needs neither the grade nor the variables that it set."""
+    pieces, last = [], 0
+    for start, end in bracket_groups(text):
+        words = text[start + 1:end - 1].split(None, 1)
+        if not words or words[0] not in ("expr", "format", "list"):
+            continue
+        try:
+            value = tcl.eval(text[start + 1:end - 1])
+        except tkinter.TclError as error:
+            raise SdcError(f"{where}: cannot evaluate {text[start:end]}: {error}")
+        pieces += [text[last:start], f"{{{value}}}" if words[0] == "list" else value]
+        last = end
+    text = "".join(pieces) + text[last:]
+
+    def number(found):
+        name = found.group(1)
+        if name not in numbers and tcl.eval(f"info exists {name}") == "1":
+            value = tcl.eval(f"set {name}")
+            if re.fullmatch(r"-?\d+(?:\.\d+)?", value):
+                numbers[name] = value
+        return numbers.get(name, found.group(0))
+    return re.sub(r"\$(\w+)", number, text)
+
+
+def interpreter(grade):
+    """A Tcl interpreter for the constraints' arithmetic, with GRADE set only as asked."""
+    tcl = tkinter.Tcl()
+    tcl.eval("catch {unset ::env(GRADE)}")
+    if grade is not None:
+        tcl.eval(f"set ::env(GRADE) {grade}")
+    return tcl
+
+
+def translate(path, arrivals, grade=None):
+    tcl = interpreter(grade)
     variables = {}
     derates = {}
     reference = None
@@ -69,6 +120,7 @@ def translate(path, arrivals):
     inside_if = False
     skipping = False
     numbers = {}
+    sourced = []
     for number, text in statements(path):
         where = f"{path}, line {number}"
         line = text.strip()
@@ -83,6 +135,14 @@ def translate(path, arrivals):
                 out.append(line)
             continue
         if line == "source /opt/signoff/sdc.tcl":
+            continue
+        match = re.fullmatch(r"source (\S+)", line)
+        if match:
+            try:
+                tcl.eval(f"source {{{match.group(1)}}}")
+            except tkinter.TclError as error:
+                raise SdcError(f"{where}: {match.group(1)}: {error}")
+            sourced.append(match.group(1))
             continue
         if re.fullmatch(r"if \{!\[info exists ::scan_enable_free\]\} \{", line):
             inside_if = True
@@ -106,14 +166,19 @@ def translate(path, arrivals):
         if match:
             reference = match.group(2)
             continue
-        match = re.fullmatch(r"set (\w+) (-?\d+(?:\.\d+)?)", line)
-        if match:
-            numbers[match.group(1)] = float(match.group(2))
-            continue
         match = re.fullmatch(r"set (\w+) (\[get_ports \{[^{}]*\}\])", line)
         if match:
             variables[match.group(1)] = re.sub(r"\s+", " ", match.group(2))
             continue
+        match = re.fullmatch(r"set (\w+) (.+)", line)
+        if match:
+            value = resolve(match.group(2), tcl, numbers, where)
+            if not re.fullmatch(r"-?\d+(?:\.\d+)?", value):
+                raise SdcError(f"{where}: {match.group(1)} is not a number: {value}")
+            tcl.eval(f"set {match.group(1)} {value}")
+            numbers[match.group(1)] = value
+            continue
+        line = resolve(line, tcl, numbers, where)
 
         def expand(words):
             def value(found):
@@ -127,11 +192,8 @@ def translate(path, arrivals):
         if match:
             command, bound, targets = match.group(1), match.group(2).strip(), expand(match.group(4))
             if match.group(3).startswith("$"):
-                if match.group(3)[1:] not in numbers:
-                    raise SdcError(f"{where}: unknown variable {match.group(3)}")
-                delay = numbers[match.group(3)[1:]]
-            else:
-                delay = float(match.group(3))
+                raise SdcError(f"{where}: unknown variable {match.group(3)}")
+            delay = float(match.group(3))
             if reference is None:
                 raise SdcError(f"{where}: a port delay before any at_mean_arrival")
             if set(derates) != {"early", "late"}:
@@ -161,7 +223,10 @@ def translate(path, arrivals):
         raise SdcError(f"{path}: an if block is not closed")
     while out and not out[-1]:
         out.pop()
-    return out, sorted(used), derates
+    for line in out:
+        if not line.startswith("#") and re.search(r"\$|\[(?:expr|format|list)\b|\bsource\b|GRADE", line):
+            raise SdcError(f"{path}: the written line still needs Tcl variables or files: {line}")
+    return out, sorted(used), derates, sourced
 
 
 def read_slacks(path):
@@ -242,10 +307,20 @@ def write(args):
     for item in args.arrivals:
         corner, _, path = item.partition("=")
         arrivals[corner] = read_arrivals(path)
-    lines, used, derates = translate(args.sdc, arrivals)
+    lines, used, derates, sourced = translate(args.sdc, arrivals, args.grade)
 
     header = [f"# Generated by scripts/handoff_sdc.py from {args.sdc} and the mean clock arrivals of the views",
-              "# under those constraints.",
+              "# under those constraints."]
+    if args.grade is not None:
+        header.append(f"# Speed grade {args.grade} MHz" + (f", with the periods that {', '.join(sourced)} gives it." if sourced
+                                                           else ". These constraints name no period, so every grade has the same."))
+    if args.head:
+        with open(args.head) as file:
+            extra = file.read().splitlines()
+        if not extra or any(not line.startswith("#") for line in extra):
+            raise SdcError(f"{args.head}: not a set of comment lines")
+        header += extra
+    header += [
               "# Port delays count from the clock edge at this block's clock port. Each holds the mean clock arrival",
               f"# at the registers, derated late ({derates['late']}) or early ({derates['early']}) as the check takes it: -max delays",
               f"# at {SETUP_CORNER} and -min delays at {HOLD_CORNER}. Mean arrivals (ns):"]
@@ -267,6 +342,8 @@ def main():
     writing.add_argument("--sdc", required=True, help="the constraints that sign-off read for this mode")
     writing.add_argument("--arrivals", action="append", required=True, metavar="CORNER=FILE",
                          help=f"mean clock arrivals at a corner; {SETUP_CORNER} and {HOLD_CORNER} are needed")
+    writing.add_argument("--grade", help="speed grade whose periods the constraints take from GRADE")
+    writing.add_argument("--head", help="comment lines for the head, such as the grade's sign-off verdict")
     writing.add_argument("--out", required=True)
     comparing = commands.add_parser("compare")
     comparing.add_argument("--reference", required=True, help="port slacks under sign-off's constraints")
