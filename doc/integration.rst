@@ -704,9 +704,29 @@ Hand-off views
 ``make handoff`` writes both levels into ``build/handoff/allier_tile/`` and
 ``build/handoff/allier_top/`` (``HANDOFF`` moves them), with ``manifest.tsv`` beside them. It
 builds the views that are missing, runs the checks below, and copies nothing until they pass.
-The sign-off runs that it names are ``build/signoff/allier_tile`` and
-``build/signoff/allier_top`` unless ``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF`` say
-otherwise.
+
+From release 2.0 one layout of each level serves two speed grades, 137 MHz and 150 MHz, and is
+signed off once at each. A level therefore has one set of views and an SDC for each mode and
+grade. The hand-off reads four sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - variable
+   * - ``build/signoff/allier_tile``
+     - ``allier_tile``, 137 MHz
+     - ``HANDOFF_TILE_SIGNOFF``
+   * - ``build/signoff/allier_tile_150``
+     - ``allier_tile_150``, 150 MHz
+     - ``HANDOFF_TILE_150_SIGNOFF``
+   * - ``build/signoff/allier_top``
+     - ``allier_top``, 137 MHz
+     - ``HANDOFF_TOP_SIGNOFF``
+   * - ``build/signoff/allier_top_150``
+     - ``allier_top_150``, 150 MHz
+     - ``HANDOFF_TOP_150_SIGNOFF``
 
 .. list-table::
    :header-rows: 1
@@ -735,28 +755,38 @@ otherwise.
      - ``NAME_CORNER.spef``
      - the same sessions, with the kit's extraction rules and capacitance scaled by 1.12, 1
        and 0.88
-   * - SDC, one per mode
-     - ``NAME_func.sdc``, ``NAME_scan_shift.sdc``
-     - ``scripts/handoff_sdc.py`` from the sign-off constraints, with no ``source`` and every
-       port delay a number
+   * - SDC, one per mode and grade
+     - ``NAME_func_137.sdc``, ``NAME_func_150.sdc``, ``NAME_scan_shift_137.sdc``,
+       ``NAME_scan_shift_150.sdc``
+     - ``scripts/handoff_sdc.py`` from the sign-off constraints at that grade, with no
+       ``source``, no variable and every period and port delay a number
 
 A view written with several corners loaded carries the slow clock-to-output into the fast
 view and hides hold misses at the level above, hence one session a corner. The
 ``set_driving_cell`` lines are left out of those sessions because the timing model would
 count the clock pin's driver into every arc.
 
-The manifest lists every file with its level, view, corner or mode, size and sha256, and the
-sign-off run of its level with that run's verdict from its ``report.json``. It fails when a
-report is missing, when a verdict is not PASS or an OPEN that the rule below accepts, when
-sign-off did not read the GDS, the DEF that the views came from or the constraints behind an
-SDC, when a Liberty view's voltage and temperature are not its corner's, or when a view is
-missing.
+The functional constraints take their periods from ``constraints/grades.tcl`` by ``GRADE``.
+The SDC writer evaluates that file and the constraints' arithmetic at the grade it is given,
+so the written file holds numbers only, and it stops on any line that would still need a
+variable, a sourced file or ``GRADE``. The written SDCs are then timed with ``GRADE`` unset.
+The ``scan_shift`` constraints name no period, but an SDC is still written for each grade, so
+that an integrator takes every file of a grade by its suffix. The manifest checks that the two
+differ only in their heads.
 
-The tile must give SIGNOFF PASS. The top may also be handed off from SIGNOFF OPEN, because the
-specification lets hand-off go on from the best routed database when an item is a fault of
-the sign-off command or a goal that three attempts have missed. Every item of the report that
-did not pass must then carry a pending reason, copied by sign-off from ``tb/pending``, in one
-of two forms:
+The manifest lists every file with its level, view, corner or mode and grade, size and sha256,
+and the sign-off runs that judged it with their verdicts from their ``report.json``. A view
+names the runs of both grades, and an SDC the run of its own grade. The manifest fails when a
+report is missing, when a verdict is not one that the rules below accept, when either grade's
+run did not read the GDS or the DEF that the views came from, when a grade's run did not read
+the constraints behind its SDC, when a Liberty view's voltage and temperature are not its
+corner's, or when a view is missing.
+
+At 137 MHz the rule of release 1.7 holds. The tile must give SIGNOFF PASS. The top may also be
+handed off from SIGNOFF OPEN, because the specification lets hand-off go on from the best
+routed database when an item is a fault of the sign-off command or a goal that three attempts
+have missed. Every item of the report that did not pass must then carry a pending reason,
+copied by sign-off from ``tb/pending``, in one of two forms:
 
 * A fault of the sign-off command starts with ``tool:``.
 * A goal missed after three attempts is an item of the goals check whose reason contains
@@ -767,11 +797,38 @@ of two forms:
 An item with no reason, a reason of any other form, a goal row that numbers fewer than three
 attempts, an open check that names no item and a report that lists checks not run are
 refused. The manifest's head gives each level's verdict and every open item with its check, item name and reason.
-``scripts/handoff_manifest.py --verdict NAME RUN`` applies this rule to a sign-off run alone,
-without layouts or views. ``make fault-handoff-verdict``, which CI runs, plants small reports
-and must see an open tile, a goal row with one attempt, an item without a reason and a failed
-top each refused for that item alone, and a top open on ``tool:`` rows and a goal with three
-numbered attempts accepted.
+
+At 150 MHz the rule is wider. Either level may also be open on an item of any check, slack
+included, whose reason numbers three attempts in the same form, and a ``tool:`` row is still
+accepted for the top alone. When the tile is open, the top's ``levels`` item for the tile
+fails with the reason ``listed at the block's level``. That item is accepted only when the
+tile run that it read is the 150 MHz run and says OPEN. A grade that is open on any item which
+only the wider rule accepts is not signed off. The views are still written, and the grade says
+so in two places:
+
+* The manifest's head gives the grade as not signed off and lists those items, each with its
+  run, check, item name and reason.
+* The head of each SDC of the grade gives its level's run and verdict, and the same list under
+  ``The 150 MHz grade is not signed off``. The manifest checks that the head of every written
+  SDC still matches the reports.
+
+Each top's ``levels`` check must have read its own grade's tile run (``allier_top`` the run in
+``HANDOFF_TILE_SIGNOFF``, ``allier_top_150`` the one in ``HANDOFF_TILE_150_SIGNOFF``). Sign-off
+names the report in the item's text, as ``build/signoff/allier_tile_150/report.json says
+PASS``. The manifest compares that folder with the grade's tile run and the verdict with that
+run's verdict now, and refuses a top that read another run, a tile run since rerun with
+another verdict, or a ``levels`` check without an item for the tile.
+
+``scripts/handoff_manifest.py --verdict NAME GRADE RUN`` applies these rules to sign-off runs
+alone, without layouts or views. A top must be given with its grade's tile run.
+``make handoff`` runs it for each grade before it writes the SDCs, and takes their heads from
+it. ``make fault-handoff-verdict``, which CI runs, plants small reports. At 137 MHz it must see
+an open tile, a goal row with one attempt, an item without a reason and a failed top each
+refused for that item alone, and a top open on ``tool:`` rows and a goal with three numbered
+attempts accepted. At 150 MHz it must see a top that read the 137 MHz tile's run, a tile open
+on a slack item with one attempt and a top open on a goal with one attempt each refused for
+that item alone, and a tile open on a slack item with three attempts, with a top open on its
+``levels`` item, accepted and named as not signed off.
 
 Checks
 ~~~~~~
@@ -790,10 +847,10 @@ Checks
      - ``make check-abstract-floorplan``
      - the same, on the floorplan with its pins and power grid, before routing
    * - hand-off constraints
-     - in ``make handoff``
-     - a port's slack under the written SDC differs from its slack under sign-off's beyond
-       the limits in Classifier tile constraints, "Port budgets at the clock pin", or a port
-       misses timing
+     - in ``make handoff``, for each mode at each grade
+     - a port's slack under the written SDC differs from its slack under sign-off's at the
+       same grade beyond the limits in Classifier tile constraints, "Port budgets at the clock
+       pin", or a port misses timing
 
 ``HANDOFF_NOTCH=outline`` judges a layout by its own outline instead of the quarter rule.
 Only a layout that passes the quarter rule is fit to deliver, and the manifest records the
