@@ -95,6 +95,10 @@ $(HANDOFF_WORK)/allier_tile_$(1)_head.txt $(HANDOFF_WORK)/allier_top_$(1)_head.t
 endef
 $(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_verdict,$(grade))))
 
+# Sign-off runs are started by hand, so a missing report stops here and names the run.
+$(foreach level,allier_tile allier_top,$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_SIGNOFF_$(level)_$(grade))/report.json)):
+	@echo "$@ is missing: sign-off must be run into $(@D) first" >&2; exit 1
+
 # SUPPLY NETLISTS
 $(HANDOFF_WORK)/allier_tile_supply.v: $(HANDOFF_TILE)/6_final.def scripts/supply_netlist.tcl
 	mkdir -p $(@D)
