@@ -9,8 +9,10 @@ CHECK_TOP_DEF ?= build/top/6_final.def
 CHECK_TOP_GDS ?= build/top/6_final.gds
 CHECK_TOP_NETLIST ?= build/top/6_final.v
 CHECK_TOP_VIEWS ?= build/top/views
-CHECK_TOP_SIGNOFF ?= build/signoff/allier_top
-CHECK_TILE_SIGNOFF ?= build/signoff/allier_tile
+CHECK_TOP_SIGNOFF ?= build/signoff/allier_top$(call grade_suffix,$(GRADE))
+CHECK_TILE_SIGNOFF ?= build/signoff/allier_tile$(call grade_suffix,$(GRADE))
+CHECK_TOP_LIMITS ?= signoff/allier_top$(call grade_suffix,$(GRADE)).limits.toml
+CHECK_TILE_LIMITS ?= signoff/allier_tile$(call grade_suffix,$(GRADE)).limits.toml
 CHECK_TILE_DEF ?= build/tile/6_final.def
 CHECK_TILE_FLOORPLAN_DEF ?= build/tile/2_3_pdn.def
 CHECK_TILE_VIEWS ?= build/tile/views
@@ -39,17 +41,42 @@ check_log = rm -f $@.failed; ( $(1) ) > $@.tmp 2>&1 || { cat $@.tmp; mv $@.tmp $
 OWN_CHECKS := check-flat-timing check-core-skew check-tile-spread check-ir-split check-current-density check-tm2-spacing \
 	check-channels check-tile-utilization check-scan-top check-density-tile check-density-windows check-spares-tile check-spares-top \
 	check-spare-access-tile check-spare-access-top check-forward-delay-cells
-.PHONY: own-checks $(OWN_CHECKS) check-inputs check-spares
+.PHONY: own-checks own-checks-once $(OWN_CHECKS) check-inputs check-spares
 
-# Every check runs, so that one failure does not hide the others.
+# SPEED GRADES
+# Flat timing reads the top's functional SDC, whose periods follow GRADE, and the IR drop and
+# current density checks read sign-off runs, whose power is taken at the grade's clock. These
+# run once for each grade, together with the core skew and tile spread that read the flat
+# sessions' tables, each grade into its own folder with its own sign-off runs. The 137 MHz runs
+# keep the release 1.7 names. The other checks read the layout alone and run once.
+CHECK_GRADES := 137 150
+GRADE_CHECKS := check-flat-timing check-core-skew check-tile-spread check-ir-split check-current-density
+ONCE_CHECKS = $(filter-out $(GRADE_CHECKS),$(OWN_CHECKS))
+grade_suffix = $(if $(filter 137,$(1)),,_$(1))
+.PHONY: $(foreach grade,$(CHECK_GRADES),own-checks-$(grade))
+
+# $(call run_checks,CHECKS,ARGUMENTS): every check runs, so that one failure does not hide the others.
+run_checks = failed=""; \
+	for check in $(1); do \
+		echo "== $$check $(2)"; \
+		$(MAKE) --no-print-directory $$check $(2) || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || echo "$@ failed:$$failed"; \
+	[ -z "$$failed" ]
+
 own-checks:
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-		echo "== $$check"; \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for part in $(foreach grade,$(CHECK_GRADES),own-checks-$(grade)) own-checks-once; do \
+		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
 	[ -z "$$failed" ] || echo "own checks failed:$$failed"; \
 	[ -z "$$failed" ]
+
+$(foreach grade,$(CHECK_GRADES),own-checks-$(grade)): own-checks-%:
+	@$(call run_checks,$(GRADE_CHECKS),GRADE=$* CHECK_OUT=$(CHECK_OUT)/$*)
+
+own-checks-once:
+	@$(call run_checks,$(ONCE_CHECKS),)
 
 # FLAT TIMING
 # Both levels' routed netlists linked flat, each tile with its own parasitics under its
@@ -87,9 +114,16 @@ endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing,$(mode),$(corner)))))
 
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_OUT)/flat/$(mode)_$(corner).rpt))
+FLAT_HOP = ^u_tile[0-3] > u_tile[0-3] +(fwd_out|ret_out|all) +(setup|hold) +-?[0-9.]+ ns
+FLAT_HOP_LINES := 24
 check-flat-timing: $(CHECK_OUT)/flat_timing.log
 $(CHECK_OUT)/flat_timing.log: $(FLAT_REPORTS)
-	@$(call check_log,grep -h "^flat timing\|^parasitics \|^no parasitics\|^setup\|^hold\|^FLAT" $(FLAT_REPORTS); \
+	@$(call check_log,echo "grade $(GRADE)"; \
+		grep -hE "^flat timing|^parasitics |^no parasitics|^setup|^hold|$(FLAT_HOP)|^FLAT" $(FLAT_REPORTS); \
+		for report in $(FLAT_REPORTS); do \
+			hops=$$(grep -cE "$(FLAT_HOP)" $$report || true); \
+			[ $$hops -eq $(FLAT_HOP_LINES) ] || { echo "FAIL  $$report: $$hops of $(FLAT_HOP_LINES) hop lines between tiles"; exit 1; }; \
+		done; \
 		[ $$(grep -l "^FLAT TIMING PASS" $(FLAT_REPORTS) | wc -l) -eq $(words $(FLAT_REPORTS)) ])
 
 # CORE SKEW
@@ -113,8 +147,10 @@ $(CHECK_OUT)/tile_spread.log: $(TILE_CLOCK_TABLES) $(TILE_LAUNCH_TABLES) scripts
 # Two delay cells in series on u_tile1's clock, in a copy of the top's netlist, must fail the
 # check with u_tile1 the late tile. The copy keeps the time stamp of its source, so that the
 # top's SPEF still counts as newer. Flat timing then notes the two new nets as loaded nets
-# without parasitics, and the leaf net that fed the tile as annotated in part.
-FAULT_TILE_SPREAD ?= build/faults/tile_spread
+# without parasitics, and the leaf net that fed the tile as annotated in part. The flat
+# sessions of both faults run at FAULT_GRADE.
+FAULT_GRADE ?= 150
+FAULT_TILE_SPREAD ?= build/faults/tile_spread/$(FAULT_GRADE)
 FAULT_LATE_TILE := u_tile1
 .PHONY: fault-tile-spread
 fault-tile-spread: check-inputs scripts/plant_tile_clock_delay.py
@@ -123,7 +159,7 @@ fault-tile-spread: check-inputs scripts/plant_tile_clock_delay.py
 	$(PYTHON) scripts/plant_tile_clock_delay.py $(CHECK_TOP_NETLIST) $(FAULT_LATE_TILE) $(FAULT_TILE_SPREAD)/6_final.v
 	touch -r $(CHECK_TOP_NETLIST) $(FAULT_TILE_SPREAD)/6_final.v
 	rm -f $(FAULT_TILE_SPREAD)/tile_spread.log $(FAULT_TILE_SPREAD)/tile_spread.log.failed
-	@if $(MAKE) --no-print-directory check-tile-spread CHECK_OUT=$(FAULT_TILE_SPREAD) \
+	@if $(MAKE) --no-print-directory check-tile-spread GRADE=$(FAULT_GRADE) CHECK_OUT=$(FAULT_TILE_SPREAD) \
 		CHECK_TOP_NETLIST=$(FAULT_TILE_SPREAD)/6_final.v; then \
 		echo "$@: check-tile-spread passed on the planted fault" >&2; exit 1; fi
 	@log=$(FAULT_TILE_SPREAD)/tile_spread.log.failed; \
@@ -131,12 +167,12 @@ fault-tile-spread: check-inputs scripts/plant_tile_clock_delay.py
 	late=$$(grep -c "^FAIL .*, latest $(FAULT_LATE_TILE)," $$log || true); \
 	other=$$(grep "^FAIL" $$log | grep -vc ", latest $(FAULT_LATE_TILE)," || true); \
 	[ $$late -gt 0 ] && [ $$other -eq 0 ] || { echo "$@: expected failures with $(FAULT_LATE_TILE) latest alone" >&2; exit 1; }; \
-	echo "$@: check-tile-spread failed $$late times, with $(FAULT_LATE_TILE) latest each time"
+	echo "$@: check-tile-spread at grade $(FAULT_GRADE) failed $$late times, with $(FAULT_LATE_TILE) latest each time"
 
 # The same two delay cells on u_tile0's clock put the scheduler's forward registers more than
 # the bound ahead of tile 0's mean, and the check must fail on tile 0's launch registers in
 # every session and on no other tile's.
-FAULT_TILE_LAUNCH ?= build/faults/tile_launch
+FAULT_TILE_LAUNCH ?= build/faults/tile_launch/$(FAULT_GRADE)
 FAULT_LAUNCH_TILE := u_tile0
 .PHONY: fault-tile-launch
 fault-tile-launch: check-inputs scripts/plant_tile_clock_delay.py
@@ -145,7 +181,7 @@ fault-tile-launch: check-inputs scripts/plant_tile_clock_delay.py
 	$(PYTHON) scripts/plant_tile_clock_delay.py $(CHECK_TOP_NETLIST) $(FAULT_LAUNCH_TILE) $(FAULT_TILE_LAUNCH)/6_final.v
 	touch -r $(CHECK_TOP_NETLIST) $(FAULT_TILE_LAUNCH)/6_final.v
 	rm -f $(FAULT_TILE_LAUNCH)/tile_spread.log $(FAULT_TILE_LAUNCH)/tile_spread.log.failed
-	@if $(MAKE) --no-print-directory check-tile-spread CHECK_OUT=$(FAULT_TILE_LAUNCH) \
+	@if $(MAKE) --no-print-directory check-tile-spread GRADE=$(FAULT_GRADE) CHECK_OUT=$(FAULT_TILE_LAUNCH) \
 		CHECK_TOP_NETLIST=$(FAULT_TILE_LAUNCH)/6_final.v; then \
 		echo "$@: check-tile-spread passed on the planted fault" >&2; exit 1; fi
 	@log=$(FAULT_TILE_LAUNCH)/tile_spread.log.failed; \
@@ -155,15 +191,15 @@ fault-tile-launch: check-inputs scripts/plant_tile_clock_delay.py
 	[ $$caught -eq $(words $(TILE_LAUNCH_TABLES)) ] && [ $$other -eq 0 ] || \
 		{ echo "$@: expected the launch registers of $(FAULT_LAUNCH_TILE) alone to fail, in all $(words $(TILE_LAUNCH_TABLES)) sessions" >&2; exit 1; }; \
 	grep "^FAIL .* $(FAULT_LAUNCH_TILE) launch registers at the top" $$log; \
-	echo "$@: check-tile-spread failed on the launch registers of $(FAULT_LAUNCH_TILE) in $$caught sessions"
+	echo "$@: check-tile-spread at grade $(FAULT_GRADE) failed on the launch registers of $(FAULT_LAUNCH_TILE) in $$caught sessions"
 
 # IR DROP SPLIT
 check-ir-split: $(CHECK_OUT)/ir_split.log
-$(CHECK_OUT)/ir_split.log: check-inputs scripts/check_ir_split.py signoff/allier_tile.limits.toml signoff/allier_top.limits.toml
+$(CHECK_OUT)/ir_split.log: check-inputs scripts/check_ir_split.py $(CHECK_TILE_LIMITS) $(CHECK_TOP_LIMITS)
 	@$(call need,$(CHECK_TILE_SIGNOFF)/report.json $(CHECK_TOP_SIGNOFF)/report.json)
 	mkdir -p $(@D)
 	@$(call check_log,$(PYTHON) scripts/check_ir_split.py --tile $(CHECK_TILE_SIGNOFF)/report.json --top $(CHECK_TOP_SIGNOFF)/report.json \
-		--tile-limits signoff/allier_tile.limits.toml --top-limits signoff/allier_top.limits.toml --total 3.0)
+		--tile-limits $(CHECK_TILE_LIMITS) --top-limits $(CHECK_TOP_LIMITS) --total 3.0)
 
 # CURRENT DENSITY
 # Sign-off's solution of the top's grid, on the layout that it was solved on.

@@ -9,8 +9,16 @@ import tomllib
 from pathlib import Path
 
 
+def functional_period(limits):
+    """The functional period of clk in a level's limits, which names its speed grade."""
+    for clock in limits.get("timing", {}).get("clock", []):
+        if "clk" in clock.get("name", []) and "func" in clock.get("modes", []):
+            return clock["period_ns"]
+    return None
+
+
 def drops(path):
-    """Static drop in percent of each rail, from a sign-off report, and the layouts that have changed since it ran."""
+    """Static drop in percent of each rail, from a sign-off report, the layouts that have changed since it ran, and its clock period."""
     report = json.loads(Path(path).read_text())
     items = report["checks"]["ir"]["items"]
     rails = {}
@@ -21,7 +29,7 @@ def drops(path):
             rails[match.group(1)] = float(value.group(1))
     stale = [name for name, digest in report["inputs"].items() if name.endswith((".def", ".gds", ".odb"))
              and (not Path(name).is_file() or hashlib.sha256(Path(name).read_bytes()).hexdigest() != digest)]
-    return rails, stale
+    return rails, stale, report.get("figures", {}).get("period_clk_ns")
 
 
 def main():
@@ -39,11 +47,23 @@ def main():
         if not Path(report).is_file():
             print(f"FAIL  {level}: no sign-off report {report}")
             return 1
-        rails, stale = drops(report)
-        limit = tomllib.loads(Path(limits).read_text())["limits"]["ir_drop_pct"]
+        rails, stale, period = drops(report)
+        limits_table = tomllib.loads(Path(limits).read_text())
+        limit = limits_table["limits"]["ir_drop_pct"]
         if not rails:
             print(f"FAIL  {level}: {report} holds no drop per rail")
             return 1
+
+        # The drop follows the power at the run's clock, so a run of another grade is no answer.
+        grade_period = functional_period(limits_table)
+        if grade_period is None:
+            print(f"FAIL  {level}: {limits} has no functional period of clk")
+            failed += 1
+        elif period is None or abs(period - grade_period) > 0.0005:
+            print(f"FAIL  {level}: {report} was run at a clk period of {period} ns, {limits} is at {grade_period} ns")
+            failed += 1
+        else:
+            print(f"PASS  {level}: run at {period} ns, as {limits}")
         if stale:
             print(f"FAIL  {level}: {report} was run on an older {' '.join(stale[:3])}")
             failed += 1
