@@ -11,7 +11,8 @@ when an earlier one fails, and fails if any did. Each also has a target of its o
 read the final files as they stand and never build them, so every check runs each time and
 fails when an input is missing. The antenna check takes about 20 minutes, nearly all of it on
 the top's GDS, and the other checks together about a minute and a half at four threads. The
-results go to ``build/checks``. A check can be pointed at an altered copy of
+results go to ``build/checks``, those of the checks that depend on the speed grade to a
+folder per grade below it (see "Speed grades"). A check can be pointed at an altered copy of
 its input by setting ``CHECK_TOP_DEF``, ``CHECK_TOP_NETLIST`` and the like, together with
 ``CHECK_OUT``.
 
@@ -84,6 +85,62 @@ Checks
 No SDC of either level sets ``set_max_transition -clock_path``, so there is no clock-path
 slew target to check.
 
+Speed grades
+~~~~~~~~~~~~
+
+From release 2.0 one layout of each level is closed at 150 MHz and signed off at both
+grades, 137 MHz and 150 MHz. Sign-off writes one run per level and grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``GRADE``
+     - clk, cfg_clk (ns)
+     - tile run
+     - top run
+   * - 137 MHz
+     - ``137``
+     - 7.30, 14.60
+     - ``build/signoff/allier_tile``
+     - ``build/signoff/allier_top``
+   * - 150 MHz
+     - ``150``
+     - 6.666, 13.332
+     - ``build/signoff/allier_tile_150``
+     - ``build/signoff/allier_top_150``
+
+Five checks depend on the grade, and ``make own-checks`` runs them once for each:
+
+* flat timing reads the top's functional SDC, which takes its periods from ``GRADE``,
+* core skew and tile clock spread read the tables of the flat sessions of the same grade,
+* the IR drop split and the current density read the grade's sign-off runs, whose power, and
+  so the drop and the grid's currents, are taken at the grade's clock.
+
+Each grade writes to ``build/checks/GRADE`` (for example ``build/checks/150/flat_timing.log``
+and ``build/checks/150/flat/``), and ``make own-checks-137`` or ``make own-checks-150`` runs
+one grade alone. Without ``CHECK_TOP_SIGNOFF`` and ``CHECK_TILE_SIGNOFF`` a check reads the
+runs of ``GRADE`` (150 unless set), and the IR drop split reads the limits of the same grade
+(``signoff/allier_tile_150.limits.toml`` for 150). The split also fails when a run's clock
+period differs from the functional period in those limits, so a run of the other grade is
+never judged as this one. On copies of the 137 MHz runs named as the 150 MHz ones it fails
+with "was run at a clk period of 7.3 ns". The current density check has no such test of its
+own. It reads the same top run as the split of its grade, which fails in that case.
+
+The other checks read the layout alone and run once (``make own-checks-once``), with their
+logs in ``build/checks`` as before. Two of them read a sign-off run of ``GRADE``, the density
+windows the top's density report and the forward delay cells the tile's fast SPEF and
+constraints. Both runs of a level hold the same layout, and the hold paths that the delay
+cell count follows do not depend on the period. ``make own-checks`` fails when any check of
+either grade or of the single run fails, and names the part that failed.
+
+The 150 MHz sessions of flat timing time the hops between the tiles at both corners, as the
+137 MHz ones do. Each report lists the worst setup and hold path of every hop group
+(``u_tileK > u_tileK+1 fwd_out``, ``u_tileK+1 > u_tileK ret_out`` and ``all`` either way,
+24 lines a session), and ``flat_timing.log`` repeats them. The check fails when a report
+holds fewer. With one hop line deleted from a copy of the fast functional report it failed
+with "23 of 24 hop lines between tiles", although all four sessions had passed.
+
 Flat timing
 ~~~~~~~~~~~
 
@@ -149,14 +206,14 @@ of those inputs, and linked flat they become one net, so adding their parasitics
 the same reason a coupling capacitor between two such inputs is counted at both of its ends
 (STA-3493).
 
-The full paths are in ``build/checks/flat/MODE_CORNER_paths.rpt``. A session writes its
+The full paths are in ``build/checks/GRADE/flat/MODE_CORNER_paths.rpt``. A session writes its
 report whatever the slack, and the verdict is taken over all four reports afterwards.
 
 Core skew
 ~~~~~~~~~
 
 The functional sessions also write the clock arrival, midway between early and late, at
-every rising-edge register of ``clk`` (``build/checks/flat/CORNER_arrivals.tsv``). Macros and
+every rising-edge register of ``clk`` (``build/checks/GRADE/flat/CORNER_arrivals.tsv``). Macros and
 clock gates are left out. The skew is the latest arrival at any register of the four tiles
 less the earliest, at each corner. The top's own registers are reported apart.
 
@@ -166,7 +223,7 @@ Tile clock spread
 The tile's hold budget on its chain and scan inputs assumes that the tiles' clocks arrive
 within 0.15 ns of each other, the skew target of the top's clock tree. Every flat session
 therefore also writes, for each tile, the clock arrival at ``u_tileK/clk`` and the mean
-arrival over the tile's chain registers (``build/checks/flat/MODE_CORNER_tile_clocks.tsv``),
+arrival over the tile's chain registers (``build/checks/GRADE/flat/MODE_CORNER_tile_clocks.tsv``),
 each midway between early and late as for the core skew. The chain registers are:
 
 * those whose D or SCD input is reached from ``fwd_in_valid``, ``fwd_in_kind``,
@@ -183,7 +240,7 @@ its driver in the top, so the top's wire into the tile shows in the register mea
 
 Each session also lists, for each tile, the top's own registers in the fanin of the tile's
 chain and scan inputs, traced the same way, with their clock arrivals
-(``build/checks/flat/MODE_CORNER_tile_launch.tsv``). Each of them may arrive no more than
+(``build/checks/GRADE/flat/MODE_CORNER_tile_launch.tsv``). Each of them may arrive no more than
 0.15 ns before the tile's chain register mean, and the earliest is printed with its margin.
 
 The check fails when the spread of the pins or of the means, the latest tile less the
@@ -195,8 +252,8 @@ scheduler.
 
 ``make fault-tile-spread`` writes a copy of the top's netlist with two
 ``sg13g2_dlygate4sd3_1`` in series on the clock of ``u_tile1``
-(``scripts/plant_tile_clock_delay.py``, into ``build/faults/tile_spread``) and runs the flat
-sessions and the check on it. The copy keeps the time stamp of its source, so that the top's
+(``scripts/plant_tile_clock_delay.py``, into ``build/faults/tile_spread/FAULT_GRADE``) and runs
+the flat sessions and the check on it at ``FAULT_GRADE``, 150 unless set. The copy keeps the time stamp of its source, so that the top's
 SPEF is still accepted. The flat reports then list the two new nets as loaded nets without
 parasitics, and the leaf net that fed the tile as annotated in part. The target passes only when the check fails and every failing line names
 ``u_tile1`` as the latest tile. On release 1.3 the check failed in all four sessions. At the
@@ -205,7 +262,7 @@ other tiles, a spread of 1.419 ns at the pins and 1.514 ns in the register means
 corner the spreads were 0.591 and 0.605 ns.
 
 ``make fault-tile-launch`` plants the same two cells on the clock of ``u_tile0`` (into
-``build/faults/tile_launch``). It passes only when the launching registers of ``u_tile0``
+``build/faults/tile_launch/FAULT_GRADE``, at the same grade). It passes only when the launching registers of ``u_tile0``
 fail the check in all four sessions and those of no other tile fail.
 
 IR drop split
