@@ -194,6 +194,35 @@ check-floorplan: $(TILE)/3_place.def $(TILE)/2_3_pdn.def $(TILE)/3_place_spares.
 		--settings flow/tile/settings.tcl --limits signoff/allier_tile.limits.toml --lef $(TECH_LEF) --lef $(SC_LEF) \
 		--spares $(TILE)/3_place_spares.csv
 
+# SYNTHESIZED AREA OF THE TILE
+# The tile keeps release 1.7's outline while synthesis stays within this area (run 038). Beyond
+# it, the outline must go back to the RTL-freeze die, which the floorplan does not do by itself.
+TILE_SYNTH_AREA_GOAL := 205400
+SYNTH_AREA_NETLIST ?= $(TILE_NETLIST)
+SYNTH_AREA_OUT ?= build/checks/tile_synth_area.log
+.PHONY: check-tile-synth-area fault-tile-synth-area
+check-tile-synth-area:
+	@[ -f $(SYNTH_AREA_NETLIST) ] || { echo "$@: no $(SYNTH_AREA_NETLIST)" >&2; exit 1; }
+	mkdir -p $(dir $(SYNTH_AREA_OUT))
+	env TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) AREA_LIB=$(SLOW_LIB_FILES) AREA_NETLIST=$(SYNTH_AREA_NETLIST) AREA_TOP=allier_tile \
+		$(OPENROAD) -no_splash -exit scripts/synth_area.tcl > $(SYNTH_AREA_OUT) 2>&1 || { tail -5 $(SYNTH_AREA_OUT); exit 1; }
+	@area=$$(sed -n 's/^synthesized area \([0-9.]*\) um2.*/\1/p' $(SYNTH_AREA_OUT)); \
+	[ -n "$$area" ] || { echo "$@: no area in $(SYNTH_AREA_OUT)" >&2; exit 1; }; \
+	if awk -v area=$$area 'BEGIN { exit !(area <= $(TILE_SYNTH_AREA_GOAL)) }'; then \
+		echo "tile synthesized area $$area um2, goal at most $(TILE_SYNTH_AREA_GOAL) um2: pass"; \
+	else echo "tile synthesized area $$area um2, goal at most $(TILE_SYNTH_AREA_GOAL) um2: FAIL" >&2; exit 1; fi
+
+# A copy of the netlist with 400 more flops must fail the check.
+FAULT_SYNTH_AREA ?= build/faults/tile_synth_area
+fault-tile-synth-area:
+	@[ -f $(TILE_NETLIST) ] || { echo "$@: no $(TILE_NETLIST)" >&2; exit 1; }
+	mkdir -p $(FAULT_SYNTH_AREA)
+	awk '/^endmodule/ && !done { for (i = 0; i < 400; i++) printf "  sg13g2_dfrbp_1 planted_%d ();\n", i; done = 1 } { print }' \
+		$(TILE_NETLIST) > $(FAULT_SYNTH_AREA)/allier_tile.v
+	@if $(MAKE) --no-print-directory check-tile-synth-area SYNTH_AREA_NETLIST=$(FAULT_SYNTH_AREA)/allier_tile.v \
+		SYNTH_AREA_OUT=$(FAULT_SYNTH_AREA)/check.log; then echo "$@: the check passed on 400 planted flops" >&2; exit 1; fi
+	@echo "$@: the check failed on the netlist with 400 planted flops"
+
 # The top's outline and pins, at its floorplan.
 .PHONY: check-floorplan-top
 check-floorplan-top: $(TOP)/2_1_floorplan.def
@@ -267,7 +296,7 @@ sim: bench-tile bench-top
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others, and ci fails if any did.
-CI_STEPS := bench-tile bench-top place-tile equiv-tile tile-proof tile-proof-faults fault-tile-scan-gate early-tile early-top \
+CI_STEPS := bench-tile bench-top place-tile equiv-tile check-tile-synth-area fault-tile-synth-area tile-proof tile-proof-faults fault-tile-scan-gate early-tile early-top \
 	check-floorplan check-final-tile check-scan-tile check-floorplan-top check-abstract-floorplan check-pins-top fault-pins-top \
 	fault-handoff-verdict bench-monitors bench-saturation flag-mutants proofs port-compare proof-faults
 .PHONY: ci bench-tile bench-top early-top
