@@ -21,9 +21,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-# The chain ports' hold is finished after detailed routing on sign-off's parasitics, so the
-# margin here is smaller than release 1.2's 0.10 ns, which cost those paths setup.
-set setup_margin 0.05
+# At 6.666 ns a setup margin of 0.05 ns left the tree stage at +0.117 ns, under the +0.148 ns
+# that release 1.7 had here at 7.30 ns, and 0.20 ns reaches +0.219 ns for no more area. The
+# chain ports' hold is finished after detailed routing on sign-off's parasitics, so the hold
+# margin stays small.
+set setup_margin 0.20
 set hold_margin 0.06
 repair_design
 repair_timing -setup -setup_margin $setup_margin
