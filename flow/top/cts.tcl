@@ -100,6 +100,50 @@ clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_
   {*}$::env(CTS_ARGS)
 set_propagated_clock [all_clocks]
 
+# EARLY SRAM CLOCKS
+# The feature store's and the line store's read paths have the least margin of the SRAMs at
+# 6.666 ns (run 038: 0.43 to 0.54 ns), and the tree clocks those macros after their read
+# registers. Each leaf buffer that clocks only these macros is taken out, so that they hang one
+# buffer earlier on its parent net. Their inputs keep over 3 ns of setup at the slow corner
+# (run 038), and their hold at the fast corner grows.
+set early_macros {u_feature_store.g_macro[0].u_sram.u_macro u_feature_store.g_macro[1].u_sram.u_macro
+  u_feature_store.g_macro[2].u_sram.u_macro u_feature_store.g_macro[3].u_sram.u_macro u_builder.u_line_store.u_macro}
+set early_insts [lmap name $early_macros { $block findInst $name }]
+set early_leaves {}
+foreach inst $early_insts {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getName] in {A_CLK B_CLK}} {
+      lappend early_leaves [[$pin getNet] getName]
+    }
+  }
+}
+foreach leaf_name [lsort -unique $early_leaves] {
+  set leaf [$block findNet $leaf_name]
+  set buffer NULL
+  set pins {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    } elseif {[$iterm getInst] in $early_insts} {
+      lappend pins $iterm
+    } else {
+      error "cts: $leaf_name clocks [[$iterm getInst] getName] beside the SRAMs"
+    }
+  }
+  set parent [[$buffer findITerm A] getNet]
+  set loads [expr {[llength [$parent getITerms]] - 2 + [llength $pins]}]
+  if {$loads > 8} {
+    error "cts: [$parent getName] would have $loads loads"
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $parent
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $leaf
+  puts "early SRAM clock: [llength $pins] pins from $leaf_name to [$parent getName], $loads loads"
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port delays are read again so that they count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -121,6 +165,12 @@ repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 # repair at global route times them there.
 source [file join [file dirname [info script]] channel_repeaters.tcl]
 move_foreign_repeaters
+detailed_placement
+
+# The moves stretch some repaired nets, among them the bank arbiters' mask gate enables, which
+# fell to -0.63 ns at 6.666 ns, so setup is repaired again where the repeaters now stand.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 check_channels
