@@ -145,6 +145,37 @@ define release_equivalence
 		tail -2 run.log; exit $$status; }
 endef
 
+# $(call paired_equivalence,TOP,GOLDEN_FILES,NETLIST,STAGES,DIR,CONSTANTS,CLOCKS)
+# Proves a netlist equal to the RTL of an earlier release that has exactly the same registers:
+# each register of the netlist is paired by name with one of the earlier RTL, and every next
+# state and output is compared as a function of the registers and inputs, with no reset and
+# no settling. Only exit 0 passes.
+define paired_equivalence
+	rm -rf $(5) && mkdir -p $(5)/in
+	gatesyn ref --top $(1) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
+		--findings $(5)/in/golden.findings -o $(5)/in/golden.v $(2) > $(5)/golden.log 2>&1 || { tail -20 $(5)/golden.log; exit 1; }
+	cp $(3) $(5)/in/net.v
+	cp -r $(4) $(5)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/golden.v', 'in/golden.v.boxes']" \
+		"  - ['in/net.v', 'in/golden.v.boxes']" \
+		"verilog_design1_top: '$(1)'" \
+		"verilog_design2_top: '$(1)'" \
+		"liberty_files:" $(foreach lib,$(SLOW_LIB_FILES),"  - '$(abspath $(lib))'") \
+		"registers: paired" \
+		"coarse_cells: true" \
+		"clock:" $(foreach clock,$(7),"  - '$(clock)'") \
+		"constants: $(or $(6),{})" \
+		"hints: ['in/stages']" \
+		"budget_wall_s: $(RELEASE_EQUIVALENCE_BUDGET)" \
+		"threads: $(THREADS)" \
+		"report_json: 'report.json'" \
+		"log_file: 'eqcheck.log'" > $(5)/job.yaml
+	cd "$$(readlink -f $(5))" && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; \
+		tail -2 run.log; exit $$status; }
+endef
+
 # PORT TRACES
 # $(call simulate_bench_capped,TOP,FILES,LOG,THREADS): as simulate_bench, within THREADS threads.
 simulate_bench_capped = poppy sim -nospecify -DFUNCTIONAL --threads $(4) --build-threads $(4) --top $(1) $(2) > $(3) 2>&1
