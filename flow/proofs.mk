@@ -241,3 +241,70 @@ $(FAULTS)/%/caught: tests/faults/%.sh $(CANDIDATE_RTL) $(PROOF_INPUTS) proofs/al
 	echo "$*: caught by$${caught#,}"; \
 	[ -z "$$missed" ] || { echo "$*: not caught by$$missed"; exit 1; }
 	touch $@
+
+# PROOFS AGAINST RELEASE 1.7
+# Release 2.0 reshapes the logic of some units for depth and keeps their registers, so each is
+# proved equal to release 1.7's RTL with the registers paired by name and each next state
+# compared as a function. The unit is synthesized from the candidate RTL, proved equal to that
+# RTL as every netlist is, and then to release 1.7's. PROOFS_1_7 and PROOF_RTL point at an
+# altered copy for the planted fault.
+GOLDEN_1_7_DIR := golden/release_1.7
+PROOFS_1_7 ?= build/proofs_1.7
+PROOF_1_7_UNITS := allier_hub_bank_arbiter
+PROOF_1_7_FILES_allier_hub_bank_arbiter := allier_pkg.sv allier_clock_gate.sv allier_hub_bank_arbiter.sv
+
+$(PROOFS_1_7)/%: THREADS = 4
+
+$(PROOFS_1_7)/%/proved: $(addprefix $(PROOF_RTL)/,$(notdir $(TOP_RTL))) $(wildcard $(GOLDEN_1_7_DIR)/*.sv) proofs/allier_unit.sdc \
+		tools/synth.tcl tools/tools.mk flow/proofs.mk
+	rm -rf $(@D)
+	mkdir -p $(@D)/synth
+	date +%s > $(@D)/clock
+	$(call synthesize,$*,$(addprefix $(PROOF_RTL)/,$(PROOF_1_7_FILES_$*)),proofs/allier_unit.sdc,$(@D)/synth,resets=rst_n clock_gate=sg13g2_slgcp_1)
+	echo $$(( $$(date +%s) - $$(cat $(@D)/clock) )) >> $(@D)/seconds; date +%s > $(@D)/clock
+	$(call equivalence,$*,$(addprefix $(PROOF_RTL)/,$(PROOF_1_7_FILES_$*)),$(@D)/synth/$*.v,$(@D)/synth/stages,$(@D)/rtl,,{scan_en: 0},clk)
+	echo $$(( $$(date +%s) - $$(cat $(@D)/clock) )) >> $(@D)/seconds; date +%s > $(@D)/clock
+	$(call paired_equivalence,$*,$(addprefix $(GOLDEN_1_7_DIR)/,$(PROOF_1_7_FILES_$*)),$(@D)/synth/$*.v,$(@D)/synth/stages,$(@D)/release,{scan_en: 0},clk)
+	echo $$(( $$(date +%s) - $$(cat $(@D)/clock) )) >> $(@D)/seconds
+	touch $@
+
+.PHONY: proofs-1.7
+proofs-1.7:
+	@failed=""; \
+	for unit in $(PROOF_1_7_UNITS); do \
+		echo "== proof $$unit against release 1.7"; \
+		$(MAKE) --no-print-directory $(PROOFS_1_7)/$$unit/proved || failed="$$failed $$unit"; \
+	done; \
+	printf '%-28s %-16s %-16s %s\n' unit "against RTL" "against 1.7" "seconds (synthesis, RTL, release)"; \
+	$(foreach unit,$(PROOF_1_7_UNITS),printf '%-28s %-16s %-16s %s\n' $(unit) \
+		"$$($(call equivalence_verdict,$(PROOFS_1_7)/$(unit)/rtl) | grep . || echo none)" \
+		"$$($(call equivalence_verdict,$(PROOFS_1_7)/$(unit)/release) | grep . || echo none)" \
+		"$$(tr '\n' ' ' < $(PROOFS_1_7)/$(unit)/seconds 2>/dev/null || true)";) \
+	[ -z "$$failed" ] || { echo "proofs against release 1.7 failed:$$failed"; exit 1; }
+
+# The fault must fail the proof against release 1.7 by its verdict, NOT-EQUIVALENT (exit 1).
+FAULTS_1_7 ?= build/faults_1.7
+FAULT_1_7_UNIT_arbiter_first_term := allier_hub_bank_arbiter
+PROOF_1_7_FAULTS := arbiter_first_term
+
+.PHONY: proof-faults-1.7
+proof-faults-1.7:
+	@failed=""; \
+	for fault in $(PROOF_1_7_FAULTS); do \
+		echo "== fault $$fault"; \
+		$(MAKE) --no-print-directory $(FAULTS_1_7)/$$fault/caught || failed="$$failed $$fault"; \
+	done; \
+	[ -z "$$failed" ] || { echo "faults not caught against release 1.7:$$failed"; exit 1; }
+
+$(FAULTS_1_7)/%/caught: tests/faults/%.sh $(addprefix $(PROOF_RTL)/,$(notdir $(TOP_RTL))) $(wildcard $(GOLDEN_1_7_DIR)/*.sv) \
+		tools/synth.tcl tools/tools.mk flow/proofs.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(PROOF_RTL) $(@D)/rtl
+	cd $(@D) && sh $(CURDIR)/tests/faults/$*.sh
+	unit=$(FAULT_1_7_UNIT_$*); \
+	if $(MAKE) --no-print-directory $(@D)/proofs/$$unit/proved PROOF_RTL=$(@D)/rtl PROOFS_1_7=$(@D)/proofs > $(@D)/proof.log 2>&1; \
+	then echo "$*: not caught, the proof of $$unit passed"; exit 1; fi; \
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(@D)/proofs/$$unit/release/run.log \
+		|| { echo "$*: not caught, the proof of $$unit gave no NOT-EQUIVALENT verdict"; tail -5 $(@D)/proof.log; exit 1; }; \
+	echo "$*: caught by the $$unit proof against release 1.7 (NOT-EQUIVALENT)"
+	touch $@
