@@ -301,7 +301,7 @@ $(FAULTS_1_7)/%/caught: tests/faults/%.sh $(addprefix $(PROOF_RTL)/,$(notdir $(T
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp -r $(PROOF_RTL) $(@D)/rtl
 	cd $(@D) && sh $(CURDIR)/tests/faults/$*.sh
-	unit=$(FAULT_1_7_UNIT_$*); \
+	@unit=$(FAULT_1_7_UNIT_$*); \
 	if $(MAKE) --no-print-directory $(@D)/proofs/$$unit/proved PROOF_RTL=$(@D)/rtl PROOFS_1_7=$(@D)/proofs > $(@D)/proof.log 2>&1; \
 	then echo "$*: not caught, the proof of $$unit passed"; exit 1; fi; \
 	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(@D)/proofs/$$unit/release/run.log \
