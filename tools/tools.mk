@@ -24,9 +24,12 @@ report_paths = gatesyn tools/path_report.tcl top=allier_top netlist=$(1) sdc=$(2
 # $(call route,ENVIRONMENT,SCRIPT,LOG); the script gets the environment and OpenROAD's Tcl.
 route = env $(1) laypnr -exit -no_splash -threads $(THREADS) $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 
-# $(call route_tree,ENVIRONMENT,SCRIPT,LOG,MAX_SKEW); as route, with the script's CTS_ARGS set so
+# $(call route_tree,ENVIRONMENT,SCRIPT,LOG,MAX_SKEW[,SLEW]); as route, with the script's CTS_ARGS set so
 # that the tree builder keeps its skew within MAX_SKEW (ns) instead of spending it on timing.
-route_tree = $(call route,$(1) CTS_ARGS="-max_skew $(4)",$(2),$(3))
+# laypnr's builder takes its slew aim at the registers from the period unless -max_slew gives
+# one: at 6.666 ns it sharpened the top's tree from 103.5 to 84.6 ps, with buf_8 where release
+# 1.7 had buf_2, for 5,000 um2 and 0.7 mW more (run 040). SLEW (ns) fixes the aim.
+route_tree = $(call route,$(1) CTS_ARGS="-max_skew $(4)$(if $(5), -max_slew $(5))",$(2),$(3))
 
 # $(call route_fresh,ENVIRONMENT,SCRIPT,LOG); as route, with the script's FRESH_ROUTE_ARGS set so
 # that the global route which makes the detailed router's guides keeps to the floorplan's
