@@ -47,10 +47,11 @@ $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.guide $(TOP)/3_place_spares
 	$(call route,$(TOP_ENV),flow/top/place.tcl,$(TOP)/logs/3_place.log)
 	grep -E "^chain|^write data|^spares|^worst slack|^tns|^judge|^scan_en" $(TOP)/logs/3_place.log
 
-# The scan enable's hold in shift is mended once the clock tree is built.
+# The scan enable's hold in shift is mended once the clock tree is built. The tree aims at
+# release 1.7's clock slew of 0.105 ns at the registers, which the period does not set.
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/top/cts.tcl flow/top/channels.tcl flow/top/channel_repeaters.tcl \
 		flow/top/clock_report.tcl flow/top/scan_enable_hold.tcl constraints/allier_top_scan_shift.sdc $(TOP_FLOW)
-	$(call route_tree,$(TOP_ENV),flow/top/cts.tcl,$(TOP)/logs/4_cts.log,0.15)
+	$(call route_tree,$(TOP_ENV),flow/top/cts.tcl,$(TOP)/logs/4_cts.log,0.15,0.105)
 	grep -E "^reset trunk|^clock |^channels|^channel repeaters|^scan_en|^worst slack|^tns" $(TOP)/logs/4_cts.log
 	$(call route,$(TOP_ENV) SDC_FILE=constraints/allier_top_scan_shift.sdc,flow/top/scan_enable_hold.tcl,$(TOP)/logs/4_scan_enable.log)
 	grep "^scan_en hold" $(TOP)/logs/4_scan_enable.log
