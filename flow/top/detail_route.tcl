@@ -61,8 +61,7 @@ proc repair_round {block timing} {
   repair_design -slew_margin 15 -cap_margin 15
   if {$timing} {
     repair_timing -setup -setup_margin 0.50
-    # A hold margin of 0.05 ns left a pixel input at +0.085 ns at sign-off, on the goal itself.
-    repair_timing -hold -setup_margin 0.50 -hold_margin 0.10
+    repair_timing -hold -setup_margin 0.50 -hold_margin 0.05
   }
 
   set kept {}

@@ -28,14 +28,17 @@ if {$hold_after < $sram_hold_target} {
 }
 file delete $::env(RESULTS_DIR)/5_2_route_hold.spef
 
-# HOLD FROM THE SCAN PORTS
-# With the SRAM pins mended, the next shortest hold paths run from the scan inputs, timed in
-# functional mode from the mean clock arrival, into the first flop of each core chain. The
-# stage read them kinder than sign-off for the same reasons, so they get the same treatment.
-set scan_ports [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-lassign [repair_hold_class $block $scan_ports [all_registers -data_pins] $sram_hold_target \
+# HOLD FROM THE INPUT PORTS
+# With the SRAM pins mended, the next shortest hold paths run from the top's inputs, timed in
+# functional mode from the mean clock arrival: the scan inputs into the first flop of each core
+# chain, and at 6.666 ns the pixel inputs into the builder's beat buffer (+0.0848 ns at
+# sign-off against the 0.085 ns goal, run 040). The stage read them kinder than sign-off for
+# the same reasons, so they get the same treatment. A wider margin for the whole stage took
+# 6,500 um2 of hold cells.
+set input_ports [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] s_axis_pix_* m_axis_det_tready s_axil_*}]
+lassign [repair_hold_class $block $input_ports [all_registers -data_pins] $sram_hold_target \
   {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} 0.30 3 $::env(RESULTS_DIR)/5_2_route_hold] \
   hold_before hold_after added rerouted skipped
-puts [format "repair: hold from the scan ports %+.3f ns before and %+.3f ns after, %d cells more, %d nets routed again, %d ends without setup to spare" \
+puts [format "repair: hold from the input ports %+.3f ns before and %+.3f ns after, %d cells more, %d nets routed again, %d ends without setup to spare" \
   $hold_before $hold_after $added $rerouted $skipped]
 file delete $::env(RESULTS_DIR)/5_2_route_hold.spef
