@@ -18,7 +18,7 @@ Clock and margins
      - hold uncertainty
      - derate
    * - ``func``
-     - 7.30 ns
+     - 7.30 ns (137 MHz), 6.666 ns (150 MHz)
      - 0.22 ns
      - 0.05 ns
      - 5% early and late, cells and nets
@@ -319,8 +319,57 @@ Delays count from the mean clock arrival, and each port has the driver and load 
      - ``sg13g2_buf_8``
      - 
 
-``signoff/allier_tile.toml`` holds the same figures, so that sign-off fails an SDC that is
-looser than this table.
+The table gives the 137 MHz grade. ``signoff/allier_tile.toml`` holds the same figures, so
+that sign-off fails an SDC that is looser than this table, and ``signoff/allier_tile_150.toml``
+holds those of the 150 MHz grade (Speed grades, below).
+
+Speed grades
+------------
+
+The functional SDC takes its period from ``constraints/grades.tcl`` by ``GRADE`` (137 or
+150) and writes every outside delay as the period less the setup uncertainty and the tile's
+allowance, so the allowances are the only figures of the budget. They stay as derived above
+at 6.666 ns, for these reasons:
+
+* A hop needs 2.30 + 0.05 + 0.15 + 0.20 + 3.70 + 0.22 = 6.62 ns, which leaves 0.046 ns
+  against 6.666 ns. On release 1.7's layouts timed at 6.666 ns (run 038) the worst hop kept
+  +1.232 ns of setup, and the paths between the tiles and the top +0.510 ns, so no hop needs a
+  different split between the launching and the capturing tile.
+* A corner request needs 3.30 ns at the top and a response 2.30 ns, against 6.666 - 0.22 -
+  1.50 = 4.946 ns.
+* The reset leaves the top 6.666 - 0.22 - 3.50 = 2.946 ns for the synchroniser, its
+  distribution and the skew. Its tree at the top is timed by recovery in the top's own
+  sign-off, which run 038 found at -0.20 ns on release 1.7's top and which the top's layout
+  closes.
+* The early bounds at hold do not depend on the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports (func)
+     - allowance
+     - outside delay at 137 MHz
+     - outside delay at 150 MHz
+   * - ``fwd_*``, ``ret_*``, ``scan_in`` (inputs)
+     - 3.70 ns
+     - 3.38 ns
+     - 2.746 ns
+   * - ``fwd_*``, ``ret_*``, ``scan_out`` (outputs)
+     - 2.30 ns
+     - 4.78 ns
+     - 4.146 ns
+   * - ``cp_*``
+     - 1.50 ns
+     - 5.58 ns
+     - 4.946 ns
+   * - ``rst_n``, ``scan_en``
+     - 3.50 ns
+     - 3.58 ns
+     - 2.946 ns
+
+The top's scan ports take a quarter of the period in func (1.825 and 3.65 ns at 137 MHz,
+1.6665 and 3.333 ns at 150 MHz), and its external delays are absolute. Scan shift is the same
+in both grades.
 
 Port budgets at the clock pin
 -----------------------------

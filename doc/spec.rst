@@ -4,7 +4,8 @@ Allier-IIE specification
 Allier-IIE is the face-detection engine of a security-camera SoC. It builds the 20-bit
 integral image of 128-column luma stripes, keeps the last 32 rows in a banked band store,
 and runs a Haar cascade of up to 512 features over 24x24 windows on four identical
-classifier tiles. It is implemented in IHP SG13G2 at 137 MHz as two levels:
+classifier tiles. It is implemented in IHP SG13G2 in two speed grades, 137 MHz and 150 MHz
+(Clocks, resets and test), as two levels:
 ``allier_tile`` (hardened, four copies ``u_tile0`` to ``u_tile3`` from west to east) and
 ``allier_top`` (the L-shaped top with 21 SRAMs). The behaviour at the ports is given in the
 interface (Allier-IIE interface), and this document gives the structure behind it.
@@ -280,6 +281,33 @@ scheduler's group store, pool state, forward beat, return buffer, result scores 
 detection words, and the feature store's write data. Each gate opens on an early superset of
 its registers' load condition, and the load condition stays in the RTL. Scan shift runs both
 clocks at 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1.
+
+``cfg_clk`` is ``clk`` divided by two upstream, with rising edges aligned. Since release 2.0
+one layout of each level serves two speed grades. It is closed at 150 MHz and signed off
+at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk``
+     - ``cfg_clk``
+     - paths between the clocks
+   * - 137 MHz
+     - 7.30 ns
+     - 14.60 ns
+     - 7.30 ns
+   * - 150 MHz
+     - 6.666 ns
+     - 13.332 ns
+     - 6.666 ns
+
+Both grades keep the setup uncertainty of 0.22 ns, the hold uncertainty of 0.05 ns, 5% OCV,
+the slow and fast corners, scan shift at 25 MHz and the external delays, which do not scale
+with the period (pixel 2.6 ns, detection 3.6 ns, AXI4-Lite 6.6 ns against ``cfg_clk``, scan
+10 ns in shift). The function, the cycle behaviour at every port and the throughput in
+cycles are the same in both grades. The constraints name the grade in ``GRADE``, and the
+periods are set once, in ``constraints/grades.tcl``.
 
 RTL freeze
 ----------
