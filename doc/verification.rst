@@ -808,34 +808,6 @@ fourth fault is in the model, which then loads its out entry whenever it may adv
 gated buffer does. The property compares the head only while ``out_valid`` is high, so it
 cannot see this fault, and the model proof must catch it with a trace.
 
-Release 2.0 against release 1.7
--------------------------------
-
-Release 2.0 reshapes logic of the hub for the 150 MHz grade and keeps every register, so each
-changed unit is proved equal to release 1.7's RTL, kept in ``golden/release_1.7``, with its
-registers paired by name. ``make proofs-1.7`` synthesizes the unit from ``rtl/`` with the flow's
-settings, proves the netlist equal to that RTL as every netlist is, and then proves it equal to
-release 1.7's RTL register by register: every register's next state and every output is
-compared as a function of the registers and inputs, with ``scan_en`` held at 0. No reset or
-settling is assumed, so the claim holds from any state, reachable or not.
-
-.. list-table::
-   :header-rows: 1
-
-   * - unit
-     - against its RTL
-     - against release 1.7
-   * - ``allier_hub_bank_arbiter``
-     - EQUIVALENT
-     - EQUIVALENT, register by register
-
-Each proof took 1 s. ``make proof-faults-1.7`` plants ``arbiter_first_term``, which takes the
-complement of the masked search's term for the ports below, and the proof against release 1.7
-must then end NOT-EQUIVALENT. It does, with ``grant[8]`` the first output that differs. The
-proofs against releases 1.1 and 1.5, the two properties, the port comparison over all
-thirteen runs, ``make bench-monitors`` and sign-off's lock, design and bench checks pass on the
-new RTL.
-
 Tile testbench
 --------------
 
