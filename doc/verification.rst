@@ -808,6 +808,21 @@ fourth fault is in the model, which then loads its out entry whenever it may adv
 gated buffer does. The property compares the head only while ``out_valid`` is high, so it
 cannot see this fault, and the model proof must catch it with a trace.
 
+Release 2.0 against release 1.7
+-------------------------------
+
+Release 2.0 keeps release 1.7's RTL. A reshaped hub arbiter, whose gate enables took the OR
+of the requests apart from the round-robin search, was tried for the 150 MHz grade and taken
+back, because the top's layout then needed more repair (run 040). The check that would prove
+such a change stays: ``make proofs-1.7`` synthesizes ``allier_hub_bank_arbiter`` from ``rtl/``
+with the flow's settings, proves the netlist equal to that RTL as every netlist is, and then
+proves it equal to release 1.7's RTL, kept in ``golden/release_1.7``, with the registers paired
+by name. Every register's next state and every output is compared as a function of the
+registers and inputs, with ``scan_en`` held at 0, and no reset or settling is assumed.
+``make proof-faults-1.7`` plants ``arbiter_first_term``, the complement of the masked search's
+term for the ports below, and the proof must then end NOT-EQUIVALENT, which it does with
+``grant[8]`` the first output that differs. Both run in CI.
+
 Tile testbench
 --------------
 
