@@ -24,9 +24,18 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_area [expr {$cell_area / $core_utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+
+# The tile keeps release 1.7's core while the cells fill it to 0.55 at most, so that its views
+# and the top's floorplan stand. Beyond that it takes the RTL freeze's core as it stands: an
+# outline derived again at 0.54 would outgrow the die limit and the top's east access.
+lassign $release_core rows sites
+if {$cell_area / ($rows * $row_height * $sites * $site_width) > $release_core_utilization_max} {
+  lassign $freeze_core rows sites
+  set utilization [expr {$cell_area / ($rows * $row_height * $sites * $site_width)}]
+  if {abs($utilization - $core_utilization) > $utilization_tolerance} {
+    error [format "floorplan: the RTL freeze's core would be at %.4f" $utilization]
+  }
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]

@@ -8,7 +8,9 @@ set core_utilization 0.54      ;# synthesized cells, as their scan twins, over t
 set utilization_tolerance 0.01
 set placed_utilization_max 0.60  ;# port and repair buffers come on top
 set final_utilization_max 0.70   ;# the clock tree and the hold delay cells come on top
-set core_aspect 1.45           ;# core width over height
+set release_core {148 1679}    ;# rows and sites of release 1.6 and 1.7
+set freeze_core {149 1696}     ;# rows and sites of the RTL freeze
+set release_core_utilization_max 0.55
 set core_margin_x 4.80         ;# ten sites
 set core_margin_y 3.78         ;# one row
 set track_pitch_x 0.48
