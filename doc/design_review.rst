@@ -31,7 +31,9 @@ R49's cause is found and fixed in the bank pin channels, but one gcell edge unde
 store stays a track over at global route in release 1.6 (run 032). Run 035 removes it, and
 release 1.7 closes R49 with no edge over anywhere. R62 to R70 concern release 1.7. R62 to R65
 came from reading release 1.6 as a block owner would, and R66 to R70 from a reader who had only
-the requirements and the plan with its release 1.7 section.
+the requirements and the plan with its release 1.7 section. R71 to R75 concern release 2.0,
+the 150 MHz grade, and came from a reading of its plan with the requirements, the project's
+records and the SRAM libraries.
 The last column names the bench run, model or flow run that shows the failing case passing.
 Bench runs are those of the top-level testbench (``+test=NAME``), listed in the
 verification plan (Allier-IIE verification).
@@ -704,3 +706,54 @@ verification plan (Allier-IIE verification).
      - PASS is required at the tile. At the top an open row must start with 'tool:' or number
        three attempts. An open tile and a goal row with one attempt are planted.
      - ``make fault-handoff-verdict`` in CI
+   * - R71
+     - high
+     - One tile GDS is signed off as ``allier_tile`` and as ``allier_tile_150``. A top's levels
+       and power checks take the newest tile run on that GDS unless a report is named, so the
+       137 MHz top would count four tiles at 150 MHz (65.17 mW against a 63.72 mW budget) and
+       follow the 150 MHz tile's verdict, or the 150 MHz top would read 3.3 mW low.
+     - Each top configuration names its own grade's tile report in its tile ``[[macro]]``, and
+       the hand-off manifest checks that each top's levels item read that run.
+     - The four sign-off runs of release 2.0 (run 041), where each top counts its grade's tile
+       power, and ``make fault-handoff-verdict`` in CI, which refuses a planted 150 MHz top that
+       read the 137 MHz tile's run
+   * - R72
+     - medium
+     - The manifest refused an open tile and took three attempts only on goal rows, so a 150 MHz
+       tile left short after three attempts would have stopped ``make handoff`` for both grades
+       of the one set of views.
+     - The manifest judges the grades apart. The 137 MHz reports keep release 1.7's rule. A
+       150 MHz report may also be open on items, slack included, whose rows name three
+       attempts, and the grade's SDC then names them in its head.
+     - ``make fault-handoff-verdict`` in CI, with a 150 MHz tile open on slack with one attempt
+       and a 150 MHz top open on a goal with one attempt refused, and a 150 MHz tile open on
+       slack with three attempts accepted
+   * - R73
+     - medium
+     - A gate on placed setup within 5% of the period judges ideas before the tree stage's
+       repair and hold cells, which decide the slack (run 003: +0.14 ns placed, -1.13 ns at
+       sign-off; release 1.6's top: -3.85 ns at global route, +0.33 ns at sign-off).
+     - Release 1.7's netlists went through the tree stage at 6.666 ns once as the reference,
+       and each idea was judged after that stage's repair. The tile met the gate of release
+       1.7's tree stage at 7.30 ns. The top did not, and routing went ahead with the reason in
+       the record.
+     - Runs 039 and 040
+   * - R74
+     - medium
+     - The floorplan derived the tile again at 0.54 with a fixed aspect, so a synthesis 2.5%
+       larger would pass the die limit and the top's east access, while one 200 um2 smaller
+       took a site off the tile's width.
+     - Release 1.7's core stays while the cells fill it to 0.55. Beyond that the RTL freeze's
+       outline is taken as it stands at 0.54 +- 0.01. The synthesized area has a goal of its
+       own, 205,400 um2.
+     - ``make check-tile-synth-area`` and ``make fault-tile-synth-area`` in CI, CI's floorplan
+       check, and the die area goal in both grades' sign-off (run 041)
+   * - R75
+     - low
+     - The plan gave the SRAM read paths 0.6 to 0.9 ns of margin and bounded a macro clock offset
+       by the inputs, while with the scan flop's setup the margin is 0.43 to 0.69 ns, and the
+       direction of an offset decides which bound applies.
+     - Run 038 read each macro's margin and bounds at the layout's slews and loads. The feature
+       store and the line store are clocked one buffer earlier, within their inputs' setup
+       (+3.24 ns at least at the slow corner), and their inputs' hold at the fast corner grows.
+     - Run 038's SRAM table and run 040's macro table

@@ -497,6 +497,53 @@ After routing (run 005, ``build/top/logs/6_final.log``, nominal extraction) the 
 So the tiles' registers lie within 0.05 ns of each other and within 0.06 ns of the top's
 mean at either corner.
 
+Since release 2.0 the tree aims at a clock slew of 0.105 ns at the registers, release 1.7's,
+and the feature store's and the line store's SRAMs are clocked early. At 6.666 ns their read
+paths have the least margin of the 21 macros, 0.43 to 0.54 ns on release 1.7's layout (run
+038), because their access is the longest and the tree clocked them 0.09 to 0.14 ns after their
+read registers. Once the tree is built, each leaf buffer that clocks only these macros (two
+feature store macros each, or the line store's two ports) is taken out, and the macros hang
+on its parent net, one buffer earlier. The parent may then carry 8 loads at most, which the
+flow checks.
+
+The offset is bounded on both sides by the macros' own pins. An earlier clock takes time from
+the inputs' setup and from the reads' hold, and gives it to the reads' setup and the inputs'
+hold. Run 038 read at least +3.24 ns of setup on ``A_MEN`` and ``A_WEN`` at the slow corner and
++1.67 ns of read hold at the fast corner, against a buffer's 0.1 to 0.2 ns. On the kept layout
+(run 040, sign-off's parasitics at 6.666 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - clock part (ns)
+     - read slack (ns)
+     - ``A_MEN`` / ``A_WEN`` setup, slow (ns)
+     - input hold, fast (ns)
+     - read hold, fast (ns)
+   * - feature store 0 to 3
+     - -0.232 to +0.041 (release 1.7: +0.087 to +0.140)
+     - +0.467 to +0.614 (-0.201 to +0.027)
+     - +3.166 at least
+     - +0.130 to +0.287
+     - +1.658 at least
+   * - line store
+     - -0.128 (-0.068)
+     - +0.663 (+0.427)
+     - +4.227 / +4.238
+     - +0.120
+     - +1.744
+   * - banks 0 to 15, not moved
+     - -0.005 to +0.224
+     - +0.459 to +0.693
+     - +4.603 at least
+     - +0.110 at least
+     - +1.749 at least
+
+The clock part is the macro's clock arrival less its read register's. Two feature store
+macros kept a slightly late clock, because the move takes one buffer whatever the tree gave
+them, and still keep +0.467 ns.
+
 Global route
 ------------
 
@@ -544,10 +591,21 @@ scaler partition abuts them, and the markers stand as a listed fault of the rout
 Tile outline
 ------------
 
-The tile's floorplan sizes its core from the synthesized cells, each flop counted as its scan
-twin, at a utilization of 0.54 and an aspect (width over height) of 1.45. The height is
-rounded up to whole rows first, and the width then to whole sites for the same area. The
-core sits 4.80 um (ten sites) inside the outline across and 3.78 um (one row) up.
+Up to release 1.7 the tile's floorplan sized its core from the synthesized cells, each flop
+counted as its scan twin, at a utilization of 0.54 and an aspect (width over height) of 1.45,
+with the height rounded up to whole rows and then the width to whole sites. The core sits
+4.80 um (ten sites) inside the outline across and 3.78 um (one row) up.
+
+Since release 2.0 the outline is fixed, so that a grade's synthesis does not move the tile
+under the top. The core keeps release 1.7's 148 rows of 1,679 sites while the cells fill it
+to 0.55 at most, which is about 4,200 um2 of synthesized cells more than release 1.7's. Beyond
+that the floorplan takes the RTL freeze's core (149 rows of 1,696 sites, outline 823.68 x
+570.78 um) as it stands, and stops unless the cells fill it to 0.54 +- 0.01. An outline derived
+again at 0.54 would pass the die limit of 470,141 um2 and the top's east access at about 2.5%
+growth. At 6.666 ns the tile's synthesis gives 243,217 um2 as scan twins, 200 um2 less than
+release 1.7's, so the core stays at 0.5394 (run 040). The derivation above would have taken
+one site off its width. ``make check-tile-synth-area`` holds the synthesized cells to
+205,400 um2 (run 038).
 
 .. list-table::
    :header-rows: 1

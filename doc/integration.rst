@@ -14,6 +14,57 @@ hand-off views in ``build/handoff`` are written from the head's layouts. The han
 release 1.5 is written by ``make handoff-eco`` of its commit, ``dd42eee``, into
 ``build/handoff_eco``, from the ECO'd top of run 025.
 
+Release 2.0
+-----------
+
+Release 2.0 adds a 150 MHz grade of the same block (runs 038 to 041). One layout of each level
+is closed at 150 MHz and signed off at 150 MHz and at 137 MHz. The function, the ports and the
+cycle behaviour at every port are release 1.7's, and so are the RTL, the tile's outline, pins
+and floorplan and the top's outline, pins, floorplan, tile row and channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk``
+     - ``cfg_clk``
+     - hand-off SDCs
+     - power on the workload (run 041)
+   * - 137 MHz
+     - 7.30 ns
+     - 14.60 ns
+     - ``NAME_func_137.sdc``, ``NAME_scan_shift_137.sdc``
+     - top 61.83 mW, tile 8.731 mW
+   * - 150 MHz
+     - 6.666 ns
+     - 13.332 ns
+     - ``NAME_func_150.sdc``, ``NAME_scan_shift_150.sdc``
+     - top 67.71 mW, tile 9.561 mW
+
+For the integrator:
+
+* **Which release.** Release 1.7 (``d0bcc42``) stays the 137 MHz release with the smaller area
+  and power (top 878,667 um2 and 61.86 mW, tile 286,487 um2 and 8.699 mW), and it is built from
+  its own commit. Release 2.0 serves both grades with one set of views. Its cells are 1.0% larger
+  at the top and 0.2% in the tile, and at 137 MHz it draws about as much as release 1.7.
+* **Constraints.** The SoC takes the SDC of its grade. The tile's outside delays are the period
+  less 0.22 ns and the tile's allowances (Allier-IIE constraints, "Speed grades"), so a chain
+  input has 2.746 ns outside at 150 MHz against 3.38 ns at 137 MHz. The top's external delays
+  are the same in both grades.
+* **New views.** The netlists, timing models, SPEF and GDS of both levels are new. The tile's
+  LEF keeps release 1.7's outline, pins, layers and obstructions, with only the pins' antenna
+  areas new, and the top's keeps every pin of release 1.5's hand-off.
+* **Clock tree.** The feature store's and the line store's SRAMs are clocked one buffer ahead
+  of the tree's leaves (Allier-IIE floorplan, "Clock tree and trunks"). An integrator who
+  builds the top's tree again must keep those macros' clocks no later than their read
+  registers', and the tiles' mean clock arrivals within 0.15 ns of each other.
+* **Spares and scan.** The top's spare list is issued again, with the same plan and clusters,
+  and the core's chains are stitched again, so test patterns must be generated again from the
+  hand-off netlist.
+* **Hand-off.** The tile gives SIGNOFF PASS in both grades. The top is open in both grades on
+  the kit's density windows over the notch alone ('tool:' rows), with every goal met. ``make
+  handoff`` judges each grade apart (Hand-off views, below).
+
 Release 1.7
 -----------
 

@@ -53,3 +53,7 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 037,both,release 1.7 (clean clone of d0bcc42; tile PASS and --release; top OPEN on the density windows over the notch alone; make handoff written),0.312,0.000,0.094,0,12,878667
 038,tile,release 1.7's routed tile timed at the 150 MHz grade (breakdown; no end short; view minimum_period 6.787 ns),0.075,0.000,0.069,n/a,n/a,286487
 038,top,release 1.7's top and flat netlist timed at the 150 MHz grade (breakdown; 146 setup and 16 recovery ends short; TNS with recovery),-0.322,-19.337,0.094,n/a,n/a,878667
+039,tile,release 1.7's netlist through the tree stage at 6.666 ns (reference),0.105,0.000,0.061,n/a,n/a,282847
+039,top,release 1.7's netlist through the tree stage at 6.666 ns (reference),0.327,0.000,0.100,n/a,n/a,876733
+040,tile,release 2.0 tile at 150 MHz with release 1.7's core and the tree margin at 0.20 ns (SIGNOFF PASS in both grades),0.244,0.000,0.051,0,0,287091
+040,top,release 2.0 top at 150 MHz (layout H: early SRAM clocks and the tree's slew aim; OPEN on the density windows over the notch in both grades),0.304,0.000,0.103,0,12,887370
