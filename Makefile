@@ -117,7 +117,17 @@ $(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/tile/detail_route.tcl flow/route
 	$(call route,$(TILE_ENV) RCX_RULES=$(RCX_RULES),flow/tile/detail_route.tcl,$(TILE)/logs/5_2_route.log)
 	grep -E -A2 "^routed|^repair|^antenna round" $(TILE)/logs/5_2_route.log
 
-$(TILE)/5_3_fill.odb: $(TILE)/5_2_route.odb flow/tile/fill.tcl flow/tile/fill_rules.json flow/fill_region.tcl $(TILE_FLOW)
+# Spare inputs that the routed wires have shut in get a corridor each, as at the top.
+$(TILE)/5_2_escape.odb: $(TILE)/5_2_route.odb $(TILE)/3_place_spares.csv flow/tile/spare_escape.tcl scripts/spare_access_shapes.tcl \
+		scripts/spare_escape_plan.py scripts/check_spare_access.py flow/spares.tcl $(TILE_FLOW)
+	$(call route,ACCESS_DB=$(TILE)/5_2_route.odb ACCESS_SPARES=$(TILE)/3_place_spares.csv ACCESS_MARGIN=$(SPARE_ACCESS_MARGIN) \
+		ACCESS_SHAPES=$(TILE)/5_2_spare_shapes.tsv,scripts/spare_access_shapes.tcl,$(TILE)/logs/5_2_spare_shapes.log)
+	$(PYTHON) scripts/spare_escape_plan.py --shapes $(TILE)/5_2_spare_shapes.tsv --spares $(TILE)/3_place_spares.csv \
+		--tech-lef $(TECH_LEF) --reach $(SPARE_ACCESS_REACH) --out $(TILE)/5_2_escape_plan.tsv
+	$(call route,$(TILE_ENV) ESCAPE_PLAN=$(TILE)/5_2_escape_plan.tsv,flow/tile/spare_escape.tcl,$(TILE)/logs/5_2_escape.log)
+	grep -E "^spare escape|^antenna round|^worst slack" $(TILE)/logs/5_2_escape.log
+
+$(TILE)/5_3_fill.odb: $(TILE)/5_2_escape.odb flow/tile/fill.tcl flow/tile/fill_rules.json flow/fill_region.tcl $(TILE_FLOW)
 	$(call route,$(TILE_ENV),flow/tile/fill.tcl,$(TILE)/logs/5_3_fill.log)
 	grep -E "^fill check|^density" $(TILE)/logs/5_3_fill.log
 

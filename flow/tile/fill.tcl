@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] .. fill_region.tcl]
 
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_db $::env(RESULTS_DIR)/5_2_escape.odb
 
 # FILL
 # The tile owns Metal1 to Metal5 inside its outline. The top fills the layers above.
