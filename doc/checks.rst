@@ -495,6 +495,65 @@ notch windows, and failed with one window left unfilled.
 Results
 -------
 
+Release 2.0
+~~~~~~~~~~~
+
+``make own-checks`` ran in the clean clone of run 041, on the layouts of run 040 (I), with
+each grade's sign-off runs. Every check passed in both grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - check
+     - 137 MHz
+     - 150 MHz
+   * - flat timing
+     - func setup +0.927 ns (inside a tile's combiner), hold +0.100 ns; hops between tiles
+       +1.936 ns of setup at the slow corner and +0.527 ns of hold at the fast one
+     - func setup +0.293 ns (the same path), hold +0.100 ns; hops +1.302 ns and +0.527 ns
+   * - core skew across the tiles
+     - 0.146 ns slow, 0.076 ns fast
+     - the same
+   * - clock spread between the tiles
+     - clock pins and chain register means within 0.018 ns slow and 0.017 ns fast; tile 0's
+       152 launching registers at the top 0.072 ns after its mean at the fast corner
+     - the same
+   * - IR split, current density
+     - tile VSS 0.0387%, top VSS 0.0837%, sum 0.1224%; worst 16.0% of the limit, 13.1%
+       within 20 um of the SRAMs
+     - tile VSS 0.0424%, top VSS 0.0916%, sum 0.1340%; worst 17.6%, 14.3% within 20 um of the
+       SRAMs
+   * - TopMetal2 spacing, channels, tile utilization
+     - closest wide pair 27.8 um; 19.20 um and no cell; 0.539 at the floorplan and 0.637
+       routed
+     - checked once
+   * - scan shift of the top
+     - 18,790 registers in 8 chains
+     - checked once
+   * - density
+     - top windows over the L at least 26.99% (Metal5), the deck's 39 window markers all over
+       the notch; tile within 25% to 75% on its own layers
+     - checked once
+   * - spares
+     - tile 24 clusters; top 78 clusters, farthest register 194.4 um and 174.5 um in the dense
+       units
+     - checked once
+   * - spare pin access
+     - 1,152 of 1,152 tile pins and 3,744 of 3,744 top pins reachable
+     - checked once
+   * - forward delay cells
+     - 270 delay cells on the tile's forward data branches, against 289
+     - checked once
+   * - stricter antenna reading
+     - 0 markers on both GDS files
+     - checked once
+
+The tile's spare access check failed on run 040's layout H with ``spare_005_xor2/B`` shut in
+(1,151 of 1,152), and the tile's new escape stage opened it. ``make check-tile-synth-area``
+passed with 202,004 um2 against 205,400 um2 and failed on the planted netlist (223,051 um2),
+both in CI.
+
 Release 1.7
 ~~~~~~~~~~~
 

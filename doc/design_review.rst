@@ -735,8 +735,8 @@ verification plan (Allier-IIE verification).
        sign-off; release 1.6's top: -3.85 ns at global route, +0.33 ns at sign-off).
      - Release 1.7's netlists went through the tree stage at 6.666 ns once as the reference,
        and each idea was judged after that stage's repair. The tile met the gate of release
-       1.7's tree stage at 7.30 ns. The top did not, and routing went ahead with the reason in
-       the record.
+       1.7's tree stage at 7.30 ns. The top did not (+0.486 ns against +0.792 ns), and routing
+       went ahead with the reason in the record.
      - Runs 039 and 040
    * - R74
      - medium

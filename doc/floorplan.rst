@@ -522,27 +522,26 @@ hold. Run 038 read at least +3.24 ns of setup on ``A_MEN`` and ``A_WEN`` at the 
      - input hold, fast (ns)
      - read hold, fast (ns)
    * - feature store 0 to 3
-     - -0.232 to +0.041 (release 1.7: +0.087 to +0.140)
-     - +0.467 to +0.614 (-0.201 to +0.027)
-     - +3.166 at least
-     - +0.130 to +0.287
-     - +1.658 at least
+     - -0.149 to -0.008 (release 1.7: +0.087 to +0.140)
+     - +0.490 to +0.570 (-0.201 to +0.027)
+     - +2.716 at least
+     - +0.124 to +0.248
+     - +1.671 at least
    * - line store
-     - -0.128 (-0.068)
-     - +0.663 (+0.427)
-     - +4.227 / +4.238
-     - +0.120
-     - +1.744
+     - -0.175 (-0.068)
+     - +0.697 (+0.427)
+     - +4.542 / +4.550
+     - +0.121
+     - +1.728
    * - banks 0 to 15, not moved
-     - -0.005 to +0.224
-     - +0.459 to +0.693
-     - +4.603 at least
-     - +0.110 at least
-     - +1.749 at least
+     - -0.005 to +0.151
+     - +0.534 to +0.695
+     - +4.690 at least
+     - +0.117 at least
+     - +1.703 at least
 
-The clock part is the macro's clock arrival less its read register's. Two feature store
-macros kept a slightly late clock, because the move takes one buffer whatever the tree gave
-them, and still keep +0.467 ns.
+The clock part is the macro's clock arrival less its read register's, and the offset is
+0.1 to 0.2 ns, well inside both bounds.
 
 Global route
 ------------

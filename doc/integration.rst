@@ -34,19 +34,20 @@ and floorplan and the top's outline, pins, floorplan, tile row and channels.
      - 7.30 ns
      - 14.60 ns
      - ``NAME_func_137.sdc``, ``NAME_scan_shift_137.sdc``
-     - top 61.83 mW, tile 8.731 mW
+     - top 61.46 mW, tile 8.731 mW
    * - 150 MHz
      - 6.666 ns
      - 13.332 ns
      - ``NAME_func_150.sdc``, ``NAME_scan_shift_150.sdc``
-     - top 67.71 mW, tile 9.561 mW
+     - top 67.30 mW, tile 9.561 mW
 
 For the integrator:
 
 * **Which release.** Release 1.7 (``d0bcc42``) stays the 137 MHz release with the smaller area
-  and power (top 878,667 um2 and 61.86 mW, tile 286,487 um2 and 8.699 mW), and it is built from
-  its own commit. Release 2.0 serves both grades with one set of views. Its cells are 1.0% larger
-  at the top and 0.2% in the tile, and at 137 MHz it draws about as much as release 1.7.
+  (top 878,667 um2, tile 286,487 um2, 61.86 mW and 8.699 mW), and it is built from its own
+  commit. Release 2.0 serves both grades with one set of views. Its cells are 0.9% larger at the
+  top and 0.2% in the tile. At 137 MHz its top draws 0.40 mW less than release 1.7's, because
+  its clock tree is smaller, and its tile 0.03 mW more.
 * **Constraints.** The SoC takes the SDC of its grade. The tile's outside delays are the period
   less 0.22 ns and the tile's allowances (Allier-IIE constraints, "Speed grades"), so a chain
   input has 2.746 ns outside at 150 MHz against 3.38 ns at 137 MHz. The top's external delays

@@ -6,7 +6,8 @@ Each release of ``allier_tile`` and ``allier_top`` is named by the commit that b
 views and signs it off. Releases 1.1 and 1.5 are ECOs on a routed top. Their patch, stages
 and sign-off configuration leave the head with the next release, so each is rebuilt from its
 own commit, whose ``make signoff`` first rebuilds the release that it changes and then
-applies the ECO. The head builds release 1.7.
+applies the ECO. The head builds release 2.0, whose one layout of each level is signed off at
+137 MHz and at 150 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +60,12 @@ applies the ECO. The head builds release 1.7.
        levels laid out again, the top's global route with no edge over
      - SIGNOFF PASS
      - OPEN (density windows over the notch)
+   * - 2.0
+     - ``f4f0134``
+     - a 150 MHz grade: both levels laid out again at 6.666 ns on release 1.7's RTL and signed
+       off at 137 MHz and 150 MHz
+     - SIGNOFF PASS in both grades
+     - OPEN in both grades (density windows over the notch)
 
 Every rebuild below ran at 8 threads in a clean clone and gave every GDS the same byte for
 byte as the layout run that it repeats. GDS files are named by the first 16 digits of their
@@ -364,4 +371,36 @@ that the wires shut in (runs 034 to 036). The tile gives SIGNOFF PASS and ``--re
 passes. The top is open on the density windows over the notch alone ('tool:'), with every goal
 met, and ``make handoff`` writes both levels. ``make signoff`` on a clean clone rebuilt both
 levels with every GDS the same (tile ``47f24bcb6d2da916``, top ``6191e3d23871d72a``) in 65
-minutes, and every own check passed there (run 037). Its open items are in the README.
+minutes, and every own check passed there (run 037).
+
+Not met or not checked in release 1.7:
+
+* the top's density windows over the notch ('tool:'), where ``make check-density-windows``
+  stands in;
+* the top's area rests on the lower of its synthesis's two outcomes (run 034), with a margin
+  of 12,033 um2 to its goal;
+* the tile's skid branches carry about 0.10 ns of hold beyond their need;
+* the spare escape stage and the global route's zero gate were each seen working once on a
+  real case, and ``fault-tile-launch`` and ``fault-forward-delay-cells`` need release 1.6's
+  layouts, so they are not in CI;
+* the tile proof's composition is argued, IR drop is read over the top straps, the flag is
+  covered by the saturation run alone, and the known mutant survivors remain.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit ``f4f0134``. It adds a 150 MHz grade (``clk`` 6.666 ns, ``cfg_clk``
+13.332 ns) to the 137 MHz one, with release 1.7's RTL. Both levels are laid out again at
+6.666 ns (runs 038 to 040): the tile keeps release 1.7's core and gets a spare escape stage,
+and the top's tree aims at release 1.7's clock slew, clocks the feature store's and the line
+store's SRAMs one buffer early, repairs setup again after its channel repeaters move, and
+mends the hold of its data inputs on sign-off's parasitics. The tile gives SIGNOFF PASS in both
+grades and ``--release`` passes there. The top is open in both grades on the density windows
+over the notch alone ('tool:'), with every goal met, and ``make handoff`` writes both levels
+with an SDC per grade. ``make signoff`` on a clean clone rebuilt both levels with every GDS the
+same (tile ``4aba46f2d694bdc3``, top ``ad899088f8fe12b7``) in 86 minutes, and every own check passed
+there in both grades (run 041). Its open items are in the README.
+
+Which release to take: release 1.7 for 137 MHz alone, with its smaller area (top 878,667 um2,
+tile 286,487 um2, 61.86 mW); release 2.0 for 150 MHz, or for one set of views that serves both
+grades (top 886,799 um2, 61.46 mW at 137 MHz and 67.30 mW at 150 MHz).

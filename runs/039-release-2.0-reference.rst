@@ -48,9 +48,11 @@ placement. Release 1.7's +0.792 ns at the top was not a repaired figure: its rep
 ends under the margin and resized 1,799 cells, which left the stage far above it.
 
 The gate of the tile is met in run 040 with a setup margin of 0.20 ns at the tree stage
-(+0.219 ns). The top's is not met: every layout of run 040 stops between +0.354 and +0.489 ns
-at the tree stage, held by the feature store's read paths on placement parasitics, which
-sign-off reads 0.2 to 0.3 ns kinder. A tree-stage margin of 0.80 ns reached only +0.380 ns and
-cost 8,500 um2. Detailed routing went ahead on those layouts, and sign-off decided (run 040).
+(+0.219 ns). The top's is not met: its layouts of run 040 stopped between +0.354 and +0.489 ns
+at the tree stage, first on the feature store's read registers and, once those were clocked
+early, on the paths from ``m_axis_det_tready`` into the detection words (+0.49 ns in the kept
+layout), whose external delay of 3.6 ns does not shrink with the period. A tree-stage margin
+of 0.80 ns reached only +0.380 ns and cost 8,500 um2. Detailed routing went ahead on those
+layouts, and sign-off decided: +0.295 ns at 150 MHz on the kept layout (run 040).
 
 Not done: the reference was not routed, and its sign-off was not run.

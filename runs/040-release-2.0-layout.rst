@@ -5,7 +5,7 @@ Both levels were synthesized and laid out at the 150 MHz grade (``GRADE=150``, 8
 release 1.7's RTL, with the fixes that run 038 gave each class of ends and run 039's reference
 as the measure at the tree stage. Each layout below differs from the one before it by the
 change named, and each change came from the paths, the area by group or the power of the one
-before. The kept layouts are H's, signed off in both grades in run 041.
+before. The kept layouts are I's, signed off in both grades in run 041.
 
 Tile
 ----
@@ -19,6 +19,11 @@ only the pins' antenna areas new.
 At the tree stage the tile stopped at its setup margin of 0.05 ns with +0.117 ns, short of
 release 1.7's +0.148 ns at 7.30 ns. A margin of 0.20 ns gives +0.219 ns for 435 um2 less at that
 stage, and the routed tile keeps +0.202 ns in the flow.
+
+The own check of spare access then found ``spare_005_xor2/B`` shut in by routed wires
+(1,151 of 1,152 pins). The tile now has the top's spare escape stage after detailed routing,
+which held a Metal2 corridor from the pin and routed the one net across it again (layout I,
+1,152 of 1,152 pins, setup +0.207 ns in the flow).
 
 Top
 ---
@@ -82,6 +87,12 @@ Top
      - +0.399
      - 0 over
      - 887,370
+     - both grades signed off, but the tile's spare access failed
+   * - I
+     - the tile's spare escape stage
+     - +0.486
+     - 0 over
+     - 886,799
      - kept
 
 The causes, in the order found:
@@ -130,44 +141,52 @@ From each layout's final DEF (``scripts/instance_areas.tcl``, ``scripts/top_area
      - D
      - F
      - H
+     - I
    * - logic
      - 740,014
      - 740,678
      - 739,956
      - 740,996
+     - 742,148
    * - clock buffers
      - 26,750
      - 31,743
      - 25,942
      - 26,770
+     - 27,269
    * - repair buffers
      - 67,565
      - 74,577
      - 76,764
      - 73,534
+     - 74,022
    * - hold cells
      - 12,768
      - 13,138
      - 16,030
      - 14,218
+     - 12,040
    * - antenna diodes
      - 8,644
      - 8,589
      - 8,562
      - 9,210
+     - 9,243
    * - spares
      - 22,927
      - 22,927
      - 22,927
      - 22,644
+     - 22,078
    * - cell area
      - 878,667
      - 891,652
      - 890,181
      - 887,370
+     - 886,799
 
 The top went through placement and the tree stage on the tile's new views before the
-tile's layout was kept (H, whose tile is the kept one). At that stage:
+tile's layout was kept (H, and again I after the tile's escape stage). At that stage:
 
 .. list-table::
    :header-rows: 1
@@ -176,35 +195,42 @@ tile's layout was kept (H, whose tile is the kept one). At that stage:
      - release 1.7 at 7.30 ns
      - run 039 reference at 6.666 ns
      - H
+     - I
    * - logic
      - 741,547
      - 740,264
      - 740,444
+     - 740,099
    * - clock buffers
      - 26,750
      - 30,115
      - 26,770
+     - 27,269
    * - repair buffers
      - 70,684
      - 73,643
      - 72,897
+     - 75,532
    * - hold cells
      - 10,511
      - 10,066
      - 11,307
+     - 10,035
    * - spares
      - 22,927
      - 22,644
      - 22,644
+     - 22,078
    * - cell area
      - 872,418
      - 876,733
      - 874,062
+     - 875,013
 
 SRAM paths
 ----------
 
-``make breakdown-20`` was run again on H's 150 MHz sign-off runs (``BREAKDOWN_20_TILE_RUN``,
+``make breakdown-20`` was run again on I's 150 MHz sign-off runs (``BREAKDOWN_20_TILE_RUN``,
 ``BREAKDOWN_20_TOP_RUN`` and ``BREAKDOWN_20_TILE_VIEWS`` pointed at them). No SRAM path is short.
 
 .. list-table::
@@ -217,45 +243,45 @@ SRAM paths
      - input hold, fast (ns)
      - read hold, fast (ns)
    * - feature store 0
-     - +0.519
-     - -0.151
-     - +4.355 / +3.750
-     - +0.158
-     - +1.658
+     - +0.570
+     - -0.136
+     - +4.796 / +4.052
+     - +0.127
+     - +1.721
    * - feature store 1
-     - +0.467
-     - +0.032
-     - +3.201 / +3.166
-     - +0.287
-     - +1.678
+     - +0.523
+     - -0.102
+     - +2.716 / +2.967
+     - +0.248
+     - +1.674
    * - feature store 2
-     - +0.614
-     - -0.232
-     - +4.756 / +3.752
-     - +0.130
-     - +1.661
+     - +0.490
+     - -0.008
+     - +4.814 / +4.056
+     - +0.124
+     - +1.722
    * - feature store 3
-     - +0.611
-     - +0.041
-     - +4.096 / +3.166
-     - +0.287
-     - +1.679
+     - +0.547
+     - -0.149
+     - +4.455 / +2.968
+     - +0.243
+     - +1.671
    * - line store
-     - +0.663
-     - -0.128
-     - +4.227 / +4.238
-     - +0.120
-     - +1.744
+     - +0.697
+     - -0.175
+     - +4.542 / +4.550
+     - +0.121
+     - +1.728
    * - banks 0 to 15
-     - +0.459 to +0.693
-     - -0.005 to +0.224
-     - +4.603 / +4.691 at least
-     - +0.110 at least
-     - +1.749 at least
+     - +0.534 to +0.695
+     - -0.005 to +0.151
+     - +4.690 / +4.777 at least
+     - +0.117 at least
+     - +1.703 at least
 
 On release 1.7's layout at 6.666 ns (run 038) the feature store kept -0.201 to +0.027 ns and
-the line store +0.427 ns. The logic after the feature store's outputs is gone from macro 3
-and is 0.14 to 0.25 ns on the others (run 038: 0.39 to 0.48 ns). The
+the line store +0.427 ns, with the macros' clocks 0.09 to 0.14 ns after their registers'. The
+logic after the feature store's outputs is 0.15 to 0.23 ns (run 038: 0.39 to 0.48 ns). The
 same run gives the tile's slow view a ``minimum_period`` of 6.375 ns (release 1.7: 6.787 ns),
 so the top's check on the tile's clock pin passes.
 
@@ -263,8 +289,10 @@ The tree stage gate
 -------------------
 
 The tile meets release 1.7's tree stage figure (+0.219 ns against +0.148 ns). The top does
-not: every layout stopped between +0.354 and +0.489 ns against +0.792 ns, held by the feature
-store's read registers on placement parasitics. Release 1.7's +0.792 ns was not a repaired
-figure (run 039), and the only setting that moves this one, the tree's setup margin, reached
-+0.380 ns at 0.80 ns for 8,500 um2. Detailed routing went ahead on layouts D to H with no
-global route edge over, and sign-off decided.
+not: every layout stopped between +0.354 and +0.489 ns against +0.792 ns, on the feature
+store's read registers until they were clocked early (B to D), and then on the paths from
+``m_axis_det_tready`` into the detection words (I: +0.49 ns), whose external delay does not
+shrink with the period. Release 1.7's +0.792 ns was not a repaired figure (run 039), and the
+only setting that moves this one, the tree's setup margin, reached +0.380 ns at 0.80 ns for
+8,500 um2. Detailed routing went ahead on layouts D to I with no global route edge over, and
+sign-off decided: I keeps +0.295 ns at 150 MHz.

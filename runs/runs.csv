@@ -56,4 +56,5 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 039,tile,release 1.7's netlist through the tree stage at 6.666 ns (reference),0.105,0.000,0.061,n/a,n/a,282847
 039,top,release 1.7's netlist through the tree stage at 6.666 ns (reference),0.327,0.000,0.100,n/a,n/a,876733
 040,tile,release 2.0 tile at 150 MHz with release 1.7's core and the tree margin at 0.20 ns (SIGNOFF PASS in both grades),0.244,0.000,0.051,0,0,287091
-040,top,release 2.0 top at 150 MHz (layout H: early SRAM clocks and the tree's slew aim; OPEN on the density windows over the notch in both grades),0.304,0.000,0.103,0,12,887370
+040,top,release 2.0 top at 150 MHz (layout I: early SRAM clocks and the tree's slew aim; OPEN on the density windows over the notch in both grades),0.295,0.000,0.100,0,12,886799
+041,both,release 2.0 (clean clone of f4f0134; tile PASS and --release in both grades; top OPEN on the density windows over the notch alone in both grades; make handoff written),0.295,0.000,0.100,0,12,886799
