@@ -152,7 +152,14 @@ SDC names the run and its open items.
 CI
 --
 
-CI runs on a clean clone of the head are given below as they finish.
+``.ci/run`` on a clean clone of ``027d4ac`` (release 2.0 with this record's documents), with an
+empty home, passed 27 of 27 steps in 19 min 2 s, nothing else running. It runs the flow through
+global placement at 150 MHz with the equivalence proof of its netlist, ``signoff run --early``
+on all four configurations, the tile's synthesized area check and its planted failure,
+``make proofs-1.7`` with its planted fault and the hand-off manifest's planted reports of both
+grades, beside release 1.7's steps. An earlier clone of ``f4f0134`` with a timing line
+added to each step took 19 min 54 s while two top sign-off runs shared the machine; there the
+top's bench, coverage and mutants took 7 min 18 s, the largest step.
 
 Not done
 --------
