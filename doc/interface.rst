@@ -32,22 +32,48 @@ Clocks and resets
      - configuration reset, active low
 
 Both clocks run while either reset is asserted. Each reset is sampled by a two-flop
-synchroniser of its own clock, so it takes effect two edges of that clock after it is
-asserted and ends two edges after it is released.
+synchroniser of its own clock. The configuration reset takes effect two ``cfg_clk`` edges
+after it is asserted and ends two edges after it is released. The core reset passes two more
+``clk`` stages after its synchroniser, so the AXI4-Lite slave, which sees it after the
+synchroniser, has closed its readies before the core's logic is reset. The core reset's edges
+are counted from the first ``clk`` edge that samples ``rst_n`` low, and again from the first
+``clk`` edge that samples it high (edge 0 in each case):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n``
+     - ``clk`` edge
+     - effect
+   * - low
+     - after edge 1
+     - the core reset reaches the AXI4-Lite slave
+   * - low
+     - after edge 3
+     - the core is in reset, and ``s_axis_pix_tready`` and ``m_axis_det_tvalid`` are 0
+   * - low
+     - every ``cfg_clk`` edge from edge 4 on
+     - ``awready``, ``wready`` and ``arready`` are 0
+   * - high
+     - after edge 3
+     - the core reset ends
+   * - high
+     - first ``cfg_clk`` edge after edge 6
+     - ``awready``, ``wready`` and ``arready`` may be 1 again
 
 Each reset must be held low for at least 4 ``cfg_clk`` cycles (8 ``clk`` cycles). This
-covers the two synchroniser stages and lets the configuration side see a core reset of
-minimum length, since it samples the core reset on every other ``clk`` edge.
+covers the synchroniser stages and lets the configuration side see a core reset of minimum
+length, since it samples the core reset on every other ``clk`` edge.
 
 What a reset does:
 
 * ``rst_n`` alone resets the core: every register in the register map below returns to its
   reset value, windows and detections in flight are dropped, and ``s_axis_pix_tready`` and
-  ``m_axis_det_tvalid`` are 0 from the first ``clk`` edge of the synchronised reset. The
-  feature store (an SRAM) keeps its contents. An AXI4-Lite access that has been accepted but
-  not answered when the core reset arrives ends with SLVERR. A write ended this way may or
-  may not have taken effect. A feature word is then either the old or the new word, never a
-  mix. No new AXI4-Lite address or data is accepted while the core is in reset.
+  ``m_axis_det_tvalid`` are 0 (table above). The feature store (an SRAM) keeps its contents.
+  An AXI4-Lite access that has not been answered before the first ``cfg_clk`` edge after
+  edge 1 ends with SLVERR. A write ended this way may or may not have taken effect. A feature
+  word is then either the old or the new word, never a mix. No new AXI4-Lite address or data
+  is accepted while the core is in reset.
 * ``cfg_rst_n`` alone resets the AXI4-Lite slave only. An access in progress is abandoned
   with no response. The configuration and ``CTRL.enable`` are held in the core domain and are
   not changed, so a running frame goes on. A write that the core had already taken completes
@@ -181,10 +207,11 @@ Malformed input has a defined outcome:
   interrupted stripe as the start of a new one.
 
 A stripe ends when a beat with ``tuser`` = 1 arrives, or when the host writes
-``CTRL.flush``. A flush in the middle of a line fills the rest of the line with zero pixels
-and does not set ``line_error``. The block finishes every window of the old stripe whose 24
-rows are complete, and only then uses the ``tuser`` beat as row 0, column 0 of the new
-stripe. ``tready`` comes from a register in front of a two-entry input buffer, so the
+``CTRL.flush``. Beats taken before the flush is written belong to the old stripe, and only
+later beats are discarded until a ``tuser`` beat. A flush in the middle of a line fills the
+rest of the line with zero pixels and does not set ``line_error``. The block finishes every
+window of the old stripe whose 24 rows are complete, and only then uses the ``tuser`` beat as
+row 0, column 0 of the new stripe. ``tready`` comes from a register in front of a two-entry input buffer, so the
 ``tuser`` beat and at most one beat after it can be accepted before ``tready`` falls. They
 wait in the buffer until the old stripe has finished. Windows whose rows never arrived are
 not classified.
@@ -349,8 +376,8 @@ outside the map, and up to release 1.4 bit 2 of ``STATUS`` reads 0.
 The block is idle when ``CTRL.enable`` = 0 and ``STATUS.busy`` = 0. A register marked
 "idle only" can be read at any time, except the feature store, which takes the same rule for
 reads and writes. An access that breaks the rule gets SLVERR and has no effect. So does a
-write of 0 or of more than 32 to ``STAGES``. An address outside the map gets DECERR, and a
-read there returns 0.
+write to ``STAGES`` whose 32-bit value is 0 or more than 32. An address outside the map gets
+DECERR, and a read there returns 0.
 
 ``LATENCY`` counts, for the first request that a corner port issues while it has nothing
 outstanding, the ``clk`` edges from the one that registers the request in the tile to the one
@@ -384,10 +411,12 @@ Control
 * Writing ``CTRL.enable`` = 1 starts the block. The pixel input then discards beats until
   one with ``tuser`` = 1.
 * Writing ``CTRL.flush`` = 1 with enable set ends the current stripe as a ``tuser`` beat
-  would. Use it after the last stripe of a frame. With enable clear it does nothing.
-* Writing ``CTRL.enable`` = 0 in mid-frame stops the pixel input at once, drops every queued
-  and running window and every detection still in the output queue, except a word already
-  presented on ``m_axis_det``, which stays valid and unchanged until it is accepted.
+  would. Write it after the last beat of a frame has been taken and before the first beat of
+  the next frame is offered. With enable clear it does nothing.
+* Writing ``CTRL.enable`` = 0 in mid-frame stops the pixel input at once, and drops every
+  queued and running window, every detection still in the output queue and the beats in the
+  pixel input buffer, a held ``tuser`` beat included. A word already presented on
+  ``m_axis_det`` stays valid and unchanged until it is accepted.
   ``STATUS.busy`` stays 1 until that transfer and until the running group has finished.
 
 Where requests meet
