@@ -100,6 +100,45 @@ clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_
   {*}$::env(CTS_ARGS)
 set_propagated_clock [all_clocks]
 
+# CLOCK PORTS
+# Sign-off holds a clock port to the fanout limit of 8 as well. The builder can hang every leaf
+# buffer of a small clock on its port (13 for the 92 registers of cfg_clk), so such loads are
+# split by position under buffers of their own, each next to its loads.
+foreach port_name {clk cfg_clk} {
+  set port_net [[$block findBTerm $port_name] getNet]
+  set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} \
+    [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+  if {[llength $loads] <= 8} continue
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set name ${port_name}_port_buffer_$group
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    puts "clock port: $name drives [llength $members] of the [llength $loads] loads of $port_name"
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # EARLY SRAM CLOCKS
 # The feature store's and the line store's read paths have the least margin of the SRAMs at
 # 6.666 ns (run 038: 0.43 to 0.54 ns), and the tree clocks those macros after their read
