@@ -285,15 +285,30 @@ place-top: $(TOP_PLACED_DEF)
 	$(if $(TOP_PLACED_DEF),,@echo "place-top: flow/top/top.mk sets no TOP_PLACED_DEF" >&2; exit 1)
 
 # FOUR-STATE CHECK
-# No control output of the top is unknown once both resets have acted.
-.PHONY: xcheck
-xcheck: build/xcheck/xcheck.log
-build/xcheck/xcheck.log: $(call design_files,designs/allier_top.json) tb/allier_xcheck_tb.sv $(TOP_MODELS)
-	mkdir -p $(@D)
-	$(call simulate_rtl,allier_xcheck_tb,$(call design_files,designs/allier_top.json) $(TOP_MODELS) tb/allier_xcheck_tb.sv,$@.tmp) \
-		|| { tail -5 $@.tmp; exit 1; }
-	grep -q "^XCHECK PASS" $@.tmp
-	mv $@.tmp $@
+# No control output of the top is unknown once both resets have acted. It is one of the own
+# checks of make signoff, and runs each time. XCHECK_RTL and XCHECK_DIR let it run on a copy.
+XCHECK_RTL ?= rtl
+XCHECK_DIR ?= build/xcheck
+XCHECK_FILES = $(patsubst rtl/%,$(XCHECK_RTL)/%,$(call design_files,designs/allier_top.json))
+.PHONY: xcheck fault-xcheck
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	$(call simulate_rtl,allier_xcheck_tb,$(XCHECK_FILES) $(TOP_MODELS) tb/allier_xcheck_tb.sv,$(XCHECK_DIR)/xcheck.log.tmp) \
+		|| { tail -5 $(XCHECK_DIR)/xcheck.log.tmp; exit 1; }
+	grep "checks, .* errors\|^XCHECK\|unknown" $(XCHECK_DIR)/xcheck.log.tmp
+	grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log.tmp
+	mv $(XCHECK_DIR)/xcheck.log.tmp $(XCHECK_DIR)/xcheck.log
+
+# A copy of the RTL whose AXI4-Lite slave leaves bvalid out of its reset must fail the check.
+fault-xcheck:
+	rm -rf build/xcheck_fault
+	mkdir -p build/xcheck_fault
+	cp -r rtl build/xcheck_fault/rtl
+	sed -i '0,/^      bvalid <= 1.b0;$$/{//d}' build/xcheck_fault/rtl/allier_axil_slave.sv
+	[ $$(diff rtl/allier_axil_slave.sv build/xcheck_fault/rtl/allier_axil_slave.sv | grep -c "^<") -eq 1 ]
+	if $(MAKE) --no-print-directory xcheck XCHECK_RTL=build/xcheck_fault/rtl XCHECK_DIR=build/xcheck_fault; then \
+		echo "fault-xcheck: the faulty copy passed"; exit 1; \
+	else echo "fault-xcheck: the faulty copy failed, as it must"; fi
 
 # PROTOCOL MODELS
 # Run outside CI: each model takes up to five minutes.
@@ -308,7 +323,7 @@ sim: bench-tile bench-top
 # Every step runs, so that one failure does not hide the others, and ci fails if any did.
 CI_STEPS := bench-tile bench-top place-tile equiv-tile check-tile-synth-area fault-tile-synth-area tile-proof tile-proof-faults fault-tile-scan-gate early-tile early-top \
 	check-floorplan check-final-tile check-scan-tile check-floorplan-top check-abstract-floorplan check-pins-top fault-pins-top \
-	fault-handoff-verdict bench-monitors bench-saturation flag-mutants proofs port-compare proof-faults proofs-1.7 proof-faults-1.7
+	fault-handoff-verdict xcheck fault-xcheck bench-monitors bench-saturation flag-mutants proofs port-compare proof-faults proofs-1.7 proof-faults-1.7
 .PHONY: ci bench-tile bench-top early-top
 ci:
 	@failed=""; passed=0; \

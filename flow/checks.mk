@@ -40,7 +40,7 @@ check_log = rm -f $@.failed; ( $(1) ) > $@.tmp 2>&1 || { cat $@.tmp; mv $@.tmp $
 
 OWN_CHECKS := check-flat-timing check-core-skew check-tile-spread check-ir-split check-current-density check-tm2-spacing \
 	check-channels check-tile-utilization check-scan-top check-density-tile check-density-windows check-spares-tile check-spares-top \
-	check-spare-access-tile check-spare-access-top check-forward-delay-cells
+	check-spare-access-tile check-spare-access-top check-forward-delay-cells xcheck
 .PHONY: own-checks own-checks-once $(OWN_CHECKS) check-inputs check-spares
 
 # SPEED GRADES
