@@ -323,7 +323,7 @@ sim: bench-tile bench-top
 # Every step runs, so that one failure does not hide the others, and ci fails if any did.
 CI_STEPS := bench-tile bench-top place-tile equiv-tile check-tile-synth-area fault-tile-synth-area tile-proof tile-proof-faults fault-tile-scan-gate early-tile early-top \
 	check-floorplan check-final-tile check-scan-tile check-floorplan-top check-abstract-floorplan check-pins-top fault-pins-top \
-	fault-handoff-verdict xcheck fault-xcheck bench-monitors bench-saturation flag-mutants proofs port-compare proof-faults proofs-1.7 proof-faults-1.7
+	fault-handoff-verdict xcheck fault-xcheck fault-reset-arcs bench-monitors bench-saturation flag-mutants proofs port-compare proof-faults proofs-1.7 proof-faults-1.7
 .PHONY: ci bench-tile bench-top early-top
 ci:
 	@failed=""; passed=0; \

@@ -97,7 +97,7 @@ flat_top_spef = $(or $(FLAT_TOP_SPEF_$(1)),$(if $(call flat_spefs,$(1)),$(firstw
 define flat_timing
 $(CHECK_OUT)/flat/$(1)_$(2).rpt $(CHECK_OUT)/flat/$(1)_$(2)_tile_clocks.tsv $(CHECK_OUT)/flat/$(1)_$(2)_tile_launch.tsv \
 		$(if $(filter func,$(1)),$(CHECK_OUT)/flat/$(2)_arrivals.tsv) &: check-inputs \
-		constraints/allier_top_$(1).sdc scripts/flat_timing.tcl
+		constraints/allier_top_$(1).sdc scripts/flat_timing.tcl scripts/reset_arcs.tcl
 	@$$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(call flat_top_spef,$(2)) $(CHECK_TILE_VIEWS)/allier_tile_$(2).spef \
 		$(CHECK_TILE_VIEWS)/allier_tile_$(2).lib)
 	@[ $(call flat_top_spef,$(2)) -nt $(CHECK_TOP_NETLIST) ] || { echo "$$@: $(call flat_top_spef,$(2)) is older than $(CHECK_TOP_NETLIST)" >&2; exit 1; }
@@ -116,15 +116,65 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_OUT)/flat/$(mode)_$(corner).rpt))
 FLAT_HOP = ^u_tile[0-3] > u_tile[0-3] +(fwd_out|ret_out|all) +(setup|hold) +-?[0-9.]+ ns
 FLAT_HOP_LINES := 24
+# Six groups of reset arcs, each with a setup and a hold line. In scan shift the resets are
+# held and a group may show its pins held instead of a path, which func never may.
+FLAT_ARC = ^reset arc .+ (setup|hold) +(-?[0-9.]+ ns |held,)
+FLAT_ARC_HELD = ^reset arc .+ (setup|hold) +held,
+FLAT_ARC_LINES := 12
 check-flat-timing: $(CHECK_OUT)/flat_timing.log
 $(CHECK_OUT)/flat_timing.log: $(FLAT_REPORTS)
 	@$(call check_log,echo "grade $(GRADE)"; \
-		grep -hE "^flat timing|^parasitics |^no parasitics|^setup|^hold|$(FLAT_HOP)|^FLAT" $(FLAT_REPORTS); \
+		grep -hE "^flat timing|^parasitics |^no parasitics|^setup|^hold|$(FLAT_HOP)|^set and clear|^reset |^FLAT" $(FLAT_REPORTS); \
 		for report in $(FLAT_REPORTS); do \
 			hops=$$(grep -cE "$(FLAT_HOP)" $$report || true); \
 			[ $$hops -eq $(FLAT_HOP_LINES) ] || { echo "FAIL  $$report: $$hops of $(FLAT_HOP_LINES) hop lines between tiles"; exit 1; }; \
+			arcs=$$(grep -cE "$(FLAT_ARC)" $$report || true); \
+			[ $$arcs -eq $(FLAT_ARC_LINES) ] || { echo "FAIL  $$report: $$arcs of $(FLAT_ARC_LINES) reset arc lines"; exit 1; }; \
+			grep -q "^set and clear arcs on$$" $$report || { echo "FAIL  $$report: set and clear arcs not on"; exit 1; }; \
+			grep -q "^reset ports reach no set or clear pin$$" $$report || { echo "FAIL  $$report: no line for the reset ports"; exit 1; }; \
+		done; \
+		for report in $(filter $(CHECK_OUT)/flat/func_%,$(FLAT_REPORTS)); do \
+			! grep -qE "$(FLAT_ARC_HELD)" $$report || { echo "FAIL  $$report: reset arcs held in func"; exit 1; }; \
 		done; \
 		[ $$(grep -l "^FLAT TIMING PASS" $(FLAT_REPORTS) | wc -l) -eq $(words $(FLAT_REPORTS)) ])
+
+# A few kit cells hold the three handshakes, with twelve delay cells on the core reset's branch
+# to core_in_reset. Timed as func with the arcs on, the setup lines of core_in_reset and of all
+# clk clears into cfg_clk must fail through core_in_reset, and no other line may fail. Without
+# the arcs the same check must find no path at all. With test_mode high and the resets free,
+# the ports' bound must reach past a set or clear pin. Held as in scan shift, the case must pass.
+FAULT_RESET_ARCS ?= build/faults/reset_arcs/$(FAULT_GRADE)
+RESET_ARC_CASES := func:1 func:0 bypass:1 held:1
+RESET_ARC_CASE_LIBS := $(SLOW_LIB_FILES) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+.PHONY: fault-reset-arcs
+fault-reset-arcs: scripts/reset_arcs.tcl scripts/reset_arcs_case.tcl tests/reset_arcs/reset_arcs.v tests/reset_arcs/reset_arcs.sdc
+	rm -rf $(FAULT_RESET_ARCS)
+	mkdir -p $(FAULT_RESET_ARCS)
+	@for case in $(RESET_ARC_CASES); do \
+		mode=$${case%:*}; arcs=$${case#*:}; \
+		$(call route,GRADE=$(FAULT_GRADE) CASE_MODE=$$mode CASE_ARCS=$$arcs "CASE_LIBS=$(RESET_ARC_CASE_LIBS)" \
+			CASE_REPORT=$(FAULT_RESET_ARCS)/$${mode}_$$arcs.rpt CASE_PATHS=$(FAULT_RESET_ARCS)/$${mode}_$${arcs}_paths.rpt,\
+			scripts/reset_arcs_case.tcl,$(FAULT_RESET_ARCS)/$${mode}_$$arcs.log); \
+	done
+	@cd $(FAULT_RESET_ARCS); \
+	grep -q "^RESET ARCS FAIL" func_1.rpt || { echo "$@: the slow branch passed" >&2; exit 1; }; \
+	negative=$$(grep -E "^reset arc .* -[0-9.]+ ns " func_1.rpt || true); \
+	[ $$(echo "$$negative" | grep -cE "^reset arc (core_in_reset|clk clears) > cfg_clk +setup .* via u_regs.core_in_reset") -eq 2 ] \
+		&& [ $$(echo "$$negative" | wc -l) -eq 2 ] \
+		|| { echo "$@: expected the two setup lines into cfg_clk alone to fail, through core_in_reset" >&2; exit 1; }; \
+	[ $$(grep -cE "^reset arc .+ (setup|hold) +-?[0-9.]+ ns " func_1.rpt) -eq $(FLAT_ARC_LINES) ] \
+		&& grep -q "^reset ports reach no set or clear pin$$" func_1.rpt \
+		|| { echo "$@: with the arcs a line found no path, or the reset ports passed a set or clear pin" >&2; exit 1; }; \
+	[ $$(grep -cE "^reset arc .+ (setup|hold) +no path, " func_0.rpt || true) -eq $(FLAT_ARC_LINES) ] \
+		|| { echo "$@: without the arcs a group found a path" >&2; exit 1; }; \
+	grep -q "^reset ports pass a set or clear pin: rst_n > " bypass_1.rpt || { echo "$@: the bypass kept the ports' bound" >&2; exit 1; }; \
+	grep -q "^RESET ARCS PASS$$" held_1.rpt && [ $$(grep -cE "$(FLAT_ARC_HELD)" held_1.rpt) -eq $(FLAT_ARC_LINES) ] \
+		|| { echo "$@: the held case did not pass on held pins" >&2; exit 1; }; \
+	echo "func, arcs on:"; echo "$$negative"; \
+	echo "func, arcs off: $$(grep -cE '^reset arc .+ no path, ' func_0.rpt) of $(FLAT_ARC_LINES) lines without a path"; \
+	echo "bypass:         $$(grep -m1 '^reset ports pass' bypass_1.rpt)"; \
+	echo "held:           $$(grep -cE "$(FLAT_ARC_HELD)" held_1.rpt) of $(FLAT_ARC_LINES) lines held, $$(tail -1 held_1.rpt)"; \
+	echo "$@: the check failed on the slow branch alone, and without the arcs found no path"
 
 # CORE SKEW
 # Clock arrivals at the tiles' registers from the functional sessions.

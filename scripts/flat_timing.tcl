@@ -328,12 +328,25 @@ foreach tile $tiles {
 }
 close $launch
 
+# RESET ARCS
+# The timer leaves out the arcs from a set or clear pin to Q unless asked, and the figures
+# above are taken without them, as in sign-off. Turned on for the whole design, they would
+# also time the core reset into the registers that it clears at the same time.
+set sta_preset_clear_arcs_enabled 1
+source [file join [file dirname [info script]] reset_arcs.tcl]
+set paths [open $::env(FLAT_PATHS) a]
+set reset_faults [report_reset_arcs $paths]
+close $paths
+
 set faults {}
 if {$missing} {
   lappend faults "loaded nets without parasitics"
 }
 if {$failed} {
   lappend faults "negative slack"
+}
+if {$reset_faults} {
+  lappend faults "reset arcs"
 }
 if {[llength $faults]} {
   note "FLAT TIMING FAIL: [join $faults {, }]"
