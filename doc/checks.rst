@@ -213,12 +213,15 @@ report whatever the slack, and the verdict is taken over all four reports afterw
 Reset arcs
 ~~~~~~~~~~
 
-The specification times the configuration handshake as synchronous paths, and some of these
-paths start at a reset synchroniser and pass a register's asynchronous set or clear to its
-output. The timer leaves these arcs out unless ``sta_preset_clear_arcs_enabled`` is set, and
-neither sign-off nor the layout flow sets it. Each flat session sets it after the figures
-above are taken (``scripts/reset_arcs.tcl``) and reports the worst setup and hold path of six
-groups, with the set or clear pin that the path passes:
+The specification times the configuration handshake as synchronous paths. A reset's
+assertion reaches a register's output through its asynchronous set or clear, which the timer
+leaves out unless ``sta_preset_clear_arcs_enabled`` is set, and neither sign-off nor the layout
+flow sets it. The design keeps these arcs away from every end where the assertion matters: the
+registers whose outputs leave the core's reset domain take the reset at a clock edge, and so
+do the slave's ``request`` and ``request_write`` (Allier-IIE plan, "Clocks, resets and test").
+Each flat session sets the variable after the figures above are taken
+(``scripts/reset_arcs.tcl``) and reports the worst setup and hold path of five groups, with the
+set or clear pin that the path passes:
 
 .. list-table::
    :header-rows: 1
@@ -226,41 +229,39 @@ groups, with the set or clear pin that the path passes:
    * - group
      - set or clear pins
      - ends
-   * - ``core_in_reset > cfg_clk``
-     - the set of ``u_regs.core_in_reset``, by the core reset
-     - the data pins of the ``cfg_clk`` registers (the slave's readies, ``aborted``, state and
-       ``rdata``)
+     - judged
    * - ``clk clears > cfg_clk``
-     - every register of ``clk``, among them the core's side of the handshake
-     - as above
-   * - ``request > clk``
-     - the clear of ``u_axil.request``, by the configuration reset
-     - the data pins of the ``clk`` registers (the core's sampling in ``u_regs``)
-   * - ``cfg_clk clears > clk``
-     - every register of ``cfg_clk``, ``request_write`` among them
-     - as above
-   * - ``sram controls > srams``
-     - the clears of ``u_feature_store.macro_enable`` and ``macro_write``, by the core reset
-     - the feature store's four SRAMs
-   * - ``clk clears > srams``
      - every register of ``clk``
-     - as above
+     - the data pins of the ``cfg_clk`` registers (the slave)
+     - yes
+   * - ``cfg_clk clears > clk``
+     - every register of ``cfg_clk``
+     - the data pins of the ``clk`` registers (the core's side of the handshake)
+     - yes
+   * - ``clk clears > feature store``
+     - every register of ``clk``
+     - the feature store's four SRAMs, whose words a core reset keeps
+     - yes
+   * - ``clears > stream and AXI4-Lite``
+     - every register of ``clk`` and ``cfg_clk``
+     - the outputs of the pixel, detection and AXI4-Lite ports
+     - yes
+   * - ``clk clears > clk``
+     - every register of ``clk``
+     - the data pins of the ``clk`` registers and SRAMs
+     - shown
 
-The scan inputs and the set and clear pins themselves are not ends. A group fails on a
-negative slack, and also when it finds no registers, pins or ends, or no path. In
-``scan_shift`` the SDC holds ``rst_n`` and ``cfg_rst_n`` at 1 with ``test_mode`` high, so every
-set and clear pin is constant and no such path exists. The line then says ``held``, which
+The scan inputs and the set and clear pins themselves are not ends. A judged group fails on a
+negative slack, and says ``none`` when it finds no path, which is the design's intent. The
+shown group is the core reset into registers of its own domain: those are cleared at the same
+edge, or hold data that is written again before it is read after a reset, and the line and the
+band SRAMs' words are rebuilt, so its slack is printed with ``not judged``. It must find a
+path, which shows that the arcs are on. A group also fails when it finds no registers, pins or
+ends. In ``scan_shift`` the SDC holds ``rst_n`` and ``cfg_rst_n`` at 1 with ``test_mode`` high, so
+every set and clear pin is constant and no such path exists. The line then says ``held``, which
 passes only when every pin of the group carries a constant. ``make check-flat-timing`` fails
-when a report lacks any of the twelve lines, the line that the arcs are on or the line on the
-reset ports, or when a ``func`` report shows a group held. On copies of four reports with the
-section taken out it failed with "0 of 12 reset arc lines", and on copies whose ``func``
-reports were the ``scan_shift`` ones it failed with "reset arcs held in func".
-
-The whole design and the path groups of the previous section are timed without these arcs,
-as sign-off times them. With the arcs on, the core reset also reaches, through the clears, the
-registers that the same assertion clears, by paths several nanoseconds short at 150 MHz that
-say nothing about the handshake. The check does not judge them, nor the clears that reach the
-other SRAMs or the output ports.
+when a report lacks any of the ten lines, the line that the arcs are on or the line on the
+reset ports, or when a ``func`` report shows a group held.
 
 The functional SDC bounds ``rst_n`` and ``cfg_rst_n`` at 3.00 ns as wires to the first stages
 of their synchronisers. With ``test_mode`` high and the resets free the ports would reach every
@@ -270,14 +271,15 @@ the bound still covers the wires alone. Each session checks this: no path from t
 may pass a set or clear pin ("reset ports reach no set or clear pin").
 
 ``make fault-reset-arcs`` times a planted case of a few kit cells (``tests/reset_arcs``) with the
-same procedures. It holds the three handshakes and twelve delay cells on the core reset's branch
-to ``core_in_reset``. The target passes only when, at ``FAULT_GRADE``:
+same procedures. It holds the three handshakes as release 2.0 built them, with a register set
+by the core reset in the place of ``core_in_reset`` and twelve delay cells on the core reset's
+branch to it. The target passes only when, at ``FAULT_GRADE``:
 
-* with the arcs on, both setup lines into ``cfg_clk`` fail through ``core_in_reset`` and no
-  other line fails,
-* without the arcs, all twelve lines find no path,
+* with the arcs on, the setup line of ``clk clears > cfg_clk`` fails through that register and
+  no other judged line fails, and the shown group finds a path,
+* without the arcs, all ten lines find no path,
 * with ``test_mode`` high and the resets free, a path from ``rst_n`` passes a set or clear pin,
-* with the resets held as in ``scan_shift``, all twelve lines are held and the case passes.
+* with the resets held as in ``scan_shift``, all ten lines are held and the case passes.
 
 Core skew
 ~~~~~~~~~

@@ -116,11 +116,11 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_OUT)/flat/$(mode)_$(corner).rpt))
 FLAT_HOP = ^u_tile[0-3] > u_tile[0-3] +(fwd_out|ret_out|all) +(setup|hold) +-?[0-9.]+ ns
 FLAT_HOP_LINES := 24
-# Six groups of reset arcs, each with a setup and a hold line. In scan shift the resets are
+# Five groups of reset arcs, each with a setup and a hold line. In scan shift the resets are
 # held and a group may show its pins held instead of a path, which func never may.
-FLAT_ARC = ^reset arc .+ (setup|hold) +(-?[0-9.]+ ns |held,)
+FLAT_ARC = ^reset arc .+ (setup|hold) +(-?[0-9.]+ ns |held,|none$$)
 FLAT_ARC_HELD = ^reset arc .+ (setup|hold) +held,
-FLAT_ARC_LINES := 12
+FLAT_ARC_LINES := 10
 check-flat-timing: $(CHECK_OUT)/flat_timing.log
 $(CHECK_OUT)/flat_timing.log: $(FLAT_REPORTS)
 	@$(call check_log,echo "grade $(GRADE)"; \
@@ -139,10 +139,11 @@ $(CHECK_OUT)/flat_timing.log: $(FLAT_REPORTS)
 		[ $$(grep -l "^FLAT TIMING PASS" $(FLAT_REPORTS) | wc -l) -eq $(words $(FLAT_REPORTS)) ])
 
 # A few kit cells hold the three handshakes, with twelve delay cells on the core reset's branch
-# to core_in_reset. Timed as func with the arcs on, the setup lines of core_in_reset and of all
-# clk clears into cfg_clk must fail through core_in_reset, and no other line may fail. Without
-# the arcs the same check must find no path at all. With test_mode high and the resets free,
-# the ports' bound must reach past a set or clear pin. Held as in scan shift, the case must pass.
+# to a register with a set, in the place of release 2.0's core_in_reset. Timed as func with the
+# arcs on, the setup line of the clk clears into cfg_clk must fail through that register, and
+# no other judged line may fail. Without the arcs the same check must find no path at all.
+# With test_mode high and the resets free, the ports' bound must reach past a set or clear pin.
+# Held as in scan shift, the case must pass.
 FAULT_RESET_ARCS ?= build/faults/reset_arcs/$(FAULT_GRADE)
 RESET_ARC_CASES := func:1 func:0 bypass:1 held:1
 RESET_ARC_CASE_LIBS := $(SLOW_LIB_FILES) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -158,20 +159,20 @@ fault-reset-arcs: scripts/reset_arcs.tcl scripts/reset_arcs_case.tcl tests/reset
 	done
 	@cd $(FAULT_RESET_ARCS); \
 	grep -q "^RESET ARCS FAIL" func_1.rpt || { echo "$@: the slow branch passed" >&2; exit 1; }; \
-	negative=$$(grep -E "^reset arc .* -[0-9.]+ ns " func_1.rpt || true); \
-	[ $$(echo "$$negative" | grep -cE "^reset arc (core_in_reset|clk clears) > cfg_clk +setup .* via u_regs.core_in_reset") -eq 2 ] \
-		&& [ $$(echo "$$negative" | wc -l) -eq 2 ] \
-		|| { echo "$@: expected the two setup lines into cfg_clk alone to fail, through core_in_reset" >&2; exit 1; }; \
-	[ $$(grep -cE "^reset arc .+ (setup|hold) +-?[0-9.]+ ns " func_1.rpt) -eq $(FLAT_ARC_LINES) ] \
+	negative=$$(grep -E "^reset arc .* -[0-9.]+ ns " func_1.rpt | grep -v ", not judged$$" || true); \
+	[ $$(echo "$$negative" | grep -cE "^reset arc clk clears > cfg_clk +setup .* via u_regs.core_in_reset") -eq 1 ] \
+		&& [ $$(echo "$$negative" | wc -l) -eq 1 ] \
+		|| { echo "$@: expected the setup line into cfg_clk alone to fail, through the set register" >&2; exit 1; }; \
+	grep -qE "^reset arc clk clears > clk +setup +-?[0-9.]+ ns .*, not judged$$" func_1.rpt \
 		&& grep -q "^reset ports reach no set or clear pin$$" func_1.rpt \
-		|| { echo "$@: with the arcs a line found no path, or the reset ports passed a set or clear pin" >&2; exit 1; }; \
-	[ $$(grep -cE "^reset arc .+ (setup|hold) +no path, " func_0.rpt || true) -eq $(FLAT_ARC_LINES) ] \
+		|| { echo "$@: with the arcs the shown group found no path, or the reset ports passed a set or clear pin" >&2; exit 1; }; \
+	[ $$(grep -cE "^reset arc .+ (setup|hold) +(none|no path, .*)$$" func_0.rpt || true) -eq $(FLAT_ARC_LINES) ] \
 		|| { echo "$@: without the arcs a group found a path" >&2; exit 1; }; \
 	grep -q "^reset ports pass a set or clear pin: rst_n > " bypass_1.rpt || { echo "$@: the bypass kept the ports' bound" >&2; exit 1; }; \
 	grep -q "^RESET ARCS PASS$$" held_1.rpt && [ $$(grep -cE "$(FLAT_ARC_HELD)" held_1.rpt) -eq $(FLAT_ARC_LINES) ] \
 		|| { echo "$@: the held case did not pass on held pins" >&2; exit 1; }; \
 	echo "func, arcs on:"; echo "$$negative"; \
-	echo "func, arcs off: $$(grep -cE '^reset arc .+ no path, ' func_0.rpt) of $(FLAT_ARC_LINES) lines without a path"; \
+	echo "func, arcs off: $$(grep -cE '^reset arc .+ (none|no path, .*)$$' func_0.rpt) of $(FLAT_ARC_LINES) lines without a path"; \
 	echo "bypass:         $$(grep -m1 '^reset ports pass' bypass_1.rpt)"; \
 	echo "held:           $$(grep -cE "$(FLAT_ARC_HELD)" held_1.rpt) of $(FLAT_ARC_LINES) lines held, $$(tail -1 held_1.rpt)"; \
 	echo "$@: the check failed on the slow branch alone, and without the arcs found no path"

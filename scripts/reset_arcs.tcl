@@ -1,13 +1,17 @@
 # RESET ARC GROUPS
-# Each group passes the set or clear pins of named registers or of every register of a clock,
-# and ends at a clock's registers or at the SRAMs under a pattern.
+# Each group passes the set or clear pins of every register of its clocks and ends at another
+# domain's registers, at the feature store's macros, which keep their words through a core
+# reset, or at the stream and AXI4-Lite outputs. These ends see the reset's assertion, so
+# every path there must meet timing, and the design is meant to have none. The last group ends
+# at registers of the reset's own domain: those are cleared at the same edge, or hold data that
+# is written again before it is read, so its slack is shown and not judged, but it must find a
+# path, which shows that the arcs are on.
 set reset_arc_groups {
-  "core_in_reset > cfg_clk" {cells u_regs.core_in_reset*} {clock cfg_clk}
-  "clk clears > cfg_clk" {clock clk} {clock cfg_clk}
-  "request > clk" {cells u_axil.request$*} {clock clk}
-  "cfg_clk clears > clk" {clock cfg_clk} {clock clk}
-  "sram controls > srams" {cells {u_feature_store.macro_enable* u_feature_store.macro_write$*}} {srams u_feature_store.*}
-  "clk clears > srams" {clock clk} {srams u_feature_store.*}
+  "clk clears > cfg_clk" clk {clock cfg_clk} judged
+  "cfg_clk clears > clk" cfg_clk {clock clk} judged
+  "clk clears > feature store" clk {srams u_feature_store.*} judged
+  "clears > stream and AXI4-Lite" {clk cfg_clk} {ports {s_axis_pix_tready m_axis_det_* s_axil_*}} judged
+  "clk clears > clk" clk {clock clk} shown
 }
 
 proc set_clear_edges {cell} {
@@ -69,8 +73,8 @@ proc set_clear_via {path_end} {
 }
 
 # RESET ARCS
-# Returns the number of faults. A group that finds no path fails unless the mode's constants
-# hold every one of its set and clear pins.
+# Returns the number of faults: a judged path with negative slack, or a shown group without a
+# path while its set and clear pins are free.
 proc report_reset_arcs {paths} {
   set faults 0
   if {$::sta_preset_clear_arcs_enabled} {
@@ -80,22 +84,19 @@ proc report_reset_arcs {paths} {
     incr faults
   }
 
-  foreach {name starts ends} $::reset_arc_groups {
-    lassign $starts start_kind patterns
-    if {$start_kind eq "cells"} {
-      set cells [get_cells -quiet $patterns]
-    } else {
-      set cells [all_registers -clock $patterns -cells]
-    }
+  foreach {name clocks ends judgement} $::reset_arc_groups {
+    set cells [all_registers -clock $clocks -cells]
     set through [set_clear_pins $cells]
     lassign $ends end_kind pattern
     if {$end_kind eq "clock"} {
       set to [capture_pins $pattern]
+    } elseif {$end_kind eq "ports"} {
+      set to [get_ports -quiet $pattern -filter "direction == output"]
     } else {
       set to [get_cells -quiet $pattern -filter "ref_name =~ RM_IHPSG13_*"]
     }
-    if {![llength $cells] || [llength $through] < ($start_kind eq "cells" ? [llength $cells] : 1) || ![llength $to]} {
-      note [format "reset arc %-24s %d registers, %d set or clear pins, %d ends" $name [llength $cells] [llength $through] [llength $to]]
+    if {![llength $cells] || ![llength $through] || ![llength $to]} {
+      note [format "reset arc %-30s %d registers, %d set or clear pins, %d ends" $name [llength $cells] [llength $through] [llength $to]]
       incr faults
       continue
     }
@@ -109,20 +110,27 @@ proc report_reset_arcs {paths} {
     foreach side {max min} check {setup hold} {
       set found [find_timing_paths -through $through -to $to -path_delay $side -group_path_count 1 -sort_by_slack]
       if {![llength $found]} {
-        if {$free} {
-          note [format "reset arc %-24s %-5s no path, %d of %d set or clear pins free" $name $check $free [llength $through]]
-          incr faults
+        if {!$free} {
+          note [format "reset arc %-30s %-5s held, %d set or clear pins constant" $name $check [llength $through]]
+        } elseif {$judgement eq "judged"} {
+          note [format "reset arc %-30s %-5s none" $name $check]
         } else {
-          note [format "reset arc %-24s %-5s held, %d set or clear pins constant" $name $check [llength $through]]
+          note [format "reset arc %-30s %-5s no path, %d of %d set or clear pins free" $name $check $free [llength $through]]
+          incr faults
         }
         continue
       }
       set path [lindex $found 0]
       set slack [get_property $path slack]
-      note [format "reset arc %-24s %-5s %8.3f ns  %s > %s  via %s" $name $check $slack \
+      set line [format "reset arc %-30s %-5s %8.3f ns  %s > %s  via %s" $name $check $slack \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [set_clear_via $path]]
-      if {$slack < 0} {
-        incr faults
+      if {$judgement eq "judged"} {
+        note $line
+        if {$slack < 0} {
+          incr faults
+        }
+      } else {
+        note "$line, not judged"
       }
       puts $paths "# reset arc $name $check"
       with_output_to_variable text { report_checks -through $through -to $to -path_delay $side -format full_clock -digits 3 }

@@ -1,5 +1,5 @@
 // Reset handshakes of allier_top in kit cells, with a slow branch of the core reset to core_in_reset.
-module allier_top (clk, cfg_clk, rst_n, cfg_rst_n, test_mode, aborted, state, macro_read);
+module allier_top (clk, cfg_clk, rst_n, cfg_rst_n, test_mode, aborted, state, macro_read, s_axil_awready);
   input clk;
   input cfg_clk;
   input rst_n;
@@ -8,6 +8,7 @@ module allier_top (clk, cfg_clk, rst_n, cfg_rst_n, test_mode, aborted, state, ma
   output aborted;
   output state;
   output [63:0] macro_read;
+  output s_axil_awready;
 
   wire high;
   wire core_first;
@@ -49,6 +50,8 @@ module allier_top (clk, cfg_clk, rst_n, cfg_rst_n, test_mode, aborted, state, ma
   sg13g2_dfrbpq_1 \u_regs.core_in_reset$_DFF_PP1_  (.CLK(clk), .D(high), .RESET_B(core_branch[12]), .Q(core_running));
   sg13g2_inv_1 core_in_reset_inverter (.A(core_running), .Y(core_in_reset));
   sg13g2_dfrbpq_1 \u_axil.aborted$_DFFE_PP0P_  (.CLK(cfg_clk), .D(core_in_reset), .RESET_B(config_rst_n), .Q(aborted));
+
+  sg13g2_dfrbpq_1 \u_axil.awready_q$_DFFE_PP0P_  (.CLK(cfg_clk), .D(core_running), .RESET_B(config_rst_n), .Q(s_axil_awready));
 
   // REQUEST
   sg13g2_dfrbpq_1 \u_axil.request$_DFFE_PP0P_  (.CLK(cfg_clk), .D(aborted), .RESET_B(config_rst_n), .Q(request));
