@@ -1,19 +1,37 @@
 # PROOFS AGAINST EARLIER RELEASES
 # Each unit that release 1.2 changed is proved equal at its ports to the RTL of release 1.1.
-# The whole top is proved equal to the RTL of release 1.5, the last release, with the tiles as
-# black boxes, and every port of the top is compared with release 1.5 over the runs of the
-# locked bench. PROOF_RTL and PROOFS point both at an altered copy of the RTL, which is how the
-# planted faults run.
-GOLDEN_RTL_DIR := golden/release_1.1
-TOP_GOLDEN_DIR := golden/release_1.5
+# The whole top is proved equal to the RTL of release 1.5, with the tiles as black boxes, and
+# every port of the top is compared with release 1.5 over the runs of the bench. Release 2.1
+# mends three port defects, so each release's RTL is first patched with those mends
+# (golden/mends), and the proofs show that nothing else has changed. PROOF_RTL and PROOFS point
+# both at an altered copy of the RTL, which is how the planted faults run.
+MENDED_GOLDEN := build/golden
+GOLDEN_RTL_DIR := $(MENDED_GOLDEN)/release_1.1
+TOP_GOLDEN_DIR := $(MENDED_GOLDEN)/release_1.5
 comma := ,
 PROOF_RTL ?= rtl
 PROOFS ?= build/proofs
 
 $(PROOFS)/%: THREADS = 4
 
-GOLDEN_RTL := $(GOLDEN_RTL_DIR)/allier_pkg.sv $(filter-out %/allier_pkg.sv,$(wildcard $(GOLDEN_RTL_DIR)/*.sv))
-TOP_GOLDEN_RTL := $(TOP_GOLDEN_DIR)/allier_pkg.sv $(filter-out %/allier_pkg.sv,$(wildcard $(TOP_GOLDEN_DIR)/*.sv))
+# $(call golden_files,RELEASE): the mended copy of a release's files, the package first.
+golden_files = $(MENDED_GOLDEN)/$(1)/allier_pkg.sv \
+	$(filter-out %/allier_pkg.sv,$(patsubst golden/$(1)/%,$(MENDED_GOLDEN)/$(1)/%,$(wildcard golden/$(1)/*.sv)))
+GOLDEN_RTL := $(call golden_files,release_1.1)
+TOP_GOLDEN_RTL := $(call golden_files,release_1.5)
+
+# Every hunk must apply without fuzz.
+define mended_golden
+$(MENDED_GOLDEN)/$(1)/mended: $(wildcard golden/$(1)/*.sv) golden/mends/$(1).patch
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp golden/$(1)/*.sv $$(@D)/
+	patch -p2 -d $$(@D) --no-backup-if-mismatch -F0 -s < golden/mends/$(1).patch
+	touch $$@
+
+$(call golden_files,$(1)): $(MENDED_GOLDEN)/$(1)/mended
+endef
+$(foreach release,release_1.1 release_1.5,$(eval $(call mended_golden,$(release))))
 CANDIDATE_RTL := $(addprefix $(PROOF_RTL)/,$(notdir $(TOP_RTL)))
 
 # MACROS
@@ -43,6 +61,12 @@ PROOF_CONSTANTS_allier_scheduler := {scan_en: 0, 'seq_data[112]': 0, 'seq_data[1
 PROOF_CONSTANTS_allier_scheduler_detections := {scan_en: 0, 'push_word[15]': 0, 'push_word[25]': 0}
 PROOF_CONSTANTS_allier_scheduler_pool := {scan_en: 0}
 PROOF_CONSTANTS_allier_feature_store := {scan_en: 0}
+
+# Registers that leave the core's reset domain take the reset at a clock edge (release 2.1).
+PROOF_RESETS_allier_scheduler := rst_n sync_rst_n
+PROOF_RESETS_allier_scheduler_detections := rst_n sync_rst_n
+PROOF_RESETS_allier_builder := rst_n sync_rst_n
+PROOF_RESETS_allier_feature_store := rst_n sync_rst_n
 
 # The hub and the top take the port queues and bank arbiters, proved on their own above, as black
 # boxes: the queues' entry gates open on a superset of the load that holds only while the valid

@@ -11,9 +11,10 @@
 # agree, so the tiles agree at their ports from the first reset on. The property's model of
 # release 1.4's buffer is proved equal to allier_chain_buffer at the tile's width in a step of
 # its own.
+# Release 1.4's tile is taken with release 2.1's mends (flow/proofs.mk, golden/mends).
 # TILE_PROOF_RTL, TILE_PROOF_CHECKER and TILE_PROOF point at altered copies of the RTL and of
 # the property's checker, which is how the planted faults run.
-TILE_GOLDEN_DIR ?= golden/release_1.5
+TILE_GOLDEN_DIR ?= build/golden/release_1.5
 TILE_PROOF_RTL ?= rtl
 TILE_PROOF_CHECKER ?= proofs/allier_tile_fwd_buffer_check.sv
 TILE_PROOF ?= build/tile_proof

@@ -4,6 +4,7 @@ module allier_scheduler_detections_view
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   input  logic        scan_en,
   input  logic        drop,
   input  logic        push,
