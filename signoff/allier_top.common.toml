@@ -128,4 +128,4 @@ reason = "the core's flops are swapped for scan flops after the floorplan and st
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset reaches only the first stage of the two-flop synchroniser of its own clock (allier_reset_sync)"
+reason = "each reset reaches only the first stage of the two-flop synchroniser of its own clock (allier_sync)"

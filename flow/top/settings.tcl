@@ -29,7 +29,7 @@ set scan_twins {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set scan_masters [dict values $scan_twins]
-set synchroniser_first_stages {u_core_reset.u_sync.first_stage* u_config_reset.u_sync.first_stage*}
+set synchroniser_first_stages {u_core_reset.first_stage* u_config_reset.u_sync.first_stage*}
 
 # FLOORPLAN
 # The outline was frozen with the RTL, and the tile row and the band fit inside it.
