@@ -469,7 +469,11 @@ registers (``max_clock_tree_path``): about 1.05 ns slow, 0.66 ns typical and 0.4
 The tree builder takes these delays in, so one tree reaches the four tile pins, the 21 SRAM
 clock pins and the top's registers, and each tile pin is reached that much earlier than the
 top's registers. The SRAMs hang on the register tree like any other sink. The tree is built
-within 0.15 ns of skew and ``cfg_clk`` gets a tree of its own.
+within 0.15 ns of skew and ``cfg_clk`` gets a tree of its own. The builder can hang every
+leaf buffer of a small clock straight on its port (13 for the 92 registers of ``cfg_clk`` in
+release 2.1's first layout), and sign-off holds a port to the fanout limit of 8 too, so after
+the tree is built a clock port with more than 8 loads has them split by position under
+``sg13g2_buf_8`` cells of its own.
 
 The synchronised core reset reaches the tiles' ``rst_n`` pins over a trunk of its own: one
 ``sg13g2_buf_16`` above the middle of the tile row and one ``sg13g2_buf_8`` in front of each

@@ -564,14 +564,17 @@ Resets
 ------
 
 ``rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released at any time. Each
-passes a two-flop synchroniser of its own clock, so it acts two edges of that clock after it
-changes. Each must be held low for at least 4 ``cfg_clk`` cycles (8 ``clk`` cycles), with both
+passes a two-flop synchroniser of its own clock. ``cfg_rst_n`` acts two ``cfg_clk`` edges after
+it changes. ``rst_n`` passes two more ``clk`` stages and acts four ``clk`` edges after it
+changes, so the AXI4-Lite slave, which sees it after the synchroniser, has closed its readies
+first. Each must be held low for at least 4 ``cfg_clk`` cycles (8 ``clk`` cycles), with both
 clocks running.
 
 * ``rst_n`` alone resets the core: the register map returns to its reset values, windows and
   detections in flight are dropped, and ``s_axis_pix_tready`` and ``m_axis_det_tvalid`` are
-  0 from the first edge of the synchronised reset. The feature store keeps its contents. An
-  AXI4-Lite access in progress ends with SLVERR, and no new access is accepted.
+  0 after the fourth ``clk`` edge that samples it low. The feature store keeps its contents.
+  An AXI4-Lite access in progress ends with SLVERR, and no new access is accepted while the
+  core is in reset. The interface gives every edge.
 * ``cfg_rst_n`` alone resets the AXI4-Lite slave: an access in progress is abandoned without
   a response. The configuration and ``CTRL.enable`` are unchanged, so a running frame goes
   on.

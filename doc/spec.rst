@@ -245,8 +245,10 @@ four-phase request to the core (request, acknowledge, request low, acknowledge l
 clocks are related, so these are timed as synchronous paths. Each level is held for at least
 two ``clk`` cycles because ``cfg_clk`` samples every other ``clk`` edge. The core captures the
 address and data at the edge where it sees the request, so an access is performed whole or
-not at all. The slave also samples the synchronised core reset, ends an access in progress
-with SLVERR when it sees it, and accepts nothing new until it falls.
+not at all. The slave also samples the core reset two ``clk`` stages ahead of the core's
+logic, ends an access in progress with SLVERR when it sees it, and accepts nothing new until
+the core reset has ended. Its readies come from ``cfg_clk`` registers, so the two stages let
+them fall before the core's logic is reset at either phase of ``cfg_clk``.
 
 Release 1.1 adds ``DETECTIONS`` at word 0x005 (interface, "Register map"). A register in
 ``allier_regs`` takes the detection port's handshake (``m_axis_det_tvalid`` and
@@ -273,7 +275,15 @@ Clocks, resets and test
 
 ``clk`` drives the tiles, the hub, the builder, the scheduler, the registers and all 21
 SRAMs. ``cfg_clk`` drives the AXI4-Lite slave only. Each reset passes a two-flop synchroniser
-of its own clock, which ``test_mode`` bypasses. The tiles take the synchronised core reset.
+of its own clock, which ``test_mode`` bypasses. The core reset then passes two more ``clk``
+stages. The AXI4-Lite slave takes it after the synchroniser, so that its readies are 0 before
+the core's logic is reset. The registers whose outputs leave the core's reset domain (the core
+side of the configuration handshake, the feature store's macro controls, the pixel input
+buffer with its ready and the detection queue's occupancy) take the reset at a clock edge from
+the last two stages, at the same edges as the rest of the core, and the slave's ``request``
+and ``request_write`` take the configuration reset the same way. No path then leaves a reset
+domain through a register's set or clear pin, whose arc to the output the timer leaves out
+unless asked (own checks, "Reset arcs"). The tiles take the core reset after the last stage.
 The chain registers, the lane accumulators and the scheduler pool are clock-gated, and so is
 every register of the top that holds its value through a load enable in groups of eight bits
 or more: the hub's port queues, arbiter masks, bank addresses and shared write data, the
