@@ -66,35 +66,36 @@ Checks that run throughout
   ``rdata`` hold from a stalled cycle to the handshake.
 * Every access checks its response code against the register map, and reads check the value.
 
-A reset pin changes at a falling edge of ``clk``. Edges are counted from there, and the
-outputs are sampled a quarter period before every rising edge of ``clk``.
+A reset pin changes at a falling edge of ``clk``, and the outputs are sampled a quarter period
+before every rising edge of ``clk``. An output is checked at an edge by the sample just before
+it. For the core reset we count edges as the interface does: edge 0 is the first rising edge
+of ``clk`` after ``rst_n`` falls, and again after it rises.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 22 22
+   :widths: 18 32 50
 
    * - reset
      - outputs held at 0
-     - from
-     - until
+     - checked at
    * - ``rst_n``
      - ``s_axis_pix_tready``, ``m_axis_det_tvalid``
-     - 2nd ``clk`` edge after the fall
-     - 2nd ``clk`` edge after the rise
+     - every ``clk`` edge from edge 4 after the fall to edge 3 after the rise
    * - ``rst_n``
      - ``awready``, ``wready``, ``arready``
-     - 1st ``cfg_clk`` edge at least 3 ``clk`` edges after the fall
-     - 2nd ``clk`` edge after the rise
+     - every ``cfg_clk`` edge from edge 4 after the fall to edge 6 after the rise, and the
+       ``clk`` edges between them
    * - ``cfg_rst_n``
      - ``awready``, ``wready``, ``arready``
-     - 2nd ``cfg_clk`` edge after the fall
-     - 3rd ``cfg_clk`` edge after the rise
+     - every ``clk`` edge after the 2nd ``cfg_clk`` edge after the fall, up to the 3rd
+       ``cfg_clk`` edge after the rise
 
-The core reset takes effect at the second ``clk`` edge, and the configuration side can only
-see it at a later edge of ``cfg_clk``, because at the second edge itself it samples the value
-from before. Each check ends before the edge in the last column. For the configuration reset
-that is one edge after the slave leaves its reset, because its readies are registers that
-change at the next edge.
+The core is in reset after edge 3, so its outputs are 0 from edge 4, and the reset ends after
+edge 3 of the release. The AXI4-Lite slave sees the core reset after edge 1. Its readies are
+registers of ``cfg_clk``, and they are 0 at every ``cfg_clk`` edge from edge 4 and may be 1
+again only from the first ``cfg_clk`` edge after edge 6 of the release. For the configuration
+reset the check ends one edge after the slave leaves its reset, because its readies are
+registers that change at the next edge.
 
 Detections are compared per stripe. The words received in a phase are cut into consecutive
 runs, one per expected stripe and as long as that stripe's list, and each run must equal its
@@ -161,8 +162,10 @@ watchdog (400,000 for ``workload``, 600,000 for ``reset_sweep``, 700,000 for ``s
      - First measures the cycles from presenting a feature-store write to its response. Then,
        for ``rst_n`` alone, ``cfg_rst_n`` alone and both, one
        minimum-length reset (8 ``clk`` cycles) is asserted at every offset from 0 to that
-       length plus one ``clk`` cycles after the write is presented. The response must be OKAY,
-       SLVERR (core reset) or none (configuration reset). The word must read back as the old or
+       length plus one ``clk`` cycles after the write is presented. Under ``rst_n`` alone the
+       response must be SLVERR if the write was taken before edge 4 and answered from the
+       first ``cfg_clk`` edge after edge 1 on, and OKAY otherwise. Under a configuration reset
+       it must be OKAY or none. The word must read back as the old or
        the new value, and as the new one after OKAY. After each point the stage table and the
        word are rewritten and a 24-row stripe must give exactly its detections. Finally each
        kind of reset is asserted once at a random beat of a running stripe. After a
@@ -948,7 +951,7 @@ command and gives every run ``+monitors``::
 
     obj_dir/Vallier_tb +test=workload +period_ns=7.3 +monitors
 
-``make bench-monitors`` does the same for all twelve runs in the simulator (about 11 s) and
+``make bench-monitors`` does the same for every run of the design's bench in the simulator and
 is a step of CI. It prints each run's verdict and the monitors' figures, and the first error
 of a failing run, and fails if any run fails.
 
@@ -973,6 +976,9 @@ Where the documents leave a choice, the benches take the reading below.
 * A response to an access that the bench abandoned at a configuration reset would be
   unexpected, and fails.
 * Reserved feature bits are always written 0, because the documents do not say what they read.
+* An AXI4-Lite access counts as answered at the ``cfg_clk`` edge that registers ``bvalid`` or
+  ``rvalid``, one ``cfg_clk`` cycle before the bench's handshake, because the bench raises
+  ``bready`` and ``rready`` as soon as the address is taken.
 * The discard after a line without ``tlast`` is never given a ``tuser`` beat. Pixel input now
   says that such a beat ends the discard and starts a new stripe, and the model follows it,
   but no bench run drives the case yet.
