@@ -247,6 +247,39 @@ watchdog (400,000 for ``workload``, 600,000 for ``reset_sweep``, 700,000 for ``s
        exact.
      - Pixel input (stripe change, zero fill), Windows and the cascade (row y0 - 1), Band
        lifetime (rows left at a hold)
+   * - ``empty_rects``
+     - One stage of ten features in pairs on five empty rectangles (w = 0 or h = 0). Three of
+       them lie at x = 0 or y = 0, so that all four corners are in column -1 or row -1 on the
+       first window column or row. Both features of a pair set their bit of the score only
+       when the rectangle's sum is 0, so every window scores 1023. A 40-row stripe under a
+       stage of its own fills the band first, so that band row 31 and column 127 hold data.
+       Then a 28-row stripe of random pixels is flushed. Exact detections of both stripes (159
+       in the second, 0x000003FF at window (0, 0)).
+     - Windows and the cascade (corners in column -1 and row -1)
+   * - ``flush_beats``
+     - One stage that every window passes, scale tag 13, with eleven features that each give a
+       bit of the score from the window's bottom rows. Input A: a 32-row stripe at one beat a
+       cycle with ``m_axis_det_tready`` held low, so the band lifetime stops the input after
+       row 31, column 1 (3,970 beats). ``CTRL`` = 0x3 is written 2,000 cycles later with the next
+       beat still presented, and ``tready`` then rises. Input B: rows 0 to 29, row 30 as one
+       beat with ``tlast``, and row 31 offered at once. ``CTRL`` = 0x3 is written during the zero
+       fill, once the input has waited 4 cycles with row 31's first beats taken. No beat may be
+       taken from presenting the write to its response. Each stripe must give the model's 265
+       detections for row 31 made of the beats taken and zero fill, and the beat held at the
+       flush of input A must be taken and discarded.
+     - Pixel input (a flush keeps the beats taken before it)
+   * - ``reset_readies``
+     - ``SCALE`` = 13, then the block enabled with no stripe open, so the pixel input takes and
+       discards a beat every cycle. Reads of ``SCALE`` and writes with AW and W together run
+       back to back. The writes clear ``LATENCY``, or set ``CTRL.enable`` again after a reset.
+       ``rst_n`` falls 24 times for 10 cycles, with edge 0 moved over four ``clk`` cycles from a
+       ``cfg_clk`` edge and along the traffic. No AW, W or AR handshake may fall on a
+       ``cfg_clk`` edge from edge 4 to edge 6 after the release, nor on edges 0 to 3 once
+       ``s_axis_pix_tready`` has fallen. Every access must end with OKAY, or with SLVERR
+       exactly when it was taken before edge 4 and answered from the first ``cfg_clk`` edge
+       after edge 1 on. Reads return 13 before the first reset and 0 after it. At least one
+       write and one read must be held over a reset, and one handshake must fall on edge 2 or 3.
+     - Clocks and resets (AXI4-Lite readies and responses under the core reset)
 
 Crossbar timing
 ~~~~~~~~~~~~~~~
@@ -979,6 +1012,10 @@ Where the documents leave a choice, the benches take the reading below.
 * An AXI4-Lite access counts as answered at the ``cfg_clk`` edge that registers ``bvalid`` or
   ``rvalid``, one ``cfg_clk`` cycle before the bench's handshake, because the bench raises
   ``bready`` and ``rready`` as soon as the address is taken.
+* With ``CTRL.enable`` set and no stripe open the pixel input takes and discards a beat every
+  cycle, so in ``reset_readies`` a ``s_axis_pix_tready`` of 0 at edges 0 to 3 of a core reset is
+  read as the core already in reset, when no address or data may be accepted. The run checks
+  that the input took the 8 beats before each reset.
 * The discard after a line without ``tlast`` is never given a ``tuser`` beat. Pixel input now
   says that such a beat ends the discard and starts a new stripe, and the model follows it,
   but no bench run drives the case yet.

@@ -687,6 +687,88 @@ def protocols():
                lists + more + last, line_error, params, later=(sparse, slow))
 
 
+def random_rows(rng, height):
+    return [[rng.randrange(256) for _ in range(COLUMNS)] for _ in range(height)]
+
+
+def empty_rects():
+    # Features 2n and 2n + 1 hold the same empty rectangle, and both set their bit of the
+    # score only when its sum is 0, so every window scores 1023. The first three rectangles
+    # have all four corners in column -1 or row -1 on the first window column or row. A 40-row
+    # stripe under a stage of its own (STAGE_FIRST at feature 11) goes first, so that band row
+    # 31 and column 127 hold data when the empty rectangles are read.
+    empty = (Rect(3, 0, 5, 0, 2), Rect(0, 3, 0, 5, 2), Rect(0, 0, 0, 0, 3), Rect(7, 9, 4, 0, 1),
+             Rect(6, 2, 0, 9, 3))
+    features = []
+    for n, rect in enumerate(empty):
+        features.append(Feature((rect,), 0, 0, 1 << 2 * n))
+        features.append(Feature((rect,), 1, 1 << 2 * n + 1, 0))
+    features.append(Feature((), 0, 0, 0, True))
+    fill_first = len(features)
+    features.append(Feature((), 0, 0, 5, True))
+    cascade = Cascade(features, [0], [0], 1, 0)
+    fill = Cascade(features, [fill_first], [0], 1, 0)
+
+    rng = random.Random(24)
+    band = random_rows(rng, 40)
+    rows = random_rows(rng, 28)
+    fill_beats = model.stream_beats([band])
+    beats = model.stream_beats([rows])
+    first, _ = stream(fill, fill_beats)
+    second, _ = stream(cascade, beats)
+    assert len(second[0]) == len(model.window_origins(len(rows)))
+    assert all(word & 0x7FF == 1023 for word in second[0])
+    write_case("empty_rects", cascade, fill_beats + beats, first + second,
+               params={4: fill_first, 5: len(fill_beats)})
+
+
+def flush_beats():
+    # Eleven features, each a bit of the score from one rectangle on the window's bottom rows,
+    # so that row 31 of a 32-row stripe sets the scores of y0 = 8. Every window passes. The
+    # first two set their bits when one pixel of the last row, in column 0 or 1, is not zero,
+    # so that the scores also tell how many beats of row 31 were taken.
+    rng = random.Random(25)
+    first = model.synthetic_image(15001, 32)
+    second = model.synthetic_image(15002, 32)
+    samples = samples_of([first, second])
+    features = []
+    for k in range(11):
+        w = rng.randint(2, 8)
+        h = rng.randint(1, 4)
+        rect = Rect(rng.randint(0, WINDOW - w), WINDOW - h, w, h, rng.choice((1, 2, 3)))
+        if k < 2:
+            rect = Rect(k, WINDOW - 1, 1, 1, 2)
+        probe = Feature((rect,), 0, 0, 0)
+        sums = sorted(model.feature_sum(I, x0, y0, probe) for I, x0, y0 in samples)
+        threshold = max(-32768, min(32767, sums[len(sums) // 2])) if k >= 2 else 1
+        features.append(Feature((rect,), threshold, 0, 1 << k, k == 10))
+    cascade = Cascade(features, [0], [0], 1, 13)
+
+    # Input A: rows 0 to 30 and two beats of row 31 are taken before the flush, and the third
+    # beat is offered and discarded after it
+    held = model.stream_beats([first])[:31 * COLUMNS + 3]
+    taken = len(held) - 1
+    lists, _ = stream(cascade, held[:taken] + [None] + held[taken:])
+
+    # Input B: row 30 is one beat with tlast, and one or two beats of row 31 are taken during
+    # its zero fill, ahead of the flush
+    short = model.stream_beats([second])[:30 * COLUMNS] + [(second[30][0], 0, 1)]
+    tail = [(pixel, 0, int(x == COLUMNS - 1)) for x, pixel in enumerate(second[31])]
+    for count in (1, 2):
+        more, line_error = stream(cascade, short + tail[:count] + [None] + tail[count:])
+        assert line_error
+        lists += more
+    assert lists[1] != lists[2]
+    assert all(len(words) == len(model.window_origins(32)) for words in lists)
+
+    full = set(model.classify_stripe(first, cascade))
+    changed = sum(1 for word in lists[0] if word not in full)
+    print(f"flush_beats: {changed} words of input A change with the zero fill of row 31")
+    assert changed > 0
+    write_case("flush_beats", cascade, held + short + tail, lists, True,
+               params={4: len(held), 5: taken, 6: len(held) + len(short) - 1})
+
+
 # TILE CASES
 
 FWD_W = max(144, 15 * LANES + 4)
@@ -859,7 +941,8 @@ def main():
                    for _ in range(int(sys.argv[3]))])
         return
     for make in (workload, peak, reset_core, reset_cfg, reset_sweep, stripes, holdoff, conflicts,
-                 malformed, axil, disable, protocols, tile_features, tile_peak):
+                 malformed, axil, disable, protocols, empty_rects, flush_beats, tile_features,
+                 tile_peak):
         make()
 
 
