@@ -74,7 +74,10 @@
       "+test=malformed",
       "+test=axil",
       "+test=disable",
-      "+test=protocols"
+      "+test=protocols",
+      "+test=empty_rects",
+      "+test=flush_beats",
+      "+test=reset_readies"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1185,6 +1185,9 @@ Known limits
 * Sixteen ports on one bank are out of reach of the inputs (see "Crossbar timing"), so the
   wait bound of 16 cycles is checked but never met. The longest wait seen is 15 cycles.
 * ``scan_out`` is not checked (0 in the RTL, stitched after placement).
+* The design's bench has fifteen runs since ``empty_rects``, ``flush_beats`` and
+  ``reset_readies`` joined it, and sign-off's design check allows twelve, so its item
+  ``bench/runs`` fails while every run, the coverage and the mutant draw pass.
 * Both benches take the lane count and chain widths as local constants equal to those of the
   package, so that they compile against a netlist without it. They must follow a change of
   ``LANES``.
