@@ -264,9 +264,11 @@ watchdog (400,000 for ``workload``, 600,000 for ``reset_sweep``, 700,000 for ``s
        beat still presented, and ``tready`` then rises. Input B: rows 0 to 29, row 30 as one
        beat with ``tlast``, and row 31 offered at once. ``CTRL`` = 0x3 is written during the zero
        fill, once the input has waited 4 cycles with row 31's first beats taken. No beat may be
-       taken from presenting the write to its response. Each stripe must give the model's 265
-       detections for row 31 made of the beats taken and zero fill, and the beat held at the
-       flush of input A must be taken and discarded.
+       taken from presenting the write to its response. Input B1 repeats input B with only
+       the first beat of row 31 offered until the flush has been answered, which must happen
+       within 127 cycles of row 30's beat, before its zero fill can have ended. Each stripe
+       must give the model's 265 detections for row 31 made of the beats taken and zero fill,
+       and the beat held at the flush of input A must be taken and discarded.
      - Pixel input (a flush keeps the beats taken before it)
    * - ``reset_readies``
      - ``SCALE`` = 13, then the block enabled with no stripe open, so the pixel input takes and
