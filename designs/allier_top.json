@@ -74,10 +74,7 @@
       "+test=malformed",
       "+test=axil",
       "+test=disable",
-      "+test=protocols",
-      "+test=empty_rects",
-      "+test=flush_beats",
-      "+test=reset_readies"
+      "+test=protocols"
     ]
   },
   "spec": "doc/spec.rst",
