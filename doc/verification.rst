@@ -66,35 +66,36 @@ Checks that run throughout
   ``rdata`` hold from a stalled cycle to the handshake.
 * Every access checks its response code against the register map, and reads check the value.
 
-A reset pin changes at a falling edge of ``clk``. Edges are counted from there, and the
-outputs are sampled a quarter period before every rising edge of ``clk``.
+A reset pin changes at a falling edge of ``clk``, and the outputs are sampled a quarter period
+before every rising edge of ``clk``. An output is checked at an edge by the sample just before
+it. For the core reset we count edges as the interface does: edge 0 is the first rising edge
+of ``clk`` after ``rst_n`` falls, and again after it rises.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 22 22
+   :widths: 18 32 50
 
    * - reset
      - outputs held at 0
-     - from
-     - until
+     - checked at
    * - ``rst_n``
      - ``s_axis_pix_tready``, ``m_axis_det_tvalid``
-     - 2nd ``clk`` edge after the fall
-     - 2nd ``clk`` edge after the rise
+     - every ``clk`` edge from edge 4 after the fall to edge 3 after the rise
    * - ``rst_n``
      - ``awready``, ``wready``, ``arready``
-     - 1st ``cfg_clk`` edge at least 3 ``clk`` edges after the fall
-     - 2nd ``clk`` edge after the rise
+     - every ``cfg_clk`` edge from edge 4 after the fall to edge 6 after the rise, and the
+       ``clk`` edges between them
    * - ``cfg_rst_n``
      - ``awready``, ``wready``, ``arready``
-     - 2nd ``cfg_clk`` edge after the fall
-     - 3rd ``cfg_clk`` edge after the rise
+     - every ``clk`` edge after the 2nd ``cfg_clk`` edge after the fall, up to the 3rd
+       ``cfg_clk`` edge after the rise
 
-The core reset takes effect at the second ``clk`` edge, and the configuration side can only
-see it at a later edge of ``cfg_clk``, because at the second edge itself it samples the value
-from before. Each check ends before the edge in the last column. For the configuration reset
-that is one edge after the slave leaves its reset, because its readies are registers that
-change at the next edge.
+The core is in reset after edge 3, so its outputs are 0 from edge 4, and the reset ends after
+edge 3 of the release. The AXI4-Lite slave sees the core reset after edge 1. Its readies are
+registers of ``cfg_clk``, and they are 0 at every ``cfg_clk`` edge from edge 4 and may be 1
+again only from the first ``cfg_clk`` edge after edge 6 of the release. For the configuration
+reset the check ends one edge after the slave leaves its reset, because its readies are
+registers that change at the next edge.
 
 Detections are compared per stripe. The words received in a phase are cut into consecutive
 runs, one per expected stripe and as long as that stripe's list, and each run must equal its
@@ -105,10 +106,33 @@ word the bench waits for ``STATUS.busy`` = 0 and 200 more cycles before it count
 Runs
 ~~~~
 
-Every run ends with ``BENCH PASS`` only if it made checks and none failed. Each has a cycle
-watchdog (400,000 for ``workload``, 600,000 for ``reset_sweep``, 700,000 for ``saturation``,
-150,000 otherwise), and every wait inside a run has its own limit, so a hang ends in
-``BENCH FAIL`` with the reason. A run can be given another seed with ``+seed=N``.
+Every run ends with ``BENCH PASS`` only if it made checks and none failed. Each test has a
+cycle watchdog from its start (400,000 for ``workload``, 600,000 for ``reset_sweep``,
+1,000,000 for ``saturation``, 150,000 otherwise), and every wait inside a run has its own
+limit, so a hang ends in ``BENCH FAIL`` with the reason. A run can be given another seed with
+``+seed=N``.
+
+Sign-off allows twelve runs, so three tests run as a second part of the run whose subject they
+share, after that run's own test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - second part
+   * - ``stripes``
+     - ``empty_rects``
+   * - ``malformed``
+     - ``flush_beats``
+   * - ``reset_core``
+     - ``reset_readies``
+
+Before the second part both resets are held for 16 cycles, as at the start of a run, and the
+agents return to their defaults. A beat that the first part left presented is taken and
+discarded with the block enabled, and a second reset closes any stripe that it opened. The
+second part is seeded as its own run would be (with N + 1 under ``+seed=N``), and the log
+gives each part's checks and errors. A part that makes no check fails the run. Each of the
+three can still be run alone with its own ``+test=``.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +185,10 @@ watchdog (400,000 for ``workload``, 600,000 for ``reset_sweep``, 700,000 for ``s
      - First measures the cycles from presenting a feature-store write to its response. Then,
        for ``rst_n`` alone, ``cfg_rst_n`` alone and both, one
        minimum-length reset (8 ``clk`` cycles) is asserted at every offset from 0 to that
-       length plus one ``clk`` cycles after the write is presented. The response must be OKAY,
-       SLVERR (core reset) or none (configuration reset). The word must read back as the old or
+       length plus one ``clk`` cycles after the write is presented. Under ``rst_n`` alone the
+       response must be SLVERR if the write was taken before edge 4 and answered from the
+       first ``cfg_clk`` edge after edge 1 on, and OKAY otherwise. Under a configuration reset
+       it must be OKAY or none. The word must read back as the old or
        the new value, and as the new one after OKAY. After each point the stage table and the
        word are rewritten and a 24-row stripe must give exactly its detections. Finally each
        kind of reset is asserted once at a random beat of a running stripe. After a
@@ -244,6 +270,41 @@ watchdog (400,000 for ``workload``, 600,000 for ``reset_sweep``, 700,000 for ``s
        exact.
      - Pixel input (stripe change, zero fill), Windows and the cascade (row y0 - 1), Band
        lifetime (rows left at a hold)
+   * - ``empty_rects`` (in ``stripes``)
+     - One stage of ten features in pairs on five empty rectangles (w = 0 or h = 0). Three of
+       them lie at x = 0 or y = 0, so that all four corners are in column -1 or row -1 on the
+       first window column or row. Both features of a pair set their bit of the score only
+       when the rectangle's sum is 0, so every window scores 1023. A 40-row stripe under a
+       stage of its own fills the band first, so that band row 31 and column 127 hold data.
+       Then a 28-row stripe of random pixels is flushed. Exact detections of both stripes (159
+       in the second, 0x000003FF at window (0, 0)).
+     - Windows and the cascade (corners in column -1 and row -1)
+   * - ``flush_beats`` (in ``malformed``)
+     - One stage that every window passes, scale tag 13, with eleven features that each give a
+       bit of the score from the window's bottom rows. Input A: a 32-row stripe at one beat a
+       cycle with ``m_axis_det_tready`` held low, so the band lifetime stops the input after
+       row 31, column 1 (3,970 beats). ``CTRL`` = 0x3 is written 2,000 cycles later with the next
+       beat still presented, and ``tready`` then rises. Input B: rows 0 to 29, row 30 as one
+       beat with ``tlast``, and row 31 offered at once. ``CTRL`` = 0x3 is written during the zero
+       fill, once the input has waited 4 cycles with row 31's first beats taken. No beat may be
+       taken from presenting the write to its response. Input B1 repeats input B with only
+       the first beat of row 31 offered until the flush has been answered, which must happen
+       within 127 cycles of row 30's beat, before its zero fill can have ended. Each stripe
+       must give the model's 265 detections for row 31 made of the beats taken and zero fill,
+       and the beat held at the flush of input A must be taken and discarded.
+     - Pixel input (a flush keeps the beats taken before it)
+   * - ``reset_readies`` (in ``reset_core``)
+     - ``SCALE`` = 13, then the block enabled with no stripe open, so the pixel input takes and
+       discards a beat every cycle. Reads of ``SCALE`` and writes with AW and W together run
+       back to back. The writes clear ``LATENCY``, or set ``CTRL.enable`` again after a reset.
+       ``rst_n`` falls 24 times for 10 cycles, with edge 0 moved over four ``clk`` cycles from a
+       ``cfg_clk`` edge and along the traffic. No AW, W or AR handshake may fall on a
+       ``cfg_clk`` edge from edge 4 to edge 6 after the release, nor on edges 0 to 3 once
+       ``s_axis_pix_tready`` has fallen. Every access must end with OKAY, or with SLVERR
+       exactly when it was taken before edge 4 and answered from the first ``cfg_clk`` edge
+       after edge 1 on. Reads return 13 before the first reset and 0 after it. At least one
+       write and one read must be held over a reset, and one handshake must fall on edge 2 or 3.
+     - Clocks and resets (AXI4-Lite readies and responses under the core reset)
 
 Crossbar timing
 ~~~~~~~~~~~~~~~
@@ -948,7 +1009,7 @@ command and gives every run ``+monitors``::
 
     obj_dir/Vallier_tb +test=workload +period_ns=7.3 +monitors
 
-``make bench-monitors`` does the same for all twelve runs in the simulator (about 11 s) and
+``make bench-monitors`` does the same for every run of the design's bench in the simulator and
 is a step of CI. It prints each run's verdict and the monitors' figures, and the first error
 of a failing run, and fails if any run fails.
 
@@ -956,6 +1017,14 @@ In the bench check of run r20 (see "Mutants") the twelve top runs took 15.8 s to
 Verilator prints in each run's log), and built as above with the monitors and started one
 after another 19.2 s. ``reset_sweep`` (about 220,000 cycles, 5.2 s) and ``workload`` (about
 116,000, 2.9 s) take most of it. The three tile runs take well under a second.
+
+Since ``empty_rects``, ``flush_beats`` and ``reset_readies`` run as second parts, the twelve
+runs take 688,090 ``clk`` cycles, against 682,545 for the fifteen separate runs before. The
+difference is input B1 of ``flush_beats`` and the reset before each second part. Built as
+sign-off builds them and run one after another, the twelve runs took 35.9 s of processor time
+where the fifteen took 34.3 s on the same host. Sign-off's bench check gave 41 to 42 s, over
+its aim of 40 s, with ``reset_sweep`` at about 12 s and ``workload`` at 5 to 6 s. The figures
+move by a quarter from one measurement to the next on a shared host.
 
 Readings of the documents
 -------------------------
@@ -973,6 +1042,13 @@ Where the documents leave a choice, the benches take the reading below.
 * A response to an access that the bench abandoned at a configuration reset would be
   unexpected, and fails.
 * Reserved feature bits are always written 0, because the documents do not say what they read.
+* An AXI4-Lite access counts as answered at the ``cfg_clk`` edge that registers ``bvalid`` or
+  ``rvalid``, one ``cfg_clk`` cycle before the bench's handshake, because the bench raises
+  ``bready`` and ``rready`` as soon as the address is taken.
+* With ``CTRL.enable`` set and no stripe open the pixel input takes and discards a beat every
+  cycle, so in ``reset_readies`` a ``s_axis_pix_tready`` of 0 at edges 0 to 3 of a core reset is
+  read as the core already in reset, when no address or data may be accepted. The run checks
+  that the input took the 8 beats before each reset.
 * The discard after a line without ``tlast`` is never given a ``tuser`` beat. Pixel input now
   says that such a beat ends the discard and starts a new stripe, and the model follows it,
   but no bench run drives the case yet.
@@ -1067,6 +1143,26 @@ totals without their reset change nothing, because ``clear`` is high whenever th
 clears them at the first edge. An earlier draw, on commit ``40cd09b``, also left ``push`` stuck
 at 1 in a queue entry gate's enable, which only opens the gate in more cycles.
 
+The draw on the RTL of ``46c7390`` cannot be judged there, because every run fails at the
+first core reset (see "Known limits"). On a copy whose AXI4-Lite slave sees the end of the core
+reset one ``clk`` edge later, as before ``46c7390``, it caught 29 of 30 mutants over all modules
+and 16 of 20 in control logic (one equivalent replaced in each), with coverage at 98.7 % of
+lines and 97.4 % of branches. The survivors are ``ret_out_ready`` (2), ``!choose_full`` (91),
+the arbiter's mask load at bank 14 (95), ``skid_empty`` (102) and one new one, 100:
+
+* Mutant 100 inverts the case match of ``if (flush_now)`` in state LINE of ``allier_builder``,
+  in the logic of ``pad_to_end_next`` only. The pad flag can then be wrong only when it was
+  clear and the flush reaches the buffer head at column 1 in the first cycle of LINE there,
+  as when column 0 of a line is the only beat taken before the flush, during the zero fill
+  of a line ended early by ``tlast``. The zero fill that the flush starts then ends in LINE at
+  column 0 of the next row instead of in the stripe end, and the flush, still pending, ends
+  the stripe at the next edge. The write pipeline is busy for several cycles after the last
+  column, so the request to end the stripe rises at the same edge as in the RTL, and no other
+  output of the builder changes. Input B1 of ``flush_beats`` drives exactly this case. With
+  the mutant made by hand, the trace of every port over the whole run equals that of the RTL,
+  and the sign-off build of mutant 100 passes ``malformed``. By this argument no test at the
+  ports can catch it, and it stands as a survivor.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1142,6 +1238,11 @@ Known limits
 * Sixteen ports on one bank are out of reach of the inputs (see "Crossbar timing"), so the
   wait bound of 16 cycles is checked but never met. The longest wait seen is 15 cycles.
 * ``scan_out`` is not checked (0 in the RTL, stitched after placement).
+* On the RTL of ``46c7390`` every run fails. The AXI4-Lite slave takes the end of the core
+  reset from the fourth stage, one ``clk`` edge earlier than before, so its readies can be 1
+  from edge 5 after the release, where the interface keeps them at 0 up to the first
+  ``cfg_clk`` edge after edge 6. Each run reports "AXI4-Lite ready in core reset" at its first
+  reset, and ``reset_readies`` also finds writes taken at edge 6 after the release.
 * Both benches take the lane count and chain widths as local constants equal to those of the
   package, so that they compile against a netlist without it. They must follow a change of
   ``LANES``.
