@@ -1143,12 +1143,10 @@ totals without their reset change nothing, because ``clear`` is high whenever th
 clears them at the first edge. An earlier draw, on commit ``40cd09b``, also left ``push`` stuck
 at 1 in a queue entry gate's enable, which only opens the gate in more cycles.
 
-The draw on the RTL of ``46c7390`` cannot be judged there, because every run fails at the
-first core reset (see "Known limits"). On a copy whose AXI4-Lite slave sees the end of the core
-reset one ``clk`` edge later, as before ``46c7390``, it caught 29 of 30 mutants over all modules
-and 16 of 20 in control logic (one equivalent replaced in each), with coverage at 98.7 % of
-lines and 97.4 % of branches. The survivors are ``ret_out_ready`` (2), ``!choose_full`` (91),
-the arbiter's mask load at bank 14 (95), ``skid_empty`` (102) and one new one, 100:
+On release 2.1's RTL the draw caught 29 of 30 mutants over all modules and 16 of 20 in control
+logic, with coverage at 98.7 % of lines and 97.4 % of branches (``make bench-top``). The
+survivors are ``ret_out_ready`` (2), ``!choose_full`` (91), the arbiter's mask load at bank 14
+(95), ``skid_empty`` (102) and one new one, 100:
 
 * Mutant 100 inverts the case match of ``if (flush_now)`` in state LINE of ``allier_builder``,
   in the logic of ``pad_to_end_next`` only. The pad flag can then be wrong only when it was
@@ -1238,11 +1236,6 @@ Known limits
 * Sixteen ports on one bank are out of reach of the inputs (see "Crossbar timing"), so the
   wait bound of 16 cycles is checked but never met. The longest wait seen is 15 cycles.
 * ``scan_out`` is not checked (0 in the RTL, stitched after placement).
-* On the RTL of ``46c7390`` every run fails. The AXI4-Lite slave takes the end of the core
-  reset from the fourth stage, one ``clk`` edge earlier than before, so its readies can be 1
-  from edge 5 after the release, where the interface keeps them at 0 up to the first
-  ``cfg_clk`` edge after edge 6. Each run reports "AXI4-Lite ready in core reset" at its first
-  reset, and ``reset_readies`` also finds writes taken at edge 6 after the release.
 * Both benches take the lane count and chain widths as local constants equal to those of the
   package, so that they compile against a netlist without it. They must follow a change of
   ``LANES``.
