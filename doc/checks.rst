@@ -567,6 +567,70 @@ notch windows, and failed with one window left unfilled.
 Results
 -------
 
+Release 2.1
+~~~~~~~~~~~
+
+``make own-checks`` ran after ``make signoff`` on the layouts of run 043, with each grade's
+sign-off runs. Every check passed in both grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - check
+     - 137 MHz
+     - 150 MHz
+   * - flat timing
+     - func setup +0.853 ns (inside a tile's combiner), hold +0.100 ns; hops between tiles
+       +1.414 ns of setup at the slow corner and +0.504 ns of hold at the fast one
+     - func setup +0.219 ns (the same path), hold +0.100 ns; hops +0.780 ns and +0.504 ns
+   * - reset arcs
+     - no path out of the core's domain through a clear pin but the configuration reset's
+       into the AXI4-Lite outputs, +5.794 ns setup and +1.157 ns hold; the core reset into
+       its own domain shown at -4.093 ns
+     - the same, +4.526 ns and +1.157 ns; shown at -4.727 ns
+   * - core skew across the tiles
+     - 0.153 ns slow, 0.075 ns fast
+     - the same
+   * - clock spread between the tiles
+     - clock pins within 0.058 ns slow and 0.026 ns fast, chain register means within
+       0.048 ns and 0.032 ns; tile 0's 152 launching registers at the top 0.024 ns after its
+       mean at the fast corner
+     - the same
+   * - IR split, current density
+     - tile and top VSS 0.1278%, VDD 0.1132%
+     - VSS 0.1399%, VDD 0.1239%
+   * - TopMetal2 spacing, channels, tile utilization
+     - closest wide pair 27.8 um; 19.20 um and no cell; 0.544 at the floorplan and 0.639
+       routed
+     - checked once
+   * - scan shift of the top
+     - 18,842 registers in 8 chains
+     - checked once
+   * - density
+     - top windows over the L at least 26.89% (Metal5), the deck's 39 window markers all over
+       the notch; tile within 25% to 75% on its own layers
+     - checked once
+   * - spares
+     - tile 24 clusters; top 80 clusters, farthest register 193.95 um and 174.57 um in the
+       dense units
+     - checked once
+   * - spare pin access
+     - 1,152 of 1,152 tile pins and 3,840 of 3,840 top pins reachable
+     - checked once
+   * - forward delay cells
+     - 258 delay cells on the tile's forward data branches, against 289
+     - checked once
+   * - four-state simulation
+     - 733 checks, 0 errors
+     - checked once
+   * - stricter antenna reading
+     - 0 markers on both GDS files
+     - checked once
+
+``make fault-xcheck`` fails with ``bvalid`` unknown after reset (7 errors), and ``make
+fault-reset-arcs`` fails on its slow branch and finds no path without the arcs. Both are in CI.
+
 Release 2.0
 ~~~~~~~~~~~
 

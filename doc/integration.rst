@@ -14,6 +14,45 @@ hand-off views in ``build/handoff`` are written from the head's layouts. The han
 release 1.5 is written by ``make handoff-eco`` of its commit, ``dd42eee``, into
 ``build/handoff_eco``, from the ECO'd top of run 025.
 
+Release 2.1
+-----------
+
+Release 2.1 mends three port defects of release 2.0 (runs 042 and 043) and is laid out again
+in both levels, signed off at 137 MHz and 150 MHz. The ports, pins, outlines, floorplans,
+grades and hand-off SDCs are release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - power on the workload (run 043)
+     - cell area
+   * - 137 MHz
+     - top 61.48 mW, tile 8.652 mW
+     - top 887,653 um2, tile 288,263 um2
+   * - 150 MHz
+     - top 67.33 mW, tile 9.475 mW
+     - the same layout
+
+For the integrator:
+
+* **Which release.** Release 2.1 for either grade. Releases 2.0 and 1.7 have the three
+  defects below.
+* **Behaviour at the ports.** An empty rectangle at a window's first column or row now sums
+  to 0, so detections of windows at x0 = 0 or y0 = 0 can differ from release 2.0's for such
+  cascades. Beats taken before ``CTRL.flush`` belong to the stripe (Allier-IIE interface,
+  "Pixel input"). No AXI4-Lite transfer is taken while the core is in reset.
+* **Core reset.** ``rst_n`` now acts after the fourth ``clk`` edge that samples it low, two
+  edges later than in release 2.0, and ends after the fourth edge that samples it high. The
+  AXI4-Lite readies are 0 at every ``cfg_clk`` edge from edge 4 of the assertion to the first
+  ``cfg_clk`` edge after edge 6 of the release (Allier-IIE interface, "Clocks and resets").
+  The minimum length stays 8 ``clk`` cycles.
+* **New views.** The netlists, timing models, SPEF and GDS of both levels are new. The spare
+  lists and the core's chains are issued again, so test patterns must be generated again from
+  the hand-off netlist.
+* **Hand-off.** The tile gives SIGNOFF PASS in both grades. The top is open in both grades on
+  the kit's density windows over the notch alone ('tool:' rows), with every goal met.
+
 Release 2.0
 -----------
 
@@ -43,9 +82,9 @@ and floorplan and the top's outline, pins, floorplan, tile row and channels.
 
 For the integrator:
 
-* **Which release.** Release 1.7 (``d0bcc42``) stays the 137 MHz release with the smaller area
-  (top 878,667 um2, tile 286,487 um2, 61.86 mW and 8.699 mW), and it is built from its own
-  commit. Release 2.0 serves both grades with one set of views. Its cells are 0.9% larger at the
+* **Which release.** Release 1.7 (``d0bcc42``) has the smaller area at 137 MHz (top 878,667
+  um2, tile 286,487 um2, 61.86 mW and 8.699 mW), and it is built from its own commit. Release
+  2.0 serves both grades with one set of views. Its cells are 0.9% larger at the
   top and 0.2% in the tile. At 137 MHz its top draws 0.40 mW less than release 1.7's, because
   its clock tree is smaller, and its tile 0.03 mW more.
 * **Constraints.** The SoC takes the SDC of its grade. The tile's outside delays are the period

@@ -6,7 +6,7 @@ Each release of ``allier_tile`` and ``allier_top`` is named by the commit that b
 views and signs it off. Releases 1.1 and 1.5 are ECOs on a routed top. Their patch, stages
 and sign-off configuration leave the head with the next release, so each is rebuilt from its
 own commit, whose ``make signoff`` first rebuilds the release that it changes and then
-applies the ECO. The head builds release 2.0, whose one layout of each level is signed off at
+applies the ECO. The head builds release 2.1, whose one layout of each level is signed off at
 137 MHz and at 150 MHz.
 
 .. list-table::
@@ -64,6 +64,14 @@ applies the ECO. The head builds release 2.0, whose one layout of each level is 
      - ``f4f0134``
      - a 150 MHz grade: both levels laid out again at 6.666 ns on release 1.7's RTL and signed
        off at 137 MHz and 150 MHz
+     - SIGNOFF PASS in both grades
+     - OPEN in both grades (density windows over the notch)
+   * - 2.1
+     - ``76f9367``
+     - three port defects mended (empty rectangles at the window's edge, the flush's
+       buffered beats, AXI4-Lite in a core reset), registers that leave the core's reset
+       domain reset at a clock edge, both levels laid out again and signed off at 137 MHz and
+       150 MHz
      - SIGNOFF PASS in both grades
      - OPEN in both grades (density windows over the notch)
 
@@ -399,8 +407,48 @@ grades and ``--release`` passes there. The top is open in both grades on the den
 over the notch alone ('tool:'), with every goal met, and ``make handoff`` writes both levels
 with an SDC per grade. ``make signoff`` on a clean clone rebuilt both levels with every GDS the
 same (tile ``4aba46f2d694bdc3``, top ``ad899088f8fe12b7``) in 86 minutes, and every own check passed
-there in both grades (run 041). Its open items are in the README.
+there in both grades (run 041). Not met or not checked:
 
-Which release to take: release 1.7 for 137 MHz alone, with its smaller area (top 878,667 um2,
-tile 286,487 um2, 61.86 mW); release 2.0 for 150 MHz, or for one set of views that serves both
-grades (top 886,799 um2, 61.46 mW at 137 MHz and 67.30 mW at 150 MHz).
+* the top's density windows over the notch ('tool:'), with ``make check-density-windows``
+  standing in;
+* the top's tree stage at 6.666 ns stopped at +0.486 ns against release 1.7's +0.792 ns;
+* the margin to the top's area goal was 5,801 um2, against a spread of synthesis of about
+  9,000 um2;
+* ``STATUS.det_overflow`` covered only by the saturation run, its planted faults and the flag's
+  mutants; the tile proof's composition argued; the known mutant survivors; IR drop read over
+  the top straps; the 12 pixel pins on the notch's edge that the flow's router reports;
+* ``--release`` was not run at the top, nor ``make check-drc-extra`` on its GDS;
+* the three port defects that release 2.1 mends, and the reset arcs, which were not timed.
+
+Release 1.7 has the smaller area at 137 MHz (top 878,667 um2, tile 286,487 um2, 61.86 mW), and
+release 2.0 serves both grades with one set of views (top 886,799 um2, 61.46 mW at 137 MHz and
+67.30 mW at 150 MHz).
+
+Release 2.1
+-----------
+
+Release 2.1 is commit ``76f9367``. It mends three defects that release 2.0 shows at the
+ports of the top, each with a test in the top's bench that fails on release 2.0 (run 042):
+
+* an empty rectangle with x + w = 0 or y + h = 0 at a window's first column or row read its far
+  corners from the band, because only the near corners took the column -1 and row -1 test;
+* ``CTRL.flush`` dropped the beats waiting in the pixel input buffer, so a 32-row stripe ended
+  by a flush gave 212 detections instead of 265;
+* AXI4-Lite could take a transfer at the first ``cfg_clk`` edge after the core reset acted.
+  The core reset now passes two more ``clk`` stages and acts after edge 3, and the slave sees
+  it after the synchroniser (Allier-IIE interface, "Clocks and resets").
+
+The registers whose outputs leave the core's reset domain take the reset at a clock edge, so
+that no path leaves the domain through a set or clear pin, which the flat timing now times
+(Allier-IIE own checks, "Reset arcs"). The four-state check runs among the own checks of
+``make signoff`` again. The proofs against releases 1.1, 1.4 and 1.5 and the port comparison
+take those releases with the mends applied (``golden/README.rst``). Both levels are laid out
+again at 150 MHz (runs 042 and 043). The tile gives SIGNOFF PASS in both grades, and the top
+is open in both on the density windows over the notch alone ('tool:'), with every goal met.
+``make signoff`` in the working tree gave these verdicts, and every own check passed in both
+grades (run 043). Its open items are in the README.
+
+Which release to take: release 2.1 for either grade. Releases 2.0 and 1.7 have the three
+defects. Release 2.1's top is 887,653 um2 and draws 61.48 mW at 137 MHz and 67.33 mW at
+150 MHz (release 2.0: 886,799 um2, 61.46 and 67.30 mW).
+

@@ -58,3 +58,9 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 040,tile,release 2.0 tile at 150 MHz with release 1.7's core and the tree margin at 0.20 ns (SIGNOFF PASS in both grades),0.244,0.000,0.051,0,0,287091
 040,top,release 2.0 top at 150 MHz (layout I: early SRAM clocks and the tree's slew aim; OPEN on the density windows over the notch in both grades),0.295,0.000,0.100,0,12,886799
 041,both,release 2.0 (clean clone of f4f0134; tile PASS and --release in both grades; top OPEN on the density windows over the notch alone in both grades; make handoff written),0.295,0.000,0.100,0,12,886799
+042,top,layout A of the mended RTL at 150 MHz (electrical failed on cfg_clk's port fanout; slack and electrical only),0.292,0.000,0.105,0,n/a,n/a
+042,top,layout A with the clock port's buffers (slack and electrical only),0.319,0.000,0.106,0,n/a,n/a
+042,top,layout B (registers out of the reset domain reset at a clock edge): global route 4 edges over at the west strip,n/a,n/a,n/a,4,n/a,n/a
+042,top,layout C (the test bypass off the slave's data inputs; slack and electrical only),0.334,0.000,0.087,0,12,n/a
+043,tile,release 2.1 tile (SIGNOFF PASS in both grades),0.223,0.000,0.055,0,0,288263
+043,top,release 2.1 top at 150 MHz (layout D; OPEN on the density windows over the notch in both grades),0.295,0.000,0.100,0,12,887653
