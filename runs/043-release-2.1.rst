@@ -98,6 +98,13 @@ Bench, proofs and comparison
   release 1.5 with the mends.
 * ``make proof-faults``: all ten planted faults caught.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``76f9367`` passed 30 of 30 steps in 28 min 9 s, with the clean
+clone's ``make signoff`` running beside it on the same machine. The new steps are ``xcheck``,
+``fault-xcheck`` and ``fault-reset-arcs``.
+
 Not checked
 -----------
 
