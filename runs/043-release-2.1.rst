@@ -85,7 +85,9 @@ Own checks
 Every own check passed in both grades, the four-state check among them (Allier-IIE own checks,
 "Release 2.1"). The reset arcs' groups found no path out of the core's domain through a clear
 pin, except the configuration reset into the AXI4-Lite outputs (+5.794 and +4.526 ns setup,
-+1.157 ns hold). The stricter antenna reading found 0 markers on both GDS files.
++1.157 ns hold). The stricter antenna reading found 0 markers on both GDS files, and ``make
+check-drc-extra`` found 0 markers on the top's GDS in 132 minutes. ``signoff run --release``
+passed at the tile in both grades.
 
 Bench, proofs and comparison
 ----------------------------
@@ -109,7 +111,5 @@ Not checked
 -----------
 
 * ``--release`` at the top, whose density windows stay open.
-* ``make check-drc-extra`` on the top's GDS, which had not finished when this record was
-  written.
 * The SRAM read paths apart from the whole setup WNS (run 040's table was not made again).
 * Mutant 100 stands as a survivor on an argument (Allier-IIE verification, "Mutants").
