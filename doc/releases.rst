@@ -445,9 +445,10 @@ that no path leaves the domain through a set or clear pin, which the flat timing
 take those releases with the mends applied (``golden/README.rst``). Both levels are laid out
 again at 150 MHz (runs 042 and 043). The tile gives SIGNOFF PASS in both grades, and the top
 is open in both on the density windows over the notch alone ('tool:'), with every goal met.
-``make signoff`` in the working tree gave these verdicts, every own check passed in both grades,
-``--release`` passed at the tile in both, and ``make check-drc-extra`` found 0 markers on the
-top (run 043). Its open items are in the README.
+``make signoff`` on a clean clone rebuilt both levels with every GDS the same (tile
+``470561e8cc3b0013``, top ``0d9f0057109bacb2``) in 114 minutes, every own check passed there in
+both grades, ``--release`` passed at the tile in both, and ``make check-drc-extra`` found 0
+markers on the top (run 043). Its open items are in the README.
 
 Which release to take: release 2.1 for either grade. Releases 2.0 and 1.7 have the three
 defects. Release 2.1's top is 887,653 um2 and draws 61.48 mW at 137 MHz and 67.33 mW at

@@ -7,6 +7,12 @@ sign-off runs and the own checks in both grades. The figures were then written t
 ``runs/signoff.csv`` by a second run of each configuration with ``--record``, which gave the
 same verdicts. ``make handoff`` then wrote both levels (30 files, HANDOFF MANIFEST PASS).
 
+A clean clone of ``76f9367`` then ran ``make signoff THREADS=8`` in 113 min 33 s and ``make
+handoff`` in 58 s. Every GDS was the same byte for byte, the four runs gave the verdicts below
+with the record check passing (the lock check is not applicable in a clone outside the
+project's folder), every own check passed in both grades, and the hand-off wrote 30 files
+with HANDOFF MANIFEST PASS.
+
 .. code-block:: text
 
    SIGNOFF PASS allier_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults

@@ -64,3 +64,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area 
 042,top,layout C (the test bypass off the slave's data inputs; slack and electrical only),0.334,0.000,0.087,0,12,n/a
 043,tile,release 2.1 tile (SIGNOFF PASS in both grades),0.223,0.000,0.055,0,0,288263
 043,top,release 2.1 top at 150 MHz (layout D; OPEN on the density windows over the notch in both grades),0.295,0.000,0.100,0,12,887653
+043,both,release 2.1 (clean clone of 76f9367; tile PASS and --release in both grades; top OPEN on the density windows over the notch alone in both grades; make handoff written),0.295,0.000,0.100,0,12,887653
