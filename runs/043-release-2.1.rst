@@ -10,15 +10,15 @@ same verdicts. ``make handoff`` then wrote both levels (30 files, HANDOFF MANIFE
 A clean clone of ``76f9367`` then ran ``make signoff THREADS=8`` in 113 min 33 s and ``make
 handoff`` in 58 s. Every GDS was the same byte for byte, the four runs gave the verdicts below
 with the record check passing (the lock check is not applicable in a clone outside the
-project's folder), every own check passed in both grades, and the hand-off wrote 30 files
+project's folder, and passed in the working tree), every own check passed in both grades, and the hand-off wrote 30 files
 with HANDOFF MANIFEST PASS.
 
 .. code-block:: text
 
-   SIGNOFF PASS allier_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-   SIGNOFF PASS allier_tile_150: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-   SIGNOFF OPEN allier_top (not signed off): 30 passed; open: drc; not applicable: frozen, rebuilt, record
-   SIGNOFF OPEN allier_top_150 (not signed off): 30 passed; open: drc; not applicable: frozen, rebuilt, record
+   SIGNOFF PASS allier_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS allier_tile_150: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF OPEN allier_top (not signed off): 30 passed; open: drc; not applicable: lock, frozen, rebuilt
+   SIGNOFF OPEN allier_top_150 (not signed off): 30 passed; open: drc; not applicable: lock, frozen, rebuilt
 
 The top's runs before the record failed only its record check, on the wire length (4.815e+06
 um against release 2.0's 4.922e+06), which ``--record`` then wrote. The density windows over
