@@ -44,9 +44,9 @@ For the integrator:
   "Pixel input"). No AXI4-Lite transfer is taken while the core is in reset.
 * **Core reset.** ``rst_n`` now acts after the fourth ``clk`` edge that samples it low, two
   edges later than in release 2.0, and ends after the fourth edge that samples it high. The
-  AXI4-Lite readies are 0 at every ``cfg_clk`` edge from edge 4 of the assertion to the first
-  ``cfg_clk`` edge after edge 6 of the release (Allier-IIE interface, "Clocks and resets").
-  The minimum length stays 8 ``clk`` cycles.
+  AXI4-Lite readies are 0 at every ``cfg_clk`` edge from edge 4 of the assertion through edge
+  6 of the release (Allier-IIE interface, "Clocks and resets"). The minimum length stays 8
+  ``clk`` cycles.
 * **New views.** The netlists, timing models, SPEF and GDS of both levels are new. The spare
   lists and the core's chains are issued again, so test patterns must be generated again from
   the hand-off netlist.
